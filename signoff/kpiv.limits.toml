@@ -1,0 +1,84 @@
+# Kakariki-PIV correlation engine, one flat block
+
+kind = "block"
+kit = "ihp-sg13g2"
+
+# planned size 31,000 cells, doubled as a ceiling
+cells = 62000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# functional clocks, the divided AXI clock first
+[[timing.clock]]
+name = "axi_clk"
+modes = ["func"]
+period_ns = 14.55
+uncertainty_ns = [0.05, 0.44]
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 7.27
+uncertainty_ns = [0.05, 0.22]
+
+# scan shift at 25 MHz on every clock port
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+# DMA write port, interconnect adjacent
+[[timing.port]]
+name = "dma_*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# vector stream and interrupt, output packer across the die
+[[timing.port]]
+name = ["vec_*", "irq"]
+modes = ["func"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# AXI4-Lite on the divided clock
+[[timing.port]]
+name = "s_axi_*"
+modes = ["func"]
+input_ns = [0.0, 7.3]
+output_ns = [0.0, 7.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# clocks, resets and test ports in functional mode
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# every port in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# sustained workload, cycles per vector per pass
+[[goal]]
+figure = "bench_cycles_per_vector"
+max = 870
