@@ -1,0 +1,665 @@
+// Unit test of the back end: peak unit, validator, field arbiter, vector stream
+module backend_tb;
+
+    localparam int POINTS = 49;
+    localparam int PLANE = 81;
+    localparam int PASSES = 4;
+    localparam int VALIDATOR_FIELDS = 16;
+
+    logic clk = 1'b0;
+    always #5 clk = ~clk;
+
+    logic reset_early;
+    logic reset;
+
+    // Reference data
+    logic [15:0] config_words [PASSES];
+    logic [23:0] planes [PASSES * POINTS * PLANE];
+    logic [31:0] predictor_words [POINTS];
+    logic [31:0] raw_words [PASSES * POINTS];
+    logic [31:0] field_words [PASSES * POINTS];
+    logic [31:0] stream_words [PASSES * POINTS];
+    logic [7:0]  outlier_counts [PASSES];
+    logic [31:0] validator_raw [VALIDATOR_FIELDS * POINTS];
+    logic [31:0] validator_field [VALIDATOR_FIELDS * POINTS];
+    logic [7:0]  validator_outliers [VALIDATOR_FIELDS];
+    logic [7:0]  log_table [64];
+
+    int errors = 0;
+    int checks = 0;
+    longint cycle = 0;
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+    end
+
+    // Units under test
+    logic        pass_start;
+    logic        pred_zero;
+    logic        pred_region;
+    logic        peak_pass_done;
+    logic [5:0]  planes_done;
+    logic [5:0]  planes_freed;
+    logic        plane_rd_req;
+    logic [7:0]  plane_rd_addr;
+    logic        plane_rd_gnt;
+    logic [31:0] plane_dout;
+
+    logic        val_start;
+    logic        dst_region;
+    logic        val_done;
+    logic        outlier;
+
+    logic        out_start;
+    logic        out_region;
+    logic        out_busy;
+    logic        out_done;
+    logic        vec_valid;
+    logic [31:0] vec_data;
+    logic        vec_last;
+    logic        vec_ready;
+
+    logic [3:0]       fm_req;
+    logic [3:0]       fm_we;
+    logic [3:0][7:0]  fm_addr;
+    logic [3:0][31:0] fm_wdata;
+    logic [3:0]       fm_gnt;
+    logic [31:0]      fm_rdata;
+    logic [3:0]       fm_rvalid;
+    logic             field_men;
+    logic             field_wen;
+    logic             field_ren;
+    logic [7:0]       field_addr;
+    logic [31:0]      field_din;
+    logic [31:0]      field_dout;
+
+    logic        plane_men;
+    logic        plane_wen;
+    logic        plane_ren;
+    logic [7:0]  plane_addr;
+    logic [31:0] plane_din;
+
+    kpiv_field_arbiter u_field_arbiter (
+        .clk       (clk),
+        .reset     (reset),
+        .req       (fm_req),
+        .we        (fm_we),
+        .addr      (fm_addr),
+        .wdata     (fm_wdata),
+        .gnt       (fm_gnt),
+        .rdata     (fm_rdata),
+        .rvalid    (fm_rvalid),
+        .sram_men  (field_men),
+        .sram_wen  (field_wen),
+        .sram_ren  (field_ren),
+        .sram_addr (field_addr),
+        .sram_din  (field_din),
+        .sram_dout (field_dout)
+    );
+
+    kpiv_sram_256x32 u_field_sram (
+        .clk  (clk),
+        .men  (field_men),
+        .wen  (field_wen),
+        .ren  (field_ren),
+        .addr (field_addr),
+        .din  (field_din),
+        .dout (field_dout)
+    );
+
+    kpiv_sram_256x32 u_plane_sram (
+        .clk  (clk),
+        .men  (plane_men),
+        .wen  (plane_wen),
+        .ren  (plane_ren),
+        .addr (plane_addr),
+        .din  (plane_din),
+        .dout (plane_dout)
+    );
+
+    kpiv_peak u_peak (
+        .clk           (clk),
+        .reset         (reset),
+        .pass_start    (pass_start),
+        .pred_zero     (pred_zero),
+        .pred_region   (pred_region),
+        .planes_done   (planes_done),
+        .planes_freed  (planes_freed),
+        .plane_rd_req  (plane_rd_req),
+        .plane_rd_addr (plane_rd_addr),
+        .plane_rd_gnt  (plane_rd_gnt),
+        .plane_dout    (plane_dout),
+        .fm_req        (fm_req[1]),
+        .fm_we         (fm_we[1]),
+        .fm_addr       (fm_addr[1]),
+        .fm_wdata      (fm_wdata[1]),
+        .fm_gnt        (fm_gnt[1]),
+        .fm_rdata      (fm_rdata),
+        .fm_rvalid     (fm_rvalid[1]),
+        .pass_done     (peak_pass_done)
+    );
+
+    kpiv_validator u_validator (
+        .clk        (clk),
+        .reset      (reset),
+        .start      (val_start),
+        .dst_region (dst_region),
+        .done       (val_done),
+        .outlier    (outlier),
+        .fm_req     (fm_req[0]),
+        .fm_we      (fm_we[0]),
+        .fm_addr    (fm_addr[0]),
+        .fm_wdata   (fm_wdata[0]),
+        .fm_gnt     (fm_gnt[0]),
+        .fm_rdata   (fm_rdata),
+        .fm_rvalid  (fm_rvalid[0])
+    );
+
+    kpiv_vector_out u_vector_out (
+        .clk         (clk),
+        .reset_early (reset_early),
+        .reset       (reset),
+        .start       (out_start),
+        .region      (out_region),
+        .busy        (out_busy),
+        .done        (out_done),
+        .fm_req      (fm_req[3]),
+        .fm_addr     (fm_addr[3]),
+        .fm_gnt      (fm_gnt[3]),
+        .fm_rdata    (fm_rdata),
+        .fm_rvalid   (fm_rvalid[3]),
+        .vec_valid   (vec_valid),
+        .vec_data    (vec_data),
+        .vec_last    (vec_last),
+        .vec_ready   (vec_ready)
+    );
+
+    assign fm_we[3] = 1'b0;
+    assign fm_wdata[3] = 32'd0;
+
+    // Log table against the model's
+    logic [5:0] rom_mantissa;
+    logic [7:0] rom_fraction;
+
+    kpiv_log_rom u_log_rom (
+        .mantissa (rom_mantissa),
+        .fraction (rom_fraction)
+    );
+
+    // Stand-in array: owns the plane buffer port, the peak unit reads in the gaps
+    logic        array_write = 1'b0;
+    logic [7:0]  array_addr = 8'd0;
+    logic [23:0] array_data = 24'd0;
+
+    assign plane_rd_gnt = plane_rd_req & ~array_write;
+    assign plane_men = array_write | plane_rd_req;
+    assign plane_wen = array_write;
+    assign plane_ren = ~array_write & plane_rd_req;
+    assign plane_addr = array_write ? array_addr : plane_rd_addr;
+    assign plane_din = {8'd0, array_data};
+
+    task automatic run_array(input int pass, input int gaps);
+        for (int k = 0; k < POINTS; k++) begin
+            while (k - int'(planes_freed) >= 3) begin
+                @(negedge clk);
+            end
+            for (int n = 0; n < PLANE; n++) begin
+                while (gaps > 0 && $urandom_range(3, 0) < gaps) begin
+                    @(negedge clk);
+                end
+                array_write = 1'b1;
+                array_addr = 8'((k % 3) * PLANE + n);
+                array_data = planes[(pass * POINTS + k) * PLANE + n];
+                @(negedge clk);
+                array_write = 1'b0;
+            end
+            planes_done = 6'(k + 1);
+        end
+    endtask
+
+    // Plane buffer protection: no write into a plane the peak unit still holds
+    always @(negedge clk) begin
+        if (array_write && planes_done - planes_freed >= 3) begin
+            $error("array writes a plane that is not free");
+            errors++;
+        end
+    end
+
+    // Test client on port 2, with a shadow of the field memory
+    logic        tb_req = 1'b0;
+    logic        tb_we = 1'b0;
+    logic [7:0]  tb_addr = 8'd0;
+    logic [31:0] tb_wdata = 32'd0;
+    logic [31:0] shadow [256];
+    logic        shadow_valid [256];
+    bit          noise_enable = 0;
+    bit          noise_idle = 1;
+
+    assign fm_req[2] = tb_req;
+    assign fm_we[2] = tb_we;
+    assign fm_addr[2] = tb_addr;
+    assign fm_wdata[2] = tb_wdata;
+
+    initial begin
+        for (int address = 0; address < 256; address++) begin
+            shadow_valid[address] = 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (field_men && field_wen) begin
+            shadow[field_addr] <= field_din;
+            shadow_valid[field_addr] <= 1'b1;
+        end
+    end
+
+    // One access, requested from a falling edge and held until granted
+    task automatic field_access(input bit write, input logic [7:0] address,
+                                input logic [31:0] data, output logic [31:0] value);
+        logic [31:0] expected;
+        logic        known;
+        @(negedge clk);
+        tb_req = 1'b1;
+        tb_we = write;
+        tb_addr = address;
+        tb_wdata = data;
+        #1;
+        while (!fm_gnt[2]) begin
+            @(negedge clk);
+            #1;
+        end
+        expected = shadow[address];
+        known = shadow_valid[address];
+        @(negedge clk);
+        tb_req = 1'b0;
+        #1;
+        if (fm_rvalid[2]) begin
+            $error("port 2 read data one cycle early");
+            errors++;
+        end
+        value = 32'd0;
+        if (!write) begin
+            @(negedge clk);
+            if (!fm_rvalid[2]) begin
+                $error("port 2 read data not valid two cycles after the grant");
+                errors++;
+            end
+            value = fm_rdata;
+            if (known && value !== expected) begin
+                $error("port 2 read of %02x gave %08x, memory holds %08x", address, value, expected);
+                errors++;
+            end
+        end
+    endtask
+
+    // Background reads on port 2 while the units run
+    initial begin
+        logic [31:0] value;
+        forever begin
+            @(negedge clk);
+            if (noise_enable && $urandom_range(3, 0) == 0) begin
+                noise_idle = 0;
+                field_access(1'b0, 8'($urandom_range(255, 0)), 32'd0, value);
+                noise_idle = 1;
+            end
+        end
+    end
+
+    task automatic quiet_port;
+        noise_enable = 0;
+        while (!noise_idle) begin
+            @(negedge clk);
+        end
+    endtask
+
+    task automatic check_words(input string what, input logic [7:0] base,
+                               input logic [31:0] expected [POINTS]);
+        logic [31:0] value;
+        int wrong;
+        wrong = 0;
+        for (int k = 0; k < POINTS; k++) begin
+            field_access(1'b0, base + 8'(k), 32'd0, value);
+            checks++;
+            if (value !== expected[k]) begin
+                if (wrong < 8) begin
+                    $error("%s word %0d: %08x, expected %08x", what, k, value, expected[k]);
+                end
+                wrong++;
+            end
+        end
+        errors += wrong;
+        $display("%s: %0d of %0d words match", what, POINTS - wrong, POINTS);
+    endtask
+
+    // Stream monitor
+    logic [31:0] stream_expect [POINTS];
+    int          beat = 0;
+    int          ready_percent = 100;
+    bit          held = 0;
+    logic [31:0] held_data;
+    logic        held_last;
+
+    bit reset_seen = 0;
+
+    always @(negedge clk) begin
+        reset_seen <= reset_early;
+    end
+
+    always @(negedge clk) begin
+        if (!reset_early) begin
+            if (held && (!vec_valid || vec_data !== held_data || vec_last !== held_last)) begin
+                $error("stream word changed while not accepted");
+                errors++;
+            end
+            vec_ready = ($urandom_range(99, 0) < ready_percent);
+            held = vec_valid && !vec_ready;
+            held_data = vec_data;
+            held_last = vec_last;
+            if (vec_valid && vec_ready) begin
+                checks++;
+                if (beat >= POINTS || vec_data !== stream_expect[beat]) begin
+                    $error("stream beat %0d: %08x, expected %08x", beat, vec_data,
+                           beat < POINTS ? stream_expect[beat] : 32'hx);
+                    errors++;
+                end
+                if (vec_last !== (beat == POINTS - 1)) begin
+                    $error("stream beat %0d: vec_last %b", beat, vec_last);
+                    errors++;
+                end
+                beat++;
+            end
+        end else begin
+            held = 0;
+            if (reset_seen && (vec_valid || vec_last)) begin
+                $error("stream active during reset");
+                errors++;
+            end
+        end
+    end
+
+    int outliers_seen = 0;
+    int refused_peak = 0;
+    int refused_stream = 0;
+    int refused_plane = 0;
+
+    always @(posedge clk) begin
+        if (fm_req[1] && !fm_gnt[1]) begin
+            refused_peak <= refused_peak + 1;
+        end
+        if (fm_req[3] && !fm_gnt[3]) begin
+            refused_stream <= refused_stream + 1;
+        end
+        if (plane_rd_req && !plane_rd_gnt) begin
+            refused_plane <= refused_plane + 1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (outlier) begin
+            outliers_seen <= outliers_seen + 1;
+        end
+    end
+
+    task automatic start_stream(input bit region, input logic [31:0] words [POINTS], input int percent);
+        stream_expect = words;
+        beat = 0;
+        ready_percent = percent;
+        @(negedge clk);
+        out_start = 1'b1;
+        out_region = region;
+        @(negedge clk);
+        out_start = 1'b0;
+        if (!out_busy) begin
+            $error("stream not busy after start");
+            errors++;
+        end
+    endtask
+
+    task automatic wait_stream(output longint cycles);
+        longint begin_cycle;
+        begin_cycle = cycle;
+        while (out_busy) begin
+            @(negedge clk);
+        end
+        cycles = cycle - begin_cycle;
+        if (beat != POINTS) begin
+            $error("stream ended after %0d beats", beat);
+            errors++;
+        end
+    endtask
+
+    // Validator runs during a peak pass take the field memory from the other
+    // clients; they write the pass's own destination, which is validated again later.
+    bit peak_running = 0;
+    bit contention_busy = 0;
+
+    task automatic contend_with_validator(input bit region);
+        contention_busy = 1;
+        for (int run = 0; run < 3; run++) begin
+            repeat ($urandom_range(2500, 100)) @(negedge clk);
+            if (peak_running) begin
+                val_start = 1'b1;
+                dst_region = region;
+                @(negedge clk);
+                val_start = 1'b0;
+                while (!val_done) begin
+                    @(negedge clk);
+                end
+            end
+        end
+        contention_busy = 0;
+    endtask
+
+    task automatic run_validator(input bit region, input string what,
+                                 input logic [31:0] expected [POINTS], input int outliers);
+        longint begin_cycle;
+        int      outliers_before;
+        outliers_before = outliers_seen;
+        @(negedge clk);
+        val_start = 1'b1;
+        dst_region = region;
+        begin_cycle = cycle;
+        @(negedge clk);
+        val_start = 1'b0;
+        while (!val_done) begin
+            @(negedge clk);
+        end
+        $display("%s: validator took %0d cycles", what, cycle - begin_cycle);
+        @(negedge clk);
+        checks++;
+        if (outliers_seen - outliers_before != outliers) begin
+            $error("%s: %0d outlier pulses, expected %0d", what, outliers_seen - outliers_before, outliers);
+            errors++;
+        end
+        check_words(what, region ? 8'h40 : 8'h00, expected);
+    endtask
+
+    initial begin
+        string       data;
+        logic [31:0] value;
+        logic [31:0] expected [POINTS];
+        longint      cycles;
+        longint      pass_begin;
+        longint      last_plane;
+
+        if (!$value$plusargs("data=%s", data)) begin
+            data = ".";
+        end
+        $readmemh({data, "/config.hex"}, config_words);
+        $readmemh({data, "/planes.hex"}, planes);
+        $readmemh({data, "/predictor.hex"}, predictor_words);
+        $readmemh({data, "/raw.hex"}, raw_words);
+        $readmemh({data, "/field.hex"}, field_words);
+        $readmemh({data, "/stream.hex"}, stream_words);
+        $readmemh({data, "/outliers.hex"}, outlier_counts);
+        $readmemh({data, "/val_raw.hex"}, validator_raw);
+        $readmemh({data, "/val_field.hex"}, validator_field);
+        $readmemh({data, "/val_outliers.hex"}, validator_outliers);
+        $readmemh({data, "/log_table.hex"}, log_table);
+        if ($isunknown(log_table[63]) || $isunknown(validator_outliers[VALIDATOR_FIELDS - 1])
+            || $isunknown(planes[PASSES * POINTS * PLANE - 1])) begin
+            $fatal(1, "reference data missing in %s", data);
+        end
+
+        pass_start = 1'b0;
+        pred_zero = 1'b0;
+        pred_region = 1'b0;
+        planes_done = 6'd0;
+        val_start = 1'b0;
+        dst_region = 1'b0;
+        out_start = 1'b0;
+        out_region = 1'b0;
+        vec_ready = 1'b0;
+        reset_early = 1'b1;
+        reset = 1'b1;
+        repeat (4) @(negedge clk);
+        reset = 1'b0;
+        reset_early = 1'b0;
+
+        // Log table
+        for (int m = 0; m < 64; m++) begin
+            rom_mantissa = 6'(m);
+            #1;
+            checks++;
+            if (rom_fraction !== log_table[m]) begin
+                $error("log table entry %0d: %0d, expected %0d", m, rom_fraction, log_table[m]);
+                errors++;
+            end
+        end
+
+        // Predictor of the first pass in region 1
+        for (int k = 0; k < POINTS; k++) begin
+            field_access(1'b1, 8'h40 + 8'(k), predictor_words[k], value);
+        end
+
+        for (int pass = 0; pass < PASSES; pass++) begin
+            logic zero;
+            logic source;
+            logic target;
+            int   gaps;
+            zero = config_words[pass][12];
+            source = config_words[pass][8];
+            target = config_words[pass][4];
+            gaps = int'(config_words[pass][3:0]);
+
+            @(negedge clk);
+            pass_start = 1'b1;
+            pred_zero = zero;
+            pred_region = source;
+            planes_done = 6'd0;
+            pass_begin = cycle;
+            @(negedge clk);
+            pass_start = 1'b0;
+            fork
+                run_array(pass, gaps);
+            join_none
+            if (pass > 0) begin
+                for (int k = 0; k < POINTS; k++) begin
+                    expected[k] = stream_words[(pass - 1) * POINTS + k];
+                end
+                start_stream(config_words[pass - 1][4], expected, 60);
+            end
+            noise_enable = 1;
+            peak_running = 1;
+            fork
+                contend_with_validator(target);
+            join_none
+            while (!peak_pass_done) begin
+                @(negedge clk);
+                if (planes_done == 6'd49 && last_plane < pass_begin) begin
+                    last_plane = cycle;
+                end
+            end
+            $display("pass %0d: peak unit done %0d cycles after the pass start, %0d after the last plane",
+                     pass, cycle - pass_begin, cycle - last_plane);
+            peak_running = 0;
+            quiet_port();
+            while (contention_busy) begin
+                @(negedge clk);
+            end
+            for (int k = 0; k < POINTS; k++) begin
+                expected[k] = raw_words[pass * POINTS + k];
+            end
+            check_words($sformatf("pass %0d raw field", pass), 8'h80, expected);
+
+            if (pass > 0) begin
+                wait_stream(cycles);
+                $display("pass %0d: stream of pass %0d done", pass, pass - 1);
+            end
+            for (int k = 0; k < POINTS; k++) begin
+                expected[k] = field_words[pass * POINTS + k];
+            end
+            run_validator(target, $sformatf("pass %0d validated field", pass), expected,
+                          int'(outlier_counts[pass]));
+        end
+
+        // Stream of the last pass at full rate
+        for (int k = 0; k < POINTS; k++) begin
+            expected[k] = stream_words[(PASSES - 1) * POINTS + k];
+        end
+        start_stream(config_words[PASSES - 1][4], expected, 100);
+        wait_stream(cycles);
+        $display("stream at full rate: 49 vectors in %0d cycles from start", cycles + 1);
+        checks++;
+        if (cycles > 55) begin
+            $error("stream too slow at full rate");
+            errors++;
+        end
+
+        // Validator alone on prepared raw fields
+        for (int field = 0; field < VALIDATOR_FIELDS; field++) begin
+            for (int k = 0; k < POINTS; k++) begin
+                field_access(1'b1, 8'h80 + 8'(k), validator_raw[field * POINTS + k], value);
+                expected[k] = validator_field[field * POINTS + k];
+            end
+            run_validator(field[0], $sformatf("validator field %0d", field), expected,
+                          int'(validator_outliers[field]));
+        end
+
+        // Core reset in the middle of a stream of the last field, then a whole stream
+        for (int k = 0; k < POINTS; k++) begin
+            expected[k] = {1'b0, 6'(k), validator_field[(VALIDATOR_FIELDS - 1) * POINTS + k][24:0]};
+        end
+        start_stream(1'b1, expected, 50);
+        while (beat < 20) begin
+            @(negedge clk);
+        end
+        reset_early = 1'b1;
+        @(negedge clk);
+        reset = 1'b1;
+        repeat (3) @(negedge clk);
+        reset = 1'b0;
+        reset_early = 1'b0;
+        checks++;
+        if (out_busy || vec_valid) begin
+            $error("stream still active after a core reset");
+            errors++;
+        end
+        repeat (5) @(negedge clk);
+        start_stream(1'b1, expected, 50);
+        wait_stream(cycles);
+        $display("stream after a core reset: %0d beats", beat);
+
+        repeat (10) @(negedge clk);
+        $display("requests held for a later cycle: peak %0d, stream %0d, plane reads %0d",
+                 refused_peak, refused_stream, refused_plane);
+        checks++;
+        if (refused_peak == 0 || refused_stream == 0 || refused_plane == 0) begin
+            $error("a held request was never exercised");
+            errors++;
+        end
+        if (errors == 0) begin
+            $display("PASS: %0d checks", checks);
+        end else begin
+            $display("FAIL: %0d errors in %0d checks", errors, checks);
+        end
+        $finish;
+    end
+
+    // Watchdog
+    initial begin
+        #20000000;
+        $fatal(1, "watchdog: the test did not finish");
+    end
+
+endmodule
