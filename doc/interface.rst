@@ -199,8 +199,9 @@ Pixel (x, y) of a frame, with x = 8w + i, is byte i of the word, in bits
 
 The port counts the beats of a pair. If the count is not exactly 1,024 at the
 beat with ``dma_last``, the pair is dropped: ``IRQ_STATUS.DMA_ERROR`` is set,
-the dropped count in ``PAIR_COUNT`` goes up by one, and the banks are free for
-the next pair at once. The port does not check that each address came exactly
+the dropped count in ``PAIR_COUNT`` goes up by one, and ``dma_ready`` stays
+high, so the banks are free for the next pair at once. The count saturates
+at 1,024, so an over-long pair cannot wrap round to a valid count. The port does not check that each address came exactly
 once: a pair with 1,024 beats in which one address is repeated and another
 missing is processed with whatever the missing word held before.
 
@@ -338,10 +339,20 @@ cause that raised it; a cycle with two causes counts in both. They wrap at
 on the stream. ``DMA_ERROR`` is set when a pair is dropped. ``COMMAND_LOST``
 is set when ``COMMAND`` is written while ``STATUS.CORE_RESET`` is 1.
 
-``BUSY`` is 1 from the start of a pair's first pass until its last
-validation is written; the stream of that pair may still be running when
-``BUSY`` falls. ``FIELD_VALID`` is 1 once a pair has finished its last pass,
-and 0 after a core reset. ``PASS`` is meaningful while ``BUSY`` is 1.
+``BUSY`` is 1 from the start of a pair's first pass until its stream has
+been started, so ``BUSY`` at 0 means that a new pair can start. The stream of
+that pair may still be running when ``BUSY`` falls. ``FIELD_VALID`` is 1 once
+a pair has finished its last pass, and 0 after a core reset. ``PASS`` reads 0
+while ``BUSY`` is 0.
+
+``COMMAND_LOST`` is set only by a write that carries ``CLEAR`` at 1. The
+core's reset state reaches the AXI side through a two-flop synchronizer, so
+``CORE_RESET`` rises up to two AXI cycles after the core's logic is reset and
+falls up to two AXI cycles after it is free again. A ``CLEAR`` written in the
+first of those cycles is taken and then wiped by the reset. One written while
+``CORE_RESET`` reads 1 is reported lost, even in the last two cycles after the
+core is free. ``irq`` belongs to the core, so it is low while the core is in
+reset.
 
 Processing
 ----------
@@ -373,6 +384,8 @@ Requests that meet
        first pass uses a zero field for both resampling and vector addition
    * - ``CLEAR`` while idle
      - pending until the next pair starts, with the same effect
+   * - ``CLEAR`` reaching the core at the edge where a pair starts
+     - taken by that pair, whose first pass uses a zero field
    * - a second ``CLEAR`` while one is pending
      - no further effect
    * - ``CTRL`` written while a pair is running

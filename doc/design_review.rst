@@ -1,0 +1,145 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked concrete cases through it. A second reading of the plan and the
+requirements added two cases (rows 17 and 18). Each row gives the failing
+case, its severity, the fix now in the design and the test or run that covers
+it. Bench runs are named by their plusargs (``test=stalls``), assertions by
+the module that holds them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 35 35
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1. With two or more passes the array froze at the pass barrier while it
+       still held window 48, so the validator never got its plane and the
+       first pair hung.
+     - serious
+     - A barrier makes the array idle, not stalled, and its pipeline drains.
+     - ``test=passes`` (one pair with two passes under a watchdog) and
+       ``test=workload``
+   * - 2. Checking "next window not finished" over the whole last sweep
+       stalled about 170 cycles of every vector; checking it only at the sweep
+       change let a late window through.
+     - serious
+     - Readiness per row, with a look-ahead of about 20 cycles before the
+       read that needs it.
+     - ``test=workload`` (cycles per vector, stall cycles by cause) and the
+       read-before-write assertion in ``kpiv_window_feed``
+   * - 3. The first window of a pass had no prefetched shadow row, so 45 of
+       144 products per lane row used stale pixels.
+     - serious
+     - A 16-cycle shadow fill before any sweep whose first row was not
+       prefetched.
+     - ``test=passes`` (bit-exact with 1, 2 and 4 passes) and the lane
+       alignment assertion in ``kpiv_corr_array``
+   * - 4. The stall froze lanes and chains only; the shadow copy strobe was
+       lost and the plane write port kept moving, so a sum was written twice.
+     - serious
+     - ``stall_q`` gates every array-side register, counters, strobes and the
+       plane write port included.
+     - ``test=stalls`` (stalls at every sweep offset, ``vec_ready`` low for
+       over 700 cycles) and the no-write, no-read assertion in
+       ``kpiv_corr_array`` and ``kpiv_window_feed``
+   * - 5. Replaying a read in flight needed a multiplexer in front of
+       ``bcast_word_q``, which has only about 1.2 ns after the SRAM output.
+     - serious
+     - ``stall_q`` gates the window buffers' read enables, the macro holds its
+       output, the resampler writes with the read enable low, and no holding
+       register is used.
+     - ``test=stalls`` (stalls starting in each of the eight phases of an A
+       word) and the broadcast path report (no logic cell between the SRAM
+       output and ``bcast_word_q``)
+   * - 6. An asynchronous AXI reset cleared the configuration while the core
+       latched it, and a core reset near an AXI edge split a command from its
+       status.
+     - serious
+     - Both resets are taken on their own clock's edges, each domain sees the
+       other's reset through a synchronizer, and no pair starts while the AXI
+       side is in reset.
+     - ``test=resets`` (``axi_rst_n`` in the ``dma_last`` cycle, each reset
+       alone in mid traffic with an access in the first cycle after it)
+   * - 7. A beat lost to a core reset left a tile with a missing word that was
+       processed as good, and a reset during the stream cut a field without
+       ``vec_last``.
+     - serious
+     - The DMA port counts beats and drops a pair whose count is not 1,024,
+       with a sticky error bit; the interface specification states what the
+       stream receiver sees.
+     - ``test=resets`` (core reset one cycle after beat 500, reset during
+       the stream) and ``test=dma``
+   * - 8. Every register-to-SRAM input fails hold at both corners, worst at
+       slow, and the plan budgeted hold at fast only.
+     - serious
+     - Hold is repaired at both corners with delay cells on every SRAM input,
+       including ``stall_q`` to the read enables.
+     - hold reports on every SRAM input pin at slow and fast after the clock
+       tree, and sign-off's hold items (next milestone)
+   * - 9. Four tile banks with their channels and 40 um halos did not fit the
+       southwest quadrant, which pushed the window buffers away from the
+       inner corner.
+     - serious
+     - The west leg is one macro column from the south edge.
+     - the floorplan check after macro placement and global-route overflow
+       in the bank channels
+   * - 10. Taking ``clk`` and ``axi_clk`` as aligned failed same-edge hold
+       between the domains at the fast corner.
+     - serious
+     - A source latency band of -0.3 to +0.6 ns on ``axi_clk``, both trees
+       balanced at both corners, hold repaired at fast, the band stated in the
+       integration notes.
+     - timing at slow and fast with the band, paths between the two clocks
+       (next milestone)
+   * - 11. One read per pixel needs 768 reads and 32 writes per vector on one
+       port.
+     - minor
+     - One read per word, four stages from the read port to ``product_q``.
+     - ``test=workload`` (throughput) and the broadcast path report
+   * - 12. An input-to-output path cannot meet the two budgets in one period.
+     - minor
+     - Every output is driven from a register.
+     - sign-off's timing of port paths (no path from an input port to an
+       output port)
+   * - 13. The far lanes are 1.9 to 2.5 mm from ``stall_q``, not 1.5 mm.
+     - minor
+     - Figure corrected, about 5.9 ns remain.
+     - the stall and broadcast path report of exit criterion 2
+   * - 14. A B region takes about 683 cycles, not 620, and the barrier about
+       28 cycles per vector, not 25.
+     - minor
+     - Figures corrected in the cycle budget.
+     - ``test=workload`` per-pass cycle breakdown
+   * - 15. A lane is about 550 cells, and clock gates and hold cells were not
+       counted.
+     - minor
+     - Estimate raised to about 34,000 cells.
+     - cell count by module at the first synthesis and after hold repair
+   * - 16. The block takes the whole 3% IR-drop budget.
+     - minor
+     - No change. The block is flat, 3% is the specification's figure for its
+       own drop from the TopMetal2 feed points, and the integration notes say
+       that the chip's grid adds its drop.
+     - sign-off's ir check with sources at the assumed TopMetal2 crossings
+       (next milestone)
+   * - 17. A clear written while a pair runs either zeroes a vector in flight
+       (window already deformed by the old field) or is lost when the pair
+       ends and sets the field valid again.
+     - serious
+     - The clear is held pending until the next pair starts, whose first
+       pass then uses a zero field for both resampling and vector addition.
+       The interface specification states this.
+     - ``test=regs`` with the ``clear`` case
+   * - 18. With plain synchronous resets a ready output is still high in the
+       first reset cycle, so a DMA beat or an AXI read is accepted while the
+       logic behind it is cleared.
+     - serious
+     - A reset synchronizer with an early stage clears the ready and valid
+       outputs and ``stall_q`` one cycle before the logic and releases them a
+       cycle after it.
+     - ``test=resets`` (a transfer offered at each edge around reset
+       assertion)

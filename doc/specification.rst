@@ -1,0 +1,417 @@
+Kakariki-PIV specification
+==========================
+
+Kakariki-PIV is the correlation engine of the flow camera SoC. For every pair
+of 64x64 tiles it measures the particle displacement at 49 grid points by
+multipass window-deformation PIV: it deforms 16x16 windows by the previous
+field, correlates them over a residual search of plus or minus 4 pixels, fits
+a Gaussian peak, validates the field with a normalized median test, and sends
+the final vectors out on a stream. It is hardened on IHP SG13G2 as one flat
+block, level ``kpiv`` with top module ``kpiv``, at 137.5 MHz, with about
+31,000 standard cells and eight SRAM macros.
+
+The ports, registers and reset behaviour are in the interface specification
+(doc/interface.rst). The arithmetic of a pass, which the reference model in
+model/ implements bit for bit, is in doc/arithmetic.rst. The chip-level
+requirements on clocks, supply and the abstract are in doc/integration.rst.
+
+Data flow
+---------
+
+::
+
+  DMA port -> tile banks (4 x 256x64) -> resampler A/B -> window buffers (2 x 256x64)
+                                             ^                  | A broadcast, B row feeds
+                                             |                  v
+  AXI4-Lite -> registers    field memory (256x32) <- validator <- peak <- plane buffer (256x32) <- 27 lanes
+                                             |
+                                             +-> vector stream
+
+The DMA writes the two frames of a pair, 1,024 words of eight pixels, into
+four tile banks. Even and odd rows of each frame sit in separate banks, so
+that both rows of a bilinear sample come out in one cycle. The sequencer then
+runs the configured number of passes (1 to 4, default 3).
+
+In every pass the three main stages overlap by one window. While the
+correlation array works on window k, the resampler deforms window k+1 into
+the other half of the window buffers and the peak unit fits the plane of
+window k-1. After the 49th raw vector of a pass the validator rewrites the
+whole field, and only then does the next pass start. At such a barrier the
+array has nothing to read, so it goes idle rather than stalling, and its
+pipeline drains into the plane buffer. After the last pass the output stage
+streams the 49 validated vectors.
+
+The tile banks are released as soon as the last pass has resampled its last
+window, so the DMA loads the next pair while the current one finishes its
+correlation, validation and stream.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - DMA port
+     - ``kpiv_dma_port``
+     - input registers, beat count, bank select by row parity, ``dma_ready``,
+       bank ownership (loading, full, in use)
+   * - Tile banks
+     - ``kpiv_sram_256x64`` x4
+     - frame A even and odd rows, frame B even and odd rows
+   * - Resampler
+     - ``kpiv_resampler``
+     - A and B channels, 5x5 field cache, field and pixel interpolation,
+       clamping, window writes with per-row progress
+   * - Window buffers
+     - ``kpiv_sram_256x64`` x2
+     - A windows (2 slots of 32 words), B regions (2 slots of 72 words)
+   * - Window feed
+     - ``kpiv_window_feed``
+     - four-stage A broadcast, B row feeds and shadow chains, sweep and
+       window sequencing, look-ahead for the stall
+   * - Correlation array
+     - ``kpiv_corr_array``, ``kpiv_corr_lane`` x27
+     - 8x8 products, 24-bit output-stationary sums, B shift chains, drain
+       into the plane buffer
+   * - Stall
+     - ``kpiv_stall``
+     - the single stall register ``stall_q``
+   * - Plane buffer
+     - ``kpiv_sram_256x32``
+     - three planes of 81 sums
+   * - Peak unit
+     - ``kpiv_peak``
+     - maximum search, logarithm table, Gaussian fit, divider, new vector
+   * - Validator
+     - ``kpiv_validator``
+     - normalized median test over the neighbours, replacement
+   * - Field memory
+     - ``kpiv_sram_256x32``, ``kpiv_field_arbiter``
+     - two validated field regions and the raw field of the running pass
+   * - Output stage
+     - ``kpiv_vector_out``
+     - reads the final field, 32-bit stream with ``vec_last``
+   * - Sequencer
+     - ``kpiv_sequencer``
+     - pairs, passes, predictor choice, barriers, clear
+   * - Registers
+     - ``kpiv_axi_regs``
+     - AXI4-Lite slave, configuration, status, interrupt, counters
+   * - Wrappers
+     - ``kpiv_clock_gate``, ``kpiv_reset_sync``
+     - kit scan clock gate, reset synchronizer with an early stage
+
+Memory map of the SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Words used
+     - Layout
+   * - Tile bank b (b = 0 A even, 1 A odd, 2 B even, 3 B odd)
+     - 256
+     - word {row[5:1], w}, pixel 8w+i in byte i
+   * - Window buffer A
+     - 64
+     - slot k mod 2 at 32 (k mod 2), word 2y + x/8
+   * - Window buffer B
+     - 144
+     - slot k mod 2 at 72 (k mod 2), word 3y + x/8
+   * - Plane buffer
+     - 243
+     - plane k mod 3 at 81 (k mod 3), word 9 (dy+4) + (dx+4), sum in bits 23:0
+   * - Field memory
+     - 147
+     - field 0 at 0x00, field 1 at 0x40, raw field at 0x80, word k holds
+       {REPLACED, V, U}
+
+Correlation array
+-----------------
+
+The array has ``LANES`` lanes, nine for each displacement row. With 27 lanes
+(three lane rows) a vector takes three sweeps. In sweep s, lane (r, c)
+computes the correlation point dx = c - 4, dy = 3s + r - 4. A sweep takes 256
+cycles, one A pixel of the window a cycle in raster order. The same A pixel
+is broadcast to every lane, and every lane multiplies it by its own B pixel
+and adds the product to its own 24-bit sum. The sums stay in the lanes for the
+whole sweep. This is the output-stationary dataflow of "Systolic Array
+Design: PE Architecture, Dataflow & Matrix Multiply" (section Dataflow
+Comparison), in which the partial sums stay in the processing elements and
+the operands move, as against the weight-stationary element of "Hardware
+Accelerators for Neural Networks" (section The basic PE). Here the A operand
+is broadcast rather than passed from lane to lane. A sum of 256
+products of two 8-bit pixels is at most 255 x 255 x 256, which fits 24 bits.
+
+The nine lanes of a lane row need nine neighbouring B pixels of one row,
+which a nine-stage shift chain moves one lane a cycle. At a window row
+change the whole row of nine changes, so each lane row also has a shadow
+chain that is loaded during the current row and copied into the active chain
+at the row boundary. A sweep whose first row could not be prefetched (the
+first window of a pass, or any sweep after the array was idle) starts with a
+16-cycle shadow fill.
+
+At the end of a sweep the sums move into the drain chain and are written into
+the plane buffer, one a cycle, during the next sweep.
+
+Broadcast
+~~~~~~~~~
+
+The A pixel passes four registers from the read port of window buffer A to
+the product register, with no timing exception and no further stage. A word
+is read once and its eight pixels leave the word register on eight
+consecutive cycles, so one read serves eight cycles. Reading every pixel
+separately would need 768 reads and 32 writes per vector on one port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Placed at
+   * - 0
+     - window buffer A samples the read address
+     - west leg, beside the inner corner
+   * - 1
+     - ``bcast_word_q``, 64 bits, no logic in front
+     - at the buffer's pin edge
+   * - 2
+     - ``bcast_pixel_q``, byte selected
+     - inner corner
+   * - 3
+     - ``bcast_leg_q``, one copy per lane row
+     - centre of each lane row
+   * - 4
+     - ``product_q`` in every lane
+     - lane
+
+The register at edge 1 takes no logic, not even a hold multiplexer, because
+the SRAM's clock-to-output is 5.23 ns at the slow corner (5.49 ns with the 5%
+derate), which leaves about 1.2 ns of the period. The copies at edge 3 are
+kept apart in synthesis.
+
+Stall
+~~~~~
+
+``kpiv_stall`` holds one register, ``stall_q``. In cycle n it samples three
+conditions: the resampler is behind (a window-buffer read is due within the
+look-ahead of the read issue and the shadow fill, about 20 cycles, and the
+row it needs is not yet written), the plane buffer has no free plane for the
+next drain, or a vector waits on the stream (``vec_valid`` high and
+``vec_ready`` low). Readiness is tracked per row, because the resampler
+writes rows in raster order.
+
+During cycle n+1 ``stall_q`` disables the clock gates of every register on the
+array side, so none of them changes at the end of that cycle. That covers the
+lanes, the B shift and shadow chains, the broadcast registers, the drain chain,
+the plane-buffer write port and every counter and strobe that sequences them.
+The same register gates the read enables of both window buffers, so no read
+is issued during a stall. The macro keeps its output until the next read, and
+the resampler writes with the read enable low, so a word read just before
+the stall is still on the output when ``bcast_word_q`` is clocked again. No
+holding register is needed. A unit that raises a stall condition keeps one
+entry of headroom, since one more update happens after the condition appears.
+
+Signals between the array side and the rest of the design are levels or
+counts, never one-cycle pulses, because a frozen register would repeat a
+pulse for as long as the stall lasts.
+
+Neither the broadcast nor the stall path is pipelined further, and neither
+carries a timing exception.
+
+Cycle budget
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cycles per vector per pass
+   * - three sweeps of 256
+     - 768
+   * - sweep changes and drain handover
+     - at most 8
+   * - first window of a pass (about 683), drain and peak of the last window
+       (about 150), validation (about 1,000), over 49 vectors
+     - about 37
+   * - DMA load of the first pair, over all vectors of the workload
+     - about 3
+   * - total
+     - about 816, against the specification's 870
+
+The resampler produces one B pixel a cycle when the two source rows come from
+the even and odd banks in the same cycle. A column pair that straddles a
+64-bit word costs one more read (about 72 per region), and the 5x5 field cache
+takes about 35 cycles to fill, so a B region takes about 683 cycles against
+the 768 of a vector.
+
+The testbench measures the figure from the ports alone. It prints
+``FIGURE cycles_per_vector N``, where N is the cycles from the first DMA beat
+of the workload to the last vector accepted, less the cycles with
+``vec_valid`` high and ``vec_ready`` low, divided by 49 times the passes
+times the pairs. The workload has three pairs of three passes, random gaps on
+the DMA port and random backpressure on the stream.
+
+Lane count
+~~~~~~~~~~
+
+``LANES`` is 27 or 18. A vector takes ceil(81 / LANES) sweeps of 256 cycles,
+so 18 lanes need five sweeps (1,280 cycles) and only 27 lanes meet the
+specification's 870 cycles. Both settings build and pass the testbench; 27 is
+the shipped setting.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - Period
+     - Notes
+   * - ``clk``
+     - core clock port
+     - 7.27 ns
+     - every unit but the AXI slave
+   * - ``axi_clk``
+     - AXI clock port
+     - 14.55 ns
+     - ``clk`` divided by two outside the block; a generated clock of
+       ``clk`` at its port in the constraints
+   * - ``rst_n``
+     - core reset, active low
+     -
+     - taken on ``clk`` edges through ``kpiv_reset_sync``
+   * - ``axi_rst_n``
+     - AXI reset, active low
+     -
+     - taken on ``axi_clk`` edges through ``kpiv_reset_sync``
+
+Every register uses a synchronous reset. The synchronizer gives two resets:
+``reset_early`` clears the ready and valid outputs and ``stall_q`` one cycle
+before ``reset`` clears the logic behind them, and stays on until the logic is
+free. So a port never takes a transfer while the logic behind it is in reset.
+Each domain sees the other's reset state through a two-flop synchronizer.
+
+The outside divider makes ``axi_clk`` lag ``clk`` at the ports by up to a
+flip-flop's delay. The constraints give ``axi_clk`` a source latency band of
+-0.3 to +0.6 ns against ``clk``, and both trees are balanced at both corners.
+
+The modes are ``func`` and ``shift`` (scan shift at 25 MHz, 40 ns). In
+``shift`` the test port holds ``test_mode`` and ``scan_en`` high, the clock
+gates pass the clock through their scan enable, and the reset synchronizers
+are bypassed so that the tester owns both resets. Every flip-flop is a scan
+flip-flop in one of eight chains. Seven chains hold the core domain and one
+holds the AXI domain, so no chain crosses a clock.
+
+Floorplan
+---------
+
+The outline is an L. Its notch, a quarter of the bounding box at the
+northeast corner, holds the image-sensor receiver with a 5 um keep-out, and no
+pin sits on the notch edges.
+
+::
+
+  +------------------------+
+  | lanes 0-8 (dy row 0)   |
+  |                        |      notch: sensor receiver
+  | window buffer B        |      (no cells, no wires, 5 um keep-out)
+  | pin channel: feed      |
+  | window buffer A        |
+  | tile banks B even/odd  +--------------------------------+
+  |  (resampler B between) | inner corner: pixel select,    |
+  | tile banks A even/odd  | stall, sequencer, leg regs     |
+  |  (resampler A between) | lanes 9-26 (dy rows 1, 2)      |
+  | DMA, AXI registers     | plane buffer, peak, validator  |
+  |                        | field memory, output stage     |
+  +---------------------------------------------------------+
+    west: DMA, AXI, clocks      south: stream, irq, test
+
+The west leg is one column of macros from the south edge. The tile banks come
+first, in two facing pairs around the channels that hold their resampler
+channels. The window buffers come next, facing each other across a pin
+channel that holds ``bcast_word_q`` and the B feed registers, with its east
+end at the inner corner, the point nearest to both legs. Lane row 0 fills the
+rest of the west leg to the north. Lane rows 1 and 2 fill the south leg, and
+the plane buffer, peak unit, validator, field memory and output stage sit
+near the south edge, where the stream leaves. SRAM pins are all on one long
+edge, and each faces its logic. Halos between stacked SRAMs are 40 um, since
+20 um failed global routing on this kit.
+
+Signals use Metal1 to Metal5. The power grid uses Metal5 and TopMetal1, and
+TopMetal2 belongs to the chip.
+
+Derived sizes
+~~~~~~~~~~~~~
+
+The six 256x64 macros are 784.48 x 118.78 um and the two 256x32 macros
+416.64 x 118.78 um, 0.658 mm2 together. With about 0.64 mm2 of cells, 53%
+utilization of the L needs 2.45 mm2, and since the L is three quarters of its
+bounding box, the box is about 1,800 um square with legs about 900 um wide. A
+256x64 macro lies along the west leg's width with about 115 um to spare.
+
+The outline is fixed at RTL freeze from the measured area.
+
+Power and clock tree
+--------------------
+
+Standard-cell rails are on Metal1, straps on Metal5 (horizontal) and
+TopMetal1 (vertical). The SRAMs' Metal4 supply pins are crossed by Metal5
+straps. The block's supply pins are its TopMetal1 straps. For IR drop the
+feed points are where the chip's TopMetal2 straps, assumed at a 150 um pitch,
+cross them, and the block's own static drop from those points is held to the
+specification's 3% per rail at the workload's power.
+
+``clk`` has one tree, balanced with the SRAM clock pins and every clock gate,
+with skew under 0.6 ns across the core domain. Leaf clusters have at most
+eight sinks, since the Liberty fanout limit of 8 binds clock nets too.
+``axi_clk`` has its own small tree, balanced to ``clk`` at both corners over
+the latency band.
+
+Timing budget at the slow corner
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - SRAM read to capture register
+     - 7.27 - 0.22 uncertainty - 5.49 clock-to-output - 0.34 setup, about
+       1.2 ns of wire and no logic
+   * - register to SRAM input, setup
+     - 7.27 - 0.22 - 0.95 setup, about 6.1 ns
+   * - register to SRAM input, hold
+     - 1.05 ns on data, 0.9 ns on address, 0.5 ns on the enables at slow
+       (0.41, 0.35 and 0.19 at fast), against a clock-to-output of 0.30 ns,
+       so every SRAM input needs delay cells, binding at the slow corner
+   * - broadcast edge 2 to 3
+     - up to 2.5 mm of buffered wire, about 0.8 ns
+   * - broadcast edge 3 to ``product_q``
+     - leg fan-out about 1 ns, then the 8x8 multiply, 3 to 4.5 ns
+   * - ``stall_q`` to the lane clock gates
+     - 1.9 to 2.5 mm of buffered wire and a fan-out tree, about 2 ns, with
+       the gate's clock arriving 0.3 to 0.6 ns early, so about 5.9 ns remain
+   * - ``stall_q`` to the window buffers' enables
+     - short, so it needs hold delay cells at both corners
+   * - ``vec_ready`` to ``stall_q``
+     - 7.27 - 3.6 - 0.22, about 3.4 ns
+   * - ``clk`` to ``axi_clk`` paths
+     - setup and hold over the latency band, hold repaired at the fast corner
+
+All figures are at 1.08 V and 125 C with 5% OCV. Hold is checked and
+repaired at the slow and the fast corner.
+
+Names used by sign-off
+----------------------
+
+The design has one level, ``kpiv``, so there is no hierarchy to time flat.
+The clocks are ``clk`` and ``axi_clk``, the modes ``func`` (first) and
+``shift``, and the port prefixes ``dma_``, ``s_axi_``, ``vec_``, ``irq``,
+``scan_`` and ``test_mode``. The locked limits use these names.
