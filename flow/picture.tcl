@@ -1,0 +1,17 @@
+# Picture of a layout from its DEF
+
+source flow/settings.tcl
+foreach lef [concat $tech_lef $cell_lef $macro_lefs] { read_lef $lef }
+read_def $::env(LAYOUT_DEF)
+
+# Cells, SRAMs and pins, without wires and the grid
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Misc/Instances/*" visible true
+gui::set_display_controls "Nets/*" visible false
+
+# The whole die, given as an area, since an offscreen window has no size yet
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDefUnits]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]
+save_image -area $area -width 1200 $::env(LAYOUT_PNG)

@@ -1,0 +1,38 @@
+# Placement and scan chains
+
+source flow/settings.tcl
+source flow/scan.tcl
+set_thread_count $threads
+
+read_views
+read_db $out/grid.odb
+read_constraints $func_sdc
+set_routing_layers -signal $signal_layers
+
+global_placement -timing_driven -density $place_density
+stitch_scan_chains $out/scan_chains.txt
+global_connect
+
+# Buffering for slew, capacitance, fan-out and long wires. The scan enable
+# and test mode are held by case analysis but still need their buffer trees.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+
+# Sizing and buffering of late paths, with ideal clocks
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+check_constrained
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 20 -format end
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $out/place_paths.txt
+
+write_db $out/place.odb
+write_def $out/place.def
+write_verilog $out/place.v

@@ -1,0 +1,161 @@
+# Flow settings by stage
+
+set design kpiv
+set threads 4
+set out $::env(FLOW_DIR)
+
+# Kit views, chosen in the make file
+set tech_lef $::env(TECH_LEF)
+set cell_lef $::env(CELL_LEF)
+set macro_lefs $::env(MACRO_LEFS)
+set slow_libs $::env(SLOW_LIBS)
+set sram_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set rc_settings $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set func_sdc constraints/kpiv_func.sdc
+
+# Floorplan
+# Cells and macros over the L-shaped core, the notch left out. Flip-flops are
+# counted as the scan flip-flops that replace them after the floorplan.
+set target_utilization 0.53
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+# Die edge to core in sites and rows, wider than the 5 um notch keep-out
+set margin_sites 21
+set margin_rows 3
+set notch_keepout 5.0
+# Cell keep-out around each SRAM on its three closed sides, and the least gap
+# between stacked SRAMs. 20 um failed global routing on this kit.
+set macro_halo 40.0
+# Gap kept free of cells along an SRAM's pin edge for pin access
+set pin_edge_gap 8.0
+# Channels between facing tile banks (resampler channels) and between the
+# window buffers (broadcast word and B feed registers)
+set bank_channel 120.0
+set window_channel 60.0
+# West leg from the south edge: A even, A odd, B even, B odd, window A, window B
+set west_column {
+    g_bank[0].u_sram.u_macro    up
+    g_bank[1].u_sram.u_macro    down
+    g_bank[2].u_sram.u_macro    up
+    g_bank[3].u_sram.u_macro    down
+    u_window_a.u_macro          up
+    u_window_b.u_macro          down
+}
+# South leg, east of the column's halo on the south edge: the plane buffer and
+# the field memory facing each other across the peak unit's channel
+set south_column {
+    u_plane_sram.u_macro        up
+    u_field_sram.u_macro        down
+}
+set memory_channel 100.0
+
+# Placement guides: the cells under each instance path stay inside the named
+# area, so that lane row 0 sits in the west leg next to window buffer B and
+# lane rows 1 and 2 in the south leg at the inner corner. The router closes a
+# guide's area to every other cell, repair buffers included, so an area is
+# sized for its own cells at the guide density (west_north grows north from
+# window buffer B, south_leg east from the SRAM column). The resampler
+# channels get no guide, since a closed channel would push the buffers of the
+# SRAM read nets out of it and cost the capture registers their 1.2 ns.
+set guide_density 0.60
+set guides {
+    u_array.g_row[0].           west_north
+    u_array.g_row[1].           south_leg
+    u_array.g_row[2].           south_leg
+}
+
+# Pins, in die order along each edge
+set west_pin_layer Metal3
+set south_pin_layer Metal2
+set west_pins {
+    dma_valid dma_addr dma_data dma_last dma_ready
+    clk rst_n axi_clk axi_rst_n
+    s_axi_awaddr s_axi_awvalid s_axi_awready s_axi_wdata s_axi_wstrb s_axi_wvalid s_axi_wready
+    s_axi_bresp s_axi_bvalid s_axi_bready
+    s_axi_araddr s_axi_arvalid s_axi_arready s_axi_rdata s_axi_rresp s_axi_rvalid s_axi_rready
+}
+set south_test_pins {test_mode scan_en scan_in scan_out}
+set south_stream_pins {vec_valid vec_data vec_last vec_ready irq}
+# Least pin pitch in routing tracks
+set pin_pitch_tracks 4
+
+# Power grid
+set rail_width 0.44
+set topmetal1_strap_width 2.2
+set topmetal1_strap_pitch 75.6
+set macro_strap_width 1.8
+set macro_strap_pitch 20.0
+
+# Routing
+set signal_layers Metal1-Metal5
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Placement
+set place_density 0.60
+
+# Scan: scan twins of the plain flip-flops, chains by clock
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set scan_enable_port scan_en
+set scan_chains {clk 7 axi_clk 1}
+# A synchronizer's first stage is followed in its chain by its own second
+# stage and never ends a chain, so the pair stays a clean synchronizer.
+set sync_first_patterns {*.sync_first_q$* *.first_q$*}
+
+# Views of the design in every stage
+proc read_views {} {
+    foreach lef [concat $::tech_lef $::cell_lef $::macro_lefs] { read_lef $lef }
+    foreach lib $::slow_libs { read_liberty $lib }
+    source $::rc_settings
+}
+
+# Constraints, where a name that matches nothing stops the flow
+proc strict_query {query args} {
+    set options {}
+    set patterns {}
+    for {set index 0} {$index < [llength $args]} {incr index} {
+        set word [lindex $args $index]
+        if {$word in {-filter -of_objects -hsc}} {
+            lappend options $word [lindex $args [incr index]]
+        } elseif {[string match -* $word]} {
+            lappend options $word
+        } else {
+            lappend patterns {*}$word
+        }
+    }
+    if {"-quiet" ni $options && "-of_objects" ni $options} {
+        foreach pattern $patterns {
+            if {![llength [::strict_$query {*}$options -quiet $pattern]]} { error "$query $pattern matches nothing" }
+        }
+    }
+    return [::strict_$query {*}$args]
+}
+
+proc read_constraints {sdc} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename $query ::strict_$query
+        interp alias {} $query {} strict_query $query
+    }
+    set failed [catch { read_sdc $sdc } message]
+    foreach query $queries {
+        interp alias {} $query {}
+        rename ::strict_$query $query
+    }
+    if {$failed} { error "$sdc: $message" }
+}
+
+# Every endpoint must be timed
+proc check_constrained {} {
+    with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
+    if {[regexp {unconstrained} $text]} {
+        puts $text
+        error "unconstrained endpoints"
+    }
+}
