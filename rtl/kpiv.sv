@@ -371,14 +371,10 @@ module kpiv #(
     logic [ROWS-1:0][7:0] lane_a_pixel;
     logic [ROWS-1:0][7:0] lane_b_main;
     logic [ROWS-1:0][7:0] lane_b_shadow;
-    logic                 lane_shadow_shift;
-    logic                 lane_chain_shift;
     logic                 lane_chain_copy;
-    logic                 lane_product_valid;
     logic                 lane_sum_first;
     logic                 lane_drain_load;
-    logic [2:0]           lane_sweep;
-    logic [1:0]           lane_plane;
+    logic [2:0]           lane_drain_sweep;
 
     kpiv_window_feed #(
         .LANES (LANES)
@@ -419,14 +415,10 @@ module kpiv #(
         .a_pixel        (lane_a_pixel),
         .b_main         (lane_b_main),
         .b_shadow       (lane_b_shadow),
-        .shadow_shift   (lane_shadow_shift),
-        .chain_shift    (lane_chain_shift),
         .chain_copy     (lane_chain_copy),
-        .product_valid  (lane_product_valid),
         .sum_first      (lane_sum_first),
         .drain_load     (lane_drain_load),
-        .sweep          (lane_sweep),
-        .plane          (lane_plane)
+        .drain_sweep    (lane_drain_sweep)
     );
 
     // Plane buffer, written by the array and read by the peak unit
@@ -453,14 +445,10 @@ module kpiv #(
         .a_pixel       (lane_a_pixel),
         .b_main        (lane_b_main),
         .b_shadow      (lane_b_shadow),
-        .shadow_shift  (lane_shadow_shift),
-        .chain_shift   (lane_chain_shift),
         .chain_copy    (lane_chain_copy),
-        .product_valid (lane_product_valid),
         .sum_first     (lane_sum_first),
         .drain_load    (lane_drain_load),
-        .sweep         (lane_sweep),
-        .plane         (lane_plane),
+        .drain_sweep   (lane_drain_sweep),
         .planes_done   (planes_done),
         .planes_freed  (planes_freed),
         .plane_full    (plane_full),

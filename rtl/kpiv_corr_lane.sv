@@ -1,0 +1,50 @@
+// Correlation lane: one displacement, an output-stationary 24-bit sum.
+//
+// The lane holds one stage of its lane row's B chain and shadow chain, the
+// product of the broadcast A pixel with its chain stage, the running sum and
+// one stage of the drain chain. Every register runs on the lane's own clock
+// gate, which the stall register closes.
+module kpiv_corr_lane (
+    input  logic        clk,
+    input  logic        scan_en,
+    input  logic        stall_q,
+    input  logic [7:0]  a_pixel,
+    input  logic [7:0]  chain_in,
+    input  logic [7:0]  shadow_in,
+    input  logic        chain_copy,
+    input  logic        sum_first,
+    input  logic        drain_load,
+    input  logic [23:0] drain_in,
+    output logic [7:0]  chain_out,
+    output logic [7:0]  shadow_out,
+    output logic [23:0] drain_out
+);
+
+    logic lane_clk;
+
+    kpiv_clock_gate u_lane_gate (
+        .clk         (clk),
+        .enable      (~stall_q),
+        .test_enable (scan_en),
+        .gated_clk   (lane_clk)
+    );
+
+    logic [7:0]  chain_q;
+    logic [7:0]  shadow_q;
+    logic [15:0] product_q;
+    logic [23:0] sum_q;
+    logic [23:0] drain_q;
+
+    always_ff @(posedge lane_clk) begin
+        chain_q <= chain_copy ? shadow_q : chain_in;
+        shadow_q <= shadow_in;
+        product_q <= a_pixel * chain_q;
+        sum_q <= sum_first ? 24'(product_q) : sum_q + 24'(product_q);
+        drain_q <= drain_load ? sum_q : drain_in;
+    end
+
+    assign chain_out = chain_q;
+    assign shadow_out = shadow_q;
+    assign drain_out = drain_q;
+
+endmodule
