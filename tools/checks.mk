@@ -1,0 +1,77 @@
+# Equivalence, scan shift and four-state checks on the flow's netlists.
+# Included before flow/flow.mk sets its variables, so every variable of the
+# flow is used only in recipes.
+
+.PHONY: eqcheck scan-shift xcheck
+
+# Simulation models: the kit's cells as a library, so that the behavioral
+# clock gate given as a source takes the place of the kit's, and the kit's
+# SRAM models
+KIT_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+KIT_SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CHECK_MODELS = tb/models/sg13g2_slgcp_1.v \
+    $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+    $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+    $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CHECK_CELLS = -v $(KIT_CELL_MODELS)/sg13g2_stdcell.v -v $(KIT_CELL_MODELS)/sg13g2_udp.v
+SIM = timeout 900 poppy sim --timescale 1ns/1ps -DFUNCTIONAL --seed 1 --threads $(THREADS) \
+    --build-threads $(THREADS) --cache $(FLOW_DIR)/poppy-cache
+
+# A run passes on exit 0 with its pass line last
+define sim_result
+	@tail -1 $(1) | grep -qx '$(2)' || (tail -30 $(1); echo "$(3) failed, see $(1)"; exit 1)
+	@echo "$(3) passed"
+endef
+
+# Equivalence of the placed, scan-stitched netlist with the RTL. The checker
+# refuses paths through a link and inputs in its own folder, so it runs in
+# the real folder with its inputs one folder below. In the netlist copy
+# scan_out becomes an internal wire, whose drivers nothing reads.
+EQCHECK_DIR = $(FLOW_DIR)/eqcheck
+
+eqcheck: place
+	@rm -rf $(EQCHECK_DIR)
+	@mkdir -p $(EQCHECK_DIR)/in $(EQCHECK_DIR)/out
+	gatesyn ref --top kpiv $(addprefix --lib ,$(realpath $(SLOW_LIBS))) --remove-port scan_out \
+	    --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) > $(EQCHECK_DIR)/ref.log 2>&1 \
+	    || (tail -20 $(EQCHECK_DIR)/ref.log; exit 1)
+	sed -e '/^ *scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;$$/ wire [7:0] scan_out;/' \
+	    $(FLOW_DIR)/place.v > $(EQCHECK_DIR)/in/place.v
+	@grep -qx ' wire \[7:0\] scan_out;' $(EQCHECK_DIR)/in/place.v && ! grep -q -e '^ *scan_out[,)]' -e 'output.*scan_out' \
+	    $(EQCHECK_DIR)/in/place.v || (echo "eqcheck: scan_out is still a port of the netlist copy"; exit 1)
+	sed -e "s|@LIBERTY@|$(foreach lib,$(realpath $(SLOW_LIBS)),'$(lib)',)|;s|,]|]|" \
+	    -e "s|@STAGES@|$(realpath $(FLOW_DIR)/synth/stages)|" -e "s|@THREADS@|$(THREADS)|" \
+	    tools/eqcheck/place.yaml > $(EQCHECK_DIR)/job.yaml
+	@cd $$(realpath $(EQCHECK_DIR)) && start=$$(date +%s); \
+	eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	grep 'Verdict' eqcheck.out; \
+	echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s, see $(EQCHECK_DIR)/eqcheck.out"; \
+	exit $$status
+
+# Scan shift through every chain of the placed netlist at 40 ns, with the
+# lengths of the stitching record
+SCAN_DIR = $(FLOW_DIR)/scan_shift
+
+scan-shift: place
+	@mkdir -p $(SCAN_DIR)
+	@test -s $(FLOW_DIR)/scan_chains.txt || (echo "scan-shift: no stitching record"; exit 1)
+	lengths=$$(awk '$$1 == "chain" { printf "+length%d=%d ", $$2, $$4 }' $(FLOW_DIR)/scan_chains.txt); \
+	$(SIM) -nospecify $(CHECK_MODELS) $(CHECK_CELLS) $(FLOW_DIR)/place.v tests/scan/scan_tb.sv \
+	    --top scan_tb $$lengths > $(SCAN_DIR)/sim.log 2>&1 \
+	    || (tail -30 $(SCAN_DIR)/sim.log; echo "scan-shift failed, see $(SCAN_DIR)/sim.log"; exit 1)
+	@grep '^scan:' $(SCAN_DIR)/sim.log
+	$(call sim_result,$(SCAN_DIR)/sim.log,SCAN PASS,scan-shift)
+
+# Control outputs after reset in four states, on the RTL and on the
+# synthesized netlist
+XCHECK_DIR = $(FLOW_DIR)/xcheck
+
+xcheck: synth
+	@mkdir -p $(XCHECK_DIR)
+	$(SIM) $(CHECK_MODELS) $(RTL_FILES) tests/xcheck/xcheck_tb.sv --top xcheck_tb > $(XCHECK_DIR)/rtl.log 2>&1 \
+	    || (tail -30 $(XCHECK_DIR)/rtl.log; echo "xcheck on the RTL failed, see $(XCHECK_DIR)/rtl.log"; exit 1)
+	$(call sim_result,$(XCHECK_DIR)/rtl.log,XCHECK PASS,xcheck on the RTL)
+	$(SIM) -nospecify $(CHECK_MODELS) $(CHECK_CELLS) $(FLOW_DIR)/synth/kpiv.v tests/xcheck/xcheck_tb.sv \
+	    --top xcheck_tb > $(XCHECK_DIR)/netlist.log 2>&1 \
+	    || (tail -30 $(XCHECK_DIR)/netlist.log; echo "xcheck on the netlist failed, see $(XCHECK_DIR)/netlist.log"; exit 1)
+	$(call sim_result,$(XCHECK_DIR)/netlist.log,XCHECK PASS,xcheck on the netlist)
