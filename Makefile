@@ -1,0 +1,69 @@
+# Kakariki-PIV: model, simulation, flow and sign-off
+
+.DEFAULT_GOAL := help
+
+include flow/flow.mk
+
+PYTHON ?= python3
+BENCH_TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
+DESIGN_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SIM_MODELS := tb/models/sg13g2_slgcp_1.v \
+    $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+    $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+    $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SIM_DIR := build/sim
+SIGNOFF_CI := build/signoff-ci
+
+.PHONY: help cases check-model lint sim ci-function ci-early ci-floorplan ci
+
+help:
+	@echo "make check-model   model tests and a check of tests/cases against a fresh generation"
+	@echo "make cases         regenerate tests/cases"
+	@echo "make lint          lint the RTL"
+	@echo "make sim           run every bench run in Verilator (TEST=workload for one)"
+	@echo "make synth | floorplan | grid | place | picture   flow stages"
+	@echo "make eqcheck | scan-shift | xcheck | check-floorplan   own checks on the flow's results"
+	@echo "make ci            what CI runs"
+
+# Reference model and cases
+cases:
+	$(PYTHON) model/make_cases.py --out tests/cases
+
+check-model:
+	$(PYTHON) model/test_model.py
+	@for case in tests/cases/*/; do $(PYTHON) model/kpiv_model.py --case $$case || exit 1; done
+	@rm -rf build/cases && mkdir -p build/cases
+	$(PYTHON) model/make_cases.py --out build/cases > build/cases/summary.txt
+	diff -r tests/cases build/cases --exclude=summary.txt
+	@echo "model: cases match a fresh generation"
+
+# RTL
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module kpiv $(SIM_MODELS) -DFUNCTIONAL $(DESIGN_FILES)
+
+# Testbench in Verilator, one build, every run of design.json
+$(SIM_DIR)/Vkpiv_tb: $(DESIGN_FILES) $(BENCH_FILES) $(SIM_MODELS) design.json
+	@mkdir -p $(SIM_DIR)
+	verilator --binary --timing -Wno-fatal -j 4 -DFUNCTIONAL --top-module kpiv_tb \
+	    --Mdir $(SIM_DIR)/obj -o ../Vkpiv_tb $(SIM_MODELS) $(DESIGN_FILES) $(BENCH_FILES) > $(SIM_DIR)/build.log 2>&1 \
+	    || (tail -20 $(SIM_DIR)/build.log; exit 1)
+
+sim: $(SIM_DIR)/Vkpiv_tb
+	@status=0; for run in $(if $(TEST),+test=$(TEST),$(BENCH_TESTS)); do \
+	    args=$$(echo $$run | tr ',' ' '); \
+	    $(SIM_DIR)/Vkpiv_tb $$args +period_ns=7.27 > $(SIM_DIR)/$$(echo $$run | tr -c 'a-z0-9_\n' '_').log 2>&1; \
+	    result=$$(tail -1 $(SIM_DIR)/$$(echo $$run | tr -c 'a-z0-9_\n' '_').log); \
+	    echo "sim $$run: $$result"; \
+	    [ "$$result" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
+
+# CI: the bench and the design description under sign-off
+ci-function:
+	signoff run signoff/kpiv.toml --only lock,design,bench --out $(SIGNOFF_CI)/function
+
+ci-early: $(FLOW_DIR)/place.def
+	signoff run signoff/kpiv.toml --early $(FLOW_DIR)/place.def --out $(SIGNOFF_CI)/early
+
+ci: check-model ci-function place ci-early
