@@ -16,13 +16,14 @@ SIM_MODELS := tb/models/sg13g2_slgcp_1.v \
 SIM_DIR := build/sim
 SIGNOFF_CI := build/signoff-ci
 
-.PHONY: help cases check-model lint sim ci-function ci-early ci-floorplan ci
+.PHONY: help cases check-model lint sim sim-lanes18 ci-function ci-early ci
 
 help:
 	@echo "make check-model   model tests and a check of tests/cases against a fresh generation"
 	@echo "make cases         regenerate tests/cases"
 	@echo "make lint          lint the RTL"
 	@echo "make sim           run every bench run in Verilator (TEST=workload for one)"
+	@echo "make sim-lanes18   the bench runs that apply to the 18-lane build"
 	@echo "make synth | floorplan | grid | place | picture   flow stages"
 	@echo "make eqcheck | scan-shift | xcheck | check-floorplan   own checks on the flow's results"
 	@echo "make ci            what CI runs"
@@ -54,16 +55,37 @@ sim: $(SIM_DIR)/Vkpiv_tb
 	@status=0; for run in $(if $(TEST),+test=$(TEST),$(BENCH_TESTS)); do \
 	    args=$$(echo $$run | tr ',' ' '); \
 	    $(SIM_DIR)/Vkpiv_tb $$args +period_ns=7.27 > $(SIM_DIR)/$$(echo $$run | tr -c 'a-z0-9_\n' '_').log 2>&1; \
-	    result=$$(tail -1 $(SIM_DIR)/$$(echo $$run | tr -c 'a-z0-9_\n' '_').log); \
+	    result=$$(grep -v '^- ' $(SIM_DIR)/$$(echo $$run | tr -c 'a-z0-9_\n' '_').log | tail -1); \
 	    echo "sim $$run: $$result"; \
 	    [ "$$result" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
 
 # CI: the bench and the design description under sign-off
 ci-function:
-	signoff run signoff/kpiv.toml --only lock,design,bench --out $(SIGNOFF_CI)/function
+	signoff run signoff/kpiv.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_CI)/function
 
 ci-early: $(FLOW_DIR)/place.def
 	signoff run signoff/kpiv.toml --early $(FLOW_DIR)/place.def --out $(SIGNOFF_CI)/early
 
 ci: check-model ci-function place ci-early
+
+# The 18-lane build: the same RTL with LANES set to 18 in a copy of the top
+# level. Its workload run exceeds the 870 cycles per vector, as five sweeps
+# need 1,280 cycles, so only the runs that do not measure throughput are made.
+SIM18_DIR := build/sim18
+
+$(SIM18_DIR)/Vkpiv_tb: $(DESIGN_FILES) $(BENCH_FILES) $(SIM_MODELS)
+	@mkdir -p $(SIM18_DIR)
+	sed -e 's/parameter int LANES = 27/parameter int LANES = 18/' rtl/kpiv.sv > $(SIM18_DIR)/kpiv.sv
+	@grep -q 'parameter int LANES = 18' $(SIM18_DIR)/kpiv.sv || (echo "sim18: LANES not found in rtl/kpiv.sv"; exit 1)
+	verilator --binary --timing -Wno-fatal -j 4 -DFUNCTIONAL --top-module kpiv_tb \
+	    --Mdir $(SIM18_DIR)/obj -o ../Vkpiv_tb $(SIM_MODELS) $(filter-out rtl/kpiv.sv,$(DESIGN_FILES)) \
+	    $(SIM18_DIR)/kpiv.sv $(BENCH_FILES) > $(SIM18_DIR)/build.log 2>&1 || (tail -20 $(SIM18_DIR)/build.log; exit 1)
+
+sim-lanes18: $(SIM18_DIR)/Vkpiv_tb
+	@status=0; for test in passes stalls edges; do \
+	    $(SIM18_DIR)/Vkpiv_tb +test=$$test +pass_cycles=70000 +period_ns=7.27 > $(SIM18_DIR)/$$test.log 2>&1; \
+	    result=$$(grep -v '^- ' $(SIM18_DIR)/$$test.log | tail -1); \
+	    echo "sim 18 lanes +test=$$test: $$result"; \
+	    [ "$$result" = "BENCH PASS" ] || status=1; \
+	done; exit $$status

@@ -34,7 +34,9 @@ module kpiv_tb;
     localparam int BEATS = 1024;
     localparam int VECTORS = 49;
     localparam int MAX_PAIRS = 16;
-    localparam int PASS_CYCLES = 49 * 870;
+    // Time limits count in passes at the specified 870 cycles per vector;
+    // +pass_cycles raises them for the 18-lane build.
+    int PASS_CYCLES = 49 * 870;
 
     localparam int READY_ALWAYS = 0;
     localparam int READY_RANDOM = 1;
@@ -1654,6 +1656,7 @@ module kpiv_tb;
         scan_in = 8'd0;
 
         void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("pass_cycles=%d", PASS_CYCLES));
         void'($value$plusargs("cases=%s", case_dir));
         if ($value$plusargs("seed=%d", seed))
             void'($urandom(seed));
