@@ -48,8 +48,10 @@ follows, like every other beat of a partly loaded tile.
 Core reset alone (``rst_n``)
   ``dma_ready`` and ``vec_valid`` go low. A partly written tile is discarded.
   A pair in progress is abandoned; a field that was being streamed stops
-  without ``vec_last`` and is not sent again. The predictor field becomes
-  invalid, so the next pair starts from a zero field. The sequencer, the
+  without ``vec_last`` and is not sent again. A complete tile that was waiting
+  to start is discarded too, and ``dma_ready`` rises after the reset for a new
+  pair. The predictor field becomes invalid and a pending clear is dropped, so
+  the next pair starts from a zero field. The sequencer, the
   core-side status bits (``PAIR_DONE``, ``DMA_ERROR``) and the counters are
   cleared. The AXI registers ``CTRL`` and ``IRQ_ENABLE`` keep their values.
   While the core is in reset, ``STATUS.CORE_RESET`` reads 1 and a write to
@@ -58,7 +60,8 @@ Core reset alone (``rst_n``)
 AXI reset alone (``axi_rst_n``)
   All AXI ready and valid outputs go low, an access in progress is abandoned
   without a response, and ``CTRL``, ``IRQ_ENABLE`` and
-  ``IRQ_STATUS.COMMAND_LOST`` return to their reset values. The core does not
+  ``IRQ_STATUS.COMMAND_LOST`` return to their reset values. A pending clear
+  and every core-side bit and count are kept. The core does not
   start a new pair while the AXI side is in reset. A pair already running
   finishes all its passes with the configuration it latched at its start, and
   its vectors are streamed. Since ``CTRL.ENABLE`` resets to 0, software must
@@ -331,11 +334,15 @@ word aligned; bits 1 and 0 of the address are ignored. Unlisted addresses read
      - cycles stalled because the vector stream was not ready
 
 The three stall counters count cycles of the single stall register by the
-cause that raised it; a cycle with two causes counts in both. They wrap at
+cause that raised it; a cycle with two causes counts in both. A cycle counts
+whenever its condition held, also while the array had no window to work on,
+so ``STALL_OUTPUT`` counts every cycle after one in which a vector waited on
+the stream. They wrap at
 2^32.
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` is set whose bit in
-``IRQ_ENABLE`` is set. ``PAIR_DONE`` is set when a pair's vector 48 is taken
+``IRQ_ENABLE`` is set. It is a core register and follows the status and enable
+bits one ``clk`` cycle later. ``PAIR_DONE`` is set when a pair's vector 48 is taken
 on the stream. ``DMA_ERROR`` is set when a pair is dropped. ``COMMAND_LOST``
 is set when ``COMMAND`` is written while ``STATUS.CORE_RESET`` is 1.
 
