@@ -261,8 +261,60 @@ Lane count
 
 ``LANES`` is 27 or 18. A vector takes ceil(81 / LANES) sweeps of 256 cycles,
 so 18 lanes need five sweeps (1,280 cycles) and only 27 lanes meet the
-specification's 870 cycles. Both settings build and pass the testbench; 27 is
-the shipped setting.
+specification's 870 cycles. Both settings build and pass the testbench (18
+lanes through ``make sim-lanes18``, at 1,313 cycles per vector per pass).
+
+The first synthesis at full size counted the cells below (slow corner,
+7.27 ns, registers kept by name, before scan flip-flops, the clock tree and
+hold cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - 27 lanes
+     - 18 lanes
+     - Plan's estimate
+   * - correlation array (lanes and drain)
+     - 15,735
+     - 10,022
+     - 15,000
+   * - resampler
+     - 12,926
+     - 12,667
+     - 7,500
+   * - validator
+     - 6,442
+     - 6,404
+     - 3,000
+   * - peak unit
+     - 2,495
+     - 2,436
+     - 2,500
+   * - window feed
+     - 1,976
+     - 1,529
+     - 1,500
+   * - registers
+     - 1,367
+     - 1,267
+     - 1,500
+   * - output stage, DMA port, sequencer, stall, arbiter and the rest
+     - 1,585
+     - 1,554
+     - 2,000
+   * - total
+     - 42,526
+     - 35,879
+     - about 34,000
+
+The 18-lane build comes nearer the planned 31,000 cells, but it misses the
+throughput target by half, so we ship 27 lanes. Both counts lie under the
+specification's ceiling of 62,000. The resampler is larger than planned
+because its two channels share one scan with a five-stage field pipeline and a
+5x5 cache of 12-bit pairs, and the validator because it ranks both components
+in one comparator network at five cycles per vector, which keeps the pass
+barrier short.
 
 Clocks, resets and modes
 ------------------------
