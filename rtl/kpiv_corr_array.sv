@@ -163,7 +163,8 @@ module kpiv_corr_array #(
     assign sram_din = {8'd0, drain_link[0]};
     assign plane_rd_gnt = plane_rd_req & ~write_enable;
 
-    always_ff @(posedge drain_clk) begin
+    // Checks run on the free clock, so they also see the stalled cycles
+    always_ff @(posedge clk) begin
         if (!reset) begin
             assert (!(stall_q && sram_wen))
                 else $error("plane write while stalled");

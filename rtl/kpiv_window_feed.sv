@@ -340,11 +340,11 @@ module kpiv_window_feed #(
     logic [7:0]           bcast_pixel_q;
     logic [ROWS-1:0][7:0] bcast_leg_q;
     logic [2:0]           real_delay_q;
-    logic [3:0]           a_select;
+    logic [2:0]           a_select;
     logic [7:0]           a_byte;
 
-    assign a_select = phase_q - SELECT_A;
-    assign a_byte = bcast_word_q[8*a_select[2:0] +: 8];
+    assign a_select = phase_q[2:0] - SELECT_A[2:0];
+    assign a_byte = bcast_word_q[8*a_select +: 8];
 
     always_ff @(posedge feed_clk) begin
         if (reset) begin
@@ -373,24 +373,24 @@ module kpiv_window_feed #(
     end
 
     // B word registers per lane row, each loaded through its own clock gate
-    logic [ROWS-1:0][63:0] shadow_word_q;
-    logic [ROWS-1:0][63:0] low_word_q;
-    logic [ROWS-1:0][63:0] high_word_q;
-    logic [3:0]            main_select;
-    logic [3:0]            shadow_select;
-    logic [ROWS-1:0][7:0]  b_main_q;
-    logic [ROWS-1:0][7:0]  b_shadow_q;
+    logic [3:0] main_select;
+    logic [3:0] shadow_select;
 
     assign main_select = phase_q - SELECT_MAIN;
     assign shadow_select = phase_q - SELECT_SHADOW;
 
     for (genvar row = 0; row < ROWS; row++) begin : g_row
-        logic shadow_clk;
-        logic low_clk;
-        logic high_clk;
-        logic shadow_load;
-        logic low_load;
-        logic high_load;
+        logic [63:0] shadow_word_q;
+        logic [63:0] low_word_q;
+        logic [63:0] high_word_q;
+        logic [7:0]  b_main_q;
+        logic [7:0]  b_shadow_q;
+        logic        shadow_clk;
+        logic        low_clk;
+        logic        high_clk;
+        logic        shadow_load;
+        logic        low_load;
+        logic        high_load;
 
         assign shadow_load = run & (phase_q == LOAD_SHADOW + 4'(row));
         assign low_load = run & (phase_q == LOAD_LOW + 4'(row));
@@ -418,35 +418,35 @@ module kpiv_window_feed #(
         );
 
         always_ff @(posedge shadow_clk) begin
-            shadow_word_q[row] <= b_capture_q;
+            shadow_word_q <= b_capture_q;
         end
 
         always_ff @(posedge low_clk) begin
-            low_word_q[row] <= b_capture_q;
+            low_word_q <= b_capture_q;
         end
 
         always_ff @(posedge high_clk) begin
-            high_word_q[row] <= b_capture_q;
+            high_word_q <= b_capture_q;
         end
 
         // Main: columns 8 to 15 from the low word, 16 to 23 from the high word.
         // Shadow: columns 0 to 7 from the shadow word, column 8 from the low word.
         always_ff @(posedge feed_clk) begin
             if (main_select[3]) begin
-                b_main_q[row] <= high_word_q[row][8*main_select[2:0] +: 8];
+                b_main_q <= high_word_q[8*main_select[2:0] +: 8];
             end else begin
-                b_main_q[row] <= low_word_q[row][8*main_select[2:0] +: 8];
+                b_main_q <= low_word_q[8*main_select[2:0] +: 8];
             end
             if (shadow_select[3]) begin
-                b_shadow_q[row] <= low_word_q[row][7:0];
+                b_shadow_q <= low_word_q[7:0];
             end else begin
-                b_shadow_q[row] <= shadow_word_q[row][8*shadow_select[2:0] +: 8];
+                b_shadow_q <= shadow_word_q[8*shadow_select[2:0] +: 8];
             end
         end
-    end
 
-    assign b_main = b_main_q;
-    assign b_shadow = b_shadow_q;
+        assign b_main[row] = b_main_q;
+        assign b_shadow[row] = b_shadow_q;
+    end
 
     // Lane strobes
     logic       last_row_done_q;
@@ -503,7 +503,8 @@ module kpiv_window_feed #(
     logic [ROWS-1:0]       check_shadow_ok_q;
     logic [3:0]            check_shadow_column;
 
-    assign check_shadow_column = phase_q - (SELECT_SHADOW + 4'd1);
+    // The nine shifts before the copy must bring columns 0 to 8
+    assign check_shadow_column = phase_q - (COPY_PHASE - 4'd9);
 
     always_ff @(posedge feed_clk) begin
         check_read_a_window_q <= window_q;
@@ -520,7 +521,7 @@ module kpiv_window_feed #(
         end
         check_a_word_q <= check_a_dout_q;
         check_pixel_valid_q <= real_delay_q[2];
-        check_pixel_q <= {check_a_word_q, a_select[2:0]};
+        check_pixel_q <= {check_a_word_q, a_select};
         check_leg_valid_q <= check_pixel_valid_q;
         check_leg_q <= check_pixel_q;
         check_leg_valid_delay_q <= {check_leg_valid_delay_q[0], check_leg_valid_q};
@@ -568,7 +569,8 @@ module kpiv_window_feed #(
     assign check_leg_y = check_leg_q[7:4];
     assign check_leg_x = check_leg_q[3:0];
 
-    always_ff @(posedge feed_clk) begin
+    // Checks run on the free clock, so they also see the stalled cycles
+    always_ff @(posedge clk) begin
         if (!reset) begin
             assert (!(stall_q && (wina_ren || winb_ren)))
                 else $error("window buffer read while stalled");
