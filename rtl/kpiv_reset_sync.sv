@@ -26,7 +26,10 @@ module kpiv_reset_sync (
 
     // Early stage asserts with the second flop and stays on while the
     // logic reset is on, so the ports open only after the logic is free.
-    assign reset_early = test_mode ? ~reset_n : (sync_second_q | logic_reset_q);
-    assign reset = test_mode ? ~reset_n : logic_reset_q;
+    // The test-mode term is ANDed in rather than selected by a multiplexer,
+    // so that holding test_mode low in functional mode cuts the path from
+    // the reset port around the flops for the timer.
+    assign reset_early = sync_second_q | logic_reset_q | (test_mode & ~reset_n);
+    assign reset = logic_reset_q | (test_mode & ~reset_n);
 
 endmodule

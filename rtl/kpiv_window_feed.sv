@@ -380,6 +380,8 @@ module kpiv_window_feed #(
     assign shadow_select = phase_q - SELECT_SHADOW;
 
     for (genvar row = 0; row < ROWS; row++) begin : g_row
+        logic [3:0]  main_select_q;
+        logic [3:0]  shadow_select_q;
         logic [63:0] shadow_word_q;
         logic [63:0] low_word_q;
         logic [63:0] high_word_q;
@@ -429,18 +431,31 @@ module kpiv_window_feed #(
             high_word_q <= b_capture_q;
         end
 
+        // Byte selects follow the phase counter one cycle ahead in registers
+        // of each lane row's own, which keeps the counter's decode and fan-out
+        // out of the 64-to-8 selects.
+        always_ff @(posedge feed_clk) begin
+            if (reset) begin
+                main_select_q <= 4'd0 - SELECT_MAIN;
+                shadow_select_q <= 4'd0 - SELECT_SHADOW;
+            end else begin
+                main_select_q <= phase_next - SELECT_MAIN;
+                shadow_select_q <= phase_next - SELECT_SHADOW;
+            end
+        end
+
         // Main: columns 8 to 15 from the low word, 16 to 23 from the high word.
         // Shadow: columns 0 to 7 from the shadow word, column 8 from the low word.
         always_ff @(posedge feed_clk) begin
-            if (main_select[3]) begin
-                b_main_q <= high_word_q[8*main_select[2:0] +: 8];
+            if (main_select_q[3]) begin
+                b_main_q <= high_word_q[8*main_select_q[2:0] +: 8];
             end else begin
-                b_main_q <= low_word_q[8*main_select[2:0] +: 8];
+                b_main_q <= low_word_q[8*main_select_q[2:0] +: 8];
             end
-            if (shadow_select[3]) begin
+            if (shadow_select_q[3]) begin
                 b_shadow_q <= low_word_q[7:0];
             end else begin
-                b_shadow_q <= shadow_word_q[8*shadow_select[2:0] +: 8];
+                b_shadow_q <= shadow_word_q[8*shadow_select_q[2:0] +: 8];
             end
         end
 
