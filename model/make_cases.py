@@ -209,6 +209,25 @@ def zero_peak(seed):
     return [pair], 1, [0], [flow]
 
 
+def straddle(seed):
+    # Flat and rising correlation planes peak at the search edge, so a frame A
+    # that is constant left of a mask edge and blank right of it, over a frame
+    # B rising along x, moves the field 4 pixels a pass, up left of the edge
+    # and down right of it. After the -1 pixel flow of the first pair and two
+    # pairs at each of the edges 30 and 42, the last pair samples B at about
+    # pixel 39.5 for every column from 32 to 48, and each such sample
+    # straddles two words.
+    rng = random.Random(seed)
+    ramp = [[4 * x for x in range(model.TILE)] for _ in range(model.TILE)]
+
+    def masked(edge):
+        return [[128 if x < edge else 0 for x in range(model.TILE)] for _ in range(model.TILE)], ramp
+
+    flow = uniform(-1.0, 0.0)
+    pairs = [particle_pair(rng, flow), masked(30), masked(30), masked(42), masked(42), particle_pair(rng, flow)]
+    return pairs, 1, [0] * 6, [flow] + [None] * 5
+
+
 # Conditions each case must meet, checked on its own outputs
 
 def edges_ok(outputs, stats, pairs, passes):
@@ -227,6 +246,24 @@ def workload_ok(outputs, stats, pairs, passes):
     return stats["outliers"] > 0 and stats["edge_peaks"] > 0
 
 
+# B samples of window k whose column pair straddles two words
+def straddled_b_samples(field, k):
+    gx, gy = model.grid_point(k)
+    count = 0
+    for y in range(model.REGION):
+        for x in range(model.REGION):
+            u, _ = model.field_at(field, gx - 12 + x, gy - 12 + y)
+            position = 32 * (gx - 12 + x) + u
+            whole = position >> 5
+            count += 0 <= whole < model.TILE - 1 and whole % 8 == 7 and position % 32 != 0
+    return count
+
+
+def straddle_ok(outputs, stats, pairs, passes):
+    predictor = outputs[-2][-1][1]
+    return max(straddled_b_samples(predictor, k) for k in range(model.POINTS)) >= 300
+
+
 def zero_peak_ok(outputs, stats, pairs, passes):
     return stats["zero_neighbour_fits"] > 0
 
@@ -239,6 +276,7 @@ CASES = {
     "edges": (edges, 5, edges_ok),
     "clear": (clear, 7, clear_ok),
     "zero_peak": (zero_peak, 9, zero_peak_ok),
+    "straddle": (straddle, 5, straddle_ok),
 }
 
 

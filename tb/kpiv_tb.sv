@@ -1169,18 +1169,20 @@ module kpiv_tb;
     // Register access, strobes, interrupts, CLEAR and ENABLE while running
     task automatic test_regs();
         int clear_first;
-        int zero_first;
+        int straddle_first;
         int clear_count;
-        int count;
+        int straddle_count;
         int passes;
         logic [31:0] value;
+        logic [31:0] resampler_before;
+        logic [31:0] plane;
         int start;
         logic [7:0] read_only [10] = '{REG_ID, REG_STATUS, REG_PAIR_COUNT, REG_OUTLIER_COUNT, REG_STALL_RESAMPLER,
                                        REG_STALL_PLANE, REG_STALL_OUTPUT, 8'h2C, 8'h80, 8'hFC};
 
         clear_first = load_case("clear", clear_count, passes);
-        zero_first = load_case("zero_peak", count, passes);
-        watchdog_cycles = cycle + 10 * PASS_CYCLES;
+        straddle_first = load_case("straddle", straddle_count, passes);
+        watchdog_cycles = cycle + 16 * PASS_CYCLES;
         ready_mode = READY_RANDOM;
         ready_percent = 85;
 
@@ -1311,11 +1313,14 @@ module kpiv_tb;
         wait_streamed(clear_count, 3 * PASS_CYCLES, "ENABLE cleared while running");
         expect_status(FIELD_VALID, STATUS_FLAGS, "after the clear case");
 
-        // CLEAR while idle with a valid field, then a pair that must wait
+        // CLEAR while idle with a valid field, then a pair that must wait.
+        // It is the first pair of the straddle case, whose field then grows
+        // over its pairs until the last one makes the resampler fall behind
+        // the array.
         request_clear();
         expect_status(FIELD_VALID | CLEAR_PENDING, STATUS_FLAGS, "CLEAR while idle");
         wait_dma_ready();
-        send_pair(zero_first);
+        send_pair(straddle_first);
         start = cycle;
         while (cycle - start < 3000) begin
             if (dma_ready !== 1'b0)
@@ -1325,12 +1330,25 @@ module kpiv_tb;
             @(posedge clk);
         end
         expect_status(FIELD_VALID | CLEAR_PENDING, STATUS_FLAGS, "pair waiting for ENABLE");
-        set_passes(1, 1'b1);
-        wait_streamed(clear_count + 1, 2 * PASS_CYCLES, "pair after ENABLE");
+        axi_read(REG_STALL_RESAMPLER, resampler_before);
+        set_passes(pair_passes[straddle_first], 1'b1);
+        for (int pair = straddle_first + 1; pair < straddle_first + straddle_count; pair++) begin
+            wait_dma_ready();
+            send_pair(pair);
+        end
+        wait_streamed(clear_count + straddle_count, (straddle_count + 1) * PASS_CYCLES, "straddle case after ENABLE");
         repeat (20)
             @(posedge clk);
-        check_model_registers("after the clear case");
+        check_model_registers("after the straddle case");
         expect_status(FIELD_VALID, STATUS_FLAGS, "after the last pair");
+
+        // Stalls on rows the resampler has not yet written
+        axi_read(REG_STALL_RESAMPLER, value);
+        axi_read(REG_STALL_PLANE, plane);
+        note($sformatf("straddle case: STALL_RESAMPLER %0d before, %0d after; STALL_PLANE %0d", resampler_before,
+                       value, plane));
+        if (value <= resampler_before)
+            fail($sformatf("straddle case: STALL_RESAMPLER stayed at %0d", value));
 
         // COMMAND while the core is in reset, and what a core reset clears
         axi_write(REG_IRQ_ENABLE, 32'h4);
