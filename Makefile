@@ -47,7 +47,7 @@ lint:
 # Testbench in Verilator, one build, every run of design.json
 $(SIM_DIR)/Vkpiv_tb: $(DESIGN_FILES) $(BENCH_FILES) $(SIM_MODELS) design.json
 	@mkdir -p $(SIM_DIR)
-	verilator --binary --timing -Wno-fatal -j 4 -DFUNCTIONAL --top-module kpiv_tb \
+	verilator --binary --timing --assert -Wno-fatal -j 4 -DFUNCTIONAL --top-module kpiv_tb \
 	    --Mdir $(SIM_DIR)/obj -o ../Vkpiv_tb $(SIM_MODELS) $(DESIGN_FILES) $(BENCH_FILES) > $(SIM_DIR)/build.log 2>&1 \
 	    || (tail -20 $(SIM_DIR)/build.log; exit 1)
 
@@ -78,7 +78,7 @@ $(SIM18_DIR)/Vkpiv_tb: $(DESIGN_FILES) $(BENCH_FILES) $(SIM_MODELS)
 	@mkdir -p $(SIM18_DIR)
 	sed -e 's/parameter int LANES = 27/parameter int LANES = 18/' rtl/kpiv.sv > $(SIM18_DIR)/kpiv.sv
 	@grep -q 'parameter int LANES = 18' $(SIM18_DIR)/kpiv.sv || (echo "sim18: LANES not found in rtl/kpiv.sv"; exit 1)
-	verilator --binary --timing -Wno-fatal -j 4 -DFUNCTIONAL --top-module kpiv_tb \
+	verilator --binary --timing --assert -Wno-fatal -j 4 -DFUNCTIONAL --top-module kpiv_tb \
 	    --Mdir $(SIM18_DIR)/obj -o ../Vkpiv_tb $(SIM_MODELS) $(filter-out rtl/kpiv.sv,$(DESIGN_FILES)) \
 	    $(SIM18_DIR)/kpiv.sv $(BENCH_FILES) > $(SIM18_DIR)/build.log 2>&1 || (tail -20 $(SIM18_DIR)/build.log; exit 1)
 
