@@ -2,7 +2,7 @@
 # Included before flow/flow.mk sets its variables, so every variable of the
 # flow is used only in recipes.
 
-.PHONY: eqcheck scan-shift xcheck
+.PHONY: equivalence scan-shift xcheck
 
 # Simulation models: the kit's cells as a library, so that the behavioral
 # clock gate given as a source takes the place of the kit's, and the kit's
@@ -29,7 +29,7 @@ endef
 # scan_out becomes an internal wire, whose drivers nothing reads.
 EQCHECK_DIR = $(FLOW_DIR)/eqcheck
 
-eqcheck: place
+equivalence: place
 	@rm -rf $(EQCHECK_DIR)
 	@mkdir -p $(EQCHECK_DIR)/in $(EQCHECK_DIR)/out
 	gatesyn ref --top kpiv $(addprefix --lib ,$(realpath $(SLOW_LIBS))) --remove-port scan_out \
