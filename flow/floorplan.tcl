@@ -70,7 +70,7 @@ foreach {path facing} $west_column {
 set south_leg [expr {$corner_y + $margin_y}]
 set west_leg [snap $south_leg $site_width]
 lassign [macro_size [find_macro u_window_a.u_macro]] column_width
-puts [format "floorplan: south leg %.2f um (SRAM column to the window channel), west leg %.2f um, west strip %.2f um" \
+puts [format "floorplan: south leg %.2f um (SRAM column to the window channel), west leg %.2f um, %.2f um of it beside the SRAM column" \
     $south_leg $west_leg [expr {$west_leg - 2 * $margin_x - $column_width}]]
 
 # Square bounding box whose L core holds the area
@@ -98,13 +98,16 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-# SRAMs: the west column flush with the leg's inner edge, the plane buffer
-# and field memory east of it on the south edge, all pins facing the logic
-set column_x [expr {floor(($west_leg - $margin_x - $column_width) / $site_width) * $site_width}]
+# SRAMs: the west column set back from the leg's inner edge by the passage,
+# the plane buffer and field memory east of it on the south edge, all pins
+# facing the logic
+set column_x [expr {floor(($west_leg - $margin_x - $column_width - $east_passage) / $site_width) * $site_width}]
+puts [format "floorplan: SRAM column from x = %.2f um, %.2f um strip to its west, %.2f um passage to its east" \
+    $column_x [expr {$column_x - $margin_x}] [expr {$west_leg - $margin_x - $column_x - $column_width}]]
 foreach {inst y orient} $placements {
     place_macro -macro_name [$inst getName] -location [list $column_x $y] -orientation $orient -exact
 }
-set x [expr {$column_x + [snap [expr {$column_width + $macro_halo}] $site_width]}]
+set x [expr {$column_x + [snap [expr {$column_width + $memory_gap}] $site_width]}]
 set y $margin_y
 foreach {path facing} $south_column {
     set inst [find_macro $path]
@@ -204,46 +207,6 @@ foreach inst $macros {
 
 swap_scan_flops
 
-# Placement guides, after the scan swap, which makes the flip-flops anew
-proc box_of {path} { [find_macro $path] getBBox }
-set areas [dict create \
-    west_north [list up [$core_box xMin] [expr {[[box_of u_window_b.u_macro] yMax] + $halo}] $inner_x [$core_box yMax]] \
-    south_leg [list right [expr {[[box_of u_window_a.u_macro] xMax] + $halo}] [expr {[[box_of u_field_sram.u_macro] yMax] + $halo}] \
-        [$core_box xMax] $inner_y]]
-set members {}
-foreach {prefix area} $guides {
-    set count 0
-    foreach inst [$block getInsts] {
-        if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0} {
-            dict lappend members $area $inst
-            incr count
-        }
-    }
-    if {!$count} { error "guides: no cell under $prefix" }
-}
-dict for {area insts} $members {
-    set need 0.0
-    foreach inst $insts {
-        set master [$inst getMaster]
-        set need [expr {$need + double([$master getWidth]) * [$master getHeight] / $guide_density}]
-    }
-    lassign [dict get $areas $area] grow low_x low_y high_x high_y
-    if {$grow eq "up"} {
-        set high_y [expr {min($high_y, $low_y + round($need / ($high_x - $low_x) / $row_height / $dbu) * round($row_height * $dbu))}]
-    } else {
-        set high_x [expr {min($high_x, $low_x + round($need / ($high_y - $low_y) / $site_width / $dbu) * round($site_width * $dbu))}]
-    }
-    set share [expr {$need / (double($high_x - $low_x) * ($high_y - $low_y))}]
-    puts [format "guides: %d cells in %s, %.0f x %.0f um, %.0f%% of the guide density" [llength $insts] $area \
-        [expr {($high_x - $low_x) / double($dbu)}] [expr {($high_y - $low_y) / double($dbu)}] [expr {100 * $share}]]
-    if {$share > 1.25} { error "guides: $area is too small for its cells" }
-    set region [odb::dbRegion_create $block $area]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $low_x $low_y $high_x $high_y
-    set group [odb::dbGroup_create $region $area]
-    foreach inst $insts { $group addInst $inst }
-}
-
 # SRAM capture registers in two rows along the pin edge, each in front of its
 # pin, since an SRAM read leaves about 1.2 ns for the wire to its register
 set site_dbu [expr {round($site_width * $dbu)}]
@@ -286,6 +249,56 @@ foreach macro $macros {
     }
     puts "capture: [llength $captures] registers at the pins of [$macro getName]"
 }
+
+# Placement guides, after the scan swap, which makes the flip-flops anew.
+# Capture registers stay at their SRAM's pins.
+proc box_of {path} { [find_macro $path] getBBox }
+set areas [dict create \
+    west_north [list up [$core_box xMin] [expr {[[box_of u_window_b.u_macro] yMax] + $halo}] $inner_x [$core_box yMax]] \
+    north_far [list up [$core_box xMin] above $inner_x [$core_box yMax]] \
+    south_leg [list right [expr {[[box_of u_window_a.u_macro] xMax] + $halo}] [expr {[[box_of u_field_sram.u_macro] yMax] + $halo}] \
+        [$core_box xMax] $inner_y]]
+set members {}
+foreach {prefix area} $guides {
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "FIRM" && [string first $prefix [string map {\\ {}} [$inst getName]]] == 0} {
+            dict lappend members $area $inst
+            incr count
+        }
+    }
+    if {!$count} { error "guides: no cell under $prefix" }
+}
+dict for {area insts} $members {
+    set need 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set need [expr {$need + double([$master getWidth]) * [$master getHeight] / $guide_density}]
+    }
+    lassign [dict get $areas $area] grow low_x low_y high_x high_y
+    if {$low_y eq "above"} { set low_y $guide_top }
+    if {$grow eq "up"} {
+        set high_y [expr {min($high_y, $low_y + round($need / ($high_x - $low_x) / $row_height / $dbu) * round($row_height * $dbu))}]
+        set guide_top $high_y
+    } else {
+        set high_x [expr {min($high_x, $low_x + round($need / ($high_y - $low_y) / $site_width / $dbu) * round($site_width * $dbu))}]
+    }
+    set share [expr {$need / (double($high_x - $low_x) * ($high_y - $low_y))}]
+    puts [format "guides: %d cells in %s, %.0f x %.0f um, %.0f%% of the guide density" [llength $insts] $area \
+        [expr {($high_x - $low_x) / double($dbu)}] [expr {($high_y - $low_y) / double($dbu)}] [expr {100 * $share}]]
+    if {$share > 1.25} { error "guides: $area is too small for its cells" }
+    set region [odb::dbRegion_create $block $area]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $low_x $low_y $high_x $high_y
+    set group [odb::dbGroup_create $region $area]
+    foreach inst $insts { $group addInst $inst }
+}
+
+# The rest of the west leg north of the guides, soft, so that the clock tree
+# and repair buffers of the guided cells may still stand in it
+set blockage [odb::dbBlockage_create $block [$core_box xMin] $guide_top $inner_x [$core_box yMax]]
+$blockage setSoft
+puts [format "guides: soft blockage north of %.0f um" [expr {$guide_top / double($dbu)}]]
 
 write_db $out/floorplan.odb
 write_def $out/floorplan.def

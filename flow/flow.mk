@@ -1,10 +1,11 @@
-# Physical design flow, from RTL to the placed block
+# Physical design flow, from RTL to the routed block and its hand-off views
 
 include tools/tools.mk
 
 FLOW_DIR ?= build/kpiv
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 THREADS := 4
 
 # Fill, decap, antenna and bus-hold cells, clock gates (instantiated only),
@@ -23,17 +24,59 @@ CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 MACRO_LEFS := $(foreach sram,$(SRAMS),$(call view,lef/$(sram).lef))
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(foreach sram,$(SRAMS),$(call view,lib/$(sram)_slow_1p08V_125C.lib))
+FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(foreach sram,$(SRAMS),$(call view,lib/$(sram)_fast_1p32V_m55C.lib))
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+MACRO_GDS := $(foreach sram,$(SRAMS),$(call view,gds/$(sram).gds))
+KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS)
+# GDS merge, where the SRAMs' bit-cell kit has layout-free cells
+GDS_MERGE := $(FLOW_HOME)/util/def2stream.py
+SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 FLOW_SCRIPTS := flow/settings.tcl flow/scan.tcl
 
-export FLOW_DIR THREADS DONT_USE_CELLS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS
+export FLOW_DIR THREADS DONT_USE_CELLS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS
 
-.PHONY: synth floorplan grid place picture check-floorplan early flow-clean
+.PHONY: synth floorplan grid place cts route repair final gds picture views eco signoff \
+    check-floorplan early flow-clean FORCE
 
 synth: $(FLOW_DIR)/synth/kpiv.v $(FLOW_DIR)/synth/cell_count.txt
 floorplan: $(FLOW_DIR)/floorplan.odb
 grid: $(FLOW_DIR)/grid.odb
 place: $(FLOW_DIR)/place.def
-picture: $(FLOW_DIR)/place.png
+cts: $(FLOW_DIR)/cts.odb
+route: $(FLOW_DIR)/route.odb
+repair: $(FLOW_DIR)/repair.odb
+final: $(FLOW_DIR)/final.def
+gds: $(FLOW_DIR)/final.gds
+picture: $(FLOW_DIR)/place.png $(FLOW_DIR)/final.png
+eco: $(FLOW_DIR)/eco.def
+
+# Content stamps. The checkout is laid anew with new dates while build/
+# stays, so a stage depends on a list of its inputs' hashes and settings,
+# which is rewritten only when it differs.
+STAMPS := $(FLOW_DIR)/stamps
+define stamp
+$(STAMPS)/$(1): FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new && printf '%s\n' $(foreach value,$(3),'$(value)') >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
+endef
+FORCE:
+
+$(eval $(call stamp,synth,$(RTL_FILES) constraints/kpiv_func.sdc tools/synth.tcl tools/tools.mk $(KIT_VIEWS),\
+    $(TOOL_VERSIONS) $(RTL_FILES) $(DONT_USE_CELLS) threads=$(THREADS)))
+$(eval $(call stamp,floorplan,flow/floorplan.tcl $(FLOW_SCRIPTS) constraints/kpiv_func.sdc $(KIT_VIEWS),$(TOOL_VERSIONS)))
+$(eval $(call stamp,grid,flow/grid.tcl $(FLOW_SCRIPTS),$(TOOL_VERSIONS)))
+$(eval $(call stamp,place,flow/place.tcl $(FLOW_SCRIPTS) constraints/kpiv_func.sdc,$(TOOL_VERSIONS)))
+$(eval $(call stamp,cts,flow/cts.tcl flow/clock.tcl $(FLOW_SCRIPTS) constraints/kpiv_func.sdc,$(TOOL_VERSIONS)))
+$(eval $(call stamp,route,flow/route.tcl $(FLOW_SCRIPTS) constraints/kpiv_func.sdc,$(TOOL_VERSIONS)))
+$(eval $(call stamp,extract,flow/extract.tcl $(FLOW_SCRIPTS),$(TOOL_VERSIONS)))
+$(eval $(call stamp,repair,flow/eco.tcl $(FLOW_SCRIPTS) constraints/kpiv_func.sdc,$(TOOL_VERSIONS)))
+$(eval $(call stamp,final,flow/final.tcl $(FLOW_SCRIPTS) constraints/kpiv_func.sdc,$(TOOL_VERSIONS)))
+$(eval $(call stamp,gds,$(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map $(GDS_MERGE) $(CELL_GDS) $(MACRO_GDS),$(KLAYOUT)))
+$(eval $(call stamp,picture,flow/picture.tcl,$(OPENROAD)))
+$(eval $(call stamp,views,flow/views.tcl $(FLOW_SCRIPTS) constraints/kpiv_func.sdc constraints/kpiv_shift.sdc,$(TOOL_VERSIONS)))
+$(eval $(call stamp,eco,flow/eco.tcl $(FLOW_SCRIPTS) constraints/kpiv_func.sdc,$(TOOL_VERSIONS)))
 
 # A stage that fails leaves its log and no result
 define run_stage
@@ -48,7 +91,7 @@ define run_stage
 endef
 
 # 1. Synthesis
-$(FLOW_DIR)/synth/kpiv.v: $(RTL_FILES) constraints/kpiv_func.sdc tools/synth.tcl
+$(FLOW_DIR)/synth/kpiv.v: $(STAMPS)/synth
 	$(call run_stage,synth,SYNTH_DIR=$(FLOW_DIR)/synth RTL_FILES="$(RTL_FILES)" SDC_FILE=constraints/kpiv_func.sdc $(SYNTH))
 
 $(FLOW_DIR)/synth/cell_count.txt: $(FLOW_DIR)/synth/kpiv.v flow/cell_count.py
@@ -56,21 +99,83 @@ $(FLOW_DIR)/synth/cell_count.txt: $(FLOW_DIR)/synth/kpiv.v flow/cell_count.py
 	@cat $@
 
 # 2. Floorplan, SRAMs, pins and scan flip-flops
-$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth/kpiv.v flow/floorplan.tcl $(FLOW_SCRIPTS) constraints/kpiv_func.sdc
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth/kpiv.v $(STAMPS)/floorplan
 	$(call run_stage,floorplan,SYNTH_NETLIST=$< $(PNR) flow/floorplan.tcl)
 
 # 3. Power grid
-$(FLOW_DIR)/grid.odb: $(FLOW_DIR)/floorplan.odb flow/grid.tcl $(FLOW_SCRIPTS)
+$(FLOW_DIR)/grid.odb: $(FLOW_DIR)/floorplan.odb $(STAMPS)/grid
 	$(call run_stage,grid,$(PNR) flow/grid.tcl)
 
 # 4. Placement and scan chains
-$(FLOW_DIR)/place.def: $(FLOW_DIR)/grid.odb flow/place.tcl $(FLOW_SCRIPTS) constraints/kpiv_func.sdc
+$(FLOW_DIR)/place.def: $(FLOW_DIR)/grid.odb $(STAMPS)/place
 	$(call run_stage,place,$(PNR) flow/place.tcl)
 
-# 5. Picture of the placed block
-$(FLOW_DIR)/place.png: $(FLOW_DIR)/place.def flow/picture.tcl
-	$(call run_stage,picture,QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$(abspath $@) $(OPENROAD) -gui -exit flow/picture.tcl)
+# 5. Clock trees and timing repair at both corners
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.def $(STAMPS)/cts
+	$(call run_stage,cts,$(PNR) flow/cts.tcl)
+
+# 6. Global routing, antennas, fill and detailed routing
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/cts.odb $(STAMPS)/route
+	$(call run_stage,route,$(PNR) flow/route.tcl)
+
+# 7. Repair on the extracted wires, with an incremental route, then the final
+# database, DEF and netlist, and extracted timing at both corners
+$(FLOW_DIR)/route.spef: $(FLOW_DIR)/route.odb $(STAMPS)/extract
+	$(call run_stage,extract,$(PNR) flow/extract.tcl)
+
+$(FLOW_DIR)/repair.odb: $(FLOW_DIR)/route.spef $(STAMPS)/repair
+	$(call run_stage,repair,REPAIR_FROM=route REPAIR_TO=repair $(PNR) flow/eco.tcl)
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/repair.odb $(STAMPS)/final
+	$(call run_stage,final,$(PNR) flow/final.tcl)
+
+# 8. GDS: the routed DEF merged with the cells' and SRAMs' layouts. The
+# technology file gets the LEFs by full path, since KLayout looks for them
+# from the DEF's folder.
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(STAMPS)/gds
+	@sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),<lef-files>$(lef)</lef-files>)|' \
+	    -e 's|<map-file>.*</map-file>|<map-file>$(PLATFORM_DIR)/sg13g2.map</map-file>|' \
+	    $(PLATFORM_DIR)/sg13g2.lyt > $(FLOW_DIR)/klayout.lyt
+	$(call run_stage,gds,GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' $(KLAYOUT) -zz -rd design_name=kpiv \
+	    -rd in_def=$< -rd in_files="$(CELL_GDS) $(MACRO_GDS)" -rd seal_file= -rd out_file=$@ \
+	    -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map= -r $(GDS_MERGE))
+	@test -s $@ || (echo "flow: no GDS written"; exit 1)
+
+# Pictures of the placed block, and of the routed block with its wires
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def $(STAMPS)/picture
+	$(call run_stage,picture_$*,QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$(abspath $@) \
+	    LAYOUT_WIRES=$(if $(filter final,$*),1,0) $(OPENROAD) -gui -exit flow/picture.tcl)
 	@test -s $@ || (echo "flow: no picture written"; exit 1)
+
+# 9. Hand-off views: LEF abstract, timing views by corner (each in a session
+# of its own), netlist, extracted parasitics and constraints. The views' SDC
+# leaves out the input drivers, which a timing model would count into every arc.
+VIEWS_DIR := $(FLOW_DIR)/views
+VIEWS := $(VIEWS_DIR)/kpiv.lef $(VIEWS_DIR)/kpiv_slow.lib $(VIEWS_DIR)/kpiv_fast.lib \
+    $(VIEWS_DIR)/kpiv.v $(VIEWS_DIR)/kpiv.spef $(VIEWS_DIR)/kpiv_func.sdc $(VIEWS_DIR)/kpiv_shift.sdc
+views: $(VIEWS)
+
+$(VIEWS_DIR)/kpiv_view.sdc: constraints/kpiv_func.sdc $(STAMPS)/views
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/kpiv_%.sdc: constraints/kpiv_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/kpiv.lef: $(FLOW_DIR)/final.def $(STAMPS)/views
+	$(call run_stage,views_lef,VIEW=lef $(PNR) flow/views.tcl)
+
+$(VIEWS_DIR)/kpiv_%.lib: $(FLOW_DIR)/final.def $(VIEWS_DIR)/kpiv_view.sdc $(STAMPS)/views
+	$(call run_stage,views_$*,VIEW=$* VIEW_SDC=$(VIEWS_DIR)/kpiv_view.sdc $(PNR) flow/views.tcl)
+
+$(VIEWS_DIR)/kpiv.v $(VIEWS_DIR)/kpiv.spef: $(VIEWS_DIR)/kpiv.%: $(FLOW_DIR)/final.def
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/final.$* $@
+
+# 10. ECO on the final block, with an incremental route
+$(FLOW_DIR)/eco.def: $(FLOW_DIR)/final.def $(STAMPS)/eco
+	$(call run_stage,eco,REPAIR_FROM=final REPAIR_TO=eco $(PNR) flow/eco.tcl)
 
 # Floorplan and scan targets on the placed block
 check-floorplan: $(FLOW_DIR)/place.def
@@ -79,6 +184,14 @@ check-floorplan: $(FLOW_DIR)/place.def
 # Sign-off's constraint checks on the placed block
 early: $(FLOW_DIR)/place.def
 	signoff run signoff/kpiv.toml --early $< -j $(THREADS)
+
+# Every stage to GDS, then the project's own checks (the floorplan and scan
+# targets on the placed block, the feed points against the routed grid) and
+# the whole sign-off
+signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png views
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+	python3 scripts/power_sources.py $(FLOW_DIR)/final.def --check signoff/kpiv.power.toml
+	signoff run signoff/kpiv.toml -j $(THREADS) --record
 
 flow-clean:
 	rm -rf $(FLOW_DIR)

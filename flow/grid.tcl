@@ -16,14 +16,15 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid: Metal1 rails under TopMetal1 straps, which are the block's
-# supply pins. TopMetal2 stays free for the chip's grid. Metal5 straps stay
-# over the SRAMs: over the cells they run beside the rails, and the grid
-# builder could not join the rails next to each strap to TopMetal1.
+# Core grid: Metal1 rails, Metal5 straps across the rows and TopMetal1 straps,
+# which are the block's supply pins. TopMetal2 stays free for the chip's grid.
+# Rails and Metal5 straps run in parallel and meet only through TopMetal1.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_strap_width -pitch $topmetal1_strap_pitch -offset 13.6
+add_pdn_stripe -grid core -layer Metal5 -width $metal5_strap_width -pitch $metal5_strap_pitch -offset $metal5_strap_offset
+add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_strap_width -pitch $topmetal1_strap_pitch -offset $topmetal1_strap_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM grid: Metal5 straps across the SRAMs' upright Metal4 supply pins
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_.*} -grid_over_boundary

@@ -4,11 +4,12 @@ source flow/settings.tcl
 foreach lef [concat $tech_lef $cell_lef $macro_lefs] { read_lef $lef }
 read_def $::env(LAYOUT_DEF)
 
-# Cells, SRAMs and pins, without wires and the grid
-gui::set_display_controls "Layers/*" visible false
+# Cells, SRAMs and pins; the routed block also with its wires and grid
+set wires [expr {[info exists ::env(LAYOUT_WIRES)] && $::env(LAYOUT_WIRES)}]
+gui::set_display_controls "Layers/*" visible $wires
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Nets/*" visible $wires
 
 # The whole die, given as an area, since an offscreen window has no size yet
 set die [[ord::get_db_block] getDieArea]

@@ -13,8 +13,17 @@ global_placement -timing_driven -density $place_density
 stitch_scan_chains $out/scan_chains.txt
 global_connect
 
-# Buffering for slew, capacitance, fan-out and long wires. The scan enable
-# and test mode are held by case analysis but still need their buffer trees.
+# The guides have done their work once the cells are placed. They come off
+# here, since the detailed placer keeps every cell outside a guide out of its
+# area, the repair and clock tree buffers of the guided cells too.
+set block [ord::get_db_block]
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
+# A buffer at every port that switches, then buffering for slew,
+# capacitance, fan-out and long wires. The scan enable and test mode are held
+# by case analysis but still need their buffer trees.
+buffer_ports
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement

@@ -103,7 +103,7 @@ proc stitch_scan_chains {record} {
     set file [open $record w]
     foreach {root count} $::scan_chains {
         set order {}
-        foreach entry [lsort -integer -index 1 [lsort -integer -index 0 [dict get $domains $root]]] {
+        foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $domains $root]]] {
             set inst [lindex $entry 2]
             if {[$inst getName] in $seconds} continue
             lappend order $inst

@@ -9,6 +9,8 @@ set tech_lef $::env(TECH_LEF)
 set cell_lef $::env(CELL_LEF)
 set macro_lefs $::env(MACRO_LEFS)
 set slow_libs $::env(SLOW_LIBS)
+set fast_libs [expr {[info exists ::env(FAST_LIBS)] ? $::env(FAST_LIBS) : {}}]
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set sram_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set rc_settings $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set func_sdc constraints/kpiv_func.sdc
@@ -30,9 +32,16 @@ set macro_halo 40.0
 # Gap kept free of cells along an SRAM's pin edge for pin access
 set pin_edge_gap 8.0
 # Channels between facing tile banks (resampler channels) and between the
-# window buffers (broadcast word and B feed registers)
+# window buffers (broadcast word and B feed registers). The window channel
+# also carries the traffic between the inner corner and the west strip, and
+# overflowed global routing at 60 um.
 set bank_channel 120.0
-set window_channel 60.0
+set window_channel 100.0
+# No signal layer crosses an SRAM upright, so the west leg north of window
+# buffer B meets the rest only past the ends of the SRAM column. The column
+# stands this far from the leg's inner edge, which opens a passage from the
+# inner corner to lane row 0 beside the strip on the west side.
+set east_passage 100.0
 # West leg from the south edge: A even, A odd, B even, B odd, window A, window B
 set west_column {
     g_bank[0].u_sram.u_macro    up
@@ -49,18 +58,30 @@ set south_column {
     u_field_sram.u_macro        down
 }
 set memory_channel 100.0
+# Gap between the SRAM column and the plane buffer and field memory, through
+# which the resampler channels' wires turn north and south. At the 40 um of a
+# halo, global routing overflowed there.
+set memory_gap 60.0
 
 # Placement guides: the cells under each instance path stay inside the named
 # area, so that lane row 0 sits in the west leg next to window buffer B and
 # lane rows 1 and 2 in the south leg at the inner corner. The router closes a
 # guide's area to every other cell, repair buffers included, so an area is
 # sized for its own cells at the guide density (west_north grows north from
-# window buffer B, south_leg east from the SRAM column). The resampler
-# channels get no guide, since a closed channel would push the buffers of the
-# SRAM read nets out of it and cost the capture registers their 1.2 ns.
+# window buffer B, north_far north from west_north, south_leg east from the
+# SRAM column). The resampler channels get no guide, since a closed channel
+# would push the buffers of the SRAM read nets out of it and cost the capture
+# registers their 1.2 ns.
+# The west leg north of window buffer B reaches the rest of the block only
+# past the ends of the SRAM column. The peak unit and the validator, which
+# meet the rest over the plane buffer and field memory ports alone, fill that
+# leg beside lane row 0, and a soft blockage keeps other logic out of what is
+# left of it.
 set guide_density 0.60
 set guides {
     u_array.g_row[0].           west_north
+    u_peak.                     north_far
+    u_validator.                north_far
     u_array.g_row[1].           south_leg
     u_array.g_row[2].           south_leg
 }
@@ -84,6 +105,13 @@ set pin_pitch_tracks 4
 set rail_width 0.44
 set topmetal1_strap_width 2.2
 set topmetal1_strap_pitch 75.6
+set topmetal1_strap_offset 13.6
+# Metal5 straps run midway between two rails. Centred on a rail, a strap
+# covers the via stacks of that rail to TopMetal1, which the grid builder then
+# drops, and the rail is left without a connection above.
+set metal5_strap_width 1.8
+set metal5_strap_pitch [expr {26 * $row_height}]
+set metal5_strap_offset [expr {6.5 * $row_height}]
 set macro_strap_width 1.8
 set macro_strap_pitch 20.0
 
@@ -94,6 +122,48 @@ set track_pitch_y 0.42
 
 # Placement
 set place_density 0.60
+
+# Clock tree: leaf clusters within the Liberty fanout limit of 8, which
+# binds clock nets too
+set clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_max_skew 0.20
+set clock_skew_limit 0.60
+# An SRAM clock pin earlier than this under clk's mean latency gets buffers
+set clock_early_margin 0.15
+set clock_gate_cell sg13g2_slgcp_1
+# A clock net that the tree builder leaves with its sinks on the driver gets
+# one buffer
+set clock_net_buffer sg13g2_buf_4
+# axi_clk's tree is delayed to within this of clk's mean latency
+set clock_balance_tolerance 0.10
+set clock_delay_cell sg13g2_dlygate4sd3_1
+
+# Cells that timing repair must not use
+set repair_dont_use {sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1
+    sg13g2_ebufn_* sg13g2_einvn_*}
+
+# Timing repair at both corners. The SRAM inputs need about 0.1 ns of hold
+# margin at sign-off, and their paths lose about 0.16 ns more from the global
+# routes to the extracted wires, which the repair on the global routes keeps
+# in hand as hold uncertainty at the SRAM clock pins (the clock's own 0.05 ns
+# included).
+set setup_margin 0.05
+set hold_margin 0.10
+# Setup slack fell by about 0.08 ns from the global routes to the extracted
+# wires, so the repair on the global routes keeps more in hand
+set setup_margin_global_routes 0.15
+set sram_hold_uncertainty 0.20
+
+# Global routing: capacity held back by layer
+set layer_adjustments {Metal1 0.40 Metal2 0.30 Metal3 0.30 Metal4 0.15 Metal5 0.15}
+
+# Antennas, fill and detailed routing
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set route_seed 0
 
 # Scan: scan twins of the plain flip-flops, chains by clock
 set scan_twins {
@@ -112,6 +182,57 @@ set sync_first_patterns {*.sync_first_q$* *.first_q$*}
 proc read_views {} {
     foreach lef [concat $::tech_lef $::cell_lef $::macro_lefs] { read_lef $lef }
     foreach lib $::slow_libs { read_liberty $lib }
+    source $::rc_settings
+}
+
+# Wire capacitance at each corner against the kit's nominal extraction
+# rules, as sign-off takes them: the slow corner with maximum and the fast
+# one with minimum RC
+set rc_spread {slow 1.12 fast 0.88}
+
+# Both corners, for the clock tree and later stages. The platform's wire
+# values are taken again for each corner with its capacitance spread.
+proc read_corner_views {} {
+    foreach lef [concat $::tech_lef $::cell_lef $::macro_lefs] { read_lef $lef }
+    define_corners slow fast
+    foreach lib $::slow_libs { read_liberty -corner slow $lib }
+    foreach lib $::fast_libs { read_liberty -corner fast $lib }
+    source $::rc_settings
+    set file [open $::rc_settings]
+    set text [read $file]
+    close $file
+    foreach {corner factor} $::rc_spread {
+        foreach {line layer resistance capacitance} [regexp -all -inline -line \
+            {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text] {
+            set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+        }
+        foreach {line kind resistance capacitance} [regexp -all -inline -line \
+            {^set_wire_rc (-\w+) -resistance (\S+) -capacitance (\S+)} $text] {
+            set_wire_rc $kind -corner $corner -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+        }
+    }
+}
+
+# Extracted parasitics at both corners: one extraction at the nominal rules,
+# read at each corner with its capacitance spread
+proc read_corner_parasitics {spef} {
+    set file [open $spef]
+    set text [read $file]
+    close $file
+    foreach {corner factor} $::rc_spread {
+        set scaled [file rootname $spef]_$corner.spef
+        if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $factor PF" corner_text]} { error "$spef: no capacitance unit of 1 PF" }
+        set file [open $scaled w]
+        puts -nonewline $file $corner_text
+        close $file
+        read_spef -corner $corner $scaled
+    }
+}
+
+# One corner alone, for the timing views
+proc read_corner_view {corner} {
+    foreach lef [concat $::tech_lef $::cell_lef $::macro_lefs] { read_lef $lef }
+    foreach lib [set ::${corner}_libs] { read_liberty $lib }
     source $::rc_settings
 }
 
@@ -157,5 +278,19 @@ proc check_constrained {} {
     if {[regexp {unconstrained} $text]} {
         puts $text
         error "unconstrained endpoints"
+    }
+}
+
+# Worst and total negative slack in ns, setup and hold, at each corner
+proc report_corner_slacks {stage} {
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        set line "$stage $corner"
+        foreach {check side} {setup max hold min} {
+            append line [format " %s_wns %.3f %s_tns %.3f" \
+                $check [expr {[sta::worst_slack_scene $scene $side] * 1e9}] \
+                $check [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e9}]]
+        }
+        puts "slack: $line"
     }
 }
