@@ -1,0 +1,20 @@
+run,change,stage reached,timing from,setup WNS slow (ns),setup TNS slow (ns),hold WNS slow (ns),hold WNS fast (ns),clk arrival spread (ns),global route overflow,router violations,design area of cells and SRAMs (um2)
+grid-01,Metal5 straps over the rows with an offset of 6 rows less 1.1 um,grid (stopped),,,,,,,,,
+grid-02,Metal5 straps midway between two rails,grid,,,,,,,,,
+cts-01,first clock tree on the committed placement,cts (stopped),,,,,,0.802,,,
+cts-02,tree built from buf_8 and buf_16 only,cts (explored),,,,,,0.723,,,
+cts-03,late clock gates moved up the tree,global route (stopped),clock tree stage,+0.039,0.000,+0.142,+0.100,0.517,"22,997 gcell edges short of tracks; 2,259 nets across the window buffer B line",,1565775
+place-02,peak unit and validator guided into the west leg beside lane row 0,cts (stopped),,,,,,0.834,,,
+place-03,placement guides removed after global placement,global route (stopped),clock tree stage,+0.108,0.000,+0.177,+0.100,0.217,"20,477 gcell edges short of tracks; 1,888 nets across the line",,
+scan-01,scan chains ordered by row band first,global route (explored),clock tree stage,+0.119,0.000,+0.234,+0.100,0.217,"6,396 tracks over",,
+route-01,window channel 100 um and lower layer adjustments,global route (explored),clock tree stage,+0.005,0.000,+0.181,+0.100,0.229,"1,219 tracks over",,
+route-02,SRAM column 60 um back from the inner edge,global route (explored),clock tree stage,+0.141,0.000,+0.187,+0.100,0.198,"1,657 tracks over",,
+route-03,SRAM column 100 um back from the inner edge,global route (explored),clock tree stage,+0.103,0.000,+0.222,+0.100,0.185,8 tracks over,,
+route-04,as route-03 with the guides of the plan (no peak and validator guide),global route (explored),clock tree stage,+0.018,0.000,+0.115,+0.100,0.104,425 tracks over,,
+route-05,"route-03 with 60 um between the SRAM column and the plane buffer, extracted",final,extracted wires,+0.209,0.000,+0.008,+0.011,,"2 edges over the adjusted capacity by 1 to 2 tracks, none short of tracks",0,1544961
+final-01,"route-05 with 0.25 ns hold margin on the global routes, extracted",final,extracted wires,+0.024,0.000,+0.231,+0.087,0.190,"2 edges over the adjusted capacity by 1 to 2 tracks, none short of tracks",0,1633509
+final-02,"final-01 with 0.1 ns hold margin, 0.20 ns hold uncertainty at the SRAM clock pins on the global routes",final,extracted wires,+0.219,0.000,+0.300,+0.092,0.190,"2 edges over the adjusted capacity by 1 to 2 tracks, none short of tracks",0,1547686
+eco-01,ECO stage on final-02 with the scan enable free,eco,extracted wires,+0.218,0.000,+0.397,+0.127,,,0,
+signoff-01,whole sign-off on final-01,sign-off,sign-off,-0.208,,+0.323,+0.070,0.195 (skew),,0,
+final-03,final-02 with RC corners in the flow and the repair after routing,final,"extracted wires, RC corners",+0.203,0.000,+0.406,+0.126,0.243,"2 edges over the adjusted capacity by 1 to 2 tracks, none short of tracks",0,1565271
+signoff-02,whole sign-off on final-03,sign-off (pass),sign-off,+0.263,,+0.374,+0.102,0.220 (skew),,0,
