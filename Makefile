@@ -25,7 +25,7 @@ help:
 	@echo "make sim           run every bench run in Verilator (TEST=workload for one)"
 	@echo "make sim-lanes18   the bench runs that apply to the 18-lane build"
 	@echo "make synth | floorplan | grid | place | picture   flow stages"
-	@echo "make eqcheck | scan-shift | xcheck | check-floorplan   own checks on the flow's results"
+	@echo "make equivalence | scan-shift | xcheck | check-floorplan   own checks on the flow's results"
 	@echo "make ci            what CI runs"
 
 # Reference model and cases
