@@ -371,30 +371,40 @@ pin sits on the notch edges.
 ::
 
   +------------------------+
-  | lanes 0-8 (dy row 0)   |
-  |                        |      notch: sensor receiver
+  | peak unit, validator   |
+  | lanes 0-8 (dy row 0)   |      notch: sensor receiver
   | window buffer B        |      (no cells, no wires, 5 um keep-out)
-  | pin channel: feed      |
+  | channel: feed          |
   | window buffer A        |
-  | tile banks B even/odd  +--------------------------------+
-  |  (resampler B between) | inner corner: pixel select,    |
-  | tile banks A even/odd  | stall, sequencer, leg regs     |
-  |  (resampler A between) | lanes 9-26 (dy rows 1, 2)      |
-  | DMA, AXI registers     | plane buffer, peak, validator  |
-  |                        | field memory, output stage     |
+  | tile bank B odd        +--------------------------------+
+  |  (resampler B)         | inner corner: broadcast legs,  |
+  | tile bank B even       | stall, sequencer               |
+  | tile bank A odd        | lanes 9-26 (dy rows 1, 2)      |
+  |  (resampler A)         | field memory                   |
+  | tile bank A even       | plane buffer  output, registers|
   +---------------------------------------------------------+
     west: DMA, AXI, clocks      south: stream, irq, test
 
 The west leg is one column of macros from the south edge. The tile banks come
 first, in two facing pairs around the channels that hold their resampler
-channels. The window buffers come next, facing each other across a pin
+channels. The window buffers come next, facing each other across a 100 um
 channel that holds ``bcast_word_q`` and the B feed registers, with its east
-end at the inner corner, the point nearest to both legs. Lane row 0 fills the
-rest of the west leg to the north. Lane rows 1 and 2 fill the south leg, and
-the plane buffer, peak unit, validator, field memory and output stage sit
-near the south edge, where the stream leaves. SRAM pins are all on one long
-edge, and each faces its logic. Halos between stacked SRAMs are 40 um, since
-20 um failed global routing on this kit.
+end at the inner corner, the point nearest to both legs. Lane row 0 lies north
+of window buffer B. Lane rows 1 and 2 fill the south leg at the inner corner,
+and the plane buffer and field memory face each other in a short column
+beside the tile banks, near the south edge where the stream leaves. SRAM pins
+are all on one long edge, and each faces its logic, with its capture
+registers placed in two rows in front of the pins. Halos between stacked
+SRAMs are 40 um, since 20 um failed global routing on this kit.
+
+No signal layer crosses an SRAM, so the SRAM column stands 100 um back from
+the west leg's inner edge. That passage carries the wires from the inner
+corner north to lane row 0, which otherwise ran round the west end of the
+column and overflowed the window channel. The peak unit and the validator,
+which reach the rest of the block only through the plane buffer and field
+memory ports, sit in the west leg beside lane row 0, and a soft blockage
+keeps other logic out of the leg's north end. The records of the layout runs
+(runs/route-03.rst, runs/place-03.rst) give the figures behind both choices.
 
 Signals use Metal1 to Metal5. The power grid uses Metal5 and TopMetal1, and
 TopMetal2 belongs to the chip.
@@ -403,10 +413,14 @@ Derived sizes
 ~~~~~~~~~~~~~
 
 The six 256x64 macros are 784.48 x 118.78 um and the two 256x32 macros
-416.64 x 118.78 um, 0.658 mm2 together. With about 0.64 mm2 of cells, 53%
-utilization of the L needs 2.45 mm2, and since the L is three quarters of its
-bounding box, the box is about 1,800 um square with legs about 900 um wide. A
-256x64 macro lies along the west leg's width with about 115 um to spare.
+416.64 x 118.78 um, 0.658 mm2 together. The plan's 0.64 mm2 of cells gave a
+box of about 1,800 um. The first synthesis gave 0.685 mm2 of cells, or
+0.792 mm2 once the flip-flops are counted as the scan flip-flops that replace
+them, so 53% utilization of the L needs a core of 2.74 mm2. The floorplan
+script derives the outline from that figure: a bounding box of 1,907.52 by
+1,908.90 um with legs of about 980 um, of which the L is three quarters. A
+256x64 macro lies along the west leg's width with about 100 um of passage on
+its inner side and about 100 um of strip on its outer side.
 
 The outline is fixed at RTL freeze from the measured area.
 

@@ -36,7 +36,7 @@ FLOW_SCRIPTS := flow/settings.tcl flow/scan.tcl
 
 export FLOW_DIR THREADS DONT_USE_CELLS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS
 
-.PHONY: synth floorplan grid place cts route repair final gds picture views eco signoff \
+.PHONY: synth floorplan grid place cts route repair final gds picture readme-picture views eco signoff \
     check-floorplan early flow-clean FORCE
 
 synth: $(FLOW_DIR)/synth/kpiv.v $(FLOW_DIR)/synth/cell_count.txt
@@ -142,6 +142,12 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(STAMPS)/gds
 	@test -s $@ || (echo "flow: no GDS written"; exit 1)
 
 # Pictures of the placed block, and of the routed block with its wires
+# The README's small picture of the routed block, committed under runs/
+readme-picture: $(FLOW_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$(abspath runs/layout.png) LAYOUT_WIRES=1 LAYOUT_WIDTH=400 \
+	    $(OPENROAD) -gui -exit flow/picture.tcl > $(FLOW_DIR)/picture_readme.log 2>&1 || (tail -20 $(FLOW_DIR)/picture_readme.log; exit 1)
+	@test -s runs/layout.png || (echo "flow: no picture written"; exit 1)
+
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def $(STAMPS)/picture
 	$(call run_stage,picture_$*,QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$(abspath $@) \
 	    LAYOUT_WIRES=$(if $(filter final,$*),1,0) $(OPENROAD) -gui -exit flow/picture.tcl)

@@ -15,4 +15,8 @@ gui::set_display_controls "Nets/*" visible $wires
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDefUnits]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]
-save_image -area $area -width 1200 $::env(LAYOUT_PNG)
+set width 1200
+if {[info exists ::env(LAYOUT_WIDTH)]} {
+    set width $::env(LAYOUT_WIDTH)
+}
+save_image -area $area -width $width $::env(LAYOUT_PNG)
