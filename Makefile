@@ -62,7 +62,7 @@ sim: $(SIM_DIR)/Vkpiv_tb
 
 # CI: the bench and the design description under sign-off
 ci-function:
-	signoff run signoff/kpiv.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_CI)/function
+	signoff run signoff/kpiv.toml --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_CI)/function
 
 ci-early: $(FLOW_DIR)/place.def
 	signoff run signoff/kpiv.toml --early $(FLOW_DIR)/place.def --out $(SIGNOFF_CI)/early

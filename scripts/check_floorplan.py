@@ -8,6 +8,7 @@ from collections import defaultdict
 # The L is sized for the target exactly, from the synthesized cells with their
 # scan flip-flops. Rounding the outline to sites and rows moves it by under
 # half a point, and the buffers and tie cells of placement add up to three.
+FILL = re.compile(r"sg13g2_(fill|decap)_")
 UTILIZATION_BELOW = 0.5
 UTILIZATION_ABOVE = 3.0
 # Chains of one clock may differ by a few flip-flops, where a synchronizer
@@ -130,6 +131,8 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--scan", help="chain record of the flow, for the domains")
+    parser.add_argument("--routed", action="store_true",
+                        help="the DEF is routed: utilization is reported without fill cells, not held to the start target")
     args = parser.parse_args()
 
     settings = tcl_settings(args.settings)
@@ -156,12 +159,19 @@ def main():
     margin_y = number(settings, "margin_rows") * number(settings, "row_height")
     core_area = ((width - 2 * margin_x) * (corner_y - 2 * margin_y)
                  + (corner_x - 2 * margin_x) * (height - corner_y))
-    placed_area = sum((box[2] - box[0]) * (box[3] - box[1]) for _, _, box in layout.components.values())
+    placed_area = sum((box[2] - box[0]) * (box[3] - box[1]) for master, _, box in layout.components.values()
+                      if not FILL.match(master))
     target = 100 * number(settings, "target_utilization")
     utilization = 100 * placed_area / core_area
-    check(target - UTILIZATION_BELOW <= utilization <= target + UTILIZATION_ABOVE,
-          "utilization: %.1f%% of the L core (%.0f of %.0f um2), target %.0f%% -%.1f/+%.1f"
-          % (utilization, placed_area, core_area, target, UTILIZATION_BELOW, UTILIZATION_ABOVE))
+    if args.routed:
+        # The specification's 53% is the starting utilization, which the tree,
+        # repair and hold buffers raise, so the routed figure is only printed.
+        print("info  utilization: %.1f%% of the L core without fill (%.0f of %.0f um2), start target %.0f%%"
+              % (utilization, placed_area, core_area, target))
+    else:
+        check(target - UTILIZATION_BELOW <= utilization <= target + UTILIZATION_ABOVE,
+              "utilization: %.1f%% of the L core (%.0f of %.0f um2), target %.0f%% -%.1f/+%.1f"
+              % (utilization, placed_area, core_area, target, UTILIZATION_BELOW, UTILIZATION_ABOVE))
 
     # Notch keep-out: no cell, pin or supply shape within it
     keepout = number(settings, "notch_keepout")
