@@ -3,6 +3,7 @@
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+include scripts/reports.mk
 
 PYTHON ?= python3
 BENCH_TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
@@ -26,6 +27,7 @@ help:
 	@echo "make sim-lanes18   the bench runs that apply to the 18-lane build"
 	@echo "make synth | floorplan | grid | place | picture   flow stages"
 	@echo "make equivalence | scan-shift | xcheck | check-floorplan   own checks on the flow's results"
+	@echo "make path-report | clock-skew   stall, broadcast and skew reports on sign-off's parasitics"
 	@echo "make ci            what CI runs"
 
 # Reference model and cases

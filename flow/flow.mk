@@ -198,7 +198,10 @@ signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png views
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/final.def --routed --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 	python3 scripts/power_sources.py $(FLOW_DIR)/final.def --check signoff/kpiv.power.toml
-	signoff run signoff/kpiv.toml -j $(THREADS) --record
+	@status=0; \
+	signoff run signoff/kpiv.toml -j $(THREADS) --record || status=1; \
+	$(MAKE) -k path-report clock-skew scan-shift xcheck || status=1; \
+	exit $$status
 
 flow-clean:
 	rm -rf $(FLOW_DIR)

@@ -1,0 +1,36 @@
+# Stall and broadcast paths, and core clock skew, of the routed block at both
+# corners, on sign-off's extracted parasitics. Included after flow/flow.mk,
+# which sets and exports the kit views.
+
+TIMING_DEF ?= build/kpiv/final.def
+SLOW_SPEF ?= build/signoff/kpiv/parasitics/slow_1p08V_125C.spef
+FAST_SPEF ?= build/signoff/kpiv/parasitics/fast_1p32V_m40C.spef
+REPORT_DIR ?= build/kpiv/reports
+TIMING_CORNERS = slow_1p08V_125C=$(SLOW_SPEF) fast_1p32V_m40C=$(FAST_SPEF)
+
+.PHONY: path-report clock-skew
+
+# One session for each corner, both run before the result. A session passes
+# only with a zero exit and its own pass line at the end of its log, and
+# shows its log from the results' opening blank line on.
+define corner_sessions
+	@mkdir -p $(REPORT_DIR)
+	@status=0; for entry in $(TIMING_CORNERS); do \
+	    corner=$${entry%%=*}; \
+	    log=$(REPORT_DIR)/$(1)_$$corner.log; \
+	    CORNER=$$corner TIMING_DEF=$(TIMING_DEF) TIMING_SPEF=$${entry#*=} REPORT_DIR=$(REPORT_DIR) $(3) \
+	        $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit scripts/$(1).tcl > $$log 2>&1; \
+	    code=$$?; \
+	    if grep -q '^$$' $$log; then sed -n '/^$$/,$$p' $$log; else tail -5 $$log; fi; \
+	    if [ $$code -ne 0 ] || [ "$$(tail -1 $$log)" != "$(2) $$corner: PASS" ]; then \
+	        echo "$(2) $$corner failed (exit $$code), see $$log"; status=1; \
+	    fi; \
+	done; exit $$status
+endef
+
+path-report:
+	$(call corner_sessions,path_report,path report)
+
+# SKEW_LIMIT tightens the specification's 0.6 ns
+clock-skew:
+	$(call corner_sessions,clock_skew,clock skew,$(if $(SKEW_LIMIT),SKEW_LIMIT=$(SKEW_LIMIT)))
