@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it
 and worked concrete cases through it. A second reading of the plan and the
-requirements added two cases (rows 17 and 18). Each row gives the failing
+requirements added two cases (rows 17 and 18). The changes that the
+implementation made to the plan (floorplan, clock band, resets, unit sizes and
+the grid) were reviewed the same way by a reviewer who had no part in them,
+with the requirements and the design's documents only (rows 19 to 24). Each row gives the failing
 case, its severity, the fix now in the design and the test or run that covers
 it. Bench runs are named by their plusargs (``test=stalls``), assertions by
 the module that holds them.
@@ -143,3 +146,47 @@ the module that holds them.
        cycle after it.
      - ``test=resets`` (a transfer offered at each edge around reset
        assertion)
+   * - 19. The resampler's cells do not fit in the channels between the tile
+       banks: at 53% they would need about 510 um of channel height, and the
+       column leaves about 280 um.
+     - minor
+     - No change to the layout, which routes and meets timing with the
+       resampler spread along the strips beside the column; the
+       specification no longer says that the channels hold the resampler.
+     - the release run's placement, routing and slack checks
+   * - 20. The specification gave legs of about 980 um, which does not add up
+       with a quarter notch, a 100 um passage and a 100 um strip.
+     - minor
+     - The specification now gives the bounding box, the inner corner, the
+       notch and the strip from the layout.
+     - the floorplan check (outline and notch) on the placed and routed DEF
+   * - 21. The peak unit and validator sit 1.2 to 1.6 mm from the plane buffer
+       and field memory, their only partners, and take about 130 tracks of
+       the passage.
+     - minor
+     - No change. Their single-cycle paths meet timing there, and the plan's
+       placement near the south edge overflowed global routing by 425 tracks
+       with less slack. The specification says so.
+     - runs/route-03.rst (route-03 against route-04)
+   * - 22. A reset pulse of one sampled cycle lets a port take a transfer at
+       the edge before its logic is cleared, which a master that leaves reset
+       with the block loses.
+     - minor
+     - A minimum reset of three cycles of the domain's clock is stated in the
+       interface specification and the integration notes; longer pulses
+       close the ports before the reset ends.
+     - ``test=resets`` applies resets of at least three cycles; a bench case
+       at exactly three cycles is still to be added
+   * - 23. An SRAM whose height falls between two core straps gets no Metal5
+       strap across the band of ``VDDARRAY!``, which leaves its array
+       unpowered.
+     - serious
+     - Each SRAM has its own grid of Metal5 straps across both supply bands;
+       the specification says so.
+     - sign-off's macros and grid checks (every supply pin reaches the grid)
+   * - 24. The cycle budget still counted 1,000 cycles of validation, where
+       the validator takes about 250, and its extra cells are not justified.
+     - minor
+     - Budget corrected to about 801 cycles, with the validator's cost and
+       gain stated; the faster validator stays.
+     - ``test=workload`` (794 cycles per vector per pass)

@@ -19,8 +19,11 @@ Resets
 
 ``rst_n`` and ``axi_rst_n`` are active low. Each is synchronized inside the
 block, so it may change at any time relative to its clock, and each domain
-may be reset alone. The block needs the clock running during reset and for
-three cycles after release. The interface specification gives the behaviour
+may be reset alone. A reset must stay low for at least three cycles of its
+domain's clock, with the clock running, and the clock must run for three
+cycles after release. A shorter pulse still resets the domain, but a port
+can then take one transfer in the cycle before its logic is cleared, which
+the reset then discards. The interface specification gives the behaviour
 of each reset.
 
 Ports

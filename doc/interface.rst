@@ -43,7 +43,10 @@ directly.
      - after edge m+3
 
 A beat accepted before the ready output falls is discarded by the reset that
-follows, like every other beat of a partly loaded tile.
+follows, like every other beat of a partly loaded tile. A reset must stay low
+for at least three cycles of its clock (m at least n + 3). The ready outputs
+then fall before the reset ends, so a master that leaves reset together with
+the block has no transfer taken until the block's logic is running.
 
 Core reset alone (``rst_n``)
   ``dma_ready`` and ``vec_valid`` go low. A partly written tile is discarded.

@@ -236,12 +236,19 @@ Cycle budget
    * - sweep changes and drain handover
      - at most 8
    * - first window of a pass (about 683), drain and peak of the last window
-       (about 150), validation (about 1,000), over 49 vectors
-     - about 37
+       (about 150), validation (about 250), over 49 vectors
+     - about 22
    * - DMA load of the first pair, over all vectors of the workload
      - about 3
    * - total
-     - about 816, against the specification's 870
+     - about 801, against the specification's 870
+
+The workload run measures 794 cycles per vector per pass, about 789 within a
+pass. The validator takes about 5 cycles per vector, where the plan assumed
+about 20, since it ranks both components of all neighbours in one comparator
+network. That costs about 3,400 cells more than a sequential design and buys
+about 15 cycles per vector, which the target does not need, so the faster
+validator is a choice we can undo if area becomes short.
 
 The resampler produces one B pixel a cycle when the two source rows come from
 the even and odd banks in the same cycle. A column pair that straddles a
@@ -387,9 +394,11 @@ pin sits on the notch edges.
 
 The west leg is one column of macros from the south edge. The tile banks come
 first, in two facing pairs around the channels that hold their resampler
-channels. The window buffers come next, facing each other across a 100 um
+channels' bank read registers. The resampler's 0.21 mm2 of cells does not
+fit in those channels, so the placer spreads the rest of it along the strips
+beside the column, with no guide. The window buffers come next, facing each other across a 100 um
 channel that holds ``bcast_word_q`` and the B feed registers, with its east
-end at the inner corner, the point nearest to both legs. Lane row 0 lies north
+end near the inner corner, the point nearest to both legs. Lane row 0 lies north
 of window buffer B. Lane rows 1 and 2 fill the south leg at the inner corner,
 and the plane buffer and field memory face each other in a short column
 beside the tile banks, near the south edge where the stream leaves. SRAM pins
@@ -403,8 +412,12 @@ corner north to lane row 0, which otherwise ran round the west end of the
 column and overflowed the window channel. The peak unit and the validator,
 which reach the rest of the block only through the plane buffer and field
 memory ports, sit in the west leg beside lane row 0, and a soft blockage
-keeps other logic out of the leg's north end. The records of the layout runs
-(runs/route-03.rst, runs/place-03.rst) give the figures behind both choices.
+keeps other logic out of the leg's north end. About 130 of their wires run
+1.2 to 1.6 mm to the two memories through the passage, which costs wire but
+no timing. With the plan's placement near the south edge, global routing
+overflowed by 425 tracks and setup slack fell from +0.103 to +0.018 ns. The
+records of the layout runs (runs/route-03.rst, runs/place-03.rst) give the
+figures behind both choices.
 
 Signals use Metal1 to Metal5. The power grid uses Metal5 and TopMetal1, and
 TopMetal2 belongs to the chip.
@@ -417,10 +430,12 @@ The six 256x64 macros are 784.48 x 118.78 um and the two 256x32 macros
 box of about 1,800 um. The first synthesis gave 0.685 mm2 of cells, or
 0.792 mm2 once the flip-flops are counted as the scan flip-flops that replace
 them, so 53% utilization of the L needs a core of 2.74 mm2. The floorplan
-script derives the outline from that figure: a bounding box of 1,907.52 by
-1,908.90 um with legs of about 980 um, of which the L is three quarters. A
-256x64 macro lies along the west leg's width with about 100 um of passage on
-its inner side and about 100 um of strip on its outer side.
+script derives the outline from that figure: a bounding box of 1,908.48 by
+1,908.90 um with its inner corner at (1,001.76, 1,001.70), so both legs are
+about 1,002 um wide and the notch is 906.72 by 907.20 um, 22.6% of the box.
+A 256x64 macro lies along the west leg's width with a 100 um passage on its
+inner side and about 97 um of strip on its outer side, and the notch keeps
+its 5 um keep-out inside the notch's own area.
 
 The outline is fixed at RTL freeze from the measured area.
 
@@ -428,8 +443,12 @@ Power and clock tree
 --------------------
 
 Standard-cell rails are on Metal1, straps on Metal5 (horizontal) and
-TopMetal1 (vertical). The SRAMs' Metal4 supply pins are crossed by Metal5
-straps. The block's supply pins are its TopMetal1 straps. For IR drop the
+TopMetal1 (vertical). The Metal5 straps lie midway between two rails, since a
+strap over a rail blocks the via stacks from that rail to TopMetal1. An
+SRAM's Metal4 supply pins cover only part of its height (``VDDARRAY!`` the
+upper band, most of ``VDD!`` the lower), so each SRAM has a grid of its own
+with Metal5 straps across both bands, whatever its height against the core
+grid. The block's supply pins are its TopMetal1 straps. For IR drop the
 feed points are where the chip's TopMetal2 straps, assumed at a 150 um pitch,
 cross them, and the block's own static drop from those points is held to the
 specification's 3% per rail at the workload's power.
@@ -462,8 +481,9 @@ Timing budget at the slow corner
    * - broadcast edge 3 to ``product_q``
      - leg fan-out about 1 ns, then the 8x8 multiply, 3 to 4.5 ns
    * - ``stall_q`` to the lane clock gates
-     - 1.9 to 2.5 mm of buffered wire and a fan-out tree, about 2 ns, with
-       the gate's clock arriving 0.3 to 0.6 ns early, so about 5.9 ns remain
+     - up to about 1.3 mm of buffered wire in the floorplan as built (the plan
+       allowed 1.9 to 2.5 mm) and a fan-out tree, about 2 ns, with the gate's
+       clock arriving 0.3 to 0.6 ns early
    * - ``stall_q`` to the window buffers' enables
      - short, so it needs hold delay cells at both corners
    * - ``vec_ready`` to ``stall_q``
