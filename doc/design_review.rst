@@ -175,8 +175,9 @@ the module that holds them.
      - A minimum reset of three cycles of the domain's clock is stated in the
        interface specification and the integration notes; longer pulses
        close the ports before the reset ends.
-     - ``test=resets`` applies resets of at least three cycles; a bench case
-       at exactly three cycles is still to be added
+     - ``test=resets``: a reset of exactly three cycles in each domain, with
+       a DMA beat and an AXI read offered from the first cycle after it, both
+       taken exactly at the fourth edge after release
    * - 23. An SRAM whose height falls between two core straps gets no Metal5
        strap across the band of ``VDDARRAY!``, which leaves its array
        unpowered.

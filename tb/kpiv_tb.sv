@@ -1557,9 +1557,99 @@ module kpiv_tb;
             fail("pending CLEAR lost at an AXI reset");
         set_passes(1);
         wait_streamed(streamed + 2, 2 * PASS_CYCLES, "pair after an AXI reset at dma_last");
+
+        // Each reset held low for the shortest time allowed
+        short_axi_reset();
+        short_core_reset(one_first);
         repeat (20)
             @(posedge clk);
         check_model_registers("after the resets");
+    endtask
+
+    // AXI reset low for exactly three AXI cycles, with a read of CTRL offered
+    // from the first cycle after it, as a master leaving reset with the block
+    // would. The AXI monitor checks that every handshake output stays low
+    // from edge n+3 to edge m+3.
+    task automatic short_axi_reset();
+        int release_edge;
+        int read_edge = -1;
+        logic [31:0] data;
+        expect_register(REG_CTRL, 32'h1, CTRL_FIELDS, "CTRL before a three-cycle AXI reset");
+        while (read_busy || write_busy)
+            @(posedge axi_clk);
+        read_busy = 1'b1;
+        @(posedge axi_clk);
+        axi_rst_n <= 1'b0;
+        note("three-cycle AXI reset");
+        repeat (3)
+            @(posedge axi_clk);
+        axi_rst_n <= 1'b1;
+        s_axi_araddr <= REG_CTRL;
+        s_axi_arvalid <= 1'b1;
+        s_axi_rready <= 1'b1;
+        release_edge = axi_cycle + 1;
+
+        forever begin
+            @(posedge axi_clk);
+            if (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1) begin
+                read_edge = axi_cycle;
+                s_axi_arvalid <= 1'b0;
+            end else if (read_edge >= 0 && s_axi_rvalid === 1'b1) begin
+                break;
+            end
+            if (axi_cycle - release_edge > 50) begin
+                fail("three-cycle AXI reset: read of CTRL not answered in 50 AXI cycles");
+                finish_run();
+            end
+        end
+        data = s_axi_rdata;
+        s_axi_rready <= 1'b0;
+        read_busy = 1'b0;
+
+        if (axi_high_edge - axi_low_edge != 3 || axi_high_edge != release_edge)
+            fail($sformatf("three-cycle AXI reset: reset sampled low at %0d and high at %0d, expected %0d and %0d",
+                           axi_low_edge, axi_high_edge, release_edge - 3, release_edge));
+        if (read_edge < release_edge + 4)
+            fail($sformatf("three-cycle AXI reset: read taken at m+%0d, before m+4", read_edge - release_edge));
+        if ((data & CTRL_FIELDS) !== (CTRL_RESET & CTRL_FIELDS) || s_axi_rresp !== 2'b00)
+            fail($sformatf("three-cycle AXI reset: CTRL read %h response %b, expected %h", data, s_axi_rresp,
+                           CTRL_RESET));
+        note($sformatf("three-cycle AXI reset: read taken at m+%0d, CTRL %h", read_edge - release_edge, data));
+    endtask
+
+    // Core reset low for exactly three cycles in the middle of a tile, with
+    // the next pair's first beat offered from the first cycle after it, as a
+    // master leaving reset with the block would. That beat is taken at m+4,
+    // and the pair streams from a zero field.
+    task automatic short_core_reset(input int pair);
+        int release_edge;
+        int streamed = pairs_streamed;
+        dma_gap_percent = 0;
+        wait_dma_ready();
+        set_passes(pair_passes[pair]);
+        for (int index = 0; index < 300; index++)
+            dma_beat(index[9:0], pair_word[pair * BEATS + index], 1'b0);
+        dma_valid <= 1'b0;
+        rst_n <= 1'b0;
+        note("three-cycle core reset after beat 299");
+        repeat (3)
+            @(posedge clk);
+        rst_n <= 1'b1;
+        release_edge = cycle + 1;
+
+        // First beat
+        dma_beat(10'd0, pair_word[pair * BEATS], 1'b0);
+        if (core_high_edge - core_low_edge != 3 || core_high_edge != release_edge)
+            fail($sformatf("three-cycle core reset: reset sampled low at %0d and high at %0d, expected %0d and %0d",
+                           core_low_edge, core_high_edge, release_edge - 3, release_edge));
+        if (cycle != release_edge + 4)
+            fail($sformatf("three-cycle core reset: first beat taken at m+%0d, expected m+4", cycle - release_edge));
+        expect_queue.push_back(pair);
+
+        for (int index = 1; index < BEATS; index++)
+            dma_beat(index[9:0], pair_word[pair * BEATS + index], index == BEATS - 1);
+        dma_stop();
+        wait_streamed(streamed + 1, 2 * PASS_CYCLES, "pair after a three-cycle core reset");
     endtask
 
     // AXI reset with a write and a read offered at every edge around it
