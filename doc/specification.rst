@@ -494,6 +494,38 @@ Timing budget at the slow corner
 All figures are at 1.08 V and 125 C with 5% OCV. Hold is checked and
 repaired at the slow and the fast corner.
 
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit 01ab95f, which the release run
+release-01 (made from commit 67b3ffa) signed off, together with the outline
+that this run measured. From here
+on every RTL change names the report, review finding or failing test that
+needs it, and a change asked for as an ECO is made as a script on the routed
+database with its RTL as a patch.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die bounding box, width by height
+     - 1,908.48 by 1,908.90 um
+   * - ``die_area_um2`` as sign-off reports it (the bounding box)
+     - 3,643,097
+   * - inner corner of the L
+     - (1,001.76, 1,001.70) um
+   * - notch, northeast
+     - 906.72 by 907.20 um, with a 5 um keep-out inside it
+   * - core area of the L, the notch and the die margins left out
+     - 2,739,211 um2
+   * - cells and SRAMs at placement, over the L core
+     - 54.4%
+
+Sign-off's own ``core_area_um2`` (3,561,787) and ``utilisation_pct`` (43.9%)
+count the notch as core, so the specification's 53% is measured by the
+project's floorplan check over the L.
+
 Names used by sign-off
 ----------------------
 

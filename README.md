@@ -5,49 +5,71 @@ pair of 64x64-pixel tiles from the camera's DMA, runs one to four passes of
 window-deformation correlation over 49 grid points (16x16 windows, a residual
 search of plus or minus 4 pixels, 27 correlation lanes, a Gaussian peak fit
 and a normalized median test), and streams the validated vectors out. It is
-one flat block on IHP SG13G2 at 137.5 MHz with eight SRAM macros.
+one flat block on IHP SG13G2 at 137.5 MHz with eight SRAM macros, and its
+outline is an L around the image-sensor receiver.
 
-![Placed block](runs/layout.png)
+![Routed block](runs/layout.png)
 
 ## Targets and results
 
-The figures come from the runs named in the last column; the table says at
-which commit each run was made.
+Every figure comes from the release run release-01: `make signoff` in a clean
+clone of commit 67b3ffa, whose RTL is that of commit 01ab95f (the RTL at
+freeze). Its record is [runs/release-01.rst](runs/release-01.rst). The
+sign-off command's verdict on that run was **SIGNOFF PASS**.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured (release-01) | Measured by |
 |---|---|---|---|
-| Cycles per vector per pass, sustained workload | at most 870 | 794 | bench, workload run, commit 2f4118c |
-| Core clock | 7.27 ns | placed, ideal clocks: +0.52 ns worst setup slack at the slow corner | placement, commit 2059ee8 |
-| Cell count | about 31,000 planned, 62,000 ceiling | 42,526 after synthesis | synthesis, commit 2059ee8 |
-| Starting utilization of the L | 53% | 54.8% of the L-shaped core after placement | placement, commit 2059ee8 |
-| Clock skew, core domain | 0.6 ns | not measured yet (no clock tree) | |
-| Setup and hold, both modes, slow and fast | met | not measured yet (not routed) | |
-| Static IR drop per rail | 3% | not measured yet | |
-| DRC and LVS | clean | not run yet | |
+| Cycles per vector per pass, sustained workload | at most 870 | 794 | bench, workload run |
+| Core clock, setup at slow / typical / fast | 7.27 ns, met | +0.815 / +1.855 / +2.402 ns | sign-off slack |
+| Hold at slow / typical / fast | met | +0.412 / +0.224 / +0.127 ns | sign-off slack |
+| Scan shift at 25 MHz | met | setup +17.1 ns, hold +0.127 ns | sign-off slack, shift mode |
+| Stall and broadcast paths, worst setup and hold at both corners | met, no exception | setup +0.815 ns (edge 4, slow), hold +0.256 ns (edge 2, fast) | `make path-report` |
+| Clock skew in the core domain | 0.6 ns | 0.274 ns spread of arrivals (slow), 0.171 ns sign-off skew | `make clock-skew`, sign-off clocks |
+| Starting utilization of the L | 53% | 54.4% at placement | floorplan check |
+| Static IR drop per rail | 3% | 0.16% (1.96 mV) | sign-off ir |
+| DRC, LVS, antennas, router | clean | 0, clean, clean, 0 | sign-off decks and layout |
+| Cells | about 31,000 planned, 62,000 ceiling | 42,324 synthesized, 52,116 placed | sign-off size and placement |
+| Power at the workload | | 90.3 mW | sign-off power |
 
 ## Status
 
+The block signs off: the release run gave SIGNOFF PASS and the project's own
+scripts (floorplan and scan target check on the placed and routed layout,
+feed points of the grid, stall and broadcast path report, clock skew, scan
+shift through all eight chains, four-state reset check) passed on the same
+layout. RTL freeze is declared in the specification with the outline: a
+bounding box of 1,908.48 by 1,908.90 um (`die_area_um2` 3,643,097 as sign-off
+reports it, the bounding box) and an L core of 2,739,211 um2.
+
 Closed:
 
-- Specification, interface specification, arithmetic, integration notes
-  (started) and the design review table in doc/.
-- Bit-exact reference model and its seven test cases.
-- RTL of every unit at full size (27 lanes), integrated; the top-level
-  testbench's seven runs pass bit-exact, and sign-off's lock, design, bench,
-  coverage (98.8% of lines, 97.5% of branches) and mutants checks pass. The
-  18-lane build passes the bench runs that do not measure throughput
-  (`make sim-lanes18`); it needs 1,313 cycles per vector per pass.
-- Constraints for the func and shift modes, and the flow through placement on
-  the L floorplan with scan chains, equivalence of the placed netlist with the
-  RTL, the floorplan and scan target check, the scan shift and the four-state
-  reset check.
+- Specification, interface, arithmetic, integration notes and the review
+  table (24 findings, each with its fix and the test or run that covers it).
+- Bit-exact reference model and eight test cases; RTL at full size; the
+  top-level testbench's seven runs; coverage (99.0% of lines, 97.9% of
+  branches) and mutants (27 of 30, 19 of 20) under sign-off.
+- The 18-lane build passes the bench runs that do not measure throughput
+  (`make sim-lanes18`); it needs 1,313 cycles per vector per pass, so 27
+  lanes are shipped.
+- Flow from RTL to GDS and the hand-off views (`make views`: LEF abstract,
+  slow and fast Liberty, netlist, SPEF, both SDCs).
 
-Open:
+Open and not checked:
 
-- Clock tree, timing repair, routing, GDS, hand-off views and the whole
-  sign-off run.
-- Four mutants survive and need better tests (listed in runs/).
-- The block is not signed off.
+- Four mutants survive, none of which any sequence at the ports reaches
+  ([runs/mutants.rst](runs/mutants.rst)).
+- DRC ran the kit's main rules without its extra rules, which sign-off
+  allows over 10,000 cells.
+- Sign-off's rtl check rests on random cycles for 288 lane product bits, and
+  power leaves out glitches, as its notes say.
+- Global routing ends with two gcell edges one or two tracks over the
+  adjusted capacity (none short of real tracks); the detailed route is clean.
+- The flat field after blank frames drifts by (-4, -4) pixels a pass, as the
+  arithmetic defines; software should clear the field after frames without
+  particles.
+- The abstract has not yet been integrated at the chip's top level.
+
+There is one level, so no flat timing across a hierarchy is needed.
 
 ## Using the repository
 
@@ -55,17 +77,19 @@ The test command is
 
     make ci
 
-which runs the model check, sign-off's lock, design and bench checks, the
-flow through placement, equivalence of the placed netlist with the RTL,
-sign-off's early constraint checks on the placed DEF, the floorplan and scan
-target check, the scan shift simulation and the four-state reset check.
-`.ci/run` calls it from a clean checkout. `make help` lists the other targets.
+which runs the model check, sign-off's lock, design, bench, mutants and
+coverage checks, the flow through placement, equivalence of the placed
+netlist with the RTL, sign-off's early constraint checks on the placed DEF,
+the floorplan and scan target check, the scan shift and the four-state reset
+check. `.ci/run` calls it from a clean checkout. `make signoff` rebuilds
+every stage to GDS and runs the whole sign-off and the own scripts, in about
+an hour on four cores. `make help` lists the other targets.
 
 The project needs the machine's `signoff` command (version 1.6d), which is
 the sign-off, and the synthesis, layout, simulation and equivalence tools that
-[tools/README.rst](tools/README.rst) lists with their versions, together with
-OpenROAD, KLayout, Verilator, Python 3 and the IHP SG13G2 kit under
-`$PDK_ROOT`. `build/` holds every result and is not committed.
+[tools/README.rst](tools/README.rst) lists with their versions and steps,
+together with OpenROAD, KLayout, Verilator, Python 3 and the IHP SG13G2 kit
+under `$PDK_ROOT`. `build/` holds every result and is not committed.
 
 | Folder | Contents |
 |---|---|
@@ -76,7 +100,7 @@ OpenROAD, KLayout, Verilator, Python 3 and the IHP SG13G2 kit under
 | constraints/ | SDC of the func and shift modes |
 | flow/ | the layout flow, one script per stage |
 | tools/ | the binding of the flow to the team's tools |
-| signoff/ | sign-off configuration and the locked limits |
-| scripts/ | the floorplan and scan target check and other helpers of the flow |
+| signoff/ | sign-off configuration, the locked limits and the grid's feed points |
+| scripts/ | floorplan check, feed points, path report and clock skew |
 | doc/ | specification, interface, arithmetic, integration notes, review |
-| runs/ | records of the runs that decided something |
+| runs/ | table and records of the runs that decided something |
