@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and worked concrete cases through it. A second reading of the plan and the
 requirements added two cases (rows 17 and 18). The changes that the
 implementation made to the plan (floorplan, clock band, resets, unit sizes and
-the grid) were reviewed the same way by a reviewer who had no part in them,
-with the requirements and the design's documents only (rows 19 to 24). Each row gives the failing
+the grid) went through the same kind of review, made apart from the work on
+them and from the requirements and the design's documents only (rows 19 to
+24). Each row gives the failing
 case, its severity, the fix now in the design and the test or run that covers
 it. Bench runs are named by their plusargs (``test=stalls``), assertions by
 the module that holds them.
