@@ -73,7 +73,9 @@ ci: check-model ci-function place ci-early
 
 # The 18-lane build: the same RTL with LANES set to 18 in a copy of the top
 # level. Its workload run exceeds the 870 cycles per vector, as five sweeps
-# need 1,280 cycles, so only the runs that do not measure throughput are made.
+# need 1,280 cycles, and the regs run needs the resampler to fall behind the
+# array, which the slower 18-lane array never lets happen (seen: STALL_RESAMPLER
+# stays at 0), so those two are left out.
 SIM18_DIR := build/sim18
 
 $(SIM18_DIR)/Vkpiv_tb: $(DESIGN_FILES) $(BENCH_FILES) $(SIM_MODELS)
@@ -85,7 +87,7 @@ $(SIM18_DIR)/Vkpiv_tb: $(DESIGN_FILES) $(BENCH_FILES) $(SIM_MODELS)
 	    $(SIM18_DIR)/kpiv.sv $(BENCH_FILES) > $(SIM18_DIR)/build.log 2>&1 || (tail -20 $(SIM18_DIR)/build.log; exit 1)
 
 sim-lanes18: $(SIM18_DIR)/Vkpiv_tb
-	@status=0; for test in passes stalls edges; do \
+	@status=0; for test in passes stalls resets edges dma; do \
 	    $(SIM18_DIR)/Vkpiv_tb +test=$$test +pass_cycles=70000 +period_ns=7.27 > $(SIM18_DIR)/$$test.log 2>&1; \
 	    result=$$(grep -v '^- ' $(SIM18_DIR)/$$test.log | tail -1); \
 	    echo "sim 18 lanes +test=$$test: $$result"; \

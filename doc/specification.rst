@@ -268,8 +268,11 @@ Lane count
 
 ``LANES`` is 27 or 18. A vector takes ceil(81 / LANES) sweeps of 256 cycles,
 so 18 lanes need five sweeps (1,280 cycles) and only 27 lanes meet the
-specification's 870 cycles. Both settings build and pass the testbench (18
-lanes through ``make sim-lanes18``, at 1,313 cycles per vector per pass).
+specification's 870 cycles. Both settings build, and the 18-lane build
+passes the bench runs passes, stalls, resets, edges and dma through ``make
+sim-lanes18``, at 1,313 cycles per vector per pass. Its workload run misses
+the 870 cycles, and its regs run fails the check that the straddle case makes
+the resampler fall behind, which the slower array never lets happen.
 
 The first synthesis at full size counted the cells below (slow corner,
 7.27 ns, registers kept by name, before scan flip-flops, the clock tree and

@@ -48,9 +48,11 @@ Closed:
 - Bit-exact reference model and eight test cases; RTL at full size; the
   top-level testbench's seven runs; coverage (99.0% of lines, 97.9% of
   branches) and mutants (27 of 30, 19 of 20) under sign-off.
-- The 18-lane build passes the bench runs that do not measure throughput
-  (`make sim-lanes18`); it needs 1,313 cycles per vector per pass, so 27
-  lanes are shipped.
+- The 18-lane build passes five of the seven bench runs (`make
+  sim-lanes18`). Its workload run misses 870 cycles, since it needs 1,313
+  cycles per vector per pass, so 27 lanes are shipped, and its regs run fails
+  the check that the straddle case makes the resampler fall behind, which
+  the slower 18-lane array never lets happen.
 - Flow from RTL to GDS and the hand-off views (`make views`: LEF abstract,
   slow and fast Liberty, netlist, SPEF, both SDCs).
 
