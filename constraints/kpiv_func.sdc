@@ -37,6 +37,11 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# Transition limits, from the specification's timing budget: 0.5 ns on data
+# nets and 0.25 ns on clock nets, at every corner
+set_max_transition 0.50 [current_design]
+set_max_transition -clock_path 0.25 [all_clocks]
+
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set west_outputs [get_ports {dma_ready s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]

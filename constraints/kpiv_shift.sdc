@@ -16,10 +16,18 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The tester holds test mode and scan enable high for the whole shift, so the
-# clock gates pass the clock and the reset synchronizers are bypassed.
+# Test mode: shift and capture. The tester holds test_mode high throughout,
+# so the reset synchronizers are bypassed. scan_en is high while the chains
+# shift, with the clock gates passing the clock, and low for each capture
+# cycle. It is left free, so that this mode times both: the chains' scan
+# inputs, and with scan_en low the flip-flops' functional inputs, the clock
+# gates' enables, and scan_en itself as it falls before capture and rises
+# after it.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+
+# Transition limits, as in the functional mode
+set_max_transition 0.50 [current_design]
+set_max_transition -clock_path 0.25 [all_clocks]
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -364,10 +364,15 @@ The outside divider makes ``axi_clk`` lag ``clk`` at the ports by up to a
 flip-flop's delay. The constraints give ``axi_clk`` a source latency band of
 -0.3 to +0.6 ns against ``clk``, and both trees are balanced at both corners.
 
-The modes are ``func`` and ``shift`` (scan shift at 25 MHz, 40 ns). In
-``shift`` the test port holds ``test_mode`` and ``scan_en`` high, the clock
-gates pass the clock through their scan enable, and the reset synchronizers
-are bypassed so that the tester owns both resets. Every flip-flop is a scan
+The modes are ``func`` and ``shift`` (scan test at 25 MHz, 40 ns). In
+``shift`` the tester holds ``test_mode`` high, so the reset synchronizers are
+bypassed and the tester owns both resets. ``scan_en`` is high while the
+chains shift, and the clock gates then pass the clock through their scan
+enable. It is low for each capture cycle, when the flip-flops take their
+functional inputs and the clock gates their functional enables. The
+constraints of ``shift`` leave ``scan_en`` free, so the mode times shift and
+capture together, and also ``scan_en`` itself as it falls before capture and
+rises after it. Every flip-flop is a scan
 flip-flop in one of eight chains. Seven chains hold the core domain and one
 holds the AXI domain, so no chain crosses a clock.
 
@@ -496,6 +501,34 @@ Timing budget at the slow corner
 
 All figures are at 1.08 V and 125 C with 5% OCV. Hold is checked and
 repaired at the slow and the fast corner.
+
+Transition limits
+~~~~~~~~~~~~~~~~~
+
+Both modes' constraints limit the transition to 0.5 ns on data nets and
+0.25 ns on clock nets at every corner. The slow corner binds.
+
+The data limit keeps every endpoint and every cell inside the part of its
+tables that the kit measured closely. The SRAM views bar their own inputs at
+0.595 ns. The scan flip-flop's setup time at the slow corner (D of
+``sg13g2_sdfrbpq_1``, rising) is 0.32 ns after a sharp edge, 0.49 ns after a
+0.52 ns edge and 0.61 ns after a 1.26 ns edge, so a 0.5 ns edge costs an
+endpoint at most about 0.17 ns, under 2.5% of the 7.27 ns period. Release 1.0
+had no limit of its own, only the cell library's default of 2.5 ns, and its
+worst data net reached 2.14 ns. Its broadcast pixel registers drove the leg
+registers through a ``sg13g2_buf_1`` at 0.84 and then 0.92 ns, and the leg
+registers' setup time was 0.55 ns there.
+
+For clock nets, sign-off bars 0.15 ns at the registers' clock pins at the
+typical corner. Edges at the slow corner are about 1.7 times as slow as at
+the typical one (2.14 against 1.25 ns on the same net of release 1.0), so
+the bar is about 0.25 ns at the slow corner. The limit holds on every clock
+net, from the port to the leaf, and the tree as built in release 1.0 reached
+0.22 ns at most, at the ``axi_clk`` port.
+
+Design repair in the flow meets both limits by sizing drivers and buffering,
+and runs again after each round of setup repair, whose rebuffering can leave
+a driver over the limit.
 
 RTL freeze
 ----------
