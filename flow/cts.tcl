@@ -57,6 +57,7 @@ unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+repair_design
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -28,9 +28,11 @@ estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
 
-# Sizing and buffering of late paths, with ideal clocks
+# Sizing and buffering of late paths, with ideal clocks. Rebuffering can
+# leave drivers over the transition limit, so design repair runs again.
 estimate_parasitics -placement
 repair_timing -setup
+repair_design
 detailed_placement
 check_placement -verbose
 

@@ -32,6 +32,7 @@ report_corner_slacks global_route
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_global_routes
+repair_design
 
 # The SRAM inputs keep more hold in hand, by an uncertainty at the SRAM clock
 # pins that the flow alone sets
