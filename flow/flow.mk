@@ -75,7 +75,7 @@ $(eval $(call stamp,repair,flow/eco.tcl $(FLOW_SCRIPTS) constraints/kpiv_func.sd
 $(eval $(call stamp,final,flow/final.tcl $(FLOW_SCRIPTS) constraints/kpiv_func.sdc,$(TOOL_VERSIONS)))
 $(eval $(call stamp,gds,$(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map $(GDS_MERGE) $(CELL_GDS) $(MACRO_GDS),$(KLAYOUT)))
 $(eval $(call stamp,picture,flow/picture.tcl,$(OPENROAD)))
-$(eval $(call stamp,views,flow/views.tcl flow/abstract.tcl $(FLOW_SCRIPTS) constraints/kpiv_func.sdc constraints/kpiv_shift.sdc,$(TOOL_VERSIONS)))
+$(eval $(call stamp,views,flow/views.tcl flow/abstract.tcl flow/handoff_sdc.tcl $(FLOW_SCRIPTS) constraints/kpiv_func.sdc constraints/kpiv_shift.sdc,$(TOOL_VERSIONS)))
 $(eval $(call stamp,eco,flow/eco.tcl $(FLOW_SCRIPTS) constraints/kpiv_func.sdc,$(TOOL_VERSIONS)))
 
 # A stage that fails leaves its log and no result
@@ -153,26 +153,25 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def $(STAMPS)/picture
 	    LAYOUT_WIRES=$(if $(filter final,$*),1,0) $(OPENROAD) -gui -exit flow/picture.tcl)
 	@test -s $@ || (echo "flow: no picture written"; exit 1)
 
-# 9. Hand-off views: LEF abstract, timing views by mode and corner (each
-# corner in a session of its own), netlist, extracted parasitics and
-# constraints. The views' SDC leaves out the input drivers, which a timing
-# model would count into every arc. views/ holds a committed copy of the
-# abstract and the timing views, which sign-off holds equal to a rebuild.
+# 9. Hand-off views: LEF abstract, and by mode and corner a timing view and
+# constraints that stand alone, each written in a session of its own, with
+# the netlist and its extracted parasitics at each corner. The timing views
+# are written from the block's SDC without its input driver lines, since a
+# timing model would count the driver into every arc. views/ holds committed
+# copies of the abstract, timing views and constraints, which sign-off holds
+# equal to a rebuild.
 VIEWS_DIR := $(FLOW_DIR)/views
 VIEW_CORNERS := slow fast
 VIEW_MODES := func shift
 TIMING_VIEWS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/kpiv_$(mode)_$(corner).lib))
-VIEWS := $(VIEWS_DIR)/kpiv.lef $(TIMING_VIEWS) \
-    $(VIEWS_DIR)/kpiv.v $(VIEWS_DIR)/kpiv.spef $(VIEWS_DIR)/kpiv_func.sdc $(VIEWS_DIR)/kpiv_shift.sdc
+HANDOFF_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/kpiv_$(mode)_$(corner).sdc))
+HANDOFF_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/kpiv_$(corner).spef)
+VIEWS := $(VIEWS_DIR)/kpiv.lef $(TIMING_VIEWS) $(HANDOFF_SDCS) $(VIEWS_DIR)/kpiv.v $(HANDOFF_SPEFS)
 views: $(VIEWS)
 
 $(VIEWS_DIR)/kpiv_%_view.sdc: constraints/kpiv_%.sdc $(STAMPS)/views
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
-
-$(VIEWS_DIR)/kpiv_%.sdc: constraints/kpiv_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
 
 $(VIEWS_DIR)/kpiv.lef: $(FLOW_DIR)/final.def $(STAMPS)/views
 	$(call run_stage,views_lef,$(PNR) flow/abstract.tcl)
@@ -181,15 +180,22 @@ define timing_view
 $(VIEWS_DIR)/kpiv_$(1)_$(2).lib: $(FLOW_DIR)/final.def $(VIEWS_DIR)/kpiv_$(1)_view.sdc $(STAMPS)/views
 	$$(call run_stage,views_$(1)_$(2),VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(VIEWS_DIR)/kpiv_$(1)_view.sdc \
 	    VIEW_FILE=$$@ $(PNR) flow/views.tcl)
+
+$(VIEWS_DIR)/kpiv_$(1)_$(2).sdc: $(FLOW_DIR)/final.def constraints/kpiv_$(1).sdc $(STAMPS)/views
+	$$(call run_stage,handoff_$(1)_$(2),VIEW_MODE=$(1) VIEW_CORNER=$(2) HANDOFF_FILE=$$@ $(PNR) flow/handoff_sdc.tcl)
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(mode),$(corner)))))
 
-$(VIEWS_DIR)/kpiv.v $(VIEWS_DIR)/kpiv.spef: $(VIEWS_DIR)/kpiv.%: $(FLOW_DIR)/final.def
+$(VIEWS_DIR)/kpiv.v: $(FLOW_DIR)/final.def
 	@mkdir -p $(@D)
-	cp $(FLOW_DIR)/final.$* $@
+	cp $(FLOW_DIR)/final.v $@
 
-# Copy the abstract and the timing views into views/ for a release
-commit-views: $(VIEWS_DIR)/kpiv.lef $(TIMING_VIEWS)
+$(VIEWS_DIR)/kpiv_%.spef: $(FLOW_DIR)/final.def
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/final_$*.spef $@
+
+# Copy the abstract, the timing views and the constraints into views/ for a release
+commit-views: $(VIEWS_DIR)/kpiv.lef $(TIMING_VIEWS) $(HANDOFF_SDCS)
 	@mkdir -p views
 	cp $^ views/
 
