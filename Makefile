@@ -4,6 +4,7 @@
 
 include flow/flow.mk
 include scripts/reports.mk
+include scripts/handoff.mk
 
 PYTHON ?= python3
 BENCH_TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
@@ -31,6 +32,8 @@ help:
 	@echo "make unit          the four unit testbenches"
 	@echo "make views         hand-off views; make commit-views copies the abstract and timing views to views/"
 	@echo "make abstract-trial   the abstract at a stand-in top level"
+	@echo "make handoff-check    the hand-off SDCs with the netlist alone, against the block's own constraints"
+	@echo "make model-trial      the timing models at a stand-in top level, against the netlist"
 	@echo "make signoff       every stage to GDS, the whole sign-off and the own scripts"
 	@echo "make drc-full      the kit's DRC deck with its extra rules on the routed block"
 	@echo "make ci            what CI runs, step by step (.ci/run calls it on a clean checkout)"

@@ -1,0 +1,57 @@
+# Checks of the hand-off views on the routed block. Included after
+# flow/flow.mk, which sets the views and the kit's files.
+#
+# handoff-check: the hand-off netlist, parasitics and SDC alone, with the
+# kit's Liberty, against the routed block under the block's own SDC.
+# model-trial: the timing models at a stand-in top level under the hand-off
+# SDC, against the hand-off netlist under the same SDC.
+
+STA ?= sta
+HANDOFF_REPORTS ?= build/kpiv/handoff
+# Where the hand-off SDCs and timing models are read from
+HANDOFF_SDC_DIR ?= $(VIEWS_DIR)
+MODEL_DIR ?= $(VIEWS_DIR)
+# The hand-off SDC restates the block's constraints with arrivals written to
+# 0.1 ps, so the two sessions differ by rounding alone
+HANDOFF_TOLERANCE_PS := 2
+# A timing model interpolates its tables at the port's driver and load
+MODEL_TOLERANCE_PS := 10
+
+CELL_LIB_slow := $(firstword $(SLOW_LIBS))
+CELL_LIB_fast := $(firstword $(FAST_LIBS))
+
+.PHONY: handoff-check model-trial
+
+# One line per mode and corner, each from sessions of its own
+define slack_sessions
+	@mkdir -p $(HANDOFF_REPORTS)
+	@status=0; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    case $$corner in slow) libs="$(SLOW_LIBS)"; cell_lib=$(CELL_LIB_slow) ;; fast) libs="$(FAST_LIBS)"; cell_lib=$(CELL_LIB_fast) ;; esac; \
+	    spef=$(VIEWS_DIR)/kpiv_$$corner.spef; \
+	    handoff_sdc=$(HANDOFF_SDC_DIR)/kpiv_$${mode}_$$corner.sdc; \
+	    reports=$(HANDOFF_REPORTS)/$(1)_$${mode}_$$corner; \
+	    ( $(2) ) & \
+	    ( $(3) ); wait; \
+	    python3 scripts/compare_slacks.py $$reports.reference.txt $$reports.candidate.txt \
+	        --tolerance-ps $(4) $(5) --label "$(1) $$mode $$corner" > $$reports.compare.txt || status=1; \
+	    cat $$reports.compare.txt; \
+	done; done; exit $$status
+endef
+
+handoff_reference = SLACK_SETTING=block SLACK_SDC=constraints/kpiv_$$mode.sdc SLACK_LIBS="$$libs" SLACK_SPEF=$$spef \
+    SLACK_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" SLACK_DEF=$(FLOW_DIR)/final.def \
+    $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit scripts/port_slacks.tcl > $$reports.reference.txt 2>&1
+handoff_candidate = SLACK_SETTING=handoff SLACK_SDC=$$handoff_sdc SLACK_LIBS="$$libs" SLACK_SPEF=$$spef \
+    SLACK_NETLIST=$(VIEWS_DIR)/kpiv.v $(STA) -no_init -no_splash -exit scripts/port_slacks.tcl > $$reports.candidate.txt 2>&1
+model_reference = SLACK_SETTING=handoff SLACK_SDC=$$handoff_sdc SLACK_LIBS="$$libs" SLACK_SPEF=$$spef \
+    SLACK_NETLIST=$(VIEWS_DIR)/kpiv.v $(STA) -no_init -no_splash -exit scripts/port_slacks.tcl > $$reports.reference.txt 2>&1
+model_candidate = SLACK_SETTING=model SLACK_SDC=$$handoff_sdc SLACK_LIBS="$$cell_lib $(MODEL_DIR)/kpiv_$${mode}_$$corner.lib" \
+    SLACK_NETLIST=$(HANDOFF_REPORTS)/kpiv_top.v $(STA) -no_init -no_splash -exit scripts/port_slacks.tcl > $$reports.candidate.txt 2>&1
+
+handoff-check: $(VIEWS)
+	$(call slack_sessions,handoff,$(handoff_reference),$(handoff_candidate),$(HANDOFF_TOLERANCE_PS))
+
+model-trial: $(VIEWS)
+	@mkdir -p $(HANDOFF_REPORTS)
+	python3 scripts/stand_in_top.py $(VIEWS_DIR)/kpiv.v $(HANDOFF_REPORTS)/kpiv_top.v
+	$(call slack_sessions,model,$(model_reference),$(model_candidate),$(MODEL_TOLERANCE_PS),--skip block)
