@@ -8,7 +8,7 @@ FAST_SPEF ?= build/signoff/kpiv/parasitics/fast_1p32V_m40C.spef
 REPORT_DIR ?= build/kpiv/reports
 TIMING_CORNERS = slow_1p08V_125C=$(SLOW_SPEF) fast_1p32V_m40C=$(FAST_SPEF)
 
-.PHONY: path-report clock-skew
+.PHONY: path-report clock-skew capture-report
 
 # One session for each corner, both run before the result. A session passes
 # only with a zero exit and its own pass line at the end of its log, and
@@ -34,3 +34,7 @@ path-report:
 # SKEW_LIMIT tightens the specification's 0.6 ns
 clock-skew:
 	$(call corner_sessions,clock_skew,clock skew,$(if $(SKEW_LIMIT),SKEW_LIMIT=$(SKEW_LIMIT)))
+
+# Capture and shift apart in the shift mode
+capture-report:
+	$(call corner_sessions,capture_report,capture report)
