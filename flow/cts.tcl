@@ -55,9 +55,9 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

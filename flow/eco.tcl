@@ -45,9 +45,9 @@ remove_fillers
 set before [placement_record $block]
 set pins_before [pin_record $block]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin 0
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 

@@ -30,9 +30,9 @@ report_overflow $out/route_congestion.rpt
 estimate_parasitics -global_routing
 report_corner_slacks global_route
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin_global_routes
-repair_design
+repair_design -slew_margin $slew_margin
 
 # The SRAM inputs keep more hold in hand, by an uncertainty at the SRAM clock
 # pins that the flow alone sets

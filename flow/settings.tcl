@@ -122,6 +122,15 @@ set track_pitch_y 0.42
 
 # Placement
 set place_density 0.60
+# Loads of one tie cell, the width in um of the strips that group them, and
+# the farthest in um that a group reaches from its first load
+set tie_max_loads 8
+set tie_strip_width 20
+set tie_reach 40
+# Design repair keeps this share of the transition limits in hand, in
+# percent, since the router's timer reads slews a little under sign-off's
+# (one net at 0.508 ns in sign-off had passed the repair at 0.5)
+set slew_margin 10
 
 # Clock tree: leaf clusters within the Liberty fanout limit of 8, which
 # binds clock nets too
