@@ -169,7 +169,7 @@ HANDOFF_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/kpiv_$(corner).sp
 VIEWS := $(VIEWS_DIR)/kpiv.lef $(TIMING_VIEWS) $(HANDOFF_SDCS) $(VIEWS_DIR)/kpiv.v $(HANDOFF_SPEFS)
 views: $(VIEWS)
 
-$(VIEWS_DIR)/kpiv_%_view.sdc: constraints/kpiv_%.sdc $(STAMPS)/views
+$(FLOW_DIR)/view_sdc/kpiv_%.sdc: constraints/kpiv_%.sdc $(STAMPS)/views
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
@@ -177,8 +177,8 @@ $(VIEWS_DIR)/kpiv.lef: $(FLOW_DIR)/final.def $(STAMPS)/views
 	$(call run_stage,views_lef,$(PNR) flow/abstract.tcl)
 
 define timing_view
-$(VIEWS_DIR)/kpiv_$(1)_$(2).lib: $(FLOW_DIR)/final.def $(VIEWS_DIR)/kpiv_$(1)_view.sdc $(STAMPS)/views
-	$$(call run_stage,views_$(1)_$(2),VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(VIEWS_DIR)/kpiv_$(1)_view.sdc \
+$(VIEWS_DIR)/kpiv_$(1)_$(2).lib: $(FLOW_DIR)/final.def $(FLOW_DIR)/view_sdc/kpiv_$(1).sdc $(STAMPS)/views
+	$$(call run_stage,views_$(1)_$(2),VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(FLOW_DIR)/view_sdc/kpiv_$(1).sdc \
 	    VIEW_FILE=$$@ $(PNR) flow/views.tcl)
 
 $(VIEWS_DIR)/kpiv_$(1)_$(2).sdc: $(FLOW_DIR)/final.def constraints/kpiv_$(1).sdc $(STAMPS)/views
@@ -212,9 +212,10 @@ early: $(FLOW_DIR)/place.def
 	signoff run signoff/kpiv.toml --early $< -j $(THREADS)
 
 # Every stage to GDS, then the project's own checks (the floorplan and scan
-# targets on the placed block, the feed points against the routed grid) and
-# the whole sign-off. make release applies sign-off's release bars, and
-# compares the figures with runs/signoff.csv instead of writing them.
+# targets on the placed block, the feed points against the routed grid), the
+# whole sign-off, and the own reports, checks and trials on its results. make
+# release applies sign-off's release bars, and compares the figures with
+# runs/signoff.csv instead of writing them.
 release:
 	$(MAKE) signoff RELEASE=1
 
@@ -224,7 +225,7 @@ signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png views
 	python3 scripts/power_sources.py $(FLOW_DIR)/final.def --check signoff/kpiv.power.toml
 	@status=0; \
 	signoff run signoff/kpiv.toml -j $(THREADS) $(if $(RELEASE),--release,--record) || status=1; \
-	$(MAKE) -k path-report clock-skew scan-shift xcheck abstract-trial || status=1; \
+	$(MAKE) -k path-report clock-skew capture-report scan-shift xcheck abstract-trial handoff-check model-trial || status=1; \
 	exit $$status
 
 # The kit's DRC deck with its extra rules, which the sign-off run leaves out
