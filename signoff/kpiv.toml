@@ -19,6 +19,14 @@ built = "build/kpiv/views/kpiv.lef"
 committed = "views/kpiv_*.lib"
 built = "build/kpiv/views/kpiv_*.lib"
 
+[[rebuilt]]
+committed = "views/kpiv_*.sdc"
+built = "build/kpiv/views/kpiv_*.sdc"
+
+# The specification's transition limit on data nets, which both modes' SDCs set
+[timing]
+max_slew_ns = 0.5
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kpiv_func.sdc"]
