@@ -36,9 +36,14 @@ set arrivals [clock_arrivals clk]
 set axi_root [get_nets -of_objects [get_ports axi_clk]]
 for {set step 1} {$step <= 20} {incr step} {
     set axi_mean [mean [clock_arrivals axi_clk]]
+    set gap [expr {[mean $arrivals] - $axi_mean}]
     puts [format "clock: mean latency clk %.3f ns, axi_clk %.3f ns" [mean $arrivals] $axi_mean]
-    if {$axi_mean > [mean $arrivals] - $clock_balance_tolerance} break
-    insert_buffer -buffer_cell $clock_delay_cell -net $axi_root \
+    if {$gap < $clock_balance_tolerance} break
+    # The largest delay that the gap takes, so the last step overshoots little
+    foreach {cell delay} $clock_delay_cells {
+        if {$delay <= $gap + $clock_balance_tolerance} break
+    }
+    insert_buffer -buffer_cell $cell -net $axi_root \
         -buffer_name axi_clk_delay_$step -net_name axi_clk_delay_net_$step
     estimate_parasitics -placement
 }

@@ -145,9 +145,10 @@ set clock_gate_cell sg13g2_slgcp_1
 # A clock net that the tree builder leaves with its sinks on the driver gets
 # one buffer
 set clock_net_buffer sg13g2_buf_4
-# axi_clk's tree is delayed to within this of clk's mean latency
+# axi_clk's tree is delayed to within this of clk's mean latency, by the
+# cells below with their delay in ns at the slow corner and a light load
 set clock_balance_tolerance 0.10
-set clock_delay_cell sg13g2_dlygate4sd3_1
+set clock_delay_cells {sg13g2_dlygate4sd3_1 0.65 sg13g2_dlygate4sd1_1 0.30 sg13g2_buf_2 0.15}
 
 # Cells that timing repair must not use
 set repair_dont_use {sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1
