@@ -200,40 +200,71 @@ Every flip-flop is a scan flip-flop. There are eight chains, each from
      - 51 flip-flops
 
 The shift clock is 25 MHz (40 ns) on both clock ports, driven by the tester.
-During shift ``test_mode`` and ``scan_en`` are held high. During capture
-``test_mode`` stays high and ``scan_en`` is low. In functional use both are
-held low. Capture has no constraints of its own. Its data paths are the
-functional ones, which meet 7.27 ns in the functional mode, so a capture
-clock of 40 ns is not expected to be critical, but no timing run has
-covered test mode with ``scan_en`` low.
+``test_mode`` is held high for the whole test. ``scan_en`` is high while the
+chains shift and low for each capture cycle, on the same 40 ns clock. In
+functional use both are held low. The shift mode's constraints leave
+``scan_en`` free, so they time shift and capture together, including
+``scan_en`` itself as it falls before capture and rises after it. The release
+record gives the worst capture setup and hold at both corners.
 
 Timing views and constraints
 ----------------------------
 
-The views in views/ are the LEF abstract and four Liberty models, one per
-mode and corner, each written from the routed block with its extracted
-parasitics in a session of its own. They were written from the block's SDC
-without its input driver lines, so the top level's own drivers count once.
+The block is timed in two modes, each at the slow and the fast corner. For
+each of the four, the hand-off has a Liberty timing model and an SDC that
+stands alone. Both are written from the routed block with that corner's
+extracted parasitics, each in a session of its own. The models were written
+from the block's SDC without its input driver lines, so the top level's own
+drivers count once.
 
-.. list-table:: Views and constraints by mode
+.. list-table:: Views and constraints by mode and corner
    :header-rows: 1
 
    * - Mode
-     - Constraints
      - Slow corner (1.08 V, 125 C)
      - Fast corner (1.32 V, -40 C)
    * - functional (``test_mode`` = 0, ``scan_en`` = 0)
-     - constraints/kpiv_func.sdc
-     - views/kpiv_func_slow.lib
-     - views/kpiv_func_fast.lib
-   * - scan shift (``test_mode`` = 1, ``scan_en`` = 1)
-     - constraints/kpiv_shift.sdc
-     - views/kpiv_shift_slow.lib
-     - views/kpiv_shift_fast.lib
+     - kpiv_func_slow.lib, kpiv_func_slow.sdc
+     - kpiv_func_fast.lib, kpiv_func_fast.sdc
+   * - scan test (``test_mode`` = 1, ``scan_en`` free)
+     - kpiv_shift_slow.lib, kpiv_shift_slow.sdc
+     - kpiv_shift_fast.lib, kpiv_shift_fast.sdc
 
-The port budgets below are those of the block's constraints. Budgets count
-from the mean clock arrival at the block's registers. Every input is assumed
-driven by ``sg13g2_buf_4``.
+The hand-off SDCs hold the block's clocks, uncertainties (the ``axi_clk``
+band included), derates, case analysis, transition limits, drivers, loads
+and port budgets. They name only ports and kit cells, and they need no
+script beyond the timing tool's own commands. The block's own constraints in
+constraints/ count each budget from the mean clock arrival at the block's
+registers, which they find at run time. The hand-off SDCs write that arrival
+into each port delay instead: an input's delay is its budget plus the
+arrival (late for ``-max``, early for ``-min``), and an output's is its
+budget less the arrival. Each file gives the arrivals it used in a comment.
+So each SDC belongs to its corner's parasitics, and read with the netlist it
+gives the same slacks as the block's own constraints. ``make
+handoff-check`` shows this for every mode and corner, and ``make
+model-trial`` shows that each model, placed in a stand-in top level under
+the same SDC, gives the netlist's slack on every port group (tolerances and
+results in the release record).
+
+.. list-table:: Mean clock arrival at the registers, from the hand-off SDCs
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner, late / early
+     - Fast corner, late / early
+   * - ``clk``
+     - 1.789 / 1.619 ns
+     - 0.727 / 0.658 ns
+   * - ``axi_clk``
+     - 1.881 / 1.702 ns
+     - 0.798 / 0.722 ns
+
+These arrivals carry the constraints' 5% derates and come from the hand-off
+parasitics, so they differ a little from the insertion delays under Clocks.
+
+The port budgets below are those of the block's constraints. Every input is
+assumed driven by ``sg13g2_buf_4``. Both modes limit transitions to 0.5 ns on
+data nets and 0.25 ns on clock nets, ports included.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -257,12 +288,13 @@ driven by ``sg13g2_buf_4``.
 Hand-off
 --------
 
-The block is delivered as GDS, the LEF abstract, the four Liberty models,
-the netlist, the SPEF and the constraints of both modes (``make views`` on
-the release layout). Only the abstract and the Liberty models are committed,
-under views/. The figures measured at sign-off are in the README, with the
-run that made each. An abstract trial at a stand-in top level (``make
-abstract-trial``) placed the block with a stand-in receiver in the notch,
-joined a TopMetal2 grid to the supply pins and routed a net to every signal
-pin; runs/abstract-trial.rst records it. The chip's own top level has not
-yet taken the abstract.
+The block is delivered as GDS, the LEF abstract, the four Liberty models and
+the four SDCs, the netlist, and the parasitics of each corner
+(kpiv_slow.spef, kpiv_fast.spef), all from ``make views`` on the release
+layout. The abstract, the models and the SDCs are committed under views/.
+The figures measured at sign-off are in the README, with the run that made
+each. An abstract trial at a stand-in top level (``make abstract-trial``)
+placed the block with a stand-in receiver in the notch, joined a TopMetal2
+grid to the supply pins and routed a net to every signal pin;
+runs/abstract-trial.rst records it. The chip's own top level has not yet
+taken the abstract or the models.
