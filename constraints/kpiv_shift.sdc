@@ -1,10 +1,16 @@
 # Kakariki-PIV scan shift mode
 
-# Shift clocks, driven by the tester on both clock ports
+# Test clocks. The tester drives both clock ports from one source, in phase,
+# so axi_clk is a copy of clk, and the paths between the two domains in
+# capture are timed as in the functional mode, over the same band.
 create_clock -name clk -period 40.0 [get_ports clk]
-create_clock -name axi_clk -period 40.0 [get_ports axi_clk]
+create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 1 [get_ports axi_clk]
 set_clock_uncertainty -setup 1.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+set_clock_uncertainty -setup [expr {1.2 + 0.3}] -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -setup [expr {1.2 + 0.6}] -from [get_clocks axi_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold [expr {0.05 + 0.6}] -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -hold [expr {0.05 + 0.3}] -from [get_clocks axi_clk] -to [get_clocks clk]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

@@ -199,7 +199,11 @@ Every flip-flop is a scan flip-flop. There are eight chains, each from
      - ``axi_clk``
      - 51 flip-flops
 
-The shift clock is 25 MHz (40 ns) on both clock ports, driven by the tester.
+The test clock is 25 MHz (40 ns) on both clock ports. The tester must drive
+the two ports from one source, in phase, and the shift mode's constraints
+allow them the same band as in functional use (``axi_clk`` from 0.3 ns
+early to 0.6 ns late against ``clk``), since capture times the paths between
+the two domains.
 ``test_mode`` is held high for the whole test. ``scan_en`` is high while the
 chains shift and low for each capture cycle, on the same 40 ns clock. In
 functional use both are held low. The shift mode's constraints leave

@@ -365,7 +365,9 @@ flip-flop's delay. The constraints give ``axi_clk`` a source latency band of
 -0.3 to +0.6 ns against ``clk``, and both trees are balanced at both corners.
 
 The modes are ``func`` and ``shift`` (scan test at 25 MHz, 40 ns). In
-``shift`` the tester holds ``test_mode`` high, so the reset synchronizers are
+``shift`` the tester drives both clock ports from one source, in phase, so
+``axi_clk`` is a copy of ``clk`` in the constraints, with the functional
+mode's band between them. The tester holds ``test_mode`` high, so the reset synchronizers are
 bypassed and the tester owns both resets. ``scan_en`` is high while the
 chains shift, and the clock gates then pass the clock through their scan
 enable. It is low for each capture cycle, when the flip-flops take their
