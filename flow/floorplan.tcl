@@ -73,12 +73,14 @@ lassign [macro_size [find_macro u_window_a.u_macro]] column_width
 puts [format "floorplan: south leg %.2f um (SRAM column to the window channel), west leg %.2f um, %.2f um of it beside the SRAM column" \
     $south_leg $west_leg [expr {$west_leg - 2 * $margin_x - $column_width}]]
 
-# Square bounding box whose L core holds the area
+# Square bounding box whose L core would hold the area at the target. The
+# outline was frozen with the RTL, so the block keeps it and the utilization
+# follows the cells.
 set leg_y [expr {$south_leg - 2 * $margin_y}]
 set leg_x [expr {$west_leg - 2 * $margin_x}]
 set side [expr {($core_area + 2 * $margin_x * $leg_y + $leg_x * $south_leg) / ($leg_y + $leg_x)}]
-set width [snap $side $site_width]
-set height [snap $side $row_height]
+puts [format "floorplan: the target gives a bounding box of %.2f x %.2f um" [snap $side $site_width] [snap $side $row_height]]
+lassign $frozen_outline width height
 set die [list 0 0 $width 0 $width $south_leg $west_leg $south_leg $west_leg $height 0 $height]
 set core [list $margin_x $margin_y [expr {$width - $margin_x}] $margin_y \
     [expr {$width - $margin_x}] [expr {$south_leg - $margin_y}] [expr {$west_leg - $margin_x}] [expr {$south_leg - $margin_y}] \

@@ -19,6 +19,8 @@ set func_sdc constraints/kpiv_func.sdc
 # Cells and macros over the L-shaped core, the notch left out. Flip-flops are
 # counted as the scan flip-flops that replace them after the floorplan.
 set target_utilization 0.53
+# Bounding box in um at RTL freeze, which the specification holds
+set frozen_outline {1908.48 1908.90}
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
