@@ -56,47 +56,47 @@ set_load 0.020 $south_outputs
 # Port budgets from the mean clock arrival at the registers. An input's
 # delay is its budget plus the arrival, late for -max and early for -min,
 # and an output's is its budget less the arrival.
-# clk: mean arrival 0.7268 ns late and 0.6575 ns early at this corner, as at
-# u_resampler.u_channel_a.capture_even_q[39]$_DFF_P_/CLK
-# axi_clk: mean arrival 0.7982 ns late and 0.7222 ns early at this corner, as at
-# u_regs.read_data_q[14]$_DFFE_PP_/CLK
+# clk: mean arrival 0.6397 ns late and 0.5788 ns early at this corner, as at
+# u_feed.g_row[1].b_main_q[2]$_DFF_P_/CLK
+# axi_clk: mean arrival 0.6680 ns late and 0.6044 ns early at this corner, as at
+# u_regs.status_clear_toggle_q[1]$_DFF_P_/CLK
 
 # DMA write port
 set dma_inputs [get_ports {dma_valid dma_addr[*] dma_data[*] dma_last}]
-set_input_delay -clock clk -max 4.0268 $dma_inputs
-set_input_delay -clock clk -min 0.6575 $dma_inputs
-set_output_delay -clock clk -max 2.5732 [get_ports dma_ready]
-set_output_delay -clock clk -min -0.6575 [get_ports dma_ready]
+set_input_delay -clock clk -max 3.9397 $dma_inputs
+set_input_delay -clock clk -min 0.5788 $dma_inputs
+set_output_delay -clock clk -max 2.6603 [get_ports dma_ready]
+set_output_delay -clock clk -min -0.5788 [get_ports dma_ready]
 
 # Vector stream and interrupt
-set_input_delay -clock clk -max 4.3268 [get_ports vec_ready]
-set_input_delay -clock clk -min 0.6575 [get_ports vec_ready]
+set_input_delay -clock clk -max 4.2397 [get_ports vec_ready]
+set_input_delay -clock clk -min 0.5788 [get_ports vec_ready]
 set stream_outputs [get_ports {vec_valid vec_data[*] vec_last irq}]
-set_output_delay -clock clk -max 2.8732 $stream_outputs
-set_output_delay -clock clk -min -0.6575 $stream_outputs
+set_output_delay -clock clk -max 2.9603 $stream_outputs
+set_output_delay -clock clk -min -0.5788 $stream_outputs
 
 # AXI4-Lite
 set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
-set_input_delay -clock axi_clk -max 8.0982 $axi_inputs
-set_input_delay -clock axi_clk -min 0.7222 $axi_inputs
-set_output_delay -clock axi_clk -max 6.5018 $axi_outputs
-set_output_delay -clock axi_clk -min -0.7222 $axi_outputs
+set_input_delay -clock axi_clk -max 7.9680 $axi_inputs
+set_input_delay -clock axi_clk -min 0.6044 $axi_inputs
+set_output_delay -clock axi_clk -max 6.6320 $axi_outputs
+set_output_delay -clock axi_clk -min -0.6044 $axi_outputs
 
 # Resets, sampled on edges of their own clock by the reset synchronizers
-set_input_delay -clock clk -max 4.3268 [get_ports rst_n]
-set_input_delay -clock clk -min 0.6575 [get_ports rst_n]
-set_input_delay -clock axi_clk -max 4.3982 [get_ports axi_rst_n]
-set_input_delay -clock axi_clk -min 0.7222 [get_ports axi_rst_n]
+set_input_delay -clock clk -max 4.2397 [get_ports rst_n]
+set_input_delay -clock clk -min 0.5788 [get_ports rst_n]
+set_input_delay -clock axi_clk -max 4.2680 [get_ports axi_rst_n]
+set_input_delay -clock axi_clk -min 0.6044 [get_ports axi_rst_n]
 
 # Test ports, with chain 7 in the AXI domain
 set core_test_inputs [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock clk -max 4.3268 $core_test_inputs
-set_input_delay -clock clk -min 0.6575 $core_test_inputs
-set_input_delay -clock axi_clk -max 4.3982 [get_ports {scan_in[7]}]
-set_input_delay -clock axi_clk -min 0.7222 [get_ports {scan_in[7]}]
-set_output_delay -clock clk -max 2.8732 $core_scan_outputs
-set_output_delay -clock clk -min -0.6575 $core_scan_outputs
-set_output_delay -clock axi_clk -max 2.8018 [get_ports {scan_out[7]}]
-set_output_delay -clock axi_clk -min -0.7222 [get_ports {scan_out[7]}]
+set_input_delay -clock clk -max 4.2397 $core_test_inputs
+set_input_delay -clock clk -min 0.5788 $core_test_inputs
+set_input_delay -clock axi_clk -max 4.2680 [get_ports {scan_in[7]}]
+set_input_delay -clock axi_clk -min 0.6044 [get_ports {scan_in[7]}]
+set_output_delay -clock clk -max 2.9603 $core_scan_outputs
+set_output_delay -clock clk -min -0.5788 $core_scan_outputs
+set_output_delay -clock axi_clk -max 2.9320 [get_ports {scan_out[7]}]
+set_output_delay -clock axi_clk -min -0.6044 [get_ports {scan_out[7]}]

@@ -56,47 +56,47 @@ set_load 0.020 $south_outputs
 # Port budgets from the mean clock arrival at the registers. An input's
 # delay is its budget plus the arrival, late for -max and early for -min,
 # and an output's is its budget less the arrival.
-# clk: mean arrival 1.7890 ns late and 1.6186 ns early at this corner, as at
-# u_resampler.u_channel_a.head_data_q[62]$_DFFE_PP_/CLK
-# axi_clk: mean arrival 1.8812 ns late and 1.7021 ns early at this corner, as at
-# u_regs.irq_enable_q[2]$_DFFE_PP_/CLK
+# clk: mean arrival 1.5459 ns late and 1.3986 ns early at this corner, as at
+# u_resampler.u_channel_a.capture_odd_q[59]$_DFF_P_/CLK
+# axi_clk: mean arrival 1.5996 ns late and 1.4473 ns early at this corner, as at
+# u_regs.enable_q$_DFFE_PP_/CLK
 
 # DMA write port
 set dma_inputs [get_ports {dma_valid dma_addr[*] dma_data[*] dma_last}]
-set_input_delay -clock clk -max 5.0890 $dma_inputs
-set_input_delay -clock clk -min 1.6186 $dma_inputs
-set_output_delay -clock clk -max 1.5110 [get_ports dma_ready]
-set_output_delay -clock clk -min -1.6186 [get_ports dma_ready]
+set_input_delay -clock clk -max 4.8459 $dma_inputs
+set_input_delay -clock clk -min 1.3986 $dma_inputs
+set_output_delay -clock clk -max 1.7541 [get_ports dma_ready]
+set_output_delay -clock clk -min -1.3986 [get_ports dma_ready]
 
 # Vector stream and interrupt
-set_input_delay -clock clk -max 5.3890 [get_ports vec_ready]
-set_input_delay -clock clk -min 1.6186 [get_ports vec_ready]
+set_input_delay -clock clk -max 5.1459 [get_ports vec_ready]
+set_input_delay -clock clk -min 1.3986 [get_ports vec_ready]
 set stream_outputs [get_ports {vec_valid vec_data[*] vec_last irq}]
-set_output_delay -clock clk -max 1.8110 $stream_outputs
-set_output_delay -clock clk -min -1.6186 $stream_outputs
+set_output_delay -clock clk -max 2.0541 $stream_outputs
+set_output_delay -clock clk -min -1.3986 $stream_outputs
 
 # AXI4-Lite
 set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
-set_input_delay -clock axi_clk -max 9.1812 $axi_inputs
-set_input_delay -clock axi_clk -min 1.7021 $axi_inputs
-set_output_delay -clock axi_clk -max 5.4188 $axi_outputs
-set_output_delay -clock axi_clk -min -1.7021 $axi_outputs
+set_input_delay -clock axi_clk -max 8.8996 $axi_inputs
+set_input_delay -clock axi_clk -min 1.4473 $axi_inputs
+set_output_delay -clock axi_clk -max 5.7004 $axi_outputs
+set_output_delay -clock axi_clk -min -1.4473 $axi_outputs
 
 # Resets, sampled on edges of their own clock by the reset synchronizers
-set_input_delay -clock clk -max 5.3890 [get_ports rst_n]
-set_input_delay -clock clk -min 1.6186 [get_ports rst_n]
-set_input_delay -clock axi_clk -max 5.4812 [get_ports axi_rst_n]
-set_input_delay -clock axi_clk -min 1.7021 [get_ports axi_rst_n]
+set_input_delay -clock clk -max 5.1459 [get_ports rst_n]
+set_input_delay -clock clk -min 1.3986 [get_ports rst_n]
+set_input_delay -clock axi_clk -max 5.1996 [get_ports axi_rst_n]
+set_input_delay -clock axi_clk -min 1.4473 [get_ports axi_rst_n]
 
 # Test ports, with chain 7 in the AXI domain
 set core_test_inputs [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock clk -max 5.3890 $core_test_inputs
-set_input_delay -clock clk -min 1.6186 $core_test_inputs
-set_input_delay -clock axi_clk -max 5.4812 [get_ports {scan_in[7]}]
-set_input_delay -clock axi_clk -min 1.7021 [get_ports {scan_in[7]}]
-set_output_delay -clock clk -max 1.8110 $core_scan_outputs
-set_output_delay -clock clk -min -1.6186 $core_scan_outputs
-set_output_delay -clock axi_clk -max 1.7188 [get_ports {scan_out[7]}]
-set_output_delay -clock axi_clk -min -1.7021 [get_ports {scan_out[7]}]
+set_input_delay -clock clk -max 5.1459 $core_test_inputs
+set_input_delay -clock clk -min 1.3986 $core_test_inputs
+set_input_delay -clock axi_clk -max 5.1996 [get_ports {scan_in[7]}]
+set_input_delay -clock axi_clk -min 1.4473 [get_ports {scan_in[7]}]
+set_output_delay -clock clk -max 2.0541 $core_scan_outputs
+set_output_delay -clock clk -min -1.3986 $core_scan_outputs
+set_output_delay -clock axi_clk -max 2.0004 [get_ports {scan_out[7]}]
+set_output_delay -clock axi_clk -min -1.4473 [get_ports {scan_out[7]}]
