@@ -9,10 +9,11 @@ could read them. ``make views`` now writes one SDC per mode and corner
 (flow/handoff_sdc.tcl) in which every budget has that corner's arrival
 written in, and the hand-off carries the parasitics of each corner.
 
-Two checks compare the hand-off with the block. Both ran on the layout of
-commit 7e08886, with the parasitics of the hand-off (the flow's extraction,
-scaled to each corner), so their slacks differ a little from sign-off's,
-which extracts afresh.
+Two checks compare the hand-off with the block. The figures below are from
+the layout of commit 8499456 (the release layout), with the parasitics of
+the hand-off (the flow's extraction, scaled to each corner), so their slacks
+differ a little from sign-off's, which extracts afresh. The two runs on bad
+inputs were made on the layout of commit 7e08886, one step earlier.
 
 Hand-off check
 --------------
@@ -28,8 +29,7 @@ which writes them, finds the reference arrival within 0.2 ps of the open
 timer's, so anything beyond a few tenths of a picosecond means that a
 constraint differs.
 
-On the release layout all 80 figures agree, the largest difference being
-0.3 ps.
+All 80 figures agree, the largest difference being 0.3 ps.
 
 .. list-table:: Whole block, block constraints against hand-off SDC (ns)
    :header-rows: 1
@@ -38,21 +38,21 @@ On the release layout all 80 figures agree, the largest difference being
      - Setup
      - Hold
    * - func slow
-     - +1.0087 / +1.0087
-     - +0.3918 / +0.3919
+     - +0.9943 / +0.9943
+     - +0.4015 / +0.4015
    * - func fast
-     - +2.5655 / +2.5655
-     - +0.1206 / +0.1207
+     - +2.4939 / +2.4938
+     - +0.1321 / +0.1322
    * - shift slow
-     - +16.9107 / +16.9109
-     - +0.3918 / +0.3919
+     - +17.7258 / +17.7260
+     - +0.4015 / +0.4015
    * - shift fast
-     - +20.5478 / +20.5477
-     - +0.1206 / +0.1207
+     - +20.8477 / +20.8477
+     - +0.1012 / +0.1012
 
 The check was run once on release 1.0's hand-off SDCs (commit ca78663,
-copied in place of each mode's four files) with the same layout. It failed
-at every mode and corner::
+copied in place of each mode's four files). It failed at every mode and
+corner::
 
     handoff func slow: ... the session did not finish (Error: kpiv_func_slow.sdc, 48 the SDC sources /opt/signoff/sdc.tcl)
     handoff shift slow: ... the session did not finish (Error: kpiv_shift_slow.sdc, 29 the SDC sources /opt/signoff/sdc.tcl)
@@ -68,11 +68,12 @@ port group with the hand-off netlist under the same SDC. The whole block's
 figure is left out, since a model holds only port arcs. The tolerance is
 10 ps. A model looks up tables at the driver's slew and the port's load,
 between the index points at which it was written, so it is expected to
-differ by a few picoseconds. 10 ps is about twice the largest difference
-seen, and is small against what a wrong view does (a fast model given for
-the slow corner moves the figures by 60 to 2,350 ps, below).
+differ by a few picoseconds. 10 ps is over twice the largest difference
+seen on any layout of this release's work (4.2 ps), and is small against
+what a wrong view does (a fast model given for the slow corner moves the
+figures by 60 to 2,600 ps, below).
 
-All 72 figures lie within 4.2 ps. Figures are in ns, netlist / model, with
+All 72 figures lie within 2.8 ps. Figures are in ns, netlist / model, with
 the difference in ps.
 
 .. list-table:: Port groups, netlist against model
@@ -86,112 +87,112 @@ the difference in ps.
      - shift fast
    * - DMA inputs
      - setup
-     - 1.5483 / 1.5503 (+2.0)
-     - 2.8787 / 2.8798 (+1.1)
-     - 20.5983 / 20.6003 (+2.0)
-     - 21.9287 / 21.9298 (+1.1)
+     - 1.4027 / 1.4035 (+0.8)
+     - 2.8835 / 2.8839 (+0.4)
+     - 20.4527 / 20.4535 (+0.8)
+     - 21.9335 / 21.9339 (+0.4)
    * -
      - hold
-     - 0.4904 / 0.4878 (-2.6)
-     - 0.1634 / 0.1622 (-1.2)
-     - 0.4904 / 0.4878 (-2.6)
-     - 0.1634 / 0.1622 (-1.2)
+     - 0.5459 / 0.5444 (-1.5)
+     - 0.1531 / 0.1527 (-0.4)
+     - 0.5459 / 0.5444 (-1.5)
+     - 0.1531 / 0.1527 (-0.4)
    * - ``dma_ready``
      - setup
-     - 2.7472 / 2.7430 (-4.2)
-     - 3.3758 / 3.3742 (-1.6)
-     - 21.7488 / 21.7457 (-3.1)
-     - 22.4056 / 22.4040 (-1.6)
+     - 2.8073 / 2.8045 (-2.8)
+     - 3.3840 / 3.3832 (-0.8)
+     - 21.8089 / 21.8072 (-1.7)
+     - 22.4138 / 22.4130 (-0.8)
    * -
      - hold
-     - 0.8401 / 0.8427 (+2.6)
-     - 0.2820 / 0.2832 (+1.2)
-     - 0.8792 / 0.8818 (+2.6)
-     - 0.2980 / 0.2992 (+1.2)
+     - 0.7959 / 0.7973 (+1.4)
+     - 0.2769 / 0.2774 (+0.5)
+     - 0.8351 / 0.8365 (+1.4)
+     - 0.2930 / 0.2935 (+0.5)
    * - stream outputs
      - setup
-     - 1.8315 / 1.8281 (-3.4)
-     - 2.8619 / 2.8600 (-1.9)
-     - 21.1814 / 21.1780 (-3.4)
-     - 22.2119 / 22.2100 (-1.9)
+     - 2.0234 / 2.0217 (-1.7)
+     - 2.9245 / 2.9237 (-0.8)
+     - 21.3734 / 21.3716 (-1.8)
+     - 22.2745 / 22.2737 (-0.8)
    * -
      - hold
-     - 0.4913 / 0.4935 (+2.2)
-     - 0.1758 / 0.1771 (+1.3)
-     - 0.4913 / 0.4935 (+2.2)
-     - 0.1758 / 0.1771 (+1.3)
+     - 0.5686 / 0.5697 (+1.1)
+     - 0.2014 / 0.2019 (+0.5)
+     - 0.5686 / 0.5697 (+1.1)
+     - 0.2014 / 0.2019 (+0.5)
    * - ``vec_ready``
      - setup
-     - 1.2208 / 1.2228 (+2.0)
-     - 2.5655 / 2.5667 (+1.2)
-     - 20.5708 / 20.5728 (+2.0)
-     - 21.9155 / 21.9167 (+1.2)
+     - 1.0777 / 1.0782 (+0.5)
+     - 2.4938 / 2.4942 (+0.4)
+     - 20.4277 / 20.4282 (+0.5)
+     - 21.8438 / 21.8442 (+0.4)
    * -
      - hold
-     - 0.6507 / 0.6484 (-2.3)
-     - 0.2294 / 0.2281 (-1.3)
-     - 0.6507 / 0.6484 (-2.3)
-     - 0.2294 / 0.2281 (-1.3)
+     - 0.7227 / 0.7220 (-0.7)
+     - 0.2563 / 0.2558 (-0.5)
+     - 0.7227 / 0.7220 (-0.7)
+     - 0.2563 / 0.2558 (-0.5)
    * - AXI inputs
      - setup
-     - 1.8300 / 1.8299 (-0.1)
-     - 4.8618 / 4.8618 (+0.0)
-     - 17.8300 / 17.8300 (+0.0)
-     - 20.8618 / 20.8618 (+0.0)
+     - 1.9525 / 1.9513 (-1.2)
+     - 4.8476 / 4.8467 (-0.9)
+     - 17.9525 / 17.9513 (-1.2)
+     - 20.8477 / 20.8467 (-1.0)
    * -
      - hold
-     - 0.4356 / 0.4354 (-0.2)
-     - 0.1299 / 0.1298 (-0.1)
-     - 0.4356 / 0.4354 (-0.2)
-     - 0.1299 / 0.1298 (-0.1)
+     - 0.4394 / 0.4395 (+0.1)
+     - 0.1322 / 0.1322 (+0.0)
+     - 0.4394 / 0.4395 (+0.1)
+     - 0.1322 / 0.1322 (+0.0)
    * - AXI outputs
      - setup
-     - 5.6721 / 5.6705 (-1.6)
-     - 6.3754 / 6.3746 (-0.8)
-     - 21.6238 / 21.6232 (-0.6)
-     - 22.3553 / 22.3550 (-0.3)
+     - 5.6022 / 5.6007 (-1.5)
+     - 6.3586 / 6.3583 (-0.3)
+     - 21.5535 / 21.5531 (-0.4)
+     - 22.3384 / 22.3380 (-0.4)
    * -
      - hold
-     - 0.4906 / 0.4907 (+0.1)
-     - 0.1674 / 0.1675 (+0.1)
-     - 0.5296 / 0.5298 (+0.2)
-     - 0.1834 / 0.1835 (+0.1)
+     - 0.4953 / 0.4954 (+0.1)
+     - 0.1690 / 0.1691 (+0.1)
+     - 0.5343 / 0.5345 (+0.2)
+     - 0.1851 / 0.1852 (+0.1)
    * - resets
      - setup
-     - 2.2543 / 2.2565 (+2.2)
-     - 3.0112 / 3.0125 (+1.3)
-     - 16.9109 / 16.9130 (+2.1)
-     - 20.5477 / 20.5489 (+1.2)
+     - 2.3643 / 2.3656 (+1.3)
+     - 3.0500 / 3.0504 (+0.4)
+     - 17.7260 / 17.7271 (+1.1)
+     - 20.9014 / 20.9015 (+0.1)
    * -
      - hold
-     - 0.5059 / 0.5057 (-0.2)
-     - 0.1621 / 0.1620 (-0.1)
-     - 0.5059 / 0.5057 (-0.2)
-     - 0.1621 / 0.1620 (-0.1)
+     - 0.4260 / 0.4258 (-0.2)
+     - 0.1438 / 0.1438 (+0.0)
+     - 0.4260 / 0.4258 (-0.2)
+     - 0.1438 / 0.1438 (+0.0)
    * - scan inputs
      - setup
-     - 1.7379 / 1.7397 (+1.8)
-     - 2.8362 / 2.8374 (+1.2)
-     - 19.4738 / 19.4738 (+0.0)
-     - 21.3824 / 21.3825 (+0.1)
+     - 1.6457 / 1.6465 (+0.8)
+     - 2.7921 / 2.7923 (+0.2)
+     - 19.6204 / 19.6192 (-1.2)
+     - 21.4131 / 21.4122 (-0.9)
    * -
      - hold
-     - 0.3919 / 0.3917 (-0.2)
-     - 0.1207 / 0.1206 (-0.1)
-     - 0.3919 / 0.3917 (-0.2)
-     - 0.1207 / 0.1206 (-0.1)
+     - 0.4808 / 0.4807 (-0.1)
+     - 0.1520 / 0.1520 (+0.0)
+     - 0.4808 / 0.4807 (-0.1)
+     - 0.1012 / 0.1020 (+0.8)
    * - scan outputs
      - setup
-     - 1.3806 / 1.3776 (-3.0)
-     - 2.7071 / 2.7055 (-1.6)
-     - 20.7306 / 20.7276 (-3.0)
-     - 22.0570 / 22.0554 (-1.6)
+     - 1.5740 / 1.5727 (-1.3)
+     - 2.7798 / 2.7792 (-0.6)
+     - 20.9240 / 20.9227 (-1.3)
+     - 22.1298 / 22.1291 (-0.7)
    * -
      - hold
-     - 1.0133 / 1.0155 (+2.2)
-     - 0.3577 / 0.3588 (+1.1)
-     - 1.0133 / 1.0155 (+2.2)
-     - 0.3577 / 0.3588 (+1.1)
+     - 0.7715 / 0.7716 (+0.1)
+     - 0.2643 / 0.2643 (+0.0)
+     - 0.7715 / 0.7716 (+0.1)
+     - 0.2643 / 0.2643 (+0.0)
 
 The trial was run once with the fast models given as the slow ones. It
 failed at both slow corners, 18 figures of 18 in each, for example::

@@ -23,3 +23,13 @@ signoff-03,whole flow and sign-off from a clean clone of 9124f66 (main after rel
 drc-full-01,"sign-off's drc with the kit's extra rules on the layout of signoff-03, 862 rules, 0 markers",drc (pass),,,,,,,,,
 release-1.0-try,make release in a clean clone of 74bf2dc: sign-off refused --release with --record,sign-off (error),,,,,,,,,
 release-1.0,make release in a clean clone of ca78663 (release 1.0),sign-off (pass),sign-off,+0.815,,+0.412,+0.127,0.171 (skew),,0,
+timing-01,"release 1.0 layout under the new constraints (scan_en free in shift, max transition 0.5 / 0.25 ns): capture timed, 6,640 pins over the data limit at slow (worst 2.138 ns)",sign-off timing (electrical fail),sign-off,+0.815,,+0.412,+0.127,0.171 (skew),,,
+slew-01,design repair again after each round of setup repair (fc58a59): 556 pins over at slow (worst 1.327 ns at a reset pin on a tie net),sign-off timing (electrical fail),sign-off,+0.980,,+0.391,+0.118,0.237 (skew),,0,
+slew-02,tie nets held after design repair: 546 pins over (the placer had already rebuffered the tie nets),sign-off timing (electrical fail),sign-off,+1.101,,+0.395,+0.114,0.232 (skew),,0,
+slew-03,"tie nets held from before placement, one tie cell for eight loads in 20 um strips (939 ties): 20 pins over, worst 0.753 ns on a tie net spanning two units",sign-off timing (electrical fail),sign-off,+0.883,,+0.407,+0.120,0.241 (skew),,0,
+slew-04,"tie groups within 40 um (1,894 ties), design repair with a 10% slew margin: no pin over, axi_clk 0.6 ns later than clk at slow",sign-off timing (pass),sign-off,+0.596,,+0.404,+0.127,0.219 (skew),,0,
+balance-01,"axi_clk delayed by the largest of three delay cells that the gap takes (7e08886): trees 0.09 ns apart at slow",sign-off timing (pass),sign-off,+1.040,,+0.387,+0.117,0.208 (skew),,0,
+signoff-04,"make signoff on 2717e1f: crossings failed (209 unlisted clk/axi_clk crossings in the shift mode, where the clocks were independent) and goals failed (die_area_um2 3,652,100: synthesis under the new transition limit grew the floorplan)",sign-off (fail),sign-off,+1.040,,+0.387,+0.117,0.208 (skew),,0,
+drc-full-02,"sign-off's drc with the kit's extra rules on the layout of 7e08886, 862 rules, 0 markers",drc (pass),,,,,,,,,
+signoff-05,"make signoff on be755ca (axi_clk a copy of clk in shift, outline frozen in the floorplan): record written",sign-off (pass),sign-off,+0.992,,+0.408,+0.121,0.181 (skew),,0,
+drc-full-03,"sign-off's drc with the kit's extra rules on the layout of signoff-05, 862 rules, 0 markers",drc (pass),,,,,,,,,
