@@ -16,13 +16,20 @@ foreach {layer adjustment} $layer_adjustments {
 
 # Global routing. The router stops on any gcell edge short of real tracks.
 # It accepts a few edges over the capacity left after the adjustments, which
-# the stage counts from the report for the run records.
+# the stage counts from the report for the run records. The router writes no
+# report where no edge is over, so a report left by an earlier run is removed
+# first.
 proc report_overflow {report} {
+    if {![file exists $report]} {
+        puts "route: 0 gcell edges over the adjusted capacity, no [file tail $report] written"
+        return
+    }
     set file [open $report]
     set edges [regexp -all {violation type} [read $file]]
     close $file
     puts "route: $edges gcell edges over the adjusted capacity in [file tail $report]"
 }
+file delete $out/route_congestion.rpt $out/route_congestion_repair.rpt
 global_route -congestion_report_file $out/route_congestion.rpt -verbose
 report_overflow $out/route_congestion.rpt
 
