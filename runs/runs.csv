@@ -33,3 +33,5 @@ signoff-04,"make signoff on 2717e1f: crossings failed (209 unlisted clk/axi_clk 
 drc-full-02,"sign-off's drc with the kit's extra rules on the layout of 7e08886, 862 rules, 0 markers",drc (pass),,,,,,,,,
 signoff-05,"make signoff on be755ca (axi_clk a copy of clk in shift, outline frozen in the floorplan): record written",sign-off (pass),sign-off,+0.992,,+0.408,+0.121,0.181 (skew),,0,
 drc-full-03,"sign-off's drc with the kit's extra rules on the layout of signoff-05, 862 rules, 0 markers",drc (pass),,,,,,,,,
+release-1.1-try,make release in a clean clone of ddd6686: the route stage stopped on a missing congestion report (the router wrote none with no edge over),flow (error),,,,,,,,,
+release-1.1,make release in a clean clone of 85cce56 (release 1.1),sign-off (pass),sign-off,+0.992,,+0.408,+0.121,0.181 (skew),0 and 13 edges,0,
