@@ -132,10 +132,10 @@ assumes TopMetal2 straps running east to west at a 150 um pitch per net (VDD
 at y = 37.5 + 150k, VSS at y = 112.5 + 150k), each crossing feeding the
 TopMetal1 strap of its own net through a via stack. That gives 253 VDD and
 228 VSS feed points (listed in the sign-off configuration's power file). At
-the workload the block draws 90.3 mW at the typical corner, about 75 mA per
-rail, and the static drop from those points to the cells is 0.16% of the
-supply per rail (1.96 mV) against the specification's 3% (signoff-03 and
-release-1.0). The chip's grid adds its own drop to that, so the chip's share
+the workload the block draws 90.6 mW at the typical corner, about 75 mA per
+rail, and the static drop from those points to the cells is 0.14% of the
+supply per rail (1.69 mV) against the specification's 3% (signoff-05 and
+release-1.1). The chip's grid adds its own drop to that, so the chip's share
 must be budgeted separately. The SRAMs take their supplies from the block's own Metal5 grid.
 
 Clocks
@@ -148,7 +148,7 @@ allow ``axi_clk`` to arrive at its port between 0.3 ns before and 0.6 ns after
 generator must keep the two ports inside that band. No other relation between
 the clocks is assumed, and the block has no asynchronous crossing.
 
-.. list-table:: Clock insertion delay from the port to the registers, mean of the sinks (signoff-03 and release-1.0, ``make clock-skew``)
+.. list-table:: Clock insertion delay from the port to the registers, mean of the sinks (signoff-05 and release-1.1, ``make clock-skew``)
    :header-rows: 1
 
    * - Clock
@@ -157,12 +157,12 @@ the clocks is assumed, and the block has no asynchronous crossing.
      - Fast corner
    * - ``clk``
      - 7,395 (8 SRAM clock pins)
-     - 1.720 ns (1.564 to 1.838)
-     - 0.746 ns (0.704 to 0.811)
+     - 1.528 ns (1.451 to 1.632)
+     - 0.676 ns (0.632 to 0.726)
    * - ``axi_clk``
      - 51
-     - 1.734 ns (1.726 to 1.737)
-     - 0.738 ns (0.736 to 0.740)
+     - 1.529 ns (1.524 to 1.535)
+     - 0.646 ns (0.644 to 0.647)
 
 The timing views carry these delays in their arcs, so a top level timed with
 them needs no separate latency for the block's clock ports.
@@ -186,7 +186,7 @@ Scan
 Every flip-flop is a scan flip-flop. There are eight chains, each from
 ``scan_in[n]`` to ``scan_out[n]``, and no chain crosses a clock.
 
-.. list-table:: Scan chains (stitching record of signoff-03)
+.. list-table:: Scan chains (stitching record of signoff-05)
    :header-rows: 1
 
    * - Chains
@@ -257,11 +257,11 @@ results in the release record).
      - Slow corner, late / early
      - Fast corner, late / early
    * - ``clk``
-     - 1.789 / 1.619 ns
-     - 0.727 / 0.658 ns
+     - 1.546 / 1.399 ns
+     - 0.640 / 0.579 ns
    * - ``axi_clk``
-     - 1.881 / 1.702 ns
-     - 0.798 / 0.722 ns
+     - 1.600 / 1.447 ns
+     - 0.668 / 0.604 ns
 
 These arrivals carry the constraints' 5% derates and come from the hand-off
 parasitics, so they differ a little from the insertion delays under Clocks.

@@ -560,10 +560,12 @@ database with its RTL as a patch.
    * - cells (flip-flops as scan flip-flops) and SRAMs at the floorplan, over the L core
      - 53.0%
    * - cells and SRAMs at placement, over the L core
-     - 54.4%
+     - 54.4% (55.4% in release 1.1, with its tie cells and the repairs for
+       the transition limits)
 
 The locked limits hold this outline as a goal, ``die_area_um2`` at most
-3,643,100, which every sign-off run since signoff-03 has checked.
+3,643,100, which every sign-off run since signoff-03 has checked. The
+floorplan takes the outline as it is, so the utilization follows the cells.
 
 Sign-off's own ``core_area_um2`` (3,561,787) and ``utilisation_pct`` (43.9%)
 count the notch as core, so the specification's 53% is measured by the

@@ -1,7 +1,10 @@
 # Capture and shift in the shift mode's constraints, at one corner. The
 # constraints leave scan_en free, so sign-off's figures cover both. Here
-# scan_en is also held low (capture) and high (shift) to give each its own
-# worst slack, with the paths from scan_en itself and from the resets.
+# scan_en is also held low (capture) and high (shift), with the paths from
+# scan_en itself and from the resets. The kit's scan flip-flops carry their
+# data and scan-data checks with no condition, so both are timed whatever
+# scan_en holds, and the held states differ only at the clock gates and on
+# scan_en's own paths.
 
 source flow/settings.tcl
 set corner $::env(CORNER)
