@@ -149,8 +149,8 @@ flow through placement, equivalence of the placed netlist with the RTL,
 sign-off's early constraint checks on the placed DEF, the floorplan and scan
 target check, the scan shift and the four-state reset check. `.ci/run`
 installs its packages and calls it from a clean checkout. A rehearsal of
-`.ci/run` on a clean clone of 2717e1f with an empty HOME passed 9 of 9 steps
-in 13.4 minutes, beside a sign-off run and a full DRC run. `make signoff`
+`.ci/run` on a clean clone of aa999b5 (release 1.1 and its records) with an
+empty HOME passed 9 of 9 steps in 12.1 minutes. `make signoff`
 rebuilds every stage to GDS and runs the whole sign-off, the own scripts,
 the abstract trial, the hand-off check and the model trial, in about an hour
 and a quarter on four cores, and `make release` does the same with
