@@ -53,12 +53,16 @@ equivalence: place
 # Scan shift through every chain of the placed netlist at 40 ns, with the
 # lengths of the stitching record
 SCAN_DIR = $(FLOW_DIR)/scan_shift
+# The placed netlist and its stitching record; an ECO names its own
+SCAN_NETLIST = $(FLOW_DIR)/place.v
+SCAN_RECORD = $(FLOW_DIR)/scan_chains.txt
+SCAN_STAGE = place
 
-scan-shift: place
+scan-shift: $(SCAN_STAGE)
 	@mkdir -p $(SCAN_DIR)
-	@test -s $(FLOW_DIR)/scan_chains.txt || (echo "scan-shift: no stitching record"; exit 1)
-	lengths=$$(awk '$$1 == "chain" { printf "+length%d=%d ", $$2, $$4 }' $(FLOW_DIR)/scan_chains.txt); \
-	$(SIM) -nospecify $(CHECK_MODELS) $(CHECK_CELLS) $(FLOW_DIR)/place.v tests/scan/scan_tb.sv \
+	@test -s $(SCAN_RECORD) || (echo "scan-shift: no stitching record"; exit 1)
+	lengths=$$(awk '$$1 == "chain" { printf "+length%d=%d ", $$2, $$4 }' $(SCAN_RECORD)); \
+	$(SIM) -nospecify $(CHECK_MODELS) $(CHECK_CELLS) $(SCAN_NETLIST) tests/scan/scan_tb.sv \
 	    --top scan_tb $$lengths > $(SCAN_DIR)/sim.log 2>&1 \
 	    || (tail -30 $(SCAN_DIR)/sim.log; echo "scan-shift failed, see $(SCAN_DIR)/sim.log"; exit 1)
 	@grep '^scan:' $(SCAN_DIR)/sim.log
