@@ -5,6 +5,7 @@
 include flow/flow.mk
 include scripts/reports.mk
 include scripts/handoff.mk
+include eco/eco.mk
 
 PYTHON ?= python3
 BENCH_TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
@@ -36,6 +37,9 @@ help:
 	@echo "make model-trial      the timing models at a stand-in top level, against the netlist"
 	@echo "make signoff       every stage to GDS, the whole sign-off and the own scripts"
 	@echo "make drc-full      the kit's DRC deck with its extra rules on the routed block"
+	@echo "make eco-layout    release 1.2: the ECO on the routed block, its GDS and views (eco/eco.mk)"
+	@echo "make eco-signoff   the ECO's layout, its sign-off and the own checks on it"
+	@echo "make eco-ci        the ECO configuration's lock, design and bench checks on the patched copy"
 	@echo "make ci            what CI runs, step by step (.ci/run calls it on a clean checkout)"
 
 # Reference model and cases
@@ -70,16 +74,17 @@ sim: $(SIM_DIR)/Vkpiv_tb
 	    [ "$$result" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
 
-# CI: the bench and the design description under sign-off, the unit
-# benches, the flow through placement and the checks on its results. Every
-# step runs, and each prints one line.
+# CI: the bench and the design description under sign-off, the same for
+# the release 1.2 ECO's patched copy, the unit benches, the flow through
+# placement and the checks on its results. Every step runs, and each prints
+# one line.
 ci-function:
 	signoff run signoff/kpiv.toml --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_CI)/function
 
 ci-early: $(FLOW_DIR)/place.def
 	signoff run signoff/kpiv.toml --early $(FLOW_DIR)/place.def --out $(SIGNOFF_CI)/early
 
-CI_STEPS := model=check-model function=ci-function unit=unit place=place equivalence=equivalence \
+CI_STEPS := model=check-model function=ci-function eco=eco-ci unit=unit place=place equivalence=equivalence \
     early=ci-early floorplan=check-floorplan scan=scan-shift xcheck=xcheck
 
 ci:

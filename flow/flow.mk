@@ -213,9 +213,11 @@ early: $(FLOW_DIR)/place.def
 
 # Every stage to GDS, then the project's own checks (the floorplan and scan
 # targets on the placed block, the feed points against the routed grid), the
-# whole sign-off, and the own reports, checks and trials on its results. make
-# release applies sign-off's release bars, and compares the figures with
-# runs/signoff.csv instead of writing them.
+# whole sign-off, and the own reports, checks and trials on its results; then
+# the same for the release 1.2 ECO on that block (eco/eco.mk). make release
+# applies sign-off's release bars, and compares the figures with
+# runs/signoff.csv instead of writing them. Released, the two sign-off runs go
+# side by side; recording, one after the other, since both write that file.
 release:
 	$(MAKE) signoff RELEASE=1
 
@@ -224,8 +226,19 @@ signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png views
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/final.def --routed --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 	python3 scripts/power_sources.py $(FLOW_DIR)/final.def --check signoff/kpiv.power.toml
 	@status=0; \
-	signoff run signoff/kpiv.toml -j $(THREADS) $(if $(RELEASE),--release,--record) || status=1; \
+	if [ -n "$(RELEASE)" ]; then \
+	    signoff run signoff/kpiv.toml -j $(THREADS) --release > build/signoff-kpiv.log 2>&1 & released=$$!; \
+	    $(MAKE) --no-print-directory eco-layout eco-frozen-check || status=1; \
+	    signoff run signoff/kpiv_eco.toml -j $(THREADS) --release || status=1; \
+	    wait $$released || status=1; \
+	    grep -E '^(PASS|FAIL|N/A|OPEN|SIGNOFF|        fail)' build/signoff-kpiv.log; \
+	else \
+	    signoff run signoff/kpiv.toml -j $(THREADS) --record || status=1; \
+	    $(MAKE) --no-print-directory eco-layout eco-frozen-check || status=1; \
+	    signoff run signoff/kpiv_eco.toml -j $(THREADS) --record || status=1; \
+	fi; \
 	$(MAKE) -k path-report clock-skew capture-report scan-shift xcheck abstract-trial handoff-check model-trial || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # The kit's DRC deck with its extra rules, which the sign-off run leaves out

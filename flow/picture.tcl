@@ -11,6 +11,18 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Nets/*" visible $wires
 
+# Cells that an ECO added, from its records, highlighted
+if {[info exists ::env(LAYOUT_MARK)]} {
+    foreach record $::env(LAYOUT_MARK) {
+        set file [open $record]
+        foreach line [split [read $file] \n] {
+            set words [split $line " "]
+            if {[lindex $words 0] eq "added"} { gui::highlight_inst [lindex $words 1] 0 }
+        }
+        close $file
+    }
+}
+
 # The whole die, given as an area, since an offscreen window has no size yet
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDefUnits]
