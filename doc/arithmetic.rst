@@ -108,10 +108,18 @@ no weighting window is applied.
 Integer peak
 ------------
 
-The integer peak (px, py) is the first index n, scanning upward from 0, whose
-value is strictly greater than every value before it. Ties keep the lower
-index. A plane whose values are all equal, as a blank or uniform tile gives,
-has its peak at n = 0, which is (-4, -4).
+The integer peak (px, py) is the index n of the greatest value in the plane.
+Where several values share the maximum the lowest index wins, as a scan
+upward from n = 0 that moves the peak only on a strictly greater value gives.
+
+A flat plane, whose 81 values are all equal (zero included), has no peak to
+find. Its peak is the centre, n = 40 or (0, 0), and the vector it gives is
+flagged NOPEAK. A blank A window gives a plane of zeros, and a window and
+region of one grey level give a flat plane as well. A plane with any value
+unlike the others follows the first rule and is not flagged, even when only
+one value differs. For example a plane of zeros with 441 at n = 51 has its
+peak at (2, 1), as in the zero_peak case. Release 1.1 had no flat-plane rule
+and put the peak of a flat plane at n = 0, which is (-4, -4).
 
 Logarithm table
 ---------------
@@ -244,15 +252,24 @@ New vector
 
 The raw vector of point k is U = sat12(Upred[k] + 16 px + qx) and
 V = sat12(Vpred[k] + 16 py + qy), where (Upred[k], Vpred[k]) is the
-predictor's own node.
+predictor's own node, and it carries NOPEAK when its plane was flat. The fit
+at the centre of a flat plane sees three equal values, so either one of them
+is 0 or den is 0, and qx = qy = 0. A NOPEAK vector therefore equals its
+predictor.
+
+For example, in the second pair of the straddle case point k = 4 has a blank
+A window and the predictor (-16, -1). Its raw vector is (-16, -1) with
+NOPEAK, the raw word 0x02FFFFF0. The validator keeps it, so the word on
+``vec_data`` is 0x88FFFFF0. Release 1.1 gave the raw vector (-80, -65) there.
 
 Within a pair that starts from a zero field the magnitude grows by at most
 4 * 16 + 8 = 72 per pass, so four passes reach at most 288 and cannot
-saturate. The predictor carries over between pairs, however, and a blank or
-uniform tile moves every vector by (-4, -4) pixels per pass because of the
-peak rule above. A run of such tiles without a clear therefore reaches -2048
-after 32 passes and saturates from the 33rd, which the model shows with blank
-frames. Software should clear the field after frames that carry no particles.
+saturate. The predictor carries over between pairs, so a field can still
+reach the limits where its tiles keep giving peaks at the edge of the search,
+and sat12 then clamps it. A blank or uniform tile keeps its predictor, so a
+run of frames without particles no longer drives the field into saturation
+and software need not clear the field after them. In release 1.1 such a tile
+moved its vector by (-4, -4) pixels a pass and saturated it after 32 passes.
 
 Validation
 ----------
@@ -272,6 +289,36 @@ level of 0.1 pixel (1.6 units) and a threshold of 2.
 
 If either component fails, the vector is an outlier and is replaced by both
 medians (mU, mV) with REPLACED set. Otherwise it is kept with REPLACED clear.
+The validated word keeps the NOPEAK flag of the point's own raw vector in
+both cases. The test reads U and V alone, so a NOPEAK vector counts as a
+neighbour like any other.
+
+.. list-table:: Field word, raw and validated
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 11 to 0
+     - U
+     - x displacement, signed, 1/16 pixel
+   * - 23 to 12
+     - V
+     - y displacement, signed, 1/16 pixel
+   * - 24
+     - REPLACED
+     - replaced by the medians (always 0 in the raw field)
+   * - 25
+     - NOPEAK
+     - the point's own raw vector came from a flat plane
+   * - 31 to 26
+     -
+     - 0
+
+For example, in the zero_peak case point k = 8 has a plane of zeros and the
+predictor (0, 0). Its raw word is 0x02000000. The validator replaces it by
+the medians (32, 16) and keeps the flag, so the validated word is 0x03010020
+and the word on ``vec_data`` is 0x91010020.
 
 Passes and pairs
 ----------------
@@ -288,8 +335,9 @@ Passes and pairs
      - the field validated by the pass before it
 
 The pair's output is the field validated by its last pass, with that
-validation's REPLACED bits. A pair runs CTRL.PASSES + 1 passes, from one to
-four.
+validation's REPLACED and NOPEAK bits. A predictor is read for its U and V
+only, so neither flag carries into the next pass. A pair runs
+CTRL.PASSES + 1 passes, from one to four.
 
 Test cases
 ----------
@@ -312,8 +360,21 @@ files below.
      - N times 1,024 words of 16 hex digits, each pair's DMA words in address
        order
    * - ``expect.hex``
-     - N times 49 vector words of 8 hex digits, as they appear on ``vec_data``
+     - N times 49 vector words of 8 hex digits, as they appear on ``vec_data``,
+       with NOPEAK in bit 31
    * - ``passes.hex``
-     - the validated field after every pass, as {REPLACED, V, U}
+     - the validated field after every pass, as {NOPEAK, REPLACED, V, U} in
+       the field word's layout
    * - ``raw.hex``
      - the raw field of every pass, in the same layout with REPLACED clear
+
+The cases in ``tests/cases`` are those of release 1.1, whose model and
+generator stay as released, and have bits 25 and 31 at 0. For release 1.2
+the patched generator writes its cases into ``build/eco/cases``. Six of them
+equal release 1.1's. The zero_peak case keeps its frames and three of its
+expected words change. The straddle case relied on blank tiles moving the
+field, so release 1.2 reaches the same straddled samples with seven pairs,
+one of them a tent of B under a blank A. Five cases are new: a blank pair, a
+uniform tile, planes flat but for one value at n = 0, 40 and 80, a tile in
+which some points are flat, and two-pass pairs in a row with and without a
+clear.

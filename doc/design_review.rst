@@ -87,7 +87,9 @@ the module that holds them.
      - Hold is repaired at both corners with delay cells on every SRAM input,
        including ``stall_q`` to the read enables.
      - hold reports on every SRAM input pin at slow and fast after the clock
-       tree, and sign-off's hold items (next milestone)
+       tree, and sign-off's hold items (run release-1.1: sign-off slack passed
+       at every corner, worst hold of any endpoint +0.408 ns slow and
+       +0.121 ns fast)
    * - 9. Four tile banks with their channels and 40 um halos did not fit the
        southwest quadrant, which pushed the window buffers away from the
        inner corner.
@@ -102,7 +104,9 @@ the module that holds them.
        balanced at both corners, hold repaired at fast, the band stated in the
        integration notes.
      - timing at slow and fast with the band, paths between the two clocks
-       (next milestone)
+       (run release-1.1: sign-off slack in both modes at every corner, worst
+       hold of any endpoint +0.121 ns fast, and the constrained and crossings
+       checks, all passed)
    * - 11. One read per pixel needs 768 reads and 32 writes per vector on one
        port.
      - minor
@@ -133,7 +137,7 @@ the module that holds them.
        own drop from the TopMetal2 feed points, and the integration notes say
        that the chip's grid adds its drop.
      - sign-off's ir check with sources at the assumed TopMetal2 crossings
-       (next milestone)
+       (run release-1.1: sign-off ir passed, 2 of 2 items)
    * - 17. A clear written while a pair runs either zeroes a vector in flight
        (window already deformed by the old field) or is lost when the pair
        ends and sets the field valid again.
