@@ -35,3 +35,7 @@ signoff-05,"make signoff on be755ca (axi_clk a copy of clk in shift, outline fro
 drc-full-03,"sign-off's drc with the kit's extra rules on the layout of signoff-05, 862 rules, 0 markers",drc (pass),,,,,,,,,
 release-1.1-try,make release in a clean clone of ddd6686: the route stage stopped on a missing congestion report (the router wrote none with no edge over),flow (error),,,,,,,,,
 release-1.1,make release in a clean clone of 85cce56 (release 1.1),sign-off (pass),sign-off,+0.992,,+0.408,+0.121,0.181 (skew),0 and 13 edges,0,
+eco-01,"release 1.2 ECO with the changed registers' whole cones copied (319 cells): a comparator chain zigzagged across the die",ECO repair (stopped),router extraction,-5.580 (-34.917 before repair),-81.852,+0.364,+0.095,,,0,
+eco-02,"ECO reading logic that the released synthesis already had from the layout by name (150 cells copied)",sign-off timing and layout (equiv failed on 16 registers),sign-off,+0.353,,+0.409,+0.121,0.183 (skew),,0,
+eco-03,"ECO matching the layout's own netlist (136 cells copied), new flip-flops in chains within the scan target's spread",ECO final,router extraction,+0.378,,+0.411,+0.131,,,0,
+signoff-06,"kpiv_eco sign-off with --record on the layout of eco-03, in two parts (22 and 8 checks passed): record written",sign-off (pass),sign-off,+0.299,,+0.410,+0.121,0.181 (skew),,0,
