@@ -39,3 +39,5 @@ eco-01,"release 1.2 ECO with the changed registers' whole cones copied (319 cell
 eco-02,"ECO reading logic that the released synthesis already had from the layout by name (150 cells copied)",sign-off timing and layout (equiv failed on 16 registers),sign-off,+0.353,,+0.409,+0.121,0.183 (skew),,0,
 eco-03,"ECO matching the layout's own netlist (136 cells copied), new flip-flops in chains within the scan target's spread",ECO final,router extraction,+0.378,,+0.411,+0.131,,,0,
 signoff-06,"kpiv_eco sign-off with --record on the layout of eco-03, in two parts (22 and 8 checks passed): record written",sign-off (pass),sign-off,+0.299,,+0.410,+0.121,0.181 (skew),,0,
+release-1.2,"make release in a clean clone of 38c4b34 (release 1.2): kpiv and kpiv_eco under the release bars, record compared",sign-off (pass),sign-off,+0.299,,+0.410,+0.121,0.181 (skew),,0,
+ci-12,".ci/run on a clean clone of 38c4b34 with an empty HOME, beside release-1.2: 10 of 10 steps in 17.7 minutes",CI (pass),,,,,,,,,
