@@ -128,8 +128,8 @@ Open and not checked:
 - Four mutants survive, none of which any sequence at the ports reaches
   ([runs/mutants.rst](runs/mutants.rst)).
 - The sign-off run itself leaves the kit's extra DRC rules out, which it
-  allows over 10,000 cells; `make drc-full` runs them, and did so on this
-  layout (drc-full-03).
+  allows over 10,000 cells; `make drc-full` runs them, and did so on release
+  1.1's layout (drc-full-03) but not on the ECO's.
 - Sign-off's rtl check rests on random cycles for 289 lane product bits, and
   power leaves out glitches, as its notes say.
 - Global routing after the repair on the global routes ends with 13 gcell
