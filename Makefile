@@ -5,7 +5,6 @@
 include flow/flow.mk
 include scripts/reports.mk
 include scripts/handoff.mk
-include eco/eco.mk
 
 PYTHON ?= python3
 BENCH_TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
@@ -37,9 +36,6 @@ help:
 	@echo "make model-trial      the timing models at a stand-in top level, against the netlist"
 	@echo "make signoff       every stage to GDS, the whole sign-off and the own scripts"
 	@echo "make drc-full      the kit's DRC deck with its extra rules on the routed block"
-	@echo "make eco-layout    release 1.2: the ECO on the routed block, its GDS and views (eco/eco.mk)"
-	@echo "make eco-signoff   the ECO's layout, its sign-off and the own checks on it"
-	@echo "make eco-ci        the ECO configuration's lock, design and bench checks on the patched copy"
 	@echo "make ci            what CI runs, step by step (.ci/run calls it on a clean checkout)"
 
 # Reference model and cases
@@ -84,7 +80,7 @@ ci-function:
 ci-early: $(FLOW_DIR)/place.def
 	signoff run signoff/kpiv.toml --early $(FLOW_DIR)/place.def --out $(SIGNOFF_CI)/early
 
-CI_STEPS := model=check-model function=ci-function eco=eco-ci unit=unit place=place equivalence=equivalence \
+CI_STEPS := model=check-model function=ci-function unit=unit place=place equivalence=equivalence \
     early=ci-early floorplan=check-floorplan scan=scan-shift xcheck=xcheck
 
 ci:
@@ -121,7 +117,7 @@ $(SIM18_DIR)/Vkpiv_tb: $(DESIGN_FILES) $(BENCH_FILES) $(SIM_MODELS)
 	    $(SIM18_DIR)/kpiv.sv $(BENCH_FILES) > $(SIM18_DIR)/build.log 2>&1 || (tail -20 $(SIM18_DIR)/build.log; exit 1)
 
 sim-lanes18: $(SIM18_DIR)/Vkpiv_tb
-	@status=0; for test in passes stalls resets edges dma; do \
+	@status=0; for test in passes stalls resets edges dma flat flat_sequence; do \
 	    $(SIM18_DIR)/Vkpiv_tb +test=$$test +pass_cycles=70000 +period_ns=7.27 > $(SIM18_DIR)/$$test.log 2>&1; \
 	    result=$$(grep -v '^- ' $(SIM18_DIR)/$$test.log | tail -1); \
 	    echo "sim 18 lanes +test=$$test: $$result"; \

@@ -68,7 +68,9 @@
       "+test=resets",
       "+test=regs",
       "+test=edges",
-      "+test=dma"
+      "+test=dma",
+      "+test=flat",
+      "+test=flat_sequence"
     ]
   },
   "spec": "doc/specification.rst",

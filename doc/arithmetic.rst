@@ -118,8 +118,8 @@ flagged NOPEAK. A blank A window gives a plane of zeros, and a window and
 region of one grey level give a flat plane as well. A plane with any value
 unlike the others follows the first rule and is not flagged, even when only
 one value differs. For example a plane of zeros with 441 at n = 51 has its
-peak at (2, 1), as in the zero_peak case. Release 1.1 had no flat-plane rule
-and put the peak of a flat plane at n = 0, which is (-4, -4).
+peak at (2, 1), as in the zero_peak case. Note that the first rule alone
+would put the peak of a flat plane at n = 0, which is (-4, -4).
 
 Logarithm table
 ---------------
@@ -260,16 +260,15 @@ predictor.
 For example, in the second pair of the straddle case point k = 4 has a blank
 A window and the predictor (-16, -1). Its raw vector is (-16, -1) with
 NOPEAK, the raw word 0x02FFFFF0. The validator keeps it, so the word on
-``vec_data`` is 0x88FFFFF0. Release 1.1 gave the raw vector (-80, -65) there.
+``vec_data`` is 0x88FFFFF0.
 
 Within a pair that starts from a zero field the magnitude grows by at most
 4 * 16 + 8 = 72 per pass, so four passes reach at most 288 and cannot
 saturate. The predictor carries over between pairs, so a field can still
 reach the limits where its tiles keep giving peaks at the edge of the search,
 and sat12 then clamps it. A blank or uniform tile keeps its predictor, so a
-run of frames without particles no longer drives the field into saturation
-and software need not clear the field after them. In release 1.1 such a tile
-moved its vector by (-4, -4) pixels a pass and saturated it after 32 passes.
+run of frames without particles does not drive the field into saturation,
+and software need not clear the field after them.
 
 Validation
 ----------
@@ -368,13 +367,14 @@ files below.
    * - ``raw.hex``
      - the raw field of every pass, in the same layout with REPLACED clear
 
-The cases in ``tests/cases`` are those of release 1.1, whose model and
-generator stay as released, and have bits 25 and 31 at 0. For release 1.2
-the patched generator writes its cases into ``build/eco/cases``. Six of them
-equal release 1.1's. The zero_peak case keeps its frames and three of its
-expected words change. The straddle case relied on blank tiles moving the
-field, so release 1.2 reaches the same straddled samples with seven pairs,
-one of them a tent of B under a blank A. Five cases are new: a blank pair, a
-uniform tile, planes flat but for one value at n = 0, 40 and 80, a tile in
-which some points are flat, and two-pass pairs in a row with and without a
-clear.
+The generator writes 13 cases. Five of them are made for flat planes: a
+blank pair (blank), a uniform tile (uniform_tile), planes flat but for one
+value at n = 0, 40 and 80 (flat_but_one), tiles in which some points are
+flat (partly_flat), and two-pass pairs in a row with and without a clear
+(flat_sequence). In the zero_peak case tiny particles lie on a blank half of
+the tile, so many correlation values are exactly zero and some planes are
+all zeros. The straddle case reaches B samples that straddle two words in
+seven pairs. In the second to sixth pairs frame A is constant on one side
+or both and blank elsewhere, over a B that rises or falls along x, so the
+windows on the constant side peak at the edge of the search and move the
+field 4 pixels a pass while the blank windows keep their vectors.

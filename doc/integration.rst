@@ -199,9 +199,10 @@ Every flip-flop is a scan flip-flop. There are eight chains, each from
      - ``axi_clk``
      - 51 flip-flops
 
-Release 1.2 adds twelve flip-flops to chains 0 to 6, which then hold 1,056,
-1,058, 1,057, 1,057, 1,057, 1,057 and 1,057 flip-flops (the ECO's stitching
-record, signoff-06). Chain 7 is unchanged.
+The layout of signoff-06 also holds the twelve flip-flops of the flat-plane
+handling (specification, section Flat correlation planes). Its chains 0 to 6
+hold 1,056, 1,058, 1,057, 1,057, 1,057, 1,057 and 1,057 flip-flops, and
+chain 7 holds 51.
 
 The test clock is 25 MHz (40 ns) on both clock ports. The tester must drive
 the two ports from one source, in phase, and the shift mode's constraints
@@ -306,9 +307,3 @@ placed the block with a stand-in receiver in the notch, joined a TopMetal2
 grid to the supply pins and routed a net to every signal pin;
 runs/abstract-trial.rst records it. The chip's own top level has not yet
 taken the abstract or the models.
-
-Release 1.2 is the same block after an ECO on its routed database. Its pins,
-outline, supply straps, clock ports and port budgets are those of release
-1.1, and only bit 31 of ``vec_data`` changes meaning (NOPEAK, see the
-interface specification). ``make eco-layout`` writes its views in the same
-set, and views/eco holds its abstract, models and SDCs.

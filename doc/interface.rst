@@ -256,7 +256,9 @@ A vector with NOPEAK set carries no measurement. All 81 values of its last
 correlation plane were equal, as a blank or uniform tile gives, and the raw
 vector is the predictor of that pass. Where REPLACED is set too, the vector
 on the stream is the neighbours' median. Software can use the flag to tell
-such vectors from measured ones.
+such vectors from measured ones. Since a blank tile keeps its predictor, a
+run of frames without particles does not drive the field into saturation,
+and software need not clear the field after them.
 
 While a vector waits on the stream (``vec_valid`` high and ``vec_ready``
 low), the correlation array is stalled, so a stream held off for a long time
@@ -417,14 +419,3 @@ Requests that meet
    * - vector stream not ready while the next pair is processed
      - the correlation array stalls; the resampler, validator and DMA port go on
        where their own work allows
-
-Changes in release 1.2
-----------------------
-
-Bit 31 of the vector word, which read 0 until release 1.1, now carries NOPEAK.
-A flat correlation plane now gives its predictor as the raw vector, where
-release 1.1 moved the vector by (-4, -4) pixels a pass and saturated the
-field of a run of blank frames after 32 passes. Software no longer needs to
-clear the field after frames without particles. A sequence of pairs in which
-no plane is flat gives exactly the vectors of release 1.1, and the ports, the
-registers and the port timing are unchanged.

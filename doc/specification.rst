@@ -225,6 +225,31 @@ pulse for as long as the stall lasts.
 Neither the broadcast nor the stall path is pipelined further, and neither
 carries a timing exception.
 
+Flat correlation planes
+-----------------------
+
+A correlation plane whose 81 values are all equal (zero included), as a blank
+or uniform tile gives, has no peak to find. The peak unit takes its centre as
+the integer peak (n = 40, px = py = 0) with no sub-pixel offset, so the raw
+vector equals its predictor, and flags the vector NOPEAK in bit 25 of the
+field word. A plane with any value unlike the others goes through the usual
+maximum search and fit. The validator tests every vector without regard to
+the flag, and its validated word keeps the flag of the point's own raw
+vector, whether the vector is kept or replaced. Bit 31 of the vector word
+carries NOPEAK of the last pass. The rule is given in the arithmetic of a
+pass (section Integer peak) and the bits in the interface specification
+(section Vector stream).
+
+The peak unit keeps a flag, ``flat_q``, beside its maximum search. It is set
+at the start of each plane and cleared by the first value unlike the first
+one. At the last value of a plane that is still flat the unit loads the
+centre as the peak, so the four neighbour reads that follow return the
+centre's own value and both axis fits give no offset. The flag goes into bit
+25 of the raw word. The validator keeps the flag for the centre row of its
+window alone, which holds the points' own vectors, and carries it through its
+pipeline into bit 25 of its result. The output stage queues the bit beside
+each word it has read and drives it onto ``vec_data[31]``.
+
 Cycle budget
 ------------
 
@@ -537,12 +562,11 @@ a driver over the limit.
 RTL freeze
 ----------
 
-The RTL is frozen as it stands at commit 01ab95f, which the release run
-release-01 (made from commit 67b3ffa) signed off, together with the outline
-that this run measured. From here
-on every RTL change names the report, review finding or failing test that
-needs it, and a change asked for as an ECO is made as a script on the routed
-database with its RTL as a patch.
+The RTL was frozen at commit 01ab95f, which the release run release-01
+(made from commit 67b3ffa) signed off, together with the outline that this
+run measured. Every RTL change since then names the report, review finding
+or failing test that needs it. The flat-plane handling is the one function
+added after the freeze (section Releases).
 
 .. list-table:: Outline at RTL freeze
    :header-rows: 1
@@ -573,164 +597,14 @@ Sign-off's own ``core_area_um2`` (3,561,787) and ``utilisation_pct`` (43.9%)
 count the notch as core, so the specification's 53% is measured by the
 project's floorplan check over the L.
 
-Release 1.2: flat correlation planes
-------------------------------------
+Releases
+--------
 
-Release 1.2 changes one function. A correlation plane whose 81 values are
-all equal (zero included), as a blank or uniform tile gives, takes the centre
-as its integer peak (n = 40, px = py = 0) with no sub-pixel offset, so its raw
-vector equals its predictor. The vector is flagged NOPEAK in bit 25 of the
-field word. The validator keeps the flag of the point's own raw vector in its
-validated word, whether it keeps or replaces the vector, and validates as
-before. Bit 31 of the vector word carries NOPEAK of the last pass. A plane
-with any value unlike the others is handled as before, and a sequence of pairs
-in which no plane is flat gives the vectors of release 1.1 bit for bit.
-Release 1.1 put the peak of a flat plane at (-4, -4), so every blank tile
-moved its vector by (-4, -4) pixels a pass and a run of them saturated the
-field after 32 passes. The arithmetic and the interface specification
-give the rule and the bits.
-
-The peak unit keeps a flag, ``flat_q``, beside its maximum search. It is set
-at the start of each plane and cleared by the first value unlike the first
-one. At the last value of a plane that is still flat the unit loads the
-centre as the peak, so the neighbour reads and the fit that follow see four
-equal values and give no offset. The flag goes into bit 25 of the raw word.
-The validator keeps the flag for the centre row of its window alone, which
-holds the points' own vectors, and carries it through its pipeline into bit
-25 of its result. The output stage widens its queue by that bit and drives it
-onto ``vec_data[31]``.
-
-ECO
-~~~
-
-The change is made as an ECO on the routed database of release 1.1, as
-``make eco-layout`` (eco/). The released RTL, testbench, model, constraints,
-synthesis script and flow scripts stay frozen, so ``make`` still rebuilds the
-release 1.1 database exactly. The changes to the RTL, model and testbench are
-patches under eco/ that the build applies to copies in build/eco/src, and the
-patched RTL is synthesized with the released script. The NOPEAK queue of the
-output stage is a register of its own beside the word queue, so that the
-word queue's registers keep their names and their next state.
-
-The equivalence checker pairs the released and the patched netlist register
-by register and lists the registers whose next state changed, the new ones
-and the changed SRAM pins. The table gives the size of each fan-in cone in
-the patched netlist, back to register outputs, SRAM outputs, input ports and
-tie cells, and the part of it that is copied. Logic of the cone that the
-released netlist already has is not copied but read from the layout: a net
-whose values on 1,024 random patterns equal those of a released net that
-the layout holds is taken only after an SMT solver has proved the two equal.
-The layout's own netlist is matched, not the released synthesis, since the
-flow's repair restructured some of that logic. Of 182 such candidates 156
-were proved and 26 refused, since they differed only where the random
-patterns did not reach, such as at a flat plane.
-
-.. list-table:: Registers of the ECO, with the cells of their fan-in cones
-   :header-rows: 1
-
-   * - Register
-     - Change
-     - Cone
-     - Copied
-     - Cone in release 1.1
-   * - ``u_peak.best_n_q[6:0]``
-     - next state
-     - 134 to 139 each
-     - 53 to 56 each
-     - 85 to 91 each
-   * - ``u_peak.best_column_q[3:0]``
-     - next state
-     - 134 to 138 each
-     - 54 to 56 each
-     - 86 to 87 each
-   * - ``u_peak.best_row_q[3:0]``
-     - next state
-     - 134 to 138 each
-     - 55 to 56 each
-     - 82 to 87 each
-   * - ``u_peak.fm_wdata[25]``
-     - next state (0 in release 1.1)
-     - 16
-     - 8
-     - 15
-   * - ``u_peak.flat_q``
-     - new
-     - 71
-     - 42
-     -
-   * - ``u_field_arbiter.rdata[25]``
-     - new (release 1.1 read no bit 25)
-     - 0
-     - 0
-     -
-   * - ``u_validator.nopeak_q[3:1]``
-     - new
-     - 12 to 18 each
-     - 2 to 3 each
-     -
-   * - ``u_validator.own_nopeak_q``, ``kept_nopeak_q``, ``keep_nopeak_q``
-     - new
-     - 10 to 12 each
-     - 2 each
-     -
-   * - ``u_validator.result_q[25]``
-     - new
-     - 13
-     - 2
-     -
-   * - ``u_vector_out.queue_nopeak_q[2:0]``
-     - new
-     - 15 to 18 each
-     - 2 to 3 each
-     -
-   * - ``u_vector_out.vec_data[31]``
-     - next state (0 in release 1.1)
-     - 14
-     - 3
-     - 9
-   * - field memory pin ``A_DIN[25]``
-     - next value
-     - 6
-     - 2
-     - 5
-
-Together the cones hold 319 cells, of which 136 are copied, and 290 nets.
-In the released netlist 47 cells feed only the changed registers, and the
-sweep removes those that the layout still holds with nothing else to drive.
-The twelve new flip-flops are scan flip-flops. Each is placed at the nearest
-flip-flop of its own unit, hung on an ungated ``clk`` leaf within 150 um that
-has fewer than eight sinks, and stitched into the nearest chain that keeps
-the chains of ``clk`` within two flip-flops of each other. The copied cells
-are placed among the cells that they connect to, legalized with every cell
-of the release 1.1 database locked, and only the nets with a changed pin are
-routed again. Timing is then repaired on the extracted wires with every start
-cell held, so that repair adds buffers and sizes only the ECO's own cells.
-
-The ECO's targets follow from these sizes and are goals of its sign-off
-configuration.
-
-.. list-table:: ECO targets
-   :header-rows: 1
-
-   * - Figure
-     - Target
-     - Derivation
-   * - ``cells_added``
-     - 438 at most
-     - the 136 copied cells and 12 flip-flops, and a repair buffer on each of
-       the 290 nets of the cones
-   * - ``cells_removed``
-     - 70 at most
-     - the 47 released cells that feed only the changed registers, and half
-       as many again for repair buffers on their nets in the layout
-   * - ``nets_rerouted``
-     - 978 at most
-     - three times the 290 nets of the cones and the clock, scan enable and
-       scan nets of the 12 flip-flops, for nets split by repair and
-       neighbours that the router moves
-   * - ``cells_moved``, ``cells_resized``
-     - 0
-     - every start cell is held ([frozen] placement)
+Releases 1.0 and 1.1 had no flat-plane handling, and a flat plane's peak was
+at (-4, -4), so a run of blank tiles moved the vector by (-4, -4) pixels a
+pass. Release 1.2 added the handling as a change on release 1.1's routed
+layout, and the registers, cones and targets of that change are recorded at
+the release's commit (38c4b34).
 
 Names used by sign-off
 ----------------------

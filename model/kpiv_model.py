@@ -131,7 +131,13 @@ def plane_value(plane, dx, dy):
     return plane[(dy + SEARCH) * (2 * SEARCH + 1) + (dx + SEARCH)]
 
 
+def is_flat(plane):
+    return all(value == plane[0] for value in plane)
+
+
 def integer_peak(plane):
+    if is_flat(plane):
+        return 0, 0
     best = 0
     for n in range(1, PLANE):
         if plane[n] > plane[best]:
@@ -174,6 +180,9 @@ def axis_offset(plane, px, py, along_x, stats):
 
 
 def peak_vector(plane, predicted, stats):
+    if is_flat(plane):
+        stats["flat_planes"] += 1
+        return sat12(predicted[0], stats), sat12(predicted[1], stats)
     px, py = integer_peak(plane)
     qx = axis_offset(plane, px, py, True, stats)
     qy = axis_offset(plane, px, py, False, stats)
@@ -232,33 +241,40 @@ def zero_field():
     return [(0, 0)] * POINTS
 
 
+def point_plane(frame_a, frame_b, predictor, k, stats):
+    window = a_window(frame_a, predictor, k, stats)
+    region = b_region(frame_b, predictor, k, stats)
+    return correlation_plane(window, region)
+
+
 def raw_field(frame_a, frame_b, predictor, stats):
     raw = []
+    nopeak = []
     for k in range(POINTS):
-        window = a_window(frame_a, predictor, k, stats)
-        region = b_region(frame_b, predictor, k, stats)
-        plane = correlation_plane(window, region)
+        plane = point_plane(frame_a, frame_b, predictor, k, stats)
         raw.append(peak_vector(plane, predictor[k], stats))
-    return raw
+        nopeak.append(int(is_flat(plane)))
+    return raw, nopeak
 
 
+# The validated word keeps NOPEAK of the point's own raw vector, replaced or not
 def run_pass(frame_a, frame_b, predictor, stats):
-    raw = raw_field(frame_a, frame_b, predictor, stats)
+    raw, nopeak = raw_field(frame_a, frame_b, predictor, stats)
     field, replaced = validate(raw, stats)
-    return raw, field, replaced
+    return raw, field, replaced, nopeak
 
 
 def run_pair(frame_a, frame_b, predictor, passes, stats):
     results = []
     for _ in range(passes):
-        raw, field, replaced = run_pass(frame_a, frame_b, predictor, stats)
-        results.append((raw, field, replaced))
+        raw, field, replaced, nopeak = run_pass(frame_a, frame_b, predictor, stats)
+        results.append((raw, field, replaced, nopeak))
         predictor = field
     return results
 
 
 def run_sequence(pairs, passes, flags, stats=None):
-    """Return, per pair, the list of (raw, field, replaced) of every pass."""
+    """Return, per pair, the list of (raw, field, replaced, nopeak) of every pass."""
     if stats is None:
         stats = Counter()
     previous = None
@@ -273,13 +289,14 @@ def run_sequence(pairs, passes, flags, stats=None):
 
 # Word formats
 
-def field_word(vector, replaced):
+def field_word(vector, replaced, nopeak=0):
     u, v = vector
-    return (replaced << 24) | ((v & 0xFFF) << 12) | (u & 0xFFF)
+    return (nopeak << 25) | (replaced << 24) | ((v & 0xFFF) << 12) | (u & 0xFFF)
 
 
-def vector_word(k, vector, replaced):
-    return (k << 25) | field_word(vector, replaced)
+# NOPEAK moves from bit 25 of the field word to bit 31, above INDEX
+def vector_word(k, vector, replaced, nopeak=0):
+    return (nopeak << 31) | (k << 25) | field_word(vector, replaced)
 
 
 def frame_words(frame, frame_bit):
@@ -315,11 +332,11 @@ def frames_from_words(words):
 def expected_lines(outputs):
     expect, passes, raw = [], [], []
     for results in outputs:
-        _, final, replaced = results[-1]
-        expect += ["%08x" % vector_word(k, final[k], replaced[k]) for k in range(POINTS)]
-        for raw_vectors, field, flags in results:
-            passes += ["%08x" % field_word(field[k], flags[k]) for k in range(POINTS)]
-            raw += ["%08x" % field_word(raw_vectors[k], 0) for k in range(POINTS)]
+        _, final, replaced, nopeak = results[-1]
+        expect += ["%08x" % vector_word(k, final[k], replaced[k], nopeak[k]) for k in range(POINTS)]
+        for raw_vectors, field, flags, nopeak in results:
+            passes += ["%08x" % field_word(field[k], flags[k], nopeak[k]) for k in range(POINTS)]
+            raw += ["%08x" % field_word(raw_vectors[k], 0, nopeak[k]) for k in range(POINTS)]
     return {"expect.hex": expect, "passes.hex": passes, "raw.hex": raw}
 
 

@@ -145,10 +145,10 @@ def write_case(folder, pairs, passes, flags):
 
 def summary(name, outputs, stats, flows):
     print("%s: outliers %d (edge %d, corner %d), edge peaks %d, clamped samples A %d B %d, "
-          "zero-neighbour fits %d, flat fits %d, saturations %d"
+          "zero-neighbour fits %d, flat fits %d, flat planes %d, saturations %d"
           % (name, stats["outliers"], stats["outliers_edge"], stats["outliers_corner"],
              stats["edge_peaks"], stats["clamped_a"], stats["clamped_b"],
-             stats["zero_neighbour_fits"], stats["flat_fits"], stats["saturations"]))
+             stats["zero_neighbour_fits"], stats["flat_fits"], stats["flat_planes"], stats["saturations"]))
     final = last_pass_replacements(outputs, {"inside": 8, "edge": 5, "corner": 3})
     print("  replaced in the last pass: inside %(inside)d, edge %(edge)d, corner %(corner)d" % final)
     for number, (results, flow) in enumerate(zip(outputs, flows)):
@@ -156,7 +156,7 @@ def summary(name, outputs, stats, flows):
             continue
         truth = true_field(flow)
         figures = []
-        for raw, field, replaced in results:
+        for raw, field, replaced, nopeak in results:
             error, good = rms_error(field, truth)
             figures.append("%.3f px (%d/49 within 0.5 px, %d replaced)" % (error, good, sum(replaced)))
         print("  pair %d RMS error per pass: %s" % (number, ", ".join(figures)))
@@ -210,22 +210,126 @@ def zero_peak(seed):
 
 
 def straddle(seed):
-    # Flat and rising correlation planes peak at the search edge, so a frame A
-    # that is constant left of a mask edge and blank right of it, over a frame
-    # B rising along x, moves the field 4 pixels a pass, up left of the edge
-    # and down right of it. After the -1 pixel flow of the first pair and two
-    # pairs at each of the edges 30 and 42, the last pair samples B at about
-    # pixel 39.5 for every column from 32 to 48, and each such sample
-    # straddles two words.
+    # A plane that rises or falls along x peaks at the search edge, and a
+    # blank window gives a flat plane that leaves its vector as it was. Pair 1
+    # (A constant left of column 30, B rising) moves the field 4 pixels a pass
+    # right on the left side only, and pair 2 (A constant right of column 52, B
+    # falling) moves it 4 pixels left on the right side only. Pairs 3 to 5 do
+    # both at once with B a tent peaking at columns 41 and 42, under an A blank
+    # from column 28 to 52. After the -1 pixel flow of the first pair the last
+    # pair samples B at about pixel 39.5 for every column from 32 to 48, and
+    # each such sample straddles two words.
     rng = random.Random(seed)
-    ramp = [[4 * x for x in range(model.TILE)] for _ in range(model.TILE)]
 
-    def masked(edge):
-        return [[128 if x < edge else 0 for x in range(model.TILE)] for _ in range(model.TILE)], ramp
+    def columns(value):
+        return [[value(x) for x in range(model.TILE)] for _ in range(model.TILE)]
+
+    rising = columns(lambda x: 4 * x)
+    falling = columns(lambda x: 4 * (63 - x))
+    tent = columns(lambda x: 4 * min(x, 83 - x))
+    left = columns(lambda x: 128 if x < 30 else 0)
+    right = columns(lambda x: 128 if x >= 52 else 0)
+    outside = columns(lambda x: 0 if 28 <= x < 52 else 128)
 
     flow = uniform(-1.0, 0.0)
-    pairs = [particle_pair(rng, flow), masked(30), masked(30), masked(42), masked(42), particle_pair(rng, flow)]
-    return pairs, 1, [0] * 6, [flow] + [None] * 5
+    pairs = ([particle_pair(rng, flow), (left, rising), (right, falling)] + [(outside, tent)] * 3
+             + [particle_pair(rng, flow)])
+    return pairs, 1, [0] * 7, [flow] + [None] * 6
+
+
+# Flat planes
+
+def constant_frame(value):
+    return [[value] * model.TILE for _ in range(model.TILE)]
+
+
+def blank(seed):
+    return [(constant_frame(0), constant_frame(0))], 1, [1], [None]
+
+
+def uniform_tile(seed):
+    # The planes are flat at 256 * 255 * 251, close to the 24-bit limit
+    return [(constant_frame(255), constant_frame(251))], 1, [1], [None]
+
+
+# Flat-but-one planes from a zero predictor. Frame A is blank but for single
+# pixels 16 apart, so every window holds at most one. With a zero predictor a
+# window whose only pixel sits at (x, y) with value a has the plane
+# a * B[y + dy][x + dx], which is flat but for one value wherever the 9x9 block
+# of frame B around (x, y) is uniform but for one pixel. Each pixel reaches the
+# windows of the 2x2 points around it.
+ODD_GROUPS = {
+    # name: A pixel (x, y), plane index n of the odd value (None for a flat
+    # plane), points reached
+    "n0": ((12, 12), 0, (0, 1, 7, 8)),
+    "n40": ((28, 12), 40, (2, 3, 9, 10)),
+    "n80": ((52, 52), 80, (40, 41, 47, 48)),
+    "level": ((52, 12), None, (5, 6, 12, 13)),
+}
+
+
+def odd_pixel_pair(base, pixels, odd):
+    frame_a = constant_frame(0)
+    frame_b = constant_frame(base)
+    for name, ((x, y), n, _) in ODD_GROUPS.items():
+        frame_a[y][x] = pixels[name]
+        if n is not None:
+            frame_b[y + n // 9 - 4][x + n % 9 - 4] = odd[name]
+    return frame_a, frame_b
+
+
+def flat_but_one(seed):
+    # Pair 0 raises the odd value (by 1 at n = 0, by bit 14 alone at n = 40).
+    # Pair 1 follows a core reset and lowers it (by 1 at n = 0, by bit 12 alone
+    # at n = 40, to 0 at n = 80).
+    higher = odd_pixel_pair(100, {"n0": 1, "n40": 128, "n80": 255, "level": 37},
+                            {"n0": 101, "n40": 228, "n80": 255})
+    lower = odd_pixel_pair(100, {"n0": 1, "n40": 128, "n80": 255, "level": 200},
+                           {"n0": 99, "n40": 68, "n80": 0})
+    return [higher, lower], 1, [1, 2], [None, None]
+
+
+def quiet_areas(margin):
+    # An inner square that blanks the window of point 24 alone, and a corner
+    # that blanks the windows of points 35, 36, 42 and 43
+    def inside(x, y):
+        return ((21 - margin <= x < 43 + margin and 21 - margin <= y < 43 + margin)
+                or (x < 26 + margin and y >= 38 - margin))
+    return inside
+
+
+def partly_flat(seed):
+    # Pair 0 starts from zero, so the blank inner window gives a zero vector
+    # that its neighbours replace. Pair 1 carries that field, and the same
+    # window stays blank after its shift by the predictor.
+    rng = random.Random(seed)
+    flow = uniform(2.0, 1.0)
+    blank_area = quiet_areas(0)
+    kept_out = quiet_areas(5)
+    pairs = [particle_pair(rng, flow, quiet=blank_area, area=lambda x, y: not kept_out(x, y))
+             for _ in range(2)]
+    return pairs, 1, [1, 0], [flow, flow]
+
+
+def flat_sequence(seed):
+    # Two passes a pair: a flow, a uniform tile that keeps the carried field,
+    # a second flow from that field, then a blank pair after a clear. The
+    # second flow has a blank square in which the window of point 24 stays
+    # blank after the first pass's shift and takes in particles after the
+    # second's, so its flag changes between the passes of one pair.
+    rng = random.Random(seed)
+    first = uniform(2.6, -1.8)
+    second = uniform(-1.2, 3.1)
+
+    def square(margin):
+        return lambda x, y: 22 - margin <= x < 39 + margin and 22 - margin <= y < 41 + margin
+
+    blank_area = square(0)
+    kept_out = square(5)
+    pairs = [particle_pair(rng, first), (constant_frame(96), constant_frame(160)),
+             particle_pair(rng, second, quiet=blank_area, area=lambda x, y: not kept_out(x, y)),
+             (constant_frame(0), constant_frame(0))]
+    return pairs, 2, [1, 0, 0, 1], [first, None, second, None]
 
 
 # Conditions each case must meet, checked on its own outputs
@@ -268,6 +372,100 @@ def zero_peak_ok(outputs, stats, pairs, passes):
     return stats["zero_neighbour_fits"] > 0
 
 
+# Flat planes in every pass of the given pairs
+def all_flat(outputs, pairs):
+    return all(nopeak == [1] * model.POINTS for pair in pairs for _, _, _, nopeak in outputs[pair])
+
+
+# Plane of point k in the first pass of a pair that starts from a zero field
+def plane_of(pairs, pair, k):
+    frame_a, frame_b = pairs[pair]
+    return model.point_plane(frame_a, frame_b, model.zero_field(), k, Counter())
+
+
+def blank_ok(outputs, stats, pairs, passes):
+    return (all_flat(outputs, [0]) and set(plane_of(pairs, 0, 24)) == {0}
+            and outputs[0][-1][1] == model.zero_field())
+
+
+def uniform_tile_ok(outputs, stats, pairs, passes):
+    levels = {value for k in range(model.POINTS) for value in plane_of(pairs, 0, k)}
+    return all_flat(outputs, [0]) and levels == {256 * 255 * 251}
+
+
+def odd_plane_ok(plane, n, higher):
+    others = set(plane[:n] + plane[n + 1:])
+    if len(others) != 1:
+        return False
+    level = others.pop()
+    return plane[n] > level if higher else plane[n] < level
+
+
+def flat_but_one_ok(outputs, stats, pairs, passes):
+    for pair, higher in ((0, True), (1, False)):
+        nopeak = outputs[pair][0][3]
+        reached = set()
+        for _, n, points in ODD_GROUPS.values():
+            reached.update(points)
+            for k in points:
+                plane = plane_of(pairs, pair, k)
+                if n is None:
+                    if not (model.is_flat(plane) and plane[0] > 0 and nopeak[k]):
+                        return False
+                elif not odd_plane_ok(plane, n, higher) or nopeak[k]:
+                    return False
+        for k in set(range(model.POINTS)) - reached:
+            if set(plane_of(pairs, pair, k)) != {0} or not nopeak[k]:
+                return False
+
+    # The odd values must show on the stream: a point of each group kept
+    # with its own peak, and point 2 kept at the centre without NOPEAK
+    for pair in (0, 1):
+        _, field, replaced, nopeak = outputs[pair][0]
+        for _, n, points in ODD_GROUPS.values():
+            if all(replaced[k] for k in points):
+                return False
+    _, field, replaced, nopeak = outputs[0][0]
+    return field[2] == (0, 0) and not replaced[2] and not nopeak[2]
+
+
+def partly_flat_ok(outputs, stats, pairs, passes):
+    flat_points = {24, 35, 36, 42, 43}
+    raw, field, replaced, nopeak = outputs[0][0]
+    if {k for k in range(model.POINTS) if nopeak[k]} != flat_points:
+        return False
+    if any(set(plane_of(pairs, 0, k)) != {0} for k in flat_points):
+        return False
+    if not (replaced[24] and field[24] != (0, 0) and not replaced[42]):
+        return False
+    carried = field
+    raw, field, replaced, nopeak = outputs[1][0]
+    return (nopeak[24] and not replaced[24] and raw[24] == carried[24]
+            and sum(nopeak) < model.POINTS // 2)
+
+
+def flat_sequence_ok(outputs, stats, pairs, passes):
+    # Each pass of the uniform pair keeps its predictor, starting from the
+    # carried field, and its last pass replaces a vector. The first flow has
+    # peaks, a point of the second is flat in its first pass alone, and the
+    # blank pair's clear matters.
+    predictor = outputs[0][-1][1]
+    if not all_flat(outputs, [1, 3]) or predictor == model.zero_field():
+        return False
+    for raw, field, _, _ in outputs[1]:
+        if raw != predictor:
+            return False
+        predictor = field
+    if not any(outputs[1][-1][2]):
+        return False
+    if any(sum(nopeak) for _, _, _, nopeak in outputs[0]):
+        return False
+    if not any(first and not second for first, second in zip(outputs[2][0][3], outputs[2][1][3])):
+        return False
+    without_clear = model.run_sequence(pairs, passes, [1, 0, 0, 0])
+    return without_clear[3][-1][1] != outputs[3][-1][1] and outputs[3][-1][1] == model.zero_field()
+
+
 CASES = {
     "workload": (workload, 1, workload_ok),
     "one_pass": (single_pair(1), 11, None),
@@ -277,6 +475,11 @@ CASES = {
     "clear": (clear, 7, clear_ok),
     "zero_peak": (zero_peak, 9, zero_peak_ok),
     "straddle": (straddle, 5, straddle_ok),
+    "blank": (blank, 1, blank_ok),
+    "uniform_tile": (uniform_tile, 1, uniform_tile_ok),
+    "flat_but_one": (flat_but_one, 1, flat_but_one_ok),
+    "partly_flat": (partly_flat, 3, partly_flat_ok),
+    "flat_sequence": (flat_sequence, 14, flat_sequence_ok),
 }
 
 

@@ -6,6 +6,8 @@
 // log unit, and each axis offset rnd(16 num, den) comes from a four-step
 // restoring divider, since its magnitude never exceeds 8. The raw vector is
 // the predictor plus the peak offset, saturated, written to the raw field.
+// A plane whose 81 values are all equal takes the centre as its peak, so its
+// vector is the predictor, and is flagged NOPEAK.
 module kpiv_peak (
     input  logic        clk,
     input  logic        reset,
@@ -102,6 +104,25 @@ module kpiv_peak (
 
     assign scan_landing = return_second_q & ~return_neighbour_second_q;
 
+    // Flat plane: every value equals the first, which best_q holds from the
+    // second landing on for as long as the plane stays flat. A flat plane
+    // takes the centre as its peak at the last landing, so the neighbour
+    // reads and the fit that follow see four equal values and give no offset.
+    logic        flat_q;
+    logic        same_as_first;
+    logic        flat_at_end;
+
+    assign same_as_first = (landed_q == 7'd0) | (plane_q == best_q);
+    assign flat_at_end = flat_q & same_as_first & (landed_q == PLANE_WORDS - 7'd1);
+
+    always_ff @(posedge clk) begin
+        if (state_q == WAIT_PLANE) begin
+            flat_q <= 1'b1;
+        end else if (scan_landing && !same_as_first) begin
+            flat_q <= 1'b0;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (state_q == WAIT_PLANE) begin
             best_q <= 24'd0;
@@ -112,7 +133,11 @@ module kpiv_peak (
             landed_column_q <= 4'd0;
             landed_row_q <= 4'd0;
         end else if (scan_landing) begin
-            if (plane_q > best_q) begin
+            if (flat_at_end) begin
+                best_n_q <= 7'd40;
+                best_column_q <= 4'd4;
+                best_row_q <= 4'd4;
+            end else if (plane_q > best_q) begin
                 best_q <= plane_q;
                 best_n_q <= landed_q;
                 best_column_q <= landed_column_q;
@@ -382,7 +407,7 @@ module kpiv_peak (
             fm_req <= 1'b1;
             fm_we <= 1'b1;
             fm_addr <= 8'h80 + {2'b00, window_q};
-            fm_wdata <= {8'd0, vector_v, vector_u};
+            fm_wdata <= {6'd0, flat_q, 1'b0, vector_v, vector_u};
         end else if (fm_gnt) begin
             fm_req <= 1'b0;
         end

@@ -120,12 +120,19 @@ module kpiv_validator (
 
     // Window: columns left, centre, right and incoming, rows j-1, j, j+1
     logic [3:0][2:0][23:0] window_q;
+    logic [3:1]            nopeak_q;
 
+    // NOPEAK only of the centre row, which holds the vectors' own words
     always_ff @(posedge clk) begin
         if (running_q && phase_q == 2'd1) begin
             window_q[0] <= window_q[1];
             window_q[1] <= window_q[2];
             window_q[2] <= window_q[3];
+            nopeak_q[1] <= nopeak_q[2];
+            nopeak_q[2] <= nopeak_q[3];
+        end
+        if (running_q && phase_q == 2'd3) begin
+            nopeak_q[3] <= fm_rdata[25] & fm_rvalid;
         end
 
         // Rows outside the field are written as zero
@@ -207,6 +214,7 @@ module kpiv_validator (
     logic [7:0][12:0] key_v_q;
     logic [11:0]      own_u_q;
     logic [11:0]      own_v_q;
+    logic             own_nopeak_q;
     logic [1:0]       class_u_q;
     logic [1:0]       class_v_q;
     logic [2:0]       active_q;
@@ -215,6 +223,7 @@ module kpiv_validator (
         if (phase_q == 2'd0) begin
             key_u_q <= key_u;
             own_u_q <= window_q[1][1][11:0];
+            own_nopeak_q <= nopeak_q[1];
             class_u_q <= key_class;
         end
         if (phase_q == 2'd1) begin
@@ -388,6 +397,7 @@ module kpiv_validator (
     logic [11:0] median_v_q;
     logic [11:0] kept_u_q;
     logic [11:0] kept_v_q;
+    logic        kept_nopeak_q;
 
     always_ff @(posedge clk) begin
         if (phase_q == 2'd0) begin
@@ -396,6 +406,7 @@ module kpiv_validator (
             distance_u_q <= own_distance;
             median_u_q <= half_q[11:0];
             kept_u_q <= own_u_q;
+            kept_nopeak_q <= own_nopeak_q;
         end
         if (phase_q == 2'd1) begin
             residual_v_q <= residual;
@@ -413,6 +424,7 @@ module kpiv_validator (
     logic [11:0] replace_v_q;
     logic [11:0] keep_u_q;
     logic [11:0] keep_v_q;
+    logic        keep_nopeak_q;
 
     always_ff @(posedge clk) begin
         if (phase_q == 2'd0) begin
@@ -422,6 +434,7 @@ module kpiv_validator (
             replace_v_q <= median_v_q;
             keep_u_q <= kept_u_q;
             keep_v_q <= kept_v_q;
+            keep_nopeak_q <= kept_nopeak_q;
         end
     end
 
@@ -445,15 +458,15 @@ module kpiv_validator (
         end
     end
 
-    // Result and its write
-    logic [24:0] result_q;
+    // Result and its write. A replaced vector keeps its own NOPEAK.
+    logic [25:0] result_q;
 
     always_ff @(posedge clk) begin
         if (phase_q == 2'd0 && active_q[2]) begin
             if (fails_u_q || fails_v_q) begin
-                result_q <= {1'b1, replace_v_q, replace_u_q};
+                result_q <= {keep_nopeak_q, 1'b1, replace_v_q, replace_u_q};
             end else begin
-                result_q <= {1'b0, keep_v_q, keep_u_q};
+                result_q <= {keep_nopeak_q, 1'b0, keep_v_q, keep_u_q};
             end
         end
     end
@@ -468,7 +481,7 @@ module kpiv_validator (
         end
     end
 
-    assign fm_wdata = {7'd0, result_q};
+    assign fm_wdata = {6'd0, result_q};
 
     always_ff @(posedge clk) begin
         if (reset || start) begin

@@ -1,4 +1,4 @@
-// Vector stream: sends the 49 words of a field region with their index.
+// Vector stream: sends the 49 words of a field region with their index and NOPEAK.
 //
 // Reads run ahead of the stream by up to three words. A returned word goes
 // straight into the output register when that is free, and otherwise waits
@@ -35,6 +35,7 @@ module kpiv_vector_out (
     logic [1:0]  reserved_q;
     logic [5:0]  out_index_q;
     logic [2:0][24:0] queue_q;
+    logic [2:0]       queue_nopeak_q;
     logic [1:0]  count_q;
 
     // vec_ready arrives late in the cycle, so every next state is prepared
@@ -46,6 +47,7 @@ module kpiv_vector_out (
     logic        granted;
     logic        candidate_valid;
     logic [24:0] candidate;
+    logic        candidate_nopeak;
 
     assign output_free = ~vec_valid | vec_ready;
     assign taken = vec_valid & vec_ready;
@@ -53,6 +55,7 @@ module kpiv_vector_out (
     assign granted = fm_req & fm_gnt;
     assign candidate_valid = (count_q != 2'd0) | fm_rvalid;
     assign candidate = (count_q != 2'd0) ? queue_q[0] : fm_rdata[24:0];
+    assign candidate_nopeak = (count_q != 2'd0) ? queue_nopeak_q[0] : fm_rdata[25];
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -68,26 +71,33 @@ module kpiv_vector_out (
         end
     end
 
-    // Queue of returned words, head in entry 0
+    // Queue of returned words, head in entry 0. NOPEAK has a queue of its
+    // own beside the words, so that the words' registers keep their names.
     logic [1:0]       count_free;
     logic [1:0]       count_held;
     logic [2:0][24:0] queue_free;
     logic [2:0][24:0] queue_held;
+    logic [2:0]       nopeak_free;
+    logic [2:0]       nopeak_held;
 
     always_comb begin
         queue_held = queue_q;
+        nopeak_held = queue_nopeak_q;
         count_held = count_q;
         if (fm_rvalid) begin
             queue_held[count_q] = fm_rdata[24:0];
+            nopeak_held[count_q] = fm_rdata[25];
             count_held = count_q + 2'd1;
         end
 
         queue_free = {queue_q[2], queue_q[2:1]};
+        nopeak_free = {queue_nopeak_q[2], queue_nopeak_q[2:1]};
         count_free = count_q;
         if (count_q != 2'd0) begin
             count_free = count_q - 2'd1;
             if (fm_rvalid) begin
                 queue_free[count_q - 2'd1] = fm_rdata[24:0];
+                nopeak_free[count_q - 2'd1] = fm_rdata[25];
                 count_free = count_q;
             end
         end
@@ -95,6 +105,7 @@ module kpiv_vector_out (
 
     always_ff @(posedge clk) begin
         queue_q <= output_free ? queue_free : queue_held;
+        queue_nopeak_q <= output_free ? nopeak_free : nopeak_held;
     end
 
     always_ff @(posedge clk) begin
@@ -161,7 +172,7 @@ module kpiv_vector_out (
 
     always_ff @(posedge clk) begin
         if (output_free && candidate_valid) begin
-            vec_data <= {1'b0, out_index_q, candidate};
+            vec_data <= {candidate_nopeak, out_index_q, candidate};
         end
     end
 

@@ -20,6 +20,9 @@ module backend_tb;
     logic [31:0] field_words [PASSES * POINTS];
     logic [31:0] stream_words [PASSES * POINTS];
     logic [7:0]  outlier_counts [PASSES];
+    logic [31:0] pass_predictor [PASSES * POINTS];
+    logic [6:0]  peak_n [PASSES * POINTS];
+    logic [1:0]  plane_class [PASSES * POINTS];
     logic [31:0] validator_raw [VALIDATOR_FIELDS * POINTS];
     logic [31:0] validator_field [VALIDATOR_FIELDS * POINTS];
     logic [7:0]  validator_outliers [VALIDATOR_FIELDS];
@@ -217,6 +220,66 @@ module backend_tb;
         end
     endtask
 
+    // Peak of each plane, seen at the plane buffer: the last four reads of a
+    // plane before it is freed are the neighbours of its peak n. They are
+    // compared as a set and by plane, not by cycle.
+    localparam logic [1:0] WITH_PEAK = 2'd0;
+    localparam logic [1:0] FLAT = 2'd1;
+    localparam logic [1:0] FLAT_BUT_ONE = 2'd2;
+
+    int         pass_index = 0;
+    logic [7:0] plane_reads [$];
+    logic [5:0] freed_seen = 6'd0;
+    int         class_seen [3] = '{0, 0, 0};
+
+    task automatic check_peak_reads(input int k);
+        int         index;
+        int         n;
+        logic [7:0] centre;
+        logic [7:0] expected [4];
+        bit         found;
+        index = pass_index * POINTS + k;
+        n = (plane_class[index] == FLAT) ? 40 : int'(peak_n[index]);
+        centre = 8'((k % 3) * PLANE + n);
+        expected = '{centre - 8'd1, centre + 8'd1, centre - 8'd9, centre + 8'd9};
+        class_seen[plane_class[index]]++;
+        checks++;
+        if (plane_reads.size() < 4) begin
+            $error("pass %0d point %0d: %0d plane reads before the plane was freed", pass_index, k,
+                   plane_reads.size());
+            errors++;
+            return;
+        end
+        foreach (expected[e]) begin
+            found = 0;
+            for (int r = plane_reads.size() - 4; r < plane_reads.size(); r++) begin
+                found |= (plane_reads[r] == expected[e]);
+            end
+            if (!found) begin
+                $error("pass %0d point %0d: %sneighbour reads %02x %02x %02x %02x, expected those of n = %0d",
+                       pass_index, k, plane_class[index] == FLAT ? "flat plane, " : "",
+                       plane_reads[plane_reads.size() - 4], plane_reads[plane_reads.size() - 3],
+                       plane_reads[plane_reads.size() - 2], plane_reads[plane_reads.size() - 1], n);
+                errors++;
+                break;
+            end
+        end
+    endtask
+
+    // A new pass or a core reset sets planes_freed back to zero
+    always @(negedge clk) begin
+        if (planes_freed != freed_seen) begin
+            if (planes_freed == freed_seen + 6'd1) begin
+                check_peak_reads(int'(freed_seen));
+            end
+            freed_seen = planes_freed;
+            plane_reads.delete();
+        end
+        if (plane_rd_req && plane_rd_gnt) begin
+            plane_reads.push_back(plane_rd_addr);
+        end
+    end
+
     // Plane buffer protection: no write into a plane the peak unit still holds
     always @(negedge clk) begin
         if (array_write && planes_done - planes_freed >= 3) begin
@@ -312,6 +375,8 @@ module backend_tb;
         end
     endtask
 
+    logic [31:0] words_read [POINTS];
+
     task automatic check_words(input string what, input logic [7:0] base,
                                input logic [31:0] expected [POINTS]);
         logic [31:0] value;
@@ -319,6 +384,7 @@ module backend_tb;
         wrong = 0;
         for (int k = 0; k < POINTS; k++) begin
             field_access(1'b0, base + 8'(k), 32'd0, value);
+            words_read[k] = value;
             checks++;
             if (value !== expected[k]) begin
                 if (wrong < 8) begin
@@ -331,8 +397,32 @@ module backend_tb;
         $display("%s: %0d of %0d words match", what, POINTS - wrong, POINTS);
     endtask
 
+    // Raw words against the plane classes: NOPEAK on flat planes alone, and a
+    // flat plane's vector is its predictor
+    task automatic check_flat_words(input int pass);
+        int index;
+        for (int k = 0; k < POINTS; k++) begin
+            index = pass * POINTS + k;
+            checks++;
+            if (words_read[k][25] !== (plane_class[index] == FLAT)) begin
+                $error("pass %0d point %0d: raw word %08x has NOPEAK %b on a %s", pass, k, words_read[k],
+                       words_read[k][25], plane_class[index] == FLAT ? "flat plane"
+                       : plane_class[index] == FLAT_BUT_ONE ? "plane flat but for one value" : "plane with a peak");
+                errors++;
+            end
+            if (plane_class[index] == FLAT && words_read[k][23:0] !== pass_predictor[index][23:0]) begin
+                $error("pass %0d point %0d: flat plane gave U %0d V %0d, predictor U %0d V %0d", pass, k,
+                       $signed(words_read[k][11:0]), $signed(words_read[k][23:12]),
+                       $signed(pass_predictor[index][11:0]), $signed(pass_predictor[index][23:12]));
+                errors++;
+            end
+        end
+    endtask
+
     // Stream monitor
     logic [31:0] stream_expect [POINTS];
+    logic [31:0] stream_field [POINTS];
+    int          nopeak_beats [2] = '{0, 0};
     int          beat = 0;
     int          ready_percent = 100;
     bit          held = 0;
@@ -361,6 +451,14 @@ module backend_tb;
                     $error("stream beat %0d: %08x, expected %08x", beat, vec_data,
                            beat < POINTS ? stream_expect[beat] : 32'hx);
                     errors++;
+                end
+                if (beat < POINTS && vec_data[31] !== stream_field[beat][25]) begin
+                    $error("stream beat %0d: NOPEAK (bit 31) %b, field word %08x", beat, vec_data[31],
+                           stream_field[beat]);
+                    errors++;
+                end
+                if (beat < POINTS) begin
+                    nopeak_beats[stream_field[beat][25]]++;
                 end
                 if (vec_last !== (beat == POINTS - 1)) begin
                     $error("stream beat %0d: vec_last %b", beat, vec_last);
@@ -400,8 +498,10 @@ module backend_tb;
         end
     end
 
-    task automatic start_stream(input bit region, input logic [31:0] words [POINTS], input int percent);
+    task automatic start_stream(input bit region, input logic [31:0] words [POINTS],
+                                input logic [31:0] fields [POINTS], input int percent);
         stream_expect = words;
+        stream_field = fields;
         beat = 0;
         ready_percent = percent;
         @(negedge clk);
@@ -450,7 +550,9 @@ module backend_tb;
         contention_busy = 0;
     endtask
 
-    task automatic run_validator(input bit region, input string what,
+    int own_flags [2][2] = '{'{0, 0}, '{0, 0}};
+
+    task automatic run_validator(input bit region, input string what, input logic [31:0] raw [POINTS],
                                  input logic [31:0] expected [POINTS], input int outliers);
         longint begin_cycle;
         int      outliers_before;
@@ -472,12 +574,24 @@ module backend_tb;
             errors++;
         end
         check_words(what, region ? 8'h40 : 8'h00, expected);
+        for (int k = 0; k < POINTS; k++) begin
+            checks++;
+            if (words_read[k][25] !== raw[k][25]) begin
+                $error("%s word %0d: NOPEAK %b, REPLACED %b, raw word %08x", what, k, words_read[k][25],
+                       words_read[k][24], raw[k]);
+                errors++;
+            end else if (!$isunknown(words_read[k][25:24])) begin
+                own_flags[words_read[k][24]][words_read[k][25]]++;
+            end
+        end
     endtask
 
     initial begin
         string       data;
         logic [31:0] value;
         logic [31:0] expected [POINTS];
+        logic [31:0] fields [POINTS];
+        logic [31:0] raw [POINTS];
         longint      cycles;
         longint      pass_begin;
         longint      last_plane;
@@ -492,12 +606,16 @@ module backend_tb;
         $readmemh({data, "/field.hex"}, field_words);
         $readmemh({data, "/stream.hex"}, stream_words);
         $readmemh({data, "/outliers.hex"}, outlier_counts);
+        $readmemh({data, "/pass_predictor.hex"}, pass_predictor);
+        $readmemh({data, "/peak.hex"}, peak_n);
+        $readmemh({data, "/plane_class.hex"}, plane_class);
         $readmemh({data, "/val_raw.hex"}, validator_raw);
         $readmemh({data, "/val_field.hex"}, validator_field);
         $readmemh({data, "/val_outliers.hex"}, validator_outliers);
         $readmemh({data, "/log_table.hex"}, log_table);
         if ($isunknown(log_table[63]) || $isunknown(validator_outliers[VALIDATOR_FIELDS - 1])
-            || $isunknown(planes[PASSES * POINTS * PLANE - 1])) begin
+            || $isunknown(planes[PASSES * POINTS * PLANE - 1]) || $isunknown(plane_class[PASSES * POINTS - 1])
+            || $isunknown(peak_n[PASSES * POINTS - 1]) || $isunknown(pass_predictor[PASSES * POINTS - 1])) begin
             $fatal(1, "reference data missing in %s", data);
         end
 
@@ -543,6 +661,7 @@ module backend_tb;
             gaps = int'(config_words[pass][3:0]);
 
             @(negedge clk);
+            pass_index = pass;
             pass_start = 1'b1;
             pred_zero = zero;
             pred_region = source;
@@ -556,8 +675,9 @@ module backend_tb;
             if (pass > 0) begin
                 for (int k = 0; k < POINTS; k++) begin
                     expected[k] = stream_words[(pass - 1) * POINTS + k];
+                    fields[k] = field_words[(pass - 1) * POINTS + k];
                 end
-                start_stream(config_words[pass - 1][4], expected, 60);
+                start_stream(config_words[pass - 1][4], expected, fields, 60);
             end
             noise_enable = 1;
             peak_running = 1;
@@ -581,6 +701,8 @@ module backend_tb;
                 expected[k] = raw_words[pass * POINTS + k];
             end
             check_words($sformatf("pass %0d raw field", pass), 8'h80, expected);
+            check_flat_words(pass);
+            raw = words_read;
 
             if (pass > 0) begin
                 wait_stream(cycles);
@@ -589,15 +711,16 @@ module backend_tb;
             for (int k = 0; k < POINTS; k++) begin
                 expected[k] = field_words[pass * POINTS + k];
             end
-            run_validator(target, $sformatf("pass %0d validated field", pass), expected,
+            run_validator(target, $sformatf("pass %0d validated field", pass), raw, expected,
                           int'(outlier_counts[pass]));
         end
 
         // Stream of the last pass at full rate
         for (int k = 0; k < POINTS; k++) begin
             expected[k] = stream_words[(PASSES - 1) * POINTS + k];
+            fields[k] = field_words[(PASSES - 1) * POINTS + k];
         end
-        start_stream(config_words[PASSES - 1][4], expected, 100);
+        start_stream(config_words[PASSES - 1][4], expected, fields, 100);
         wait_stream(cycles);
         $display("stream at full rate: 49 vectors in %0d cycles from start", cycles + 1);
         checks++;
@@ -610,17 +733,19 @@ module backend_tb;
         for (int field = 0; field < VALIDATOR_FIELDS; field++) begin
             for (int k = 0; k < POINTS; k++) begin
                 field_access(1'b1, 8'h80 + 8'(k), validator_raw[field * POINTS + k], value);
+                raw[k] = validator_raw[field * POINTS + k];
                 expected[k] = validator_field[field * POINTS + k];
             end
-            run_validator(field[0], $sformatf("validator field %0d", field), expected,
+            run_validator(field[0], $sformatf("validator field %0d", field), raw, expected,
                           int'(validator_outliers[field]));
         end
 
         // Core reset in the middle of a stream of the last field, then a whole stream
         for (int k = 0; k < POINTS; k++) begin
-            expected[k] = {1'b0, 6'(k), validator_field[(VALIDATOR_FIELDS - 1) * POINTS + k][24:0]};
+            fields[k] = validator_field[(VALIDATOR_FIELDS - 1) * POINTS + k];
+            expected[k] = {fields[k][25], 6'(k), fields[k][24:0]};
         end
-        start_stream(1'b1, expected, 50);
+        start_stream(1'b1, expected, fields, 50);
         while (beat < 20) begin
             @(negedge clk);
         end
@@ -636,7 +761,7 @@ module backend_tb;
             errors++;
         end
         repeat (5) @(negedge clk);
-        start_stream(1'b1, expected, 50);
+        start_stream(1'b1, expected, fields, 50);
         wait_stream(cycles);
         $display("stream after a core reset: %0d beats", beat);
 
@@ -646,6 +771,20 @@ module backend_tb;
         checks++;
         if (refused_peak == 0 || refused_stream == 0 || refused_plane == 0) begin
             $error("a held request was never exercised");
+            errors++;
+        end
+
+        // Every flat case and flag value must have been exercised
+        $display("planes checked at the plane buffer: %0d with a peak, %0d flat, %0d flat but for one value",
+                 class_seen[WITH_PEAK], class_seen[FLAT], class_seen[FLAT_BUT_ONE]);
+        $display("validated words: kept %0d without NOPEAK, %0d with, replaced %0d without, %0d with",
+                 own_flags[0][0], own_flags[0][1], own_flags[1][0], own_flags[1][1]);
+        $display("stream beats: %0d without NOPEAK, %0d with", nopeak_beats[0], nopeak_beats[1]);
+        checks++;
+        if (class_seen[WITH_PEAK] == 0 || class_seen[FLAT] == 0 || class_seen[FLAT_BUT_ONE] == 0
+            || own_flags[0][0] == 0 || own_flags[0][1] == 0 || own_flags[1][0] == 0 || own_flags[1][1] == 0
+            || nopeak_beats[0] == 0 || nopeak_beats[1] == 0) begin
+            $error("a plane class or NOPEAK value was never exercised");
             errors++;
         end
         if (errors == 0) begin

@@ -76,6 +76,62 @@ def special_plane(rng, kind):
     raise ValueError(kind)
 
 
+# Flat planes, and planes flat but for one value: n of the odd value and
+# its change (up or down by 1, or the bit flipped)
+FLAT_LEVELS = [0, 1, FULL, None]
+ODD_VALUES = [(0, "up"), (0, "down"), (40, "up"), (40, "down"), (80, "up"), (80, "down"),
+              (None, 23), (None, 0), (None, None)]
+
+# Points of each pass given such planes; pass 1 keeps most of its smooth flow
+FLAT_SHARE = [len(FLAT_LEVELS) + len(ODD_VALUES), 4, len(FLAT_LEVELS) + len(ODD_VALUES), 8]
+
+
+def flat_plane(rng, level):
+    if level is None:
+        level = rng.randint(2, FULL - 1)
+    return [level] * model.PLANE
+
+
+def odd_plane(rng, n, change):
+    if n is None:
+        n = rng.randrange(model.PLANE)
+    level = rng.choice([0, 1, FULL - 1, FULL, rng.randrange(FULL + 1)])
+    if change == "up":
+        level = min(level, FULL - 1)
+        value = level + 1
+    elif change == "down":
+        level = max(level, 1)
+        value = level - 1
+    else:
+        value = level ^ (1 << (rng.randrange(24) if change is None else change))
+    plane = [level] * model.PLANE
+    plane[n] = value
+    return plane
+
+
+def add_flat_planes(rng, planes, index):
+    flat = [flat_plane(rng, level) for level in FLAT_LEVELS]
+    odd = [odd_plane(rng, n, change) for n, change in ODD_VALUES]
+    chosen = flat + odd
+    if FLAT_SHARE[index] < len(chosen):
+        chosen = rng.sample(flat, 2) + rng.sample(odd, FLAT_SHARE[index] - 2)
+    for k, plane in zip(rng.sample(range(model.POINTS), len(chosen)), chosen):
+        planes[k] = plane
+
+
+# 0 for a plane with a peak, 1 for a flat plane, 2 for one flat but for one value
+def plane_class(plane):
+    if model.is_flat(plane):
+        return 1
+    counts = Counter(plane)
+    return 2 if len(counts) == 2 and 1 in counts.values() else 0
+
+
+def peak_index(plane):
+    px, py = model.integer_peak(plane)
+    return (py + model.SEARCH) * (2 * model.SEARCH + 1) + px + model.SEARCH
+
+
 def pass_planes(rng, index):
     kinds = ["random", "zero", "edge", "sparse", "tie", "flat", "extreme", "small"]
     planes = []
@@ -124,8 +180,13 @@ def validator_field(rng, index):
     return field
 
 
-def words(field, flags=None):
-    return ["%08x" % model.field_word(field[k], flags[k] if flags else 0) for k in range(model.POINTS)]
+# NOPEAK of the raw fields for the validator alone, as a share of the points
+VALIDATOR_NOPEAK = [0.0, 0.9, 0.1, 0.5]
+
+
+def words(field, flags=None, nopeak=None):
+    return ["%08x" % model.field_word(field[k], flags[k] if flags else 0, nopeak[k] if nopeak else 0)
+            for k in range(model.POINTS)]
 
 
 def write(directory, name, lines):
@@ -139,28 +200,40 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
     rng = random.Random(arguments.seed)
+    # Flat planes and NOPEAK flags draw on a generator of their own, so that
+    # the other data do not depend on them
+    flat_rng = random.Random(arguments.seed + 1000)
     os.makedirs(arguments.directory, exist_ok=True)
     stats = Counter()
 
-    # Region 1 starts with an extreme predictor, with stray REPLACED bits
+    # Region 1 starts with an extreme predictor, with stray REPLACED and NOPEAK bits
     initial = [(rng.choice([-2048, 2047, rng.randint(-2048, 2047)]),
                 rng.choice([-2048, 2047, rng.randint(-2048, 2047)])) for _ in range(model.POINTS)]
     regions = {0: model.zero_field(), 1: initial}
     write(arguments.directory, "predictor.hex",
-          ["%08x" % (model.field_word(initial[k], 0) | (rng.randint(0, 1) << 24)) for k in range(model.POINTS)])
+          ["%08x" % (model.field_word(initial[k], 0, flat_rng.randint(0, 1)) | (rng.randint(0, 1) << 24))
+           for k in range(model.POINTS)])
 
     config, planes_hex, raw_hex, field_hex, stream_hex, outliers = [], [], [], [], [], []
+    predictor_hex, peak_hex, class_hex = [], [], []
     for index, (pred_zero, pred_region, dst_region, gaps) in enumerate(PASSES):
         config.append("%x" % (pred_zero << 12 | pred_region << 8 | dst_region << 4 | gaps))
         predictor = model.zero_field() if pred_zero else regions[pred_region]
         planes = pass_planes(rng, index)
+        add_flat_planes(flat_rng, planes, index)
+
+        # As raw_field and run_pass of the model, from planes
         raw = [model.peak_vector(plane, predictor[k], stats) for k, plane in enumerate(planes)]
+        nopeak = [int(model.is_flat(plane)) for plane in planes]
         field, flags = model.validate(raw, stats)
         regions[dst_region] = field
         planes_hex += ["%06x" % value for plane in planes for value in plane]
-        raw_hex += words(raw)
-        field_hex += words(field, flags)
-        stream_hex += ["%08x" % model.vector_word(k, field[k], flags[k]) for k in range(model.POINTS)]
+        predictor_hex += words(predictor)
+        peak_hex += ["%02x" % peak_index(plane) for plane in planes]
+        class_hex += ["%x" % plane_class(plane) for plane in planes]
+        raw_hex += words(raw, None, nopeak)
+        field_hex += words(field, flags, nopeak)
+        stream_hex += ["%08x" % model.vector_word(k, field[k], flags[k], nopeak[k]) for k in range(model.POINTS)]
         outliers.append("%02x" % sum(flags))
 
     write(arguments.directory, "config.hex", config)
@@ -169,13 +242,18 @@ def main():
     write(arguments.directory, "field.hex", field_hex)
     write(arguments.directory, "stream.hex", stream_hex)
     write(arguments.directory, "outliers.hex", outliers)
+    write(arguments.directory, "pass_predictor.hex", predictor_hex)
+    write(arguments.directory, "peak.hex", peak_hex)
+    write(arguments.directory, "plane_class.hex", class_hex)
 
     val_raw, val_field, val_outliers = [], [], []
     for index in range(VALIDATOR_FIELDS):
         raw = validator_field(rng, index)
+        share = VALIDATOR_NOPEAK[index % len(VALIDATOR_NOPEAK)]
+        nopeak = [int(flat_rng.random() < share) for _ in range(model.POINTS)]
         field, flags = model.validate(raw, stats)
-        val_raw += words(raw)
-        val_field += words(field, flags)
+        val_raw += words(raw, None, nopeak)
+        val_field += words(field, flags, nopeak)
         val_outliers.append("%02x" % sum(flags))
     write(arguments.directory, "val_raw.hex", val_raw)
     write(arguments.directory, "val_field.hex", val_field)
