@@ -1,13 +1,21 @@
-# Kakariki-PIV functional mode
+# Kakariki-PIV functional mode; the grade is set in the first lines below
+
+# The grade: periods and setup uncertainties, 3% of each period. The 160 MHz
+# grade's SDC is written from this file by scripts/grade.py, which
+# changes these four lines and nothing else.
+set clk_period 7.27
+set axi_clk_period 14.55
+set clk_setup_uncertainty 0.22
+set axi_clk_setup_uncertainty 0.44
 
 # Core clock
-create_clock -name clk -period 7.27 [get_ports clk]
-set_clock_uncertainty -setup 0.22 [get_clocks clk]
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup $clk_setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # AXI clock, divided by two from clk outside the block
 create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_ports axi_clk]
-set_clock_uncertainty -setup 0.44 [get_clocks axi_clk]
+set_clock_uncertainty -setup $axi_clk_setup_uncertainty [get_clocks axi_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks axi_clk]
 
 # The outside divider's flip-flop makes axi_clk lag clk by up to 0.45 ns, and
@@ -16,8 +24,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks axi_clk]
 # clock would replace the latency measured from clk, so the band is added to
 # the uncertainty of the paths between the two clocks instead: the side of the
 # band that shortens each check.
-set_clock_uncertainty -setup [expr {0.44 + 0.3}] -from [get_clocks clk] -to [get_clocks axi_clk]
-set_clock_uncertainty -setup [expr {0.22 + 0.6}] -from [get_clocks axi_clk] -to [get_clocks clk]
+set_clock_uncertainty -setup [expr {$axi_clk_setup_uncertainty + 0.3}] -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -setup [expr {$clk_setup_uncertainty + 0.6}] -from [get_clocks axi_clk] -to [get_clocks clk]
 set_clock_uncertainty -hold [expr {0.05 + 0.6}] -from [get_clocks clk] -to [get_clocks axi_clk]
 set_clock_uncertainty -hold [expr {0.05 + 0.3}] -from [get_clocks axi_clk] -to [get_clocks clk]
 

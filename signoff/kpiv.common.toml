@@ -1,5 +1,5 @@
 # Settings of the block that both sign-off configurations share, the
-# released layout's and the ECO's: modes, SRAMs, allowed structures, scan,
+# 137.5 MHz and the 160 MHz grade's on the same layout: SRAMs, allowed structures, scan,
 # power and decks
 
 # A flat block of about 60,000 cells with eight SRAMs and fill: every tool
@@ -9,14 +9,6 @@ patience = 3
 # The specification's transition limit on data nets, which both modes' SDCs set
 [timing]
 max_slew_ns = 0.5
-
-[[mode]]
-name = "func"
-sdc = ["constraints/kpiv_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/kpiv_shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -1,6 +1,14 @@
 include = ["signoff/kpiv.limits.toml", "signoff/kpiv.power.toml", "signoff/kpiv.common.toml"]
 design = "design.json"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/kpiv_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kpiv_shift.sdc"]
+
 [files]
 synth = "build/kpiv/synth/kpiv.v"
 def = "build/kpiv/final.def"

@@ -1,0 +1,37 @@
+# The 160 MHz grade: the same layout under the grade's limits and SDCs
+include = ["signoff/kpiv_160.limits.toml", "signoff/kpiv.power.toml", "signoff/kpiv.common.toml"]
+design = "design_160.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kpiv_160_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kpiv_160_shift.sdc"]
+
+[files]
+synth = "build/kpiv/synth/kpiv.v"
+def = "build/kpiv/final.def"
+gds = "build/kpiv/final.gds"
+
+# The grade's own hand-off views (make views, then make commit-views); the
+# abstract is the layout's and serves both grades
+[[rebuilt]]
+committed = "views/kpiv.lef"
+built = "build/kpiv/views/kpiv.lef"
+
+[[rebuilt]]
+committed = "views/160/kpiv_*.lib"
+built = "build/kpiv/views/160/kpiv_*.lib"
+
+[[rebuilt]]
+committed = "views/160/kpiv_*.sdc"
+built = "build/kpiv/views/160/kpiv_*.sdc"
+
+# Outline, pins and their order as release 1.2 placed them in the chip's
+# slot, against that release's layout as make frozen-start builds it
+[frozen]
+start = "build/release-1.2/build/eco/kpiv/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the grade takes release 1.2's slot in the chip's floorplan unchanged"
