@@ -1,6 +1,9 @@
 // AXI4-Lite register block.
 //
-// The slave, CTRL, IRQ_ENABLE and COMMAND_LOST run on axi_clk. The status
+// The slave, CTRL, IRQ_ENABLE and COMMAND_LOST run on axi_clk. Addresses,
+// write data and strobe are registered at the ports every cycle and used
+// from there at the handshake a cycle later, which AXI's rule that a payload
+// stays stable while its valid is asserted makes equal to the port's value. The status
 // bits set by core events, the counters and irq run on clk, and each side
 // reads the other's registers directly because the two clocks are timed
 // together. Commands to the core (CLEAR and the W1C of core-side status
@@ -77,14 +80,29 @@ module kpiv_axi_regs (
         .data_out (axi_in_reset)
     );
 
+    // Payload registers at the ports
+    logic [5:0] read_address_q;
+    logic [5:0] write_address_q;
+    logic       write_strobe_q;
+    logic [2:0] write_low_q;
+    logic [1:0] write_passes_q;
+
+    always_ff @(posedge axi_clk) begin
+        read_address_q <= s_axi_araddr[7:2];
+        write_address_q <= s_axi_awaddr[7:2];
+        write_strobe_q <= s_axi_wstrb[0];
+        write_low_q <= s_axi_wdata[2:0];
+        write_passes_q <= s_axi_wdata[5:4];
+    end
+
     // Write channel
     logic       write_ready_q;
     logic       write_response_q;
     logic [5:0] write_word;
     logic       write_byte0;
 
-    assign write_word = s_axi_awaddr[7:2];
-    assign write_byte0 = write_ready_q & s_axi_wstrb[0];
+    assign write_word = write_address_q;
+    assign write_byte0 = write_ready_q & write_strobe_q;
 
     always_ff @(posedge axi_clk) begin
         if (axi_reset_early) begin
@@ -119,7 +137,7 @@ module kpiv_axi_regs (
     logic [1:0] status_clear_toggle_q;
 
     assign ctrl_write = write_byte0 & (write_word == CTRL_WORD);
-    assign command_write = write_byte0 & (write_word == COMMAND_WORD) & s_axi_wdata[0];
+    assign command_write = write_byte0 & (write_word == COMMAND_WORD) & write_low_q[0];
     assign irq_status_write = write_byte0 & (write_word == IRQ_STATUS_WORD);
     assign irq_enable_write = write_byte0 & (write_word == IRQ_ENABLE_WORD);
     assign command_dropped = command_write & core_in_reset;
@@ -134,18 +152,18 @@ module kpiv_axi_regs (
             status_clear_toggle_q <= 2'b00;
         end else begin
             if (ctrl_write) begin
-                enable_q <= s_axi_wdata[0];
-                passes_q <= s_axi_wdata[5:4];
+                enable_q <= write_low_q[0];
+                passes_q <= write_passes_q;
             end
 
             if (irq_enable_write) begin
-                irq_enable_q <= s_axi_wdata[2:0];
+                irq_enable_q <= write_low_q;
             end
 
             // A set and a clear at the same edge leave the bit set
             if (command_dropped) begin
                 command_lost_q <= 1'b1;
-            end else if (irq_status_write & s_axi_wdata[2]) begin
+            end else if (irq_status_write & write_low_q[2]) begin
                 command_lost_q <= 1'b0;
             end
 
@@ -154,7 +172,7 @@ module kpiv_axi_regs (
             end
 
             if (irq_status_write) begin
-                status_clear_toggle_q <= status_clear_toggle_q ^ s_axi_wdata[1:0];
+                status_clear_toggle_q <= status_clear_toggle_q ^ write_low_q[1:0];
             end
         end
     end
@@ -257,7 +275,7 @@ module kpiv_axi_regs (
     logic [31:0] read_word;
 
     always_comb begin
-        case (s_axi_araddr[7:2])
+        case (read_address_q)
             ID_WORD:              read_word = BLOCK_ID;
             CTRL_WORD:            read_word = {26'd0, passes_q, 3'd0, enable_q};
             STATUS_WORD:          read_word = {26'd0, pass_index, core_in_reset, clear_pending, field_valid, busy};
