@@ -368,7 +368,7 @@ module kpiv #(
     );
 
     // Window feed and correlation array
-    logic [ROWS-1:0][7:0] lane_a_pixel;
+    logic [LANES/3-1:0][7:0] lane_a_pixel;
     logic [ROWS-1:0][7:0] lane_b_main;
     logic [ROWS-1:0][7:0] lane_b_shadow;
     logic                 lane_chain_copy;

@@ -13,7 +13,7 @@ module kpiv_corr_array #(
     input  logic                    stall_q,
     input  logic                    pass_token,
 
-    input  logic [LANES/9-1:0][7:0] a_pixel,
+    input  logic [LANES/3-1:0][7:0] a_pixel,
     input  logic [LANES/9-1:0][7:0] b_main,
     input  logic [LANES/9-1:0][7:0] b_shadow,
     input  logic                    chain_copy,
@@ -62,7 +62,7 @@ module kpiv_corr_array #(
                 .clk        (clk),
                 .scan_en    (scan_en),
                 .stall_q    (stall_q),
-                .a_pixel    (a_pixel[row]),
+                .a_pixel    (a_pixel[3*row+column/3]),
                 .chain_in   (chain_in),
                 .shadow_in  (shadow_in),
                 .chain_copy (chain_copy),

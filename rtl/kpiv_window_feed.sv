@@ -46,7 +46,7 @@ module kpiv_window_feed #(
     output logic [63:0]                winb_din,
     input  logic [63:0]                winb_dout,
 
-    output logic [LANES/9-1:0][7:0]    a_pixel,
+    output logic [LANES/3-1:0][7:0]    a_pixel,
     output logic [LANES/9-1:0][7:0]    b_main,
     output logic [LANES/9-1:0][7:0]    b_shadow,
     output logic                       chain_copy,
@@ -335,10 +335,12 @@ module kpiv_window_feed #(
     assign winb_din = wb_data;
     assign wb_gnt = winb_wen;
 
-    // Broadcast: word, pixel and one leg per lane row
-    logic [63:0]          bcast_word_q;
-    logic [7:0]           bcast_pixel_q;
-    logic [ROWS-1:0][7:0] bcast_leg_q;
+    // Broadcast: word, pixel and one leg per three lanes. Three legs a row
+    // keep the leg's fan-out to 24 multiplier inputs, so that edge 4 fits
+    // 6.25 ns.
+    logic [63:0]              bcast_word_q;
+    logic [7:0]               bcast_pixel_q;
+    logic [LANES/3-1:0][7:0]  bcast_leg_q;
     logic [2:0]           real_delay_q;
     logic [2:0]           a_select;
     logic [7:0]           a_byte;
@@ -358,8 +360,8 @@ module kpiv_window_feed #(
     always_ff @(posedge feed_clk) begin
         bcast_word_q <= wina_dout;
         bcast_pixel_q <= real_delay_q[2] ? a_byte : 8'd0;
-        for (int row = 0; row < ROWS; row++) begin
-            bcast_leg_q[row] <= bcast_pixel_q;
+        for (int leg = 0; leg < LANES / 3; leg++) begin
+            bcast_leg_q[leg] <= bcast_pixel_q;
         end
     end
 
