@@ -18,7 +18,7 @@ SIM_MODELS := tb/models/sg13g2_slgcp_1.v \
 SIM_DIR := build/sim
 SIGNOFF_CI := build/signoff-ci
 
-.PHONY: help cases check-model lint sim sim-lanes18 ci-function ci-early ci
+.PHONY: help cases check-model lint sim sim-lanes18 ci-function ci-function-160 ci-early ci-early-160 check-grade grade ci
 
 help:
 	@echo "make check-model   model tests and a check of tests/cases against a fresh generation"
@@ -70,18 +70,32 @@ sim: $(SIM_DIR)/Vkpiv_tb
 	    [ "$$result" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
 
-# CI: the bench and the design description under sign-off, the same for
-# the release 1.2 ECO's patched copy, the unit benches, the flow through
-# placement and the checks on its results. Every step runs, and each prints
+# CI: the bench and the design description under sign-off at both grades,
+# the unit benches, the flow through placement at 6.25 ns and the checks on
+# its results. Every step runs, and each prints
 # one line.
 ci-function:
 	signoff run signoff/kpiv.toml --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_CI)/function
 
+ci-function-160:
+	signoff run signoff/kpiv_160.toml --only lock,design,bench -j 8 --out $(SIGNOFF_CI)/function_160
+
 ci-early: $(FLOW_DIR)/place.def
 	signoff run signoff/kpiv.toml --early $(FLOW_DIR)/place.def --out $(SIGNOFF_CI)/early
 
-CI_STEPS := model=check-model function=ci-function unit=unit place=place equivalence=equivalence \
-    early=ci-early floorplan=check-floorplan scan=scan-shift xcheck=xcheck
+ci-early-160: $(FLOW_DIR)/place.def
+	signoff run signoff/kpiv_160.toml --early $(FLOW_DIR)/place.def --out $(SIGNOFF_CI)/early_160
+
+# The 160 MHz grade's SDCs and design description against a fresh generation
+check-grade:
+	python3 scripts/grade.py --grade 160 --check
+
+grade:
+	python3 scripts/grade.py --grade 160
+
+CI_STEPS := model=check-model grade=check-grade function=ci-function function_160=ci-function-160 unit=unit \
+    place=place equivalence=equivalence early=ci-early early_160=ci-early-160 floorplan=check-floorplan \
+    scan=scan-shift xcheck=xcheck
 
 ci:
 	@mkdir -p build

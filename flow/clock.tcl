@@ -48,3 +48,84 @@ proc delay_early_macros {limit buffer most} {
     }
     return $added
 }
+
+# An SRAM clock pin later than the target is fed from higher up its branch,
+# through a buffer of its own placed at the pin: the level chosen is the
+# latest whose arrival leaves the buffer's delay before the target
+proc advance_macro_clocks {target buffer buffer_delay pin_offset} {
+    set block [ord::get_db_block]
+    set offset [expr {round($pin_offset * [$block getDbUnitsPerMicron])}]
+    set moved 0
+    foreach pin [get_pins -hierarchical -filter "is_register_clock" *] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival <= $target} continue
+
+        # Branch nets from the pin up to the root, with their arrivals
+        set chosen {}
+        set net [$iterm getNet]
+        while {$net ne "NULL"} {
+            set driver {}
+            foreach candidate [$net getITerms] {
+                if {[$candidate isOutputSignal]} { set driver $candidate }
+            }
+            if {$driver eq {}} break
+            set driver_inst [$driver getInst]
+            set driver_arrival [get_property [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+            if {$driver_arrival + $buffer_delay <= $target && [llength [$net getITerms]] < 8} {
+                set chosen $net
+                set chosen_arrival $driver_arrival
+                break
+            }
+            set input {}
+            foreach candidate [$driver_inst getITerms] {
+                if {[$candidate isInputSignal]} { set input $candidate }
+            }
+            if {$input eq {}} break
+            set net [$input getNet]
+        }
+        if {$chosen eq {}} {
+            puts "clock: no branch reaches [get_full_name $pin] before [format %.3f $target] ns"
+            continue
+        }
+
+        incr moved
+        set master [[ord::get_db] findMaster $buffer]
+        set new_inst [odb::dbInst_create $block $master clock_macro_advance_$moved]
+        set new_net [odb::dbNet_create $block clock_macro_advance_net_$moved]
+        $new_net setSigType CLOCK
+        # Outside the pin edge's keep-out, on the side the pin faces
+        set pin_box [$iterm getBBox]
+        set macro_box [$inst getBBox]
+        if {[$pin_box yMin] < ([$macro_box yMin] + [$macro_box yMax]) / 2} {
+            set y [expr {[$macro_box yMin] - $offset - [$master getHeight]}]
+        } else {
+            set y [expr {[$macro_box yMax] + $offset}]
+        }
+        $new_inst setLocation [$pin_box xMin] $y
+        $new_inst setPlacementStatus PLACED
+        set old_net [$iterm getNet]
+        $iterm disconnect
+        [$new_inst findITerm A] connect $chosen
+        [$new_inst findITerm X] connect $new_net
+        $iterm connect $new_net
+
+        # Buffers left with no load go, up the old branch
+        while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
+            set driver [lindex [$old_net getITerms] 0]
+            set driver_inst [$driver getInst]
+            set upstream "NULL"
+            foreach candidate [$driver_inst getITerms] {
+                if {[$candidate isInputSignal]} { set upstream [$candidate getNet] }
+            }
+            puts "clock: [$driver_inst getName] left with no load, removed"
+            odb::dbInst_destroy $driver_inst
+            odb::dbNet_destroy $old_net
+            set old_net $upstream
+        }
+        puts [format "clock: %s from %s, %.3f ns at the branch" [get_full_name $pin] [$chosen getName] $chosen_arrival]
+    }
+    return $moved
+}

@@ -12,8 +12,11 @@ set_routing_layers -signal $signal_layers
 
 # The scan enable is left free here, so that the shift paths from each
 # flip-flop into the next one's scan input get their hold repair too. The
-# shift mode's own constraints hold it at 1.
+# shift mode's own constraints hold it at 1. Its own setup is left to the
+# shift mode (40 ns), since sign-off's functional mode holds it at 0 and
+# repair would otherwise buffer its tree for the 6.25 ns clock.
 unset_case_analysis [get_ports $scan_enable_port]
+set_false_path -setup -from [get_ports $scan_enable_port]
 
 # Trees of clk, with the SRAM clock pins and every clock gate, and of axi_clk
 estimate_parasitics -placement
@@ -22,13 +25,20 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers e
     -max_skew $clock_max_skew
 puts "clock: [buffer_bare_clock_nets {clk axi_clk} $clock_gate_cell $clock_net_buffer $clock_cluster_size] buffers on bare clock nets"
 
-# SRAM clock pins that come early get buffers
+# SRAM clock pins early by the advance, within the margin
 estimate_parasitics -placement
 set arrivals [clock_arrivals clk]
 puts [format "clock: clk arrivals %.3f to %.3f ns, mean %.3f ns" \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean $arrivals]]
-set early_limit [expr {[mean $arrivals] - $clock_early_margin}]
+set sram_target [expr {[mean $arrivals] - $sram_clock_advance}]
+puts "clock: [advance_macro_clocks $sram_target [lindex $clock_buffers 0] $sram_clock_buffer_delay \
+    $sram_clock_buffer_offset] SRAM clock pins fed from higher up the tree"
+estimate_parasitics -placement
+set early_limit [expr {$sram_target - $clock_early_margin}]
 puts "clock: [delay_early_macros $early_limit $clock_net_buffer 3] buffers before early SRAM clock pins"
+foreach pin [get_pins */A_CLK] {
+    puts [format "clock: %s at %.3f ns, target %.3f ns" [get_full_name $pin] [get_property $pin arrival_max_rise] $sram_target]
+}
 
 # axi_clk's tree is short beside clk's: delay it at its root to clk's mean
 # latency, so that paths between the two see the band that the constraints allow
@@ -59,6 +69,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints $func_sdc
 unset_case_analysis [get_ports $scan_enable_port]
+set_false_path -setup -from [get_ports $scan_enable_port]
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin

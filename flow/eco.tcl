@@ -12,6 +12,7 @@ read_db $out/$from.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc
 unset_case_analysis [get_ports $scan_enable_port]
+set_false_path -setup -from [get_ports $scan_enable_port]
 set_dont_use $repair_dont_use
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $layer_adjustments {

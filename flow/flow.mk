@@ -33,8 +33,13 @@ KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS)
 GDS_MERGE := $(FLOW_HOME)/util/def2stream.py
 SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 FLOW_SCRIPTS := flow/settings.tcl flow/scan.tcl
+# The layout is implemented at the 160 MHz grade and signed off at both
+FLOW_SDC := constraints/kpiv_160_func.sdc
+FLOW_SHIFT_SDC := constraints/kpiv_160_shift.sdc
+# The grade that the own reports and hand-off checks take: 137 or 160
+GRADE ?= 160
 
-export FLOW_DIR THREADS DONT_USE_CELLS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS
+export FLOW_DIR FLOW_SDC FLOW_SHIFT_SDC THREADS DONT_USE_CELLS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS
 
 .PHONY: synth floorplan grid place cts route repair final gds picture readme-picture views eco signoff \
     check-floorplan early flow-clean commit-views drc-full release FORCE
@@ -63,20 +68,20 @@ $(STAMPS)/$(1): FORCE
 endef
 FORCE:
 
-$(eval $(call stamp,synth,$(RTL_FILES) constraints/kpiv_func.sdc tools/synth.tcl tools/tools.mk $(KIT_VIEWS),\
+$(eval $(call stamp,synth,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk $(KIT_VIEWS),\
     $(TOOL_VERSIONS) $(RTL_FILES) $(DONT_USE_CELLS) threads=$(THREADS)))
-$(eval $(call stamp,floorplan,flow/floorplan.tcl $(FLOW_SCRIPTS) constraints/kpiv_func.sdc $(KIT_VIEWS),$(TOOL_VERSIONS)))
+$(eval $(call stamp,floorplan,flow/floorplan.tcl $(FLOW_SCRIPTS) $(FLOW_SDC) $(KIT_VIEWS),$(TOOL_VERSIONS)))
 $(eval $(call stamp,grid,flow/grid.tcl $(FLOW_SCRIPTS),$(TOOL_VERSIONS)))
-$(eval $(call stamp,place,flow/place.tcl $(FLOW_SCRIPTS) constraints/kpiv_func.sdc,$(TOOL_VERSIONS)))
-$(eval $(call stamp,cts,flow/cts.tcl flow/clock.tcl $(FLOW_SCRIPTS) constraints/kpiv_func.sdc,$(TOOL_VERSIONS)))
-$(eval $(call stamp,route,flow/route.tcl $(FLOW_SCRIPTS) constraints/kpiv_func.sdc,$(TOOL_VERSIONS)))
+$(eval $(call stamp,place,flow/place.tcl $(FLOW_SCRIPTS) $(FLOW_SDC),$(TOOL_VERSIONS)))
+$(eval $(call stamp,cts,flow/cts.tcl flow/clock.tcl $(FLOW_SCRIPTS) $(FLOW_SDC),$(TOOL_VERSIONS)))
+$(eval $(call stamp,route,flow/route.tcl $(FLOW_SCRIPTS) $(FLOW_SDC) $(FLOW_SHIFT_SDC),$(TOOL_VERSIONS)))
 $(eval $(call stamp,extract,flow/extract.tcl $(FLOW_SCRIPTS),$(TOOL_VERSIONS)))
-$(eval $(call stamp,repair,flow/eco.tcl $(FLOW_SCRIPTS) constraints/kpiv_func.sdc,$(TOOL_VERSIONS)))
-$(eval $(call stamp,final,flow/final.tcl $(FLOW_SCRIPTS) constraints/kpiv_func.sdc,$(TOOL_VERSIONS)))
+$(eval $(call stamp,repair,flow/eco.tcl $(FLOW_SCRIPTS) $(FLOW_SDC),$(TOOL_VERSIONS)))
+$(eval $(call stamp,final,flow/final.tcl $(FLOW_SCRIPTS) $(FLOW_SDC),$(TOOL_VERSIONS)))
 $(eval $(call stamp,gds,$(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map $(GDS_MERGE) $(CELL_GDS) $(MACRO_GDS),$(KLAYOUT)))
 $(eval $(call stamp,picture,flow/picture.tcl,$(OPENROAD)))
-$(eval $(call stamp,views,flow/views.tcl flow/abstract.tcl flow/handoff_sdc.tcl $(FLOW_SCRIPTS) constraints/kpiv_func.sdc constraints/kpiv_shift.sdc,$(TOOL_VERSIONS)))
-$(eval $(call stamp,eco,flow/eco.tcl $(FLOW_SCRIPTS) constraints/kpiv_func.sdc,$(TOOL_VERSIONS)))
+$(eval $(call stamp,views,flow/views.tcl flow/abstract.tcl flow/handoff_sdc.tcl $(FLOW_SCRIPTS) constraints/kpiv_*.sdc,$(TOOL_VERSIONS)))
+$(eval $(call stamp,eco,flow/eco.tcl $(FLOW_SCRIPTS) $(FLOW_SDC),$(TOOL_VERSIONS)))
 
 # A stage that fails leaves its log and no result
 define run_stage
@@ -92,7 +97,7 @@ endef
 
 # 1. Synthesis
 $(FLOW_DIR)/synth/kpiv.v: $(STAMPS)/synth
-	$(call run_stage,synth,SYNTH_DIR=$(FLOW_DIR)/synth RTL_FILES="$(RTL_FILES)" SDC_FILE=constraints/kpiv_func.sdc $(SYNTH))
+	$(call run_stage,synth,SYNTH_DIR=$(FLOW_DIR)/synth RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FLOW_SDC) $(SYNTH))
 
 $(FLOW_DIR)/synth/cell_count.txt: $(FLOW_DIR)/synth/kpiv.v flow/cell_count.py
 	python3 flow/cell_count.py $< $(SLOW_LIBS) > $@
@@ -153,18 +158,24 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def $(STAMPS)/picture
 	    LAYOUT_WIRES=$(if $(filter final,$*),1,0) $(OPENROAD) -gui -exit flow/picture.tcl)
 	@test -s $@ || (echo "flow: no picture written"; exit 1)
 
-# 9. Hand-off views: LEF abstract, and by mode and corner a timing view and
-# constraints that stand alone, each written in a session of its own, with
-# the netlist and its extracted parasitics at each corner. The timing views
-# are written from the block's SDC without its input driver lines, since a
-# timing model would count the driver into every arc. views/ holds committed
-# copies of the abstract, timing views and constraints, which sign-off holds
+# 9. Hand-off views: LEF abstract, and by grade, mode and corner a timing
+# view and constraints that stand alone, each written in a session of its
+# own, with the netlist and its extracted parasitics at each corner. The
+# timing views are written from the grade's SDC without its input driver
+# lines, since a timing model would count the driver into every arc. views/
+# holds committed copies of the abstract and of the 137.5 MHz grade's timing
+# views and constraints, views/160 the 160 MHz grade's, which sign-off holds
 # equal to a rebuild.
 VIEWS_DIR := $(FLOW_DIR)/views
+VIEW_GRADES := 137 160
 VIEW_CORNERS := slow fast
 VIEW_MODES := func shift
-TIMING_VIEWS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/kpiv_$(mode)_$(corner).lib))
-HANDOFF_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/kpiv_$(mode)_$(corner).sdc))
+grade_sdc = constraints/kpiv$(if $(filter 160,$(1)),_160)_$(2).sdc
+grade_views = $(VIEWS_DIR)$(if $(filter 160,$(1)),/160)
+TIMING_VIEWS := $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+    $(call grade_views,$(grade))/kpiv_$(mode)_$(corner).lib)))
+HANDOFF_SDCS := $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+    $(call grade_views,$(grade))/kpiv_$(mode)_$(corner).sdc)))
 HANDOFF_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/kpiv_$(corner).spef)
 VIEWS := $(VIEWS_DIR)/kpiv.lef $(TIMING_VIEWS) $(HANDOFF_SDCS) $(VIEWS_DIR)/kpiv.v $(HANDOFF_SPEFS)
 views: $(VIEWS)
@@ -177,14 +188,16 @@ $(VIEWS_DIR)/kpiv.lef: $(FLOW_DIR)/final.def $(STAMPS)/views
 	$(call run_stage,views_lef,$(PNR) flow/abstract.tcl)
 
 define timing_view
-$(VIEWS_DIR)/kpiv_$(1)_$(2).lib: $(FLOW_DIR)/final.def $(FLOW_DIR)/view_sdc/kpiv_$(1).sdc $(STAMPS)/views
-	$$(call run_stage,views_$(1)_$(2),VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(FLOW_DIR)/view_sdc/kpiv_$(1).sdc \
-	    VIEW_FILE=$$@ $(PNR) flow/views.tcl)
+$(call grade_views,$(1))/kpiv_$(2)_$(3).lib: $(FLOW_DIR)/final.def $(FLOW_DIR)/view_sdc/$(notdir $(call grade_sdc,$(1),$(2))) $(STAMPS)/views
+	$$(call run_stage,views_$(1)_$(2)_$(3),VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_GRADE=$(1) \
+	    VIEW_SDC=$(FLOW_DIR)/view_sdc/$(notdir $(call grade_sdc,$(1),$(2))) VIEW_FILE=$$@ $(PNR) flow/views.tcl)
 
-$(VIEWS_DIR)/kpiv_$(1)_$(2).sdc: $(FLOW_DIR)/final.def constraints/kpiv_$(1).sdc $(STAMPS)/views
-	$$(call run_stage,handoff_$(1)_$(2),VIEW_MODE=$(1) VIEW_CORNER=$(2) HANDOFF_FILE=$$@ $(PNR) flow/handoff_sdc.tcl)
+$(call grade_views,$(1))/kpiv_$(2)_$(3).sdc: $(FLOW_DIR)/final.def $(call grade_sdc,$(1),$(2)) $(STAMPS)/views
+	$$(call run_stage,handoff_$(1)_$(2)_$(3),VIEW_MODE=$(2) VIEW_CORNER=$(3) HANDOFF_SDC=$(call grade_sdc,$(1),$(2)) \
+	    HANDOFF_FILE=$$@ $(PNR) flow/handoff_sdc.tcl)
 endef
-$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(mode),$(corner)))))
+$(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+    $(eval $(call timing_view,$(grade),$(mode),$(corner))))))
 
 $(VIEWS_DIR)/kpiv.v: $(FLOW_DIR)/final.def
 	@mkdir -p $(@D)
@@ -195,9 +208,10 @@ $(VIEWS_DIR)/kpiv_%.spef: $(FLOW_DIR)/final.def
 	cp $(FLOW_DIR)/final_$*.spef $@
 
 # Copy the abstract, the timing views and the constraints into views/ for a release
-commit-views: $(VIEWS_DIR)/kpiv.lef $(TIMING_VIEWS) $(HANDOFF_SDCS)
-	@mkdir -p views
-	cp $^ views/
+commit-views: $(VIEWS)
+	@mkdir -p views/160
+	cp $(VIEWS_DIR)/kpiv.lef $(filter-out $(VIEWS_DIR)/160/%,$(TIMING_VIEWS) $(HANDOFF_SDCS)) views/
+	cp $(filter $(VIEWS_DIR)/160/%,$(TIMING_VIEWS) $(HANDOFF_SDCS)) views/160/
 
 # 10. ECO on the final block, with an incremental route
 $(FLOW_DIR)/eco.def: $(FLOW_DIR)/final.def $(STAMPS)/eco
@@ -211,34 +225,55 @@ check-floorplan: $(FLOW_DIR)/place.def
 early: $(FLOW_DIR)/place.def
 	signoff run signoff/kpiv.toml --early $< -j $(THREADS)
 
+# Start of the 160 MHz grade's [frozen] table: release 1.2's layout, built
+# by that release's own make from its commit
+RELEASE_1_2_COMMIT := 38c4b34
+FROZEN_START_DIR := build/release-1.2
+FROZEN_START := $(FROZEN_START_DIR)/build/eco/kpiv/final.def
+
+.PHONY: frozen-start
+frozen-start: $(FROZEN_START)
+
+$(FROZEN_START):
+	rm -rf $(FROZEN_START_DIR)
+	mkdir -p $(FROZEN_START_DIR)
+	git archive $(RELEASE_1_2_COMMIT) | tar -x -C $(FROZEN_START_DIR)
+	unset MAKEFLAGS MAKELEVEL FLOW_DIR FLOW_SDC FLOW_SHIFT_SDC GRADE RELEASE; \
+	    $(MAKE) -C $(FROZEN_START_DIR) eco-layout > build/release-1.2.log 2>&1 || (tail -30 build/release-1.2.log; exit 1)
+	@test -s $@ || (echo "frozen-start: no layout at $@"; exit 1)
+
 # Every stage to GDS, then the project's own checks (the floorplan and scan
 # targets on the placed block, the feed points against the routed grid), the
-# whole sign-off, and the own reports, checks and trials on its results; then
-# the same for the release 1.2 ECO on that block (eco/eco.mk). make release
-# applies sign-off's release bars, and compares the figures with
-# runs/signoff.csv instead of writing them. Released, the two sign-off runs go
-# side by side; recording, one after the other, since both write that file.
+# sign-off of the layout at both grades, and the own reports, checks and
+# trials on its results: at both grades where the period matters, once
+# otherwise. make release applies sign-off's release bars, and compares the
+# figures with runs/signoff.csv instead of writing them. Released, the two
+# sign-off runs go side by side; recording, one after the other, since both
+# write that file.
+OWN_GRADE_CHECKS := path-report capture-report handoff-check model-trial
+OWN_CHECKS := clock-skew scan-shift xcheck abstract-trial
+
 release:
 	$(MAKE) signoff RELEASE=1
 
-signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png views
+signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png views $(FROZEN_START)
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/final.def --routed --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 	python3 scripts/power_sources.py $(FLOW_DIR)/final.def --check signoff/kpiv.power.toml
 	@status=0; \
 	if [ -n "$(RELEASE)" ]; then \
 	    signoff run signoff/kpiv.toml -j $(THREADS) --release > build/signoff-kpiv.log 2>&1 & released=$$!; \
-	    $(MAKE) --no-print-directory eco-layout eco-frozen-check || status=1; \
-	    signoff run signoff/kpiv_eco.toml -j $(THREADS) --release || status=1; \
+	    signoff run signoff/kpiv_160.toml -j $(THREADS) --release || status=1; \
 	    wait $$released || status=1; \
 	    grep -E '^(PASS|FAIL|N/A|OPEN|SIGNOFF|        fail)' build/signoff-kpiv.log; \
 	else \
 	    signoff run signoff/kpiv.toml -j $(THREADS) --record || status=1; \
-	    $(MAKE) --no-print-directory eco-layout eco-frozen-check || status=1; \
-	    signoff run signoff/kpiv_eco.toml -j $(THREADS) --record || status=1; \
+	    signoff run signoff/kpiv_160.toml -j $(THREADS) --record || status=1; \
 	fi; \
-	$(MAKE) -k path-report clock-skew capture-report scan-shift xcheck abstract-trial handoff-check model-trial || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
+	for grade in 137 160; do \
+	    $(MAKE) --no-print-directory -k GRADE=$$grade $(OWN_GRADE_CHECKS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
 # The kit's DRC deck with its extra rules, which the sign-off run leaves out

@@ -6,7 +6,7 @@ source flow/settings.tcl
 set_thread_count $threads
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
-set source_sdc constraints/kpiv_$mode.sdc
+set source_sdc $::env(HANDOFF_SDC)
 set handoff $::env(HANDOFF_FILE)
 file mkdir [file dirname $handoff]
 

@@ -8,6 +8,7 @@ read_db $out/cts.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc
 unset_case_analysis [get_ports $scan_enable_port]
+set_false_path -setup -from [get_ports $scan_enable_port]
 set_dont_use $repair_dont_use
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $layer_adjustments {
@@ -46,6 +47,16 @@ repair_design -slew_margin $slew_margin
 set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*" *] -filter "is_register_clock"]
 set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold in the shift mode too: the tester's clocks in phase and the reset
+# bypass of test mode give hold paths that the functional mode leaves out
+read_constraints $shift_sdc
+estimate_parasitics -global_routing
+report_corner_slacks global_route_shift
+repair_timing -hold -hold_margin $hold_margin
+read_constraints $func_sdc
+unset_case_analysis [get_ports $scan_enable_port]
+set_false_path -setup -from [get_ports $scan_enable_port]
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/route_congestion_repair.rpt
 report_overflow $out/route_congestion_repair.rpt

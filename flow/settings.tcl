@@ -13,7 +13,9 @@ set fast_libs [expr {[info exists ::env(FAST_LIBS)] ? $::env(FAST_LIBS) : {}}]
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set sram_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set rc_settings $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set func_sdc constraints/kpiv_func.sdc
+# The implementation grade's SDCs, chosen in the make file
+set func_sdc $::env(FLOW_SDC)
+set shift_sdc $::env(FLOW_SHIFT_SDC)
 
 # Floorplan
 # Cells and macros over the L-shaped core, the notch left out. Flip-flops are
@@ -141,8 +143,17 @@ set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_max_skew 0.20
 set clock_skew_limit 0.60
-# An SRAM clock pin earlier than this under clk's mean latency gets buffers
-set clock_early_margin 0.15
+# SRAM clock pins are taken early against clk's mean latency, since an SRAM
+# read leaves about 0.3 ns of the 6.25 ns period after its clock-to-output,
+# and a pin earlier than the target by more than the margin gets buffers.
+# With 0.30 and 0.15 the SRAMs came up to 0.43 ns early and the spread over
+# the core domain reached 0.596 ns against the 0.6 ns limit.
+# The buffer that feeds an advanced pin is placed beyond the pin edge's
+# keep-out, and its delay with the wire is taken as below.
+set sram_clock_advance 0.25
+set clock_early_margin 0.10
+set sram_clock_buffer_delay 0.27
+set sram_clock_buffer_offset 12.0
 set clock_gate_cell sg13g2_slgcp_1
 # A clock net that the tree builder leaves with its sinks on the driver gets
 # one buffer

@@ -17,7 +17,7 @@ read_def $::env(TIMING_DEF)
 read_spef $::env(TIMING_SPEF)
 
 set ::clock_tree_built 1
-source constraints/kpiv_shift.sdc
+source $shift_sdc
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1

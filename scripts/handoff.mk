@@ -7,10 +7,10 @@
 # SDC, against the hand-off netlist under the same SDC.
 
 STA ?= sta
-HANDOFF_REPORTS ?= build/kpiv/handoff
-# Where the hand-off SDCs and timing models are read from
-HANDOFF_SDC_DIR ?= $(VIEWS_DIR)
-MODEL_DIR ?= $(VIEWS_DIR)
+HANDOFF_REPORTS ?= build/kpiv/handoff/$(GRADE)
+# Where the grade's hand-off SDCs and timing models are read from
+HANDOFF_SDC_DIR ?= $(call grade_views,$(GRADE))
+MODEL_DIR ?= $(call grade_views,$(GRADE))
 # The hand-off SDC restates the block's constraints with arrivals written to
 # 0.1 ps, so the two sessions differ by rounding alone
 HANDOFF_TOLERANCE_PS := 2
@@ -38,7 +38,7 @@ define slack_sessions
 	done; done; exit $$status
 endef
 
-handoff_reference = SLACK_SETTING=block SLACK_SDC=constraints/kpiv_$$mode.sdc SLACK_LIBS="$$libs" SLACK_SPEF=$$spef \
+handoff_reference = SLACK_SETTING=block SLACK_SDC=$(call grade_sdc,$(GRADE),$$mode) SLACK_LIBS="$$libs" SLACK_SPEF=$$spef \
     SLACK_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" SLACK_DEF=$(FLOW_DIR)/final.def \
     $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit scripts/port_slacks.tcl > $$reports.reference.txt 2>&1
 handoff_candidate = SLACK_SETTING=handoff SLACK_SDC=$$handoff_sdc SLACK_LIBS="$$libs" SLACK_SPEF=$$spef \

@@ -5,7 +5,9 @@
 TIMING_DEF ?= build/kpiv/final.def
 SLOW_SPEF ?= build/signoff/kpiv/parasitics/slow_1p08V_125C.spef
 FAST_SPEF ?= build/signoff/kpiv/parasitics/fast_1p32V_m40C.spef
-REPORT_DIR ?= build/kpiv/reports
+REPORT_DIR ?= build/kpiv/reports/$(GRADE)
+# The grade's SDCs for the reports
+REPORT_SDCS = FLOW_SDC=$(call grade_sdc,$(GRADE),func) FLOW_SHIFT_SDC=$(call grade_sdc,$(GRADE),shift)
 TIMING_CORNERS = slow_1p08V_125C=$(SLOW_SPEF) fast_1p32V_m40C=$(FAST_SPEF)
 
 .PHONY: path-report clock-skew capture-report
@@ -18,7 +20,7 @@ define corner_sessions
 	@status=0; for entry in $(TIMING_CORNERS); do \
 	    corner=$${entry%%=*}; \
 	    log=$(REPORT_DIR)/$(1)_$$corner.log; \
-	    CORNER=$$corner TIMING_DEF=$(TIMING_DEF) TIMING_SPEF=$${entry#*=} REPORT_DIR=$(REPORT_DIR) $(3) \
+	    CORNER=$$corner TIMING_DEF=$(TIMING_DEF) TIMING_SPEF=$${entry#*=} REPORT_DIR=$(REPORT_DIR) $(REPORT_SDCS) $(3) \
 	        $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit scripts/$(1).tcl > $$log 2>&1; \
 	    code=$$?; \
 	    if grep -q '^$$' $$log; then sed -n '/^$$/,$$p' $$log; else tail -5 $$log; fi; \
@@ -38,3 +40,17 @@ clock-skew:
 # Capture and shift apart in the shift mode
 capture-report:
 	$(call corner_sessions,capture_report,capture report)
+
+# Setup endpoints under CLASS_MARGIN at the slow corner, grouped by path
+# class, under the grade's SDC
+CLASS_MARGIN ?= 0.5
+
+.PHONY: endpoint-classes
+endpoint-classes:
+	@mkdir -p $(REPORT_DIR)
+	CORNER=slow_1p08V_125C TIMING_DEF=$(TIMING_DEF) TIMING_SPEF=$(SLOW_SPEF) CLASS_MARGIN=$(CLASS_MARGIN) $(REPORT_SDCS) \
+	    $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit scripts/endpoint_classes.tcl \
+	    > $(REPORT_DIR)/endpoints.txt 2>&1 \
+	    || (tail -20 $(REPORT_DIR)/endpoints.txt; exit 1)
+	python3 scripts/endpoint_classes.py $(REPORT_DIR)/endpoints.txt \
+	    | tee $(REPORT_DIR)/classes.txt
