@@ -16,6 +16,7 @@
     "rtl/kpiv_resampler_channel.sv",
     "rtl/kpiv_resampler.sv",
     "rtl/kpiv_stall.sv",
+    "rtl/kpiv_product.sv",
     "rtl/kpiv_corr_lane.sv",
     "rtl/kpiv_corr_array.sv",
     "rtl/kpiv_window_feed.sv",

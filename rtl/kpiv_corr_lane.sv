@@ -31,14 +31,22 @@ module kpiv_corr_lane (
 
     logic [7:0]  chain_q;
     logic [7:0]  shadow_q;
+    logic [15:0] product;
     logic [15:0] product_q;
     logic [23:0] sum_q;
     logic [23:0] drain_q;
 
+    // The broadcast pixel comes late, so the product is shallow from it
+    kpiv_product u_product (
+        .a       (a_pixel),
+        .b       (chain_q),
+        .product (product)
+    );
+
     always_ff @(posedge lane_clk) begin
         chain_q <= chain_copy ? shadow_q : chain_in;
         shadow_q <= shadow_in;
-        product_q <= a_pixel * chain_q;
+        product_q <= product;
         sum_q <= sum_first ? 24'(product_q) : sum_q + 24'(product_q);
         drain_q <= drain_load ? sum_q : drain_in;
     end

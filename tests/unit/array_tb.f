@@ -7,6 +7,7 @@ rtl/kpiv_sram_256x64.sv
 rtl/kpiv_sram_256x32.sv
 rtl/kpiv_stall.sv
 rtl/kpiv_window_feed.sv
+rtl/kpiv_product.sv
 rtl/kpiv_corr_lane.sv
 rtl/kpiv_corr_array.sv
 tests/unit/array_tb.sv

@@ -1,0 +1,2 @@
+rtl/kpiv_product.sv
+tests/unit/product_tb.sv
