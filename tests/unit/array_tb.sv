@@ -63,7 +63,7 @@ module array_tb;
     logic [7:0]           winb_addr;
     logic [63:0]          winb_din;
     logic [63:0]          winb_dout;
-    logic [ROWS-1:0][7:0] lane_a_pixel;
+    logic [LANES/3-1:0][7:0] lane_a_pixel;
     logic [ROWS-1:0][7:0] lane_b_main;
     logic [ROWS-1:0][7:0] lane_b_shadow;
     logic                 lane_chain_copy;
@@ -417,7 +417,8 @@ module array_tb;
         end
     end
 
-    // Stall coverage: sweep offset (A row and phase) at which each stall starts
+    // Stall coverage: sweep offset (A row and phase) at which each stall starts,
+    // and the plane-full rule
     logic [255:0] started_resampler;
     logic [255:0] started_plane;
     logic [255:0] started_output;
@@ -427,6 +428,7 @@ module array_tb;
     logic         plane_stall_seen;
     int           plane_stalls;
     longint       plane_stall_cycles;
+    int           plane_full_early;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -439,6 +441,7 @@ module array_tb;
             plane_stall_seen <= 1'b0;
             plane_stalls = 0;
             plane_stall_cycles = 0;
+            plane_full_early = 0;
         end else begin
             stall_seen <= stall_q;
             if (stall_q) stall_cycles++;
@@ -450,6 +453,14 @@ module array_tb;
                 if (stall_resampler) started_resampler[{u_feed.cur_y_q, u_feed.phase_q}] <= 1'b1;
                 if (stall_plane) started_plane[{u_feed.cur_y_q, u_feed.phase_q}] <= 1'b1;
                 if (stall_output) started_output[{u_feed.cur_y_q, u_feed.phase_q}] <= 1'b1;
+            end
+
+            // Plane-full only with three planes that the peak unit has not freed
+            if (plane_full && int'(planes_done) - int'(planes_freed) < 3) begin
+                plane_full_early++;
+                if (plane_full_early <= 10) begin
+                    $display("PLANE FULL with %0d planes done and %0d freed", planes_done, planes_freed);
+                end
             end
         end
     end
@@ -517,7 +528,10 @@ module array_tb;
         if (plane_stalls == 0) begin
             $error("array_tb: the plane buffer never filled");
         end
-        if (errors != 0 || sums_checked != PASSES * 49 * 81 || plane_stalls == 0) begin
+        if (plane_full_early != 0) begin
+            $error("array_tb: plane-full in %0d cycles with fewer than three planes held", plane_full_early);
+        end
+        if (errors != 0 || sums_checked != PASSES * 49 * 81 || plane_stalls == 0 || plane_full_early != 0) begin
             $fatal(1, "array_tb: FAILED");
         end
         $display("array_tb: PASSED");

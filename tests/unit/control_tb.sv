@@ -69,6 +69,7 @@ module control_tb;
     logic             irq;
     logic             test_pair_done;
     logic             test_dma_error;
+    logic [5:0]       event_pulse = 6'b0;
 
     logic             tile_full;
     logic             tile_take;
@@ -143,12 +144,12 @@ module control_tb;
         .field_valid     (field_valid),
         .clear_pending   (clear_pending),
         .pass_index      (pass_index),
-        .pair_done       (out_done | test_pair_done),
-        .dma_error       (dma_error | test_dma_error),
-        .outlier         (outlier),
-        .stall_resampler (stall_resampler),
-        .stall_plane     (stall_plane),
-        .stall_output    (stall_output),
+        .pair_done       (out_done | test_pair_done | event_pulse[0]),
+        .dma_error       (dma_error | test_dma_error | event_pulse[1]),
+        .outlier         (outlier | event_pulse[2]),
+        .stall_resampler (stall_resampler | event_pulse[3]),
+        .stall_plane     (stall_plane | event_pulse[4]),
+        .stall_output    (stall_output | event_pulse[5]),
         .irq             (irq)
     );
 
@@ -750,6 +751,62 @@ module control_tb;
             stall_counts = '{0, 0, 0};
         end
     end
+
+    // Counter inputs in the order pair_done, dma_error, outlier and the
+    // stall causes resampler, plane and output
+    localparam int EVENTS = 6;
+
+    // Event stimulus: pulses at random cycles until each input has had the
+    // asked total
+    int pulses_asked[EVENTS] = '{default: 0};
+    int pulses_given[EVENTS] = '{default: 0};
+
+    always @(posedge clk) begin
+        for (int index = 0; index < EVENTS; index++) begin
+            event_pulse[index] <= 1'b0;
+            if (pulses_given[index] < pulses_asked[index] && $urandom_range(1, 0) == 1) begin
+                event_pulse[index] <= 1'b1;
+                pulses_given[index] <= pulses_given[index] + 1;
+            end
+        end
+    end
+
+    // Reference counts of the inputs as the register block sees them
+    logic [31:0] event_count[EVENTS] = '{default: 32'd0};
+    logic [EVENTS-1:0] event_inputs;
+
+    assign event_inputs = {u_regs.stall_output, u_regs.stall_plane, u_regs.stall_resampler,
+                           u_regs.outlier, u_regs.dma_error, u_regs.pair_done};
+
+    always @(posedge clk) begin
+        for (int index = 0; index < EVENTS; index++) begin
+            if (reset !== 1'b0) begin
+                event_count[index] <= 32'd0;
+            end else if (event_inputs[index] === 1'b1) begin
+                event_count[index] <= event_count[index] + 32'd1;
+            end
+        end
+    end
+
+    // Reads the five counter words and compares every bit
+    task automatic counter_words_match(input string what, output bit match);
+        logic [7:0]  address[5] = '{PAIR_COUNT, OUTLIER_COUNT, STALL_RESAMPLER, STALL_PLANE, STALL_OUTPUT};
+        string       name[5] = '{"PAIR_COUNT", "OUTLIER_COUNT", "STALL_RESAMPLER", "STALL_PLANE", "STALL_OUTPUT"};
+        logic [31:0] expected[5];
+        logic [31:0] word_data;
+        expected = '{{event_count[1][15:0], event_count[0][15:0]}, event_count[2], event_count[3], event_count[4],
+                     event_count[5]};
+        match = 1'b1;
+        for (int word = 0; word < 5; word++) begin
+            axi_read(address[word], word_data);
+            check(word_data === expected[word], $sformatf("%s at %s: read 0x%08x, expected 0x%08x", name[word], what,
+                                                          word_data, expected[word]));
+            if (word_data !== expected[word]) begin
+                match = 1'b0;
+                return;
+            end
+        end
+    endtask
 
     // Test sequence
     logic [31:0] data;
@@ -1425,6 +1482,42 @@ module control_tb;
             expect_read(CTRL, 32'h11, "write taken in the first cycle after the AXI reset");
         end
         axi_write(CTRL, 32'h20, 4'b0001);
+
+        // Every counter through bits 7, 8, 15 and 16, from a core reset. The
+        // inputs count apart by one so that a swapped word shows.
+        rst_n = 1'b0;
+        repeat (8) @(posedge clk);
+        #1;
+        rst_n = 1'b1;
+        while (reset !== 1'b0) begin
+            @(posedge clk);
+        end
+        repeat (2) @(posedge clk);
+        #1;
+        begin : counter_bits
+            int totals[6];
+            bit match;
+            totals = '{0, 1, 129, 300, 32900, 65600};
+            foreach (totals[step]) begin
+                for (int index = 0; index < EVENTS; index++) begin
+                    pulses_asked[index] = totals[step] == 0 ? 0 : totals[step] + index;
+                end
+                while (pulses_given != pulses_asked) begin
+                    @(posedge clk);
+                end
+                repeat (4) @(posedge clk);
+                #1;
+                for (int index = 0; index < EVENTS; index++) begin
+                    check(event_count[index] == 32'(pulses_asked[index]),
+                          $sformatf("counter input %0d seen %0d times, not %0d", index, event_count[index],
+                                    pulses_asked[index]));
+                end
+                counter_words_match($sformatf("count %0d", totals[step]), match);
+                if (!match) begin
+                    break;
+                end
+            end
+        end
         check(reset_rule_errors == 0, "reset timing of every ready and valid output");
 
         check(sequence_errors == 0, "sequencer scoreboard");
