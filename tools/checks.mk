@@ -85,12 +85,13 @@ xcheck: synth
 # Unit testbenches on the RTL alone, with their vectors generated first. A
 # fault run passes its own UNIT_DIR and a file list with the faulty copy.
 UNIT_DIR = build/unit
-UNIT_BENCHES = array backend control resampler
+UNIT_BENCHES = array backend control resampler product
 
 UNIT_LIST_array = tests/unit/array_tb.f
 UNIT_LIST_backend = tests/unit/backend.f
 UNIT_LIST_control = tests/unit/control_tb.f
 UNIT_LIST_resampler = tests/unit/resampler.f
+UNIT_LIST_product = tests/unit/product_tb.f
 
 UNIT_RUN_array = $(SIM) -f $(UNIT_LIST_array) --top array_tb
 UNIT_RUN_backend = $(PYTHON) tests/unit/backend_vectors.py $(UNIT_DIR)/backend_data \
@@ -98,11 +99,13 @@ UNIT_RUN_backend = $(PYTHON) tests/unit/backend_vectors.py $(UNIT_DIR)/backend_d
 UNIT_RUN_control = $(SIM) -f $(UNIT_LIST_control) --top control_tb
 UNIT_RUN_resampler = $(PYTHON) tests/unit/resampler_cases.py --out $(UNIT_DIR)/resampler_cases \
     && $(SIM) -f $(UNIT_LIST_resampler) --top resampler_tb +cases=$(UNIT_DIR)/resampler_cases
+UNIT_RUN_product = $(SIM) -f $(UNIT_LIST_product) --top product_tb
 
 UNIT_PASS_array = array_tb: PASSED
 UNIT_PASS_backend = PASS: [1-9][0-9]* checks
 UNIT_PASS_control = control_tb: [1-9][0-9]* passed, 0 failed
 UNIT_PASS_resampler = resampler_tb: [1-9][0-9]* passed, 0 failed
+UNIT_PASS_product = product_tb: PASSED
 
 # As sim_result, but every bench runs and prints one line
 define unit_bench
