@@ -35,7 +35,7 @@ puts "clock: [advance_macro_clocks $sram_target [lindex $clock_buffers 0] $sram_
     $sram_clock_buffer_offset] SRAM clock pins fed from higher up the tree"
 estimate_parasitics -placement
 set early_limit [expr {$sram_target - $clock_early_margin}]
-puts "clock: [delay_early_macros $early_limit $clock_net_buffer 3] buffers before early SRAM clock pins"
+puts "clock: [delay_early_macros $early_limit $clock_net_buffer 8] buffers before early SRAM clock pins"
 foreach pin [get_pins */A_CLK] {
     puts [format "clock: %s at %.3f ns, target %.3f ns" [get_full_name $pin] [get_property $pin arrival_max_rise] $sram_target]
 }

@@ -132,9 +132,11 @@ set tie_max_loads 8
 set tie_strip_width 20
 set tie_reach 40
 # Design repair keeps this share of the transition limits in hand, in
-# percent, since the router's timer reads slews a little under sign-off's
-# (one net at 0.508 ns in sign-off had passed the repair at 0.5)
-set slew_margin 10
+# percent, since the router's timer reads slews under sign-off's, whose slow
+# corner takes the extraction's capacitance times 1.12. At 10% one net at
+# 0.508 ns and, at 6.25 ns, a hold buffer 420 um from its input buffer at
+# 0.528 ns had passed the repair.
+set slew_margin 20
 
 # Clock tree: leaf clusters within the Liberty fanout limit of 8, which
 # binds clock nets too

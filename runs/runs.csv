@@ -41,3 +41,9 @@ eco-03,"ECO matching the layout's own netlist (136 cells copied), new flip-flops
 signoff-06,"kpiv_eco sign-off with --record on the layout of eco-03, in two parts (22 and 8 checks passed): record written",sign-off (pass),sign-off,+0.299,,+0.410,+0.121,0.181 (skew),,0,
 release-1.2,"make release in a clean clone of 38c4b34 (release 1.2): kpiv and kpiv_eco under the release bars, record compared",sign-off (pass),sign-off,+0.299,,+0.410,+0.121,0.181 (skew),,0,
 ci-12,".ci/run on a clean clone of 38c4b34 with an empty HOME, beside release-1.2: 10 of 10 steps in 17.7 minutes",CI (pass),,,,,,,,,
+g160-01,"release 1.2's RTL rolled in, flow of release 1.1 at 6.25/12.5 ns on the unchanged floorplan; sign-off timing at both grades and endpoint classes",sign-off timing (fail: shift hold),sign-off (kpiv_160),+0.015,,,-0.069 (shift),,,0,
+g160-02,"AXI payload registers, nine broadcast legs, SRAM clocks early by 0.30 within 0.15, shift-mode hold repair, scan_en setup left to shift",sign-off timing (pass; skew 0.596 of 0.6),sign-off (kpiv_160),+0.240,,,+0.096,0.596 (own report),,0,
+g160-03,"SRAM advance 0.25 within 0.10, feeding buffer taken as 0.27 ns",sign-off timing (pass),sign-off (kpiv_160),+0.285,,,+0.103,0.467 (own report),,0,
+g160-04,"kpiv_product in each lane",sign-off timing (fail: slew 0.528 ns),sign-off (kpiv_160),+0.290,,,+0.103,,15,0,
+g160-05,"repair keeps 20% of the transition limit in hand",cts (stopped: SRAM clocks 0.18 ns early of target after three delay buffers),flow (cts),,,,,0.567 (flow),,,
+g160-06,"up to eight delay buffers before an early SRAM clock pin",sign-off timing (pass),sign-off (kpiv_160),+0.367,,,+0.113,0.493 (own report),8,0,

@@ -6,14 +6,22 @@
 
 set_units -time ns -capacitance pF
 
+# The grade: periods and setup uncertainties, 3% of each period. The 160 MHz
+# grade's SDC is written from this file by scripts/grade.py, which
+# changes these four lines and nothing else.
+set clk_period 7.27
+set axi_clk_period 14.55
+set clk_setup_uncertainty 0.22
+set axi_clk_setup_uncertainty 0.44
+
 # Core clock
-create_clock -name clk -period 7.27 [get_ports clk]
-set_clock_uncertainty -setup 0.22 [get_clocks clk]
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup $clk_setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # AXI clock, divided by two from clk outside the block
 create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_ports axi_clk]
-set_clock_uncertainty -setup 0.44 [get_clocks axi_clk]
+set_clock_uncertainty -setup $axi_clk_setup_uncertainty [get_clocks axi_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks axi_clk]
 
 # The outside divider's flip-flop makes axi_clk lag clk by up to 0.45 ns, and
@@ -22,8 +30,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks axi_clk]
 # clock would replace the latency measured from clk, so the band is added to
 # the uncertainty of the paths between the two clocks instead: the side of the
 # band that shortens each check.
-set_clock_uncertainty -setup [expr {0.44 + 0.3}] -from [get_clocks clk] -to [get_clocks axi_clk]
-set_clock_uncertainty -setup [expr {0.22 + 0.6}] -from [get_clocks axi_clk] -to [get_clocks clk]
+set_clock_uncertainty -setup [expr {$axi_clk_setup_uncertainty + 0.3}] -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -setup [expr {$clk_setup_uncertainty + 0.6}] -from [get_clocks axi_clk] -to [get_clocks clk]
 set_clock_uncertainty -hold [expr {0.05 + 0.6}] -from [get_clocks clk] -to [get_clocks axi_clk]
 set_clock_uncertainty -hold [expr {0.05 + 0.3}] -from [get_clocks axi_clk] -to [get_clocks clk]
 
@@ -56,47 +64,47 @@ set_load 0.020 $south_outputs
 # Port budgets from the mean clock arrival at the registers. An input's
 # delay is its budget plus the arrival, late for -max and early for -min,
 # and an output's is its budget less the arrival.
-# clk: mean arrival 1.5459 ns late and 1.3986 ns early at this corner, as at
-# u_resampler.u_channel_a.capture_odd_q[59]$_DFF_P_/CLK
-# axi_clk: mean arrival 1.5996 ns late and 1.4473 ns early at this corner, as at
-# u_regs.enable_q$_DFFE_PP_/CLK
+# clk: mean arrival 1.6271 ns late and 1.4721 ns early at this corner, as at
+# u_array.g_row[0].g_lane[1].u_lane.product_q[0]$_DFF_P_/CLK
+# axi_clk: mean arrival 1.6472 ns late and 1.4903 ns early at this corner, as at
+# u_regs.read_data_q[14]$_DFFE_PP_/CLK
 
 # DMA write port
 set dma_inputs [get_ports {dma_valid dma_addr[*] dma_data[*] dma_last}]
-set_input_delay -clock clk -max 4.8459 $dma_inputs
-set_input_delay -clock clk -min 1.3986 $dma_inputs
-set_output_delay -clock clk -max 1.7541 [get_ports dma_ready]
-set_output_delay -clock clk -min -1.3986 [get_ports dma_ready]
+set_input_delay -clock clk -max 4.9271 $dma_inputs
+set_input_delay -clock clk -min 1.4721 $dma_inputs
+set_output_delay -clock clk -max 1.6729 [get_ports dma_ready]
+set_output_delay -clock clk -min -1.4721 [get_ports dma_ready]
 
 # Vector stream and interrupt
-set_input_delay -clock clk -max 5.1459 [get_ports vec_ready]
-set_input_delay -clock clk -min 1.3986 [get_ports vec_ready]
+set_input_delay -clock clk -max 5.2271 [get_ports vec_ready]
+set_input_delay -clock clk -min 1.4721 [get_ports vec_ready]
 set stream_outputs [get_ports {vec_valid vec_data[*] vec_last irq}]
-set_output_delay -clock clk -max 2.0541 $stream_outputs
-set_output_delay -clock clk -min -1.3986 $stream_outputs
+set_output_delay -clock clk -max 1.9729 $stream_outputs
+set_output_delay -clock clk -min -1.4721 $stream_outputs
 
 # AXI4-Lite
 set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
-set_input_delay -clock axi_clk -max 8.8996 $axi_inputs
-set_input_delay -clock axi_clk -min 1.4473 $axi_inputs
-set_output_delay -clock axi_clk -max 5.7004 $axi_outputs
-set_output_delay -clock axi_clk -min -1.4473 $axi_outputs
+set_input_delay -clock axi_clk -max 8.9472 $axi_inputs
+set_input_delay -clock axi_clk -min 1.4903 $axi_inputs
+set_output_delay -clock axi_clk -max 5.6528 $axi_outputs
+set_output_delay -clock axi_clk -min -1.4903 $axi_outputs
 
 # Resets, sampled on edges of their own clock by the reset synchronizers
-set_input_delay -clock clk -max 5.1459 [get_ports rst_n]
-set_input_delay -clock clk -min 1.3986 [get_ports rst_n]
-set_input_delay -clock axi_clk -max 5.1996 [get_ports axi_rst_n]
-set_input_delay -clock axi_clk -min 1.4473 [get_ports axi_rst_n]
+set_input_delay -clock clk -max 5.2271 [get_ports rst_n]
+set_input_delay -clock clk -min 1.4721 [get_ports rst_n]
+set_input_delay -clock axi_clk -max 5.2472 [get_ports axi_rst_n]
+set_input_delay -clock axi_clk -min 1.4903 [get_ports axi_rst_n]
 
 # Test ports, with chain 7 in the AXI domain
 set core_test_inputs [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock clk -max 5.1459 $core_test_inputs
-set_input_delay -clock clk -min 1.3986 $core_test_inputs
-set_input_delay -clock axi_clk -max 5.1996 [get_ports {scan_in[7]}]
-set_input_delay -clock axi_clk -min 1.4473 [get_ports {scan_in[7]}]
-set_output_delay -clock clk -max 2.0541 $core_scan_outputs
-set_output_delay -clock clk -min -1.3986 $core_scan_outputs
-set_output_delay -clock axi_clk -max 2.0004 [get_ports {scan_out[7]}]
-set_output_delay -clock axi_clk -min -1.4473 [get_ports {scan_out[7]}]
+set_input_delay -clock clk -max 5.2271 $core_test_inputs
+set_input_delay -clock clk -min 1.4721 $core_test_inputs
+set_input_delay -clock axi_clk -max 5.2472 [get_ports {scan_in[7]}]
+set_input_delay -clock axi_clk -min 1.4903 [get_ports {scan_in[7]}]
+set_output_delay -clock clk -max 1.9729 $core_scan_outputs
+set_output_delay -clock clk -min -1.4721 $core_scan_outputs
+set_output_delay -clock axi_clk -max 1.9528 [get_ports {scan_out[7]}]
+set_output_delay -clock axi_clk -min -1.4903 [get_ports {scan_out[7]}]
