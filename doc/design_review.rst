@@ -7,7 +7,7 @@ requirements added two cases (rows 17 and 18). The changes that the
 implementation made to the plan (floorplan, clock band, resets, unit sizes and
 the grid) went through the same kind of review, made apart from the work on
 them and from the requirements and the design's documents only (rows 19 to
-24). Each row gives the failing
+24). The plan's speed grade at 160 MHz added four findings (rows 25 to 28). Each row gives the failing
 case, its severity, the fix now in the design and the test or run that covers
 it. Bench runs are named by their plusargs (``test=stalls``), assertions by
 the module that holds them.
@@ -176,7 +176,7 @@ the module that holds them.
      - No change. Their single-cycle paths meet timing there, and the plan's
        placement near the south edge overflowed global routing by 425 tracks
        with less slack. The specification says so.
-     - runs/route-03.rst (route-03 against route-04)
+     - run route-03 (route-03 against route-04)
    * - 22. A reset pulse of one sampled cycle lets a port take a transfer at
        the edge before its logic is cleared, which a master that leaves reset
        with the block loses.
@@ -200,3 +200,38 @@ the module that holds them.
      - Budget corrected to about 801 cycles, with the validator's cost and
        gain stated; the faster validator stays.
      - ``test=workload`` (794 cycles per vector per pass)
+   * - 25. AXI inputs at 12.5 ns. Paths on ``axi_clk`` lose 1.99 ns against
+       137.5 MHz, not the 1 ns of ``clk``, and the AXI inputs had +1.953 ns
+       at 14.55 ns, so they would miss by about 0.04 ns unchanged.
+     - serious
+     - The budget gives ``axi_clk`` paths their own loss. The AXI payload is
+       registered at the ports and used at the handshake, with no added
+       cycle of AXI latency; the interface specification states the
+       handshake.
+     - sign-off slack of the AXI input group at 12.5 ns, slow corner, in
+       kpiv_160; ``test=regs`` and every other bench run after the change
+   * - 26. Early SRAM clocks. The plan said that an SRAM clock taken early
+       costs hold on the SRAM inputs; it gives them hold margin and costs
+       setup on the paths into the SRAM.
+     - minor
+     - The specification's budget and text say so. The flow takes every
+       SRAM clock 0.15 to 0.35 ns early for the SRAM reads.
+     - sign-off setup on register-to-SRAM paths and hold on SRAM inputs at
+       both corners, in both configurations
+   * - 27. A carry-save product costs about 16 flip-flops a lane, about 1
+       point of utilization, more than the 0.6 points left after placement
+       in the frozen outline.
+     - minor
+     - An area budget for the grade in the specification. Edge 4 takes a
+       shallower leg fan-out (nine legs) and no carry-save product.
+     - the floorplan check's utilization at the floorplan and after
+       placement
+   * - 28. The peak unit beside the plane buffer overflowed global routing
+       before release 1.0, so the plan adds an input register in the peak
+       unit.
+     - minor
+     - No added register: the first layout at 6.25 ns gave +0.32 ns from the
+       plane buffer into ``plane_q`` and over +0.5 ns after it, so the SRAM
+       read binds, which the early SRAM clock serves.
+     - sign-off slack of the plane-buffer-to-peak paths at 6.25 ns and
+       ``test=workload``'s cycles per vector

@@ -6,7 +6,11 @@ floorplan, power grid, clocks, timing and test need to take the block as it
 is delivered, and what the block assumes of the chip. Coordinates are in um,
 in the block's own frame with its origin at the southwest corner of the
 bounding box. Every measured figure names the run that made it, and the
-release record in runs/ holds the reports behind it.
+record of that run holds the reports behind it.
+
+From release 2.0 one layout is delivered in two speed grades, 137.5 MHz and
+160 MHz. The grades share the outline, pins, abstract and supply, and
+differ in their clocks, timing views and constraints.
 
 Outline and notch
 -----------------
@@ -135,18 +139,50 @@ TopMetal1 strap of its own net through a via stack. That gives 253 VDD and
 the workload the block draws 90.6 mW at the typical corner, about 75 mA per
 rail, and the static drop from those points to the cells is 0.14% of the
 supply per rail (1.69 mV) against the specification's 3% (signoff-05 and
-release-1.1). The chip's grid adds its own drop to that, so the chip's share
-must be budgeted separately. The SRAMs take their supplies from the block's own Metal5 grid.
+release-1.1). At 160 MHz the power is estimated at about 105 mW and the
+drop at about 0.16% (specification, section Speed grade at 160 MHz). The
+chip's grid adds its own drop to that, so the chip's share must be budgeted
+separately. The SRAMs take their supplies from the block's own Metal5 grid.
 
 Clocks
 ------
 
-``clk`` runs at 137.5 MHz (7.27 ns). ``axi_clk`` must be ``clk`` divided by
-two, rising with every other rising edge of ``clk``. The block's constraints
+.. list-table:: Clock requirements by grade
+   :header-rows: 1
+
+   * - Requirement
+     - 137.5 MHz grade
+     - 160 MHz grade
+   * - ``clk`` period
+     - 7.27 ns
+     - 6.25 ns
+   * - ``axi_clk`` period
+     - 14.55 ns
+     - 12.5 ns
+   * - ``axi_clk`` at its port against ``clk`` at its port
+     - -0.3 to +0.6 ns
+     - -0.3 to +0.6 ns
+   * - scan test clock on both ports
+     - 25 MHz (40 ns)
+     - 25 MHz (40 ns)
+   * - timing views and hand-off SDCs
+     - views/
+     - views/160
+   * - the block's own constraints
+     - constraints/kpiv_func.sdc, constraints/kpiv_shift.sdc
+     - constraints/kpiv_160_func.sdc, constraints/kpiv_160_shift.sdc
+
+At both grades ``axi_clk`` must be ``clk`` divided by two, in phase with it
+and rising with every other rising edge of ``clk``. The block's constraints
 allow ``axi_clk`` to arrive at its port between 0.3 ns before and 0.6 ns after
 ``clk`` arrives at its own port, at either corner, and the chip's clock
 generator must keep the two ports inside that band. No other relation between
 the clocks is assumed, and the block has no asynchronous crossing.
+
+The 160 MHz grade registers the AXI4-Lite address, write data and strobe at
+the ports, and the AXI latency in ``axi_clk`` cycles is the same as before
+(interface specification, section AXI4-Lite registers). The interconnect
+must keep each payload stable while its valid is asserted, as AXI requires.
 
 .. list-table:: Clock insertion delay from the port to the registers, mean of the sinks (signoff-05 and release-1.1, ``make clock-skew``)
    :header-rows: 1
@@ -204,7 +240,7 @@ handling (specification, section Flat correlation planes). Its chains 0 to 6
 hold 1,056, 1,058, 1,057, 1,057, 1,057, 1,057 and 1,057 flip-flops, and
 chain 7 holds 51.
 
-The test clock is 25 MHz (40 ns) on both clock ports. The tester must drive
+The test clock is 25 MHz (40 ns) on both clock ports, at both grades. The tester must drive
 the two ports from one source, in phase, and the shift mode's constraints
 allow them the same band as in functional use (``axi_clk`` from 0.3 ns
 early to 0.6 ns late against ``clk``), since capture times the paths between
@@ -219,9 +255,9 @@ record gives the worst capture setup and hold at both corners.
 Timing views and constraints
 ----------------------------
 
-The block is timed in two modes, each at the slow and the fast corner. For
-each of the four, the hand-off has a Liberty timing model and an SDC that
-stands alone. Both are written from the routed block with that corner's
+The block is timed at each grade in two modes, each at the slow and the fast
+corner. For each of the four of a grade, the hand-off has a Liberty timing
+model and an SDC that stands alone. Both are written from the routed block with that corner's
 extracted parasitics, each in a session of its own. The models were written
 from the block's SDC without its input driver lines, so the top level's own
 drivers count once.
@@ -239,6 +275,11 @@ drivers count once.
      - kpiv_shift_slow.lib, kpiv_shift_slow.sdc
      - kpiv_shift_fast.lib, kpiv_shift_fast.sdc
 
+The file names are the same at both grades. The 137.5 MHz grade's files are
+in views/ and the 160 MHz grade's in views/160, whose models name their
+libraries ``kpiv_160_func_slow`` and so on. The cell is ``kpiv`` in both. A
+top level reads the files of the grade it runs at, and never both.
+
 The hand-off SDCs hold the block's clocks, uncertainties (the ``axi_clk``
 band included), derates, case analysis, transition limits, drivers, loads
 and port budgets. They name only ports and kit cells, and they need no
@@ -250,7 +291,7 @@ arrival (late for ``-max``, early for ``-min``), and an output's is its
 budget less the arrival. Each file gives the arrivals it used in a comment.
 So each SDC belongs to its corner's parasitics, and read with the netlist it
 gives the same slacks as the block's own constraints. ``make
-handoff-check`` shows this for every mode and corner, and ``make
+handoff-check`` shows this for every mode and corner of each grade, and ``make
 model-trial`` shows that each model, placed in a stand-in top level under
 the same SDC, gives the netlist's slack on every port group (tolerances and
 results in the release record).
@@ -271,8 +312,9 @@ results in the release record).
 These arrivals carry the constraints' 5% derates and come from the hand-off
 parasitics, so they differ a little from the insertion delays under Clocks.
 
-The port budgets below are those of the block's constraints. Every input is
-assumed driven by ``sg13g2_buf_4``. Both modes limit transitions to 0.5 ns on
+The port budgets below are those of the block's constraints, in ns and the
+same at both grades, so at 160 MHz the block keeps less of each period.
+Every input is assumed driven by ``sg13g2_buf_4``. Both modes limit transitions to 0.5 ns on
 data nets and 0.25 ns on clock nets, ports included.
 
 .. list-table:: Port budgets
@@ -298,12 +340,14 @@ Hand-off
 --------
 
 The block is delivered as GDS, the LEF abstract, the four Liberty models and
-the four SDCs, the netlist, and the parasitics of each corner
+the four SDCs of each grade, the netlist, and the parasitics of each corner
 (kpiv_slow.spef, kpiv_fast.spef), all from ``make views`` on the release
-layout. The abstract, the models and the SDCs are committed under views/.
-The figures measured at sign-off are in the README, with the run that made
-each. An abstract trial at a stand-in top level (``make abstract-trial``)
-placed the block with a stand-in receiver in the notch, joined a TopMetal2
-grid to the supply pins and routed a net to every signal pin;
-runs/abstract-trial.rst records it. The chip's own top level has not yet
-taken the abstract or the models.
+layout. The abstract and the 137.5 MHz grade's models and SDCs are committed
+under views/, and the 160 MHz grade's models and SDCs under views/160. The
+figures measured at sign-off are in the repository's overview, Kakariki-PIV
+(section Targets and results), with the run that made each. An abstract trial
+at a stand-in top level (``make abstract-trial``) placed the block with a
+stand-in receiver in the notch, joined a TopMetal2 grid to the supply pins and
+routed a net to every signal pin, and the record of run abstract-trial gives
+the details. The chip's own top level has not yet taken the abstract or the
+models.

@@ -11,9 +11,10 @@ the block against the reference model without looking inside.
 Clocks and resets
 -----------------
 
-``clk`` runs at 137.5 MHz (7.27 ns). ``axi_clk`` is ``clk`` divided by two
-outside the block, so its rising edges coincide with every other rising edge
-of ``clk`` and the two clocks are timed together. Every port except the AXI4-Lite
+``clk`` runs at 137.5 MHz (7.27 ns), or at 160 MHz (6.25 ns) in the faster
+grade of release 2.0. ``axi_clk`` is ``clk`` divided by two outside the
+block, so its rising edges coincide with every other rising edge of ``clk``
+and the two clocks are timed together. Every port except the AXI4-Lite
 port and ``axi_rst_n`` belongs to ``clk``.
 
 Both resets are active low and are taken on edges of their own clock. The
@@ -85,7 +86,7 @@ Ports
      - 1
      - in
      -
-     - core clock, 7.27 ns
+     - core clock, 7.27 ns (6.25 ns at 160 MHz)
    * - ``rst_n``
      - 1
      - in
@@ -95,7 +96,7 @@ Ports
      - 1
      - in
      -
-     - AXI clock, ``clk`` divided by two, 14.55 ns
+     - AXI clock, ``clk`` divided by two, 14.55 ns (12.5 ns at 160 MHz)
    * - ``axi_rst_n``
      - 1
      - in
@@ -277,6 +278,38 @@ Byte strobes are honoured for ``CTRL`` and ``IRQ_ENABLE``; ``COMMAND`` and
 ``IRQ_STATUS`` act on the bits of the bytes that are enabled. Addresses are
 word aligned; bits 1 and 0 of the address are ignored. Unlisted addresses read
 0 and ignore writes.
+
+The slave registers the address bits it decodes (7 to 2 of ``s_axi_awaddr``
+and ``s_axi_araddr``), the write data bits it uses and ``s_axi_wstrb[0]`` at
+the ports on every ``axi_clk`` edge, and acts on those copies at the
+transfer. Both channels go as below, counted in ``axi_clk`` edges.
+
+.. list-table:: AXI4-Lite handshake
+   :header-rows: 1
+
+   * - Edge
+     - Write
+     - Read
+   * - n
+     - ``s_axi_awvalid`` and ``s_axi_wvalid`` sampled high together with no
+       write in progress, and the address, data and strobe registered
+     - ``s_axi_arvalid`` sampled high with no read in progress, and the
+       address registered
+   * - after n
+     - ``s_axi_awready`` and ``s_axi_wready`` high
+     - ``s_axi_arready`` high
+   * - n+1
+     - transfer, and the register is written from the copies of edge n
+     - transfer, and the read data is taken from the register that the
+       copy of edge n selects
+   * - after n+1
+     - ``s_axi_bvalid`` high until ``s_axi_bready``
+     - ``s_axi_rvalid`` high with ``s_axi_rdata`` until ``s_axi_rready``
+
+The copies are those of edge n, so the master must hold the address, data
+and strobe stable while their valid is asserted, as AXI requires. The
+handshake takes the same cycles as in earlier releases, so registering the
+payload adds no latency.
 
 .. list-table:: Register map
    :header-rows: 1

@@ -8,12 +8,13 @@ field, correlates them over a residual search of plus or minus 4 pixels, fits
 a Gaussian peak, validates the field with a normalized median test, and sends
 the final vectors out on a stream. It is hardened on IHP SG13G2 as one flat
 block, level ``kpiv`` with top module ``kpiv``, at 137.5 MHz, with about
-31,000 standard cells and eight SRAM macros.
+31,000 standard cells and eight SRAM macros. Release 2.0 adds a 160 MHz grade
+of the same block (section Speed grade at 160 MHz).
 
 The ports, registers and reset behaviour are in the interface specification
-(doc/interface.rst). The arithmetic of a pass, which the reference model in
-model/ implements bit for bit, is in doc/arithmetic.rst. The chip-level
-requirements on clocks, supply and the abstract are in doc/integration.rst.
+(Kakariki-PIV interface). The arithmetic of a pass, which the reference model
+in model/ implements bit for bit, is in Arithmetic of a pass. The chip-level
+requirements on clocks, supply and the abstract are in the Integration notes.
 
 Data flow
 ---------
@@ -185,8 +186,8 @@ separately would need 768 reads and 32 writes per vector on one port.
      - ``bcast_pixel_q``, byte selected
      - inner corner
    * - 3
-     - ``bcast_leg_q``, one copy per lane row
-     - centre of each lane row
+     - ``bcast_leg_q``, one copy per three lanes (nine, three to a lane row)
+     - centre of its three lanes
    * - 4
      - ``product_q`` in every lane
      - lane
@@ -194,7 +195,8 @@ separately would need 768 reads and 32 writes per vector on one port.
 The register at edge 1 takes no logic, not even a hold multiplexer, because
 the SRAM's clock-to-output is 5.23 ns at the slow corner (5.49 ns with the 5%
 derate), which leaves about 1.2 ns of the period. The copies at edge 3 are
-kept apart in synthesis.
+kept apart in synthesis. Each leg bit drives the multiplier inputs of three
+lanes (24 inputs).
 
 Stall
 ~~~~~
@@ -381,6 +383,9 @@ Clocks, resets and modes
      -
      - taken on ``axi_clk`` edges through ``kpiv_reset_sync``
 
+The periods are those of the 137.5 MHz grade. The 160 MHz grade's are given
+in section Speed grade at 160 MHz.
+
 Every register uses a synchronous reset. The synchronizer gives two resets:
 ``reset_early`` clears the ready and valid outputs and ``stall_q`` one cycle
 before ``reset`` clears the logic behind them, and stays on until the logic is
@@ -453,8 +458,7 @@ keeps other logic out of the leg's north end. About 130 of their wires run
 1.2 to 1.6 mm to the two memories through the passage, which costs wire but
 no timing. With the plan's placement near the south edge, global routing
 overflowed by 425 tracks and setup slack fell from +0.103 to +0.018 ns. The
-records of the layout runs (runs/route-03.rst, runs/place-03.rst) give the
-figures behind both choices.
+records of runs route-03 and place-03 give the figures behind both choices.
 
 Signals use Metal1 to Metal5. The power grid uses Metal5 and TopMetal1, and
 TopMetal2 belongs to the chip.
@@ -491,10 +495,11 @@ cross them, and the block's own static drop from those points is held to the
 specification's 3% per rail at the workload's power.
 
 ``clk`` has one tree, balanced with the SRAM clock pins and every clock gate,
-with skew under 0.6 ns across the core domain. Leaf clusters have at most
-eight sinks, since the Liberty fanout limit of 8 binds clock nets too.
-``axi_clk`` has its own small tree, balanced to ``clk`` at both corners over
-the latency band.
+with skew under 0.6 ns across the core domain. The SRAM clock pins are then
+taken about 0.3 ns early (section Speed grade at 160 MHz), within that limit.
+Leaf clusters have at most eight sinks, since the Liberty fanout limit of 8
+binds clock nets too. ``axi_clk`` has its own small tree, balanced to ``clk``
+at both corners over the latency band.
 
 Timing budget at the slow corner
 --------------------------------
@@ -528,8 +533,8 @@ Timing budget at the slow corner
    * - ``clk`` to ``axi_clk`` paths
      - setup and hold over the latency band, hold repaired at the fast corner
 
-All figures are at 1.08 V and 125 C with 5% OCV. Hold is checked and
-repaired at the slow and the fast corner.
+All figures are at 1.08 V and 125 C with 5% OCV, at 137.5 MHz. Hold is checked
+and repaired at the slow and the fast corner.
 
 Transition limits
 ~~~~~~~~~~~~~~~~~
@@ -558,6 +563,235 @@ net, from the port to the leaf, and the tree as built in release 1.0 reached
 Design repair in the flow meets both limits by sizing drivers and buffering,
 and runs again after each round of setup repair, whose rebuffering can leave
 a driver over the limit.
+
+Speed grade at 160 MHz
+----------------------
+
+Release 2.0 is a 160 MHz grade of the same block. It keeps release 1.2's
+outline (1,908.48 by 1,908.90 um) and the same pins in the same order, so
+the chip's floorplan takes it unchanged. One layout is implemented at
+6.25 ns and signed off twice, at 137.5 MHz under the specification's limits
+and at 160 MHz under the grade's. Function and cycle counts do not change,
+and the 870-cycle limit still holds, so only the period gets shorter.
+
+Clocks
+~~~~~~
+
+.. list-table:: Clocks of the two grades
+   :header-rows: 1
+
+   * - Figure
+     - 137.5 MHz
+     - 160 MHz
+   * - ``clk`` period
+     - 7.27 ns
+     - 6.25 ns
+   * - ``axi_clk`` period
+     - 14.55 ns
+     - 12.5 ns
+   * - setup uncertainty of ``clk`` and ``axi_clk``
+     - 0.22 and 0.44 ns
+     - 0.19 and 0.38 ns
+   * - one vector's pass at the 870-cycle limit
+     - 6.33 us
+     - 5.44 us
+
+At both grades ``axi_clk`` is ``clk`` divided by two outside the block, in
+phase with it and within the latency band of -0.3 to +0.6 ns. Setup
+uncertainty is 3% of each period, and hold uncertainty stays at 0.05 ns.
+Scan shift stays at 25 MHz (40 ns). The port budgets keep their values in ns
+(DMA 3.3, vector stream and ``irq`` 3.6, AXI 7.3, the other ports 3.6, shift
+16), because the interconnect and the output packer do not get faster with
+the block. Every port therefore leaves the block less of the period than at
+137.5 MHz.
+
+The functional constraints set the grade in four lines at their top, the
+two periods and the two setup uncertainties. scripts/grade.py writes the
+160 MHz grade's constraints (constraints/kpiv_160_func.sdc and
+constraints/kpiv_160_shift.sdc) and design description (design_160.json)
+from the 137.5 MHz ones, and changes those four lines and nothing else. The
+shift constraints are the same at both grades. ``make check-grade`` compares
+the committed copies with a fresh generation. The flow reads the 160 MHz
+constraints.
+
+Budget
+~~~~~~
+
+The budget below is at the slow corner with 5% OCV, at 6.25 ns for ``clk``
+and 12.5 ns for ``axi_clk``. Against 137.5 MHz a ``clk`` path loses 1.02 ns
+of period and gains 0.03 ns of uncertainty, about 1 ns in all. An
+``axi_clk`` path loses 2.05 - 0.06 = 1.99 ns, and a path between the two
+clocks about 1 ns. Hold does not depend on the period, so the hold rows of
+the timing budget above still apply.
+
+.. list-table:: Budget at 160 MHz by path class
+   :header-rows: 1
+
+   * - Path
+     - Budget at 6.25 and 12.5 ns
+   * - SRAM read to a capture register or ``bcast_word_q`` (edge 1)
+     - 6.25 - 0.19 uncertainty - 5.44 clock-to-output - 0.32 setup leaves
+       about 0.3 ns of wire and skew, plus the time that the SRAM clock is
+       taken early
+   * - broadcast edges 2 and 3
+     - ample (+4.5 ns at 7.27 ns)
+   * - broadcast edge 4, leg register to ``product_q``
+     - +1.07 ns at 7.27 ns in release 1.1, so about +0.08 ns at 6.25 ns with
+       no change, before the nine legs below cut the fan-out
+   * - ``stall_q`` to the lane clock gates
+     - about +3.7 ns
+   * - ``vec_ready`` to ``stall_q``
+     - 6.25 - 3.6 - 0.19, about 2.5 ns
+   * - DMA inputs to their registers
+     - 6.25 - 3.3 - 0.19, about 2.8 ns
+   * - AXI inputs to the payload registers
+     - 12.5 - 7.3 - 0.38 = 4.82 ns inside the block
+   * - AXI outputs
+     - about +3.6 ns
+   * - ``axi_clk`` register paths and paths between ``clk`` and ``axi_clk``
+     - 1.99 ns less than at 137.5 MHz on ``axi_clk`` and about 1 ns less
+       between the clocks
+   * - register to SRAM input, setup
+     - 6.25 - 0.19 - 0.97 SRAM setup, about 5.1 ns, less the time that the
+       SRAM clock is taken early
+   * - plane buffer read data to the peak unit (``plane_q``)
+     - an SRAM read, as at edge 1
+   * - every other path
+     - a path of release 1.1 under +1 ns at 7.27 ns is read and fixed at its
+       cause
+
+Design for 6.25 ns
+~~~~~~~~~~~~~~~~~~
+
+The timing report of a first placement at 6.25 ns sets the five measures
+below. They hold at both grades, since both are signed off on one layout.
+
+*Early SRAM clocks.* Once the clock tree is built, each SRAM clock pin is fed
+from higher up its branch through a buffer of its own, so that it arrives
+0.25 to 0.35 ns before the mean latency of ``clk`` (``sram_clock_advance``
+and ``clock_early_margin`` in flow/settings.tcl). Every SRAM read gains that
+time: edge 1, the tile banks' reads, the field memory and the plane buffer's
+read into the peak unit. The SRAM inputs gain the same hold margin. The paths
+from registers into the SRAMs lose the same setup, which they can spare with
+about 5 ns. The spread of ``clk`` arrivals over the core domain, SRAMs
+included, stays under the 0.6 ns skew limit.
+
+*AXI payload registers.* ``kpiv_axi_regs`` registers ``s_axi_araddr[7:2]``,
+``s_axi_awaddr[7:2]``, ``s_axi_wstrb[0]``, ``s_axi_wdata[5:4]`` and
+``s_axi_wdata[2:0]`` at the ports on every ``axi_clk`` edge. The register
+block uses these copies at the handshake, which comes a cycle after it sees
+the valid. AXI requires a payload to stay stable while its valid is asserted,
+so the copy equals the port's value at the handshake, and the AXI latency is
+unchanged. The AXI input paths end at these registers, with 4.82 ns for a few
+cells, and the decode and the read multiplexer get a whole ``axi_clk`` cycle.
+That matters because the read multiplexer's last cells carry hold delay for
+the status paths from ``clk`` to ``axi_clk`` (0.65 ns of hold band), and the
+address paths pass through the same cells. This is the fix for the AXI
+inputs finding of the Design review.
+
+*Broadcast legs.* Edge 3 holds one leg register per three lanes, nine legs
+with three to a lane row, so each leg bit drives 24 multiplier inputs
+instead of 72. The four stages from the window buffer's read to
+``product_q`` stay, with no timing exception.
+
+*Plane inputs of the peak unit.* The peak unit keeps its one input register,
+``plane_q``, and gets no second one. In the first placement at 6.25 ns the
+plane buffer's read data reached ``plane_q`` with +0.32 ns, and ``plane_q``
+reached the flat test and the maximum search with more than +0.5 ns. The
+binding segment is therefore the SRAM read, which the early SRAM clock
+serves. A second register would cost a cycle a vector and about 32
+flip-flops for a segment that already meets timing, so the plan's added
+register is not used.
+
+*Hold in the shift mode.* After global routing the flow also repairs hold
+under the shift mode's constraints. The tester's clocks in phase and the
+reset bypass of test mode give hold paths that the functional constraints
+leave out, for example from ``axi_rst_n`` to the command edge detect on
+``clk``. The setup of ``scan_en`` itself is left to the shift mode.
+
+Area
+~~~~
+
+The outline is frozen, and cells and macros at the floorplan must still fill
+53% of the L core within half a point. Release 1.1 was at 53.0%, so the
+synthesized cell area may grow by about 13,700 um2, 0.5 points of the
+2,739,211 um2 core. After placement the floorplan check holds cells and
+macros, fill left out, between 52.5% and 56.0% of the L core (53% less 0.5
+or plus 3.0 points). Release 1.1 reached 55.4% there, so repair, the clock
+tree and the added registers have about 0.6 points (16,000 um2).
+
+The measures above add 66 flip-flops. Each is a scan flip-flop
+(``sg13g2_sdfrbpq_1``) of 63.504 um2.
+
+.. list-table:: Added flip-flops
+   :header-rows: 1
+
+   * - Addition
+     - Flip-flops
+     - Area
+   * - AXI payload registers (6 + 6 + 1 + 5)
+     - 18
+     - 1,143 um2
+   * - broadcast legs, six more of 8 bits
+     - 48
+     - 3,048 um2
+   * - total
+     - 66
+     - 4,191 um2, 0.15 points of the core
+
+That leaves about 9,500 um2 of the half point at the floorplan. The buffers
+that feed the early SRAM clocks come with the clock tree and count against
+the 0.6 points after placement.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Power at the workload rises with the clock, from 90.6 mW at 137.5 MHz in
+release 1.1 to an estimated 105 mW, and the static IR drop to about 0.16%
+per rail. Both are well within the limits, the IR drop against 3%.
+
+Sign-off at both grades
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` runs both sign-off configurations on the one layout. Each
+has its own constraints, its own hand-off views, which sign-off holds equal
+to a rebuild, and its own rows in runs/signoff.csv.
+
+.. list-table:: Sign-off configurations
+   :header-rows: 1
+
+   * - Item
+     - 137.5 MHz
+     - 160 MHz
+   * - configuration
+     - ``kpiv`` (signoff/kpiv.toml)
+     - ``kpiv_160`` (signoff/kpiv_160.toml)
+   * - limits
+     - the specification's (signoff/kpiv.limits.toml)
+     - the grade's (signoff/kpiv_160.limits.toml)
+   * - constraints
+     - constraints/kpiv_func.sdc, constraints/kpiv_shift.sdc
+     - constraints/kpiv_160_func.sdc, constraints/kpiv_160_shift.sdc
+   * - design description
+     - design.json
+     - design_160.json
+   * - timing views and hand-off SDCs
+     - views/
+     - views/160
+   * - LEF abstract
+     - views/kpiv.lef
+     - views/kpiv.lef
+
+The ``kpiv_160`` configuration also holds a ``[frozen]`` table, which keeps
+the ports, pins, pin order and outline against release 1.2's layout. ``make
+frozen-start`` builds that layout from release 1.2's commit (38c4b34) with
+that release's own make.
+
+The project's own scripts run at both grades where the period matters: the
+stall and broadcast path report at both corners, the capture report, the
+hand-off check and the model trial. The others run once, on the layout: the
+floorplan and scan target check, the feed points, the clock skew, the scan
+shift through all chains, the four-state reset check and the abstract trial.
 
 RTL freeze
 ----------
@@ -605,6 +839,10 @@ at (-4, -4), so a run of blank tiles moved the vector by (-4, -4) pixels a
 pass. Release 1.2 added the handling as a change on release 1.1's routed
 layout, and the registers, cones and targets of that change are recorded at
 the release's commit (38c4b34).
+
+Release 2.0 rolls the flat-plane handling into the sources and adds the
+160 MHz grade, on a new layout in release 1.2's outline that is signed off
+at both grades (section Speed grade at 160 MHz).
 
 Names used by sign-off
 ----------------------
