@@ -47,3 +47,5 @@ g160-03,"SRAM advance 0.25 within 0.10, feeding buffer taken as 0.27 ns",sign-of
 g160-04,"kpiv_product in each lane",sign-off timing (fail: slew 0.528 ns),sign-off (kpiv_160),+0.290,,,+0.103,,15,0,
 g160-05,"repair keeps 20% of the transition limit in hand",cts (stopped: SRAM clocks 0.18 ns early of target after three delay buffers),flow (cts),,,,,0.567 (flow),,,
 g160-06,"up to eight delay buffers before an early SRAM clock pin",sign-off timing (pass),sign-off (kpiv_160),+0.367,,,+0.113,0.493 (own report),8,0,
+signoff-07,"kpiv_160 and kpiv sign-off with --record on the layout of g160-06 (commit f24aa6d), side by side on five cores each: record written",sign-off (pass),sign-off,+0.367 (160 MHz) / +1.357 (137.5 MHz),,+0.378,+0.113,0.493 (own report),8,0,
+drc-full-04,"make drc-full on the layout of g160-06, beside signoff-07",drc (pass: 862 rules, 0 markers),,,,,,,,,

@@ -1,14 +1,27 @@
 name,figure,value
 kpiv,bench_cycles_per_vector,794
-kpiv,cell_area_um2,932743
+kpiv,cell_area_um2,930294
 kpiv,core_area_um2,3.56179e+06
 kpiv,die_area_um2,3.6431e+06
 kpiv,excepted_endpoints,0
 kpiv,exceptions,3
-kpiv,hold_slack_ns,0.120766
+kpiv,hold_slack_ns,0.113364
 kpiv,period_ns,7.27
-kpiv,power_mw,90.5806
-kpiv,setup_slack_ns,0.992212
-kpiv,synth_cells,42526
-kpiv,timed_endpoints,38496
-kpiv,wire_length_um,2.75964e+06
+kpiv,power_mw,89.9393
+kpiv,setup_slack_ns,1.35741
+kpiv,synth_cells,41364
+kpiv,timed_endpoints,38886
+kpiv,wire_length_um,2.97188e+06
+kpiv_160,bench_cycles_per_vector,794
+kpiv_160,cell_area_um2,930294
+kpiv_160,core_area_um2,3.56179e+06
+kpiv_160,die_area_um2,3.6431e+06
+kpiv_160,excepted_endpoints,0
+kpiv_160,exceptions,3
+kpiv_160,hold_slack_ns,0.113364
+kpiv_160,period_ns,6.25
+kpiv_160,power_mw,104.615
+kpiv_160,setup_slack_ns,0.36741
+kpiv_160,synth_cells,41364
+kpiv_160,timed_endpoints,38886
+kpiv_160,wire_length_um,2.97188e+06
