@@ -136,11 +136,11 @@ assumes TopMetal2 straps running east to west at a 150 um pitch per net (VDD
 at y = 37.5 + 150k, VSS at y = 112.5 + 150k), each crossing feeding the
 TopMetal1 strap of its own net through a via stack. That gives 253 VDD and
 228 VSS feed points (listed in the sign-off configuration's power file). At
-the workload the block draws 90.6 mW at the typical corner, about 75 mA per
-rail, and the static drop from those points to the cells is 0.14% of the
-supply per rail (1.69 mV) against the specification's 3% (signoff-05 and
-release-1.1). At 160 MHz the power is estimated at about 105 mW and the
-drop at about 0.16% (specification, section Speed grade at 160 MHz). The
+the workload the block draws 89.9 mW at the typical corner at 137.5 MHz,
+about 75 mA per rail, and the static drop from those points to the cells is
+0.12% of the supply per rail (1.43 mV) against the specification's 3%. At
+160 MHz it draws 104.6 mW, and the drop is 0.14% (1.66 mV) against the
+grade's 3% (signoff-07). The
 chip's grid adds its own drop to that, so the chip's share must be budgeted
 separately. The SRAMs take their supplies from the block's own Metal5 grid.
 
@@ -184,7 +184,7 @@ the ports, and the AXI latency in ``axi_clk`` cycles is the same as before
 (interface specification, section AXI4-Lite registers). The interconnect
 must keep each payload stable while its valid is asserted, as AXI requires.
 
-.. list-table:: Clock insertion delay from the port to the registers, mean of the sinks (signoff-05 and release-1.1, ``make clock-skew``)
+.. list-table:: Clock insertion delay from the port to the registers, mean of the sinks (signoff-07, ``make clock-skew``)
    :header-rows: 1
 
    * - Clock
@@ -192,13 +192,17 @@ must keep each payload stable while its valid is asserted, as AXI requires.
      - Slow corner
      - Fast corner
    * - ``clk``
-     - 7,395 (8 SRAM clock pins)
-     - 1.528 ns (1.451 to 1.632)
-     - 0.676 ns (0.632 to 0.726)
+     - 7,455 (8 SRAM clock pins)
+     - 1.604 ns (1.221 to 1.713)
+     - 0.714 ns (0.533 to 0.775)
    * - ``axi_clk``
-     - 51
-     - 1.529 ns (1.524 to 1.535)
-     - 0.646 ns (0.644 to 0.647)
+     - 69
+     - 1.576 ns (1.572 to 1.582)
+     - 0.663 ns (0.659 to 0.668)
+
+The earliest ``clk`` sinks are the SRAM clock pins, which the layout takes
+about 0.25 to 0.35 ns before the mean to give the SRAM reads time at
+6.25 ns. The insertion delays do not depend on the grade.
 
 The timing views carry these delays in their arcs, so a top level timed with
 them needs no separate latency for the block's clock ports.
@@ -222,7 +226,7 @@ Scan
 Every flip-flop is a scan flip-flop. There are eight chains, each from
 ``scan_in[n]`` to ``scan_out[n]``, and no chain crosses a clock.
 
-.. list-table:: Scan chains (stitching record of signoff-05)
+.. list-table:: Scan chains (stitching record of g160-06, the layout of signoff-07)
    :header-rows: 1
 
    * - Chains
@@ -230,15 +234,10 @@ Every flip-flop is a scan flip-flop. There are eight chains, each from
      - Length
    * - 0 to 6
      - ``clk``
-     - 1,055 flip-flops each, 1,056 on chains 3 and 6
+     - 1,064 flip-flops each, 1,063 on chain 0
    * - 7
      - ``axi_clk``
-     - 51 flip-flops
-
-The layout of signoff-06 also holds the twelve flip-flops of the flat-plane
-handling (specification, section Flat correlation planes). Its chains 0 to 6
-hold 1,056, 1,058, 1,057, 1,057, 1,057, 1,057 and 1,057 flip-flops, and
-chain 7 holds 51.
+     - 69 flip-flops
 
 The test clock is 25 MHz (40 ns) on both clock ports, at both grades. The tester must drive
 the two ports from one source, in phase, and the shift mode's constraints

@@ -624,41 +624,54 @@ of period and gains 0.03 ns of uncertainty, about 1 ns in all. An
 clocks about 1 ns. Hold does not depend on the period, so the hold rows of
 the timing budget above still apply.
 
-.. list-table:: Budget at 160 MHz by path class
+.. list-table:: Budget at 160 MHz by path class, and the worst setup slack of each class at the slow corner in signoff-07 (``make endpoint-classes``)
    :header-rows: 1
 
    * - Path
      - Budget at 6.25 and 12.5 ns
+     - Worst setup in signoff-07 (ns)
    * - SRAM read to a capture register or ``bcast_word_q`` (edge 1)
      - 6.25 - 0.19 uncertainty - 5.44 clock-to-output - 0.32 setup leaves
        about 0.3 ns of wire and skew, plus the time that the SRAM clock is
        taken early
+     - +0.367 (tile bank to resampler capture), +0.482 (window buffer A to ``bcast_word_q``)
    * - broadcast edges 2 and 3
      - ample (+4.5 ns at 7.27 ns)
+     - +2.186 (``phase_q`` to ``bcast_pixel_q``)
    * - broadcast edge 4, leg register to ``product_q``
      - +1.07 ns at 7.27 ns in release 1.1, so about +0.08 ns at 6.25 ns with
        no change, before the nine legs below cut the fan-out
+     - +0.595
    * - ``stall_q`` to the lane clock gates
      - about +3.7 ns
+     - +2.995 (``make path-report``)
    * - ``vec_ready`` to ``stall_q``
      - 6.25 - 3.6 - 0.19, about 2.5 ns
+     - +0.430
    * - DMA inputs to their registers
      - 6.25 - 3.3 - 0.19, about 2.8 ns
+     - +0.650
    * - AXI inputs to the payload registers
      - 12.5 - 7.3 - 0.38 = 4.82 ns inside the block
+     - +3.624
    * - AXI outputs
      - about +3.6 ns
+     - +3.990
    * - ``axi_clk`` register paths and paths between ``clk`` and ``axi_clk``
      - 1.99 ns less than at 137.5 MHz on ``axi_clk`` and about 1 ns less
        between the clocks
+     - +1.552 (``u_regs.pair_done_q`` to ``read_data_q``)
    * - register to SRAM input, setup
      - 6.25 - 0.19 - 0.97 SRAM setup, about 5.1 ns, less the time that the
        SRAM clock is taken early
+     - +1.850
    * - plane buffer read data to the peak unit (``plane_q``)
      - an SRAM read, as at edge 1
+     - +0.481, and +1.227 from ``plane_q`` on
    * - every other path
      - a path of release 1.1 under +1 ns at 7.27 ns is read and fixed at its
        cause
+     - +0.462 (``u_resampler.u_field``)
 
 Design for 6.25 ns
 ~~~~~~~~~~~~~~~~~~

@@ -200,3 +200,38 @@ case in the bench, and the runs before on commit 0e487ec.
 
 The gate-level runs were not made again, and they will take longer by the
 five passes of the ``regs`` run.
+
+Release 2.0's RTL (signoff-07)
+------------------------------
+
+The rolled-in flat-plane logic, the AXI payload registers, the nine
+broadcast legs and kpiv_product changed the RTL, so the draw moved. In
+signoff-07 both configurations caught 27 of 30 (90%) and 19 of 20 in
+control logic (95%), with coverage at 99.0% of lines and 97.95% of branches.
+The survivors are the same four, renumbered 7, 11, 25 and 91.
+
+.. list-table:: Survivors on release 2.0's RTL
+   :header-rows: 1
+
+   * - Mutant
+     - Where the project now catches it
+   * - ``u_regs.stall_plane_count_q[7]`` stuck at 0 (kpiv_axi_regs.sv:238)
+     - control_tb: every counter word read back at totals of 0, 1, 129, 300,
+       32,900 and 65,600 (on a copy with the mutant: ``STALL_PLANE at count
+       129: read 0x00000005, expected 0x00000085``)
+   * - ``u_array.planes_held[0]`` stuck at 1 (kpiv_corr_array.sv:152)
+     - array_tb: a plane-full stall with fewer than three planes held fails
+       (on a copy with the mutant: ``plane-full in 19583 cycles with fewer
+       than three planes held``)
+   * - bit 0 of ``DEPTH`` inverted in ``in_ready`` of ``u_channel_a``
+       (kpiv_resampler_channel.sv:108)
+     - resampler_tb as it was: cases 4 and 7 refuse window buffer A writes
+       20% and 60% of the time, and a copy with the mutant fails 2 of 9
+   * - ``u_peak.pred_zero_q`` inverted in its reset (kpiv_peak.sv:418)
+     - nowhere: the register is read only in WAIT_PLANE, which is reached
+       after reset only through ``pass_start``, which loads it at the same
+       edge, so no input sequence shows the mutant
+
+Sign-off's mutant check runs the top-level testbench alone, which stays as
+it is, so the four still count as survivors there. The unit benches run in
+``make unit`` and in CI.
