@@ -50,3 +50,4 @@ g160-06,"up to eight delay buffers before an early SRAM clock pin",sign-off timi
 signoff-07,"kpiv_160 and kpiv sign-off with --record on the layout of g160-06 (commit f24aa6d), side by side on five cores each: record written",sign-off (pass),sign-off,+0.367 (160 MHz) / +1.357 (137.5 MHz),,+0.378,+0.113,0.493 (own report),8,0,
 drc-full-04,"make drc-full on the layout of g160-06, beside signoff-07",drc (pass: 862 rules, 0 markers),,,,,,,,,
 ci-13,".ci/run on a clean clone of 5bd0f28 with an empty HOME, beside release-2.0: 12 of 12 steps in 18.3 minutes",CI (pass),,,,,,,,,
+release-2.0,"make release in a clean clone of 5bd0f28 (release 2.0): kpiv_160 and kpiv under the release bars side by side, record compared, own scripts at both grades; 91 minutes",sign-off (pass),sign-off,+0.367 (160 MHz) / +1.357 (137.5 MHz),,+0.378,+0.113,0.493 (own report),8,0,
