@@ -18,6 +18,17 @@ DONT_USE_CELLS := sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp sg13g2_sighold \
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# Without the kit every later step would fail on a missing file: stop at once,
+# saying which setting is missing (make help needs neither)
+ifneq ($(filter-out help,$(or $(MAKECMDGOALS),help)),)
+ifeq ($(wildcard $(PLATFORM_DIR)/lef/sg13g2_tech.lef),)
+$(error the kit's flow platform is not at '$(PLATFORM_DIR)': set FLOW_HOME to the flow's folder, which holds platforms/ihp-sg13g2)
+endif
+ifeq ($(wildcard $(SRAM_DIR)/lef),)
+$(error the kit's SRAMs are not at '$(SRAM_DIR)': set PDK_ROOT to the folder that holds ihp-sg13g2)
+endif
+endif
 view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1) $(SRAM_DIR)/$(1)))
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef

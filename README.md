@@ -195,8 +195,9 @@ The project needs the machine's `signoff` command (version 1.6d), which is
 the sign-off, and the synthesis, layout, simulation and equivalence tools that
 [tools/README.rst](tools/README.rst) lists with their versions and steps,
 together with OpenROAD, OpenSTA, KLayout, Verilator, Python 3, git and the
-IHP SG13G2 kit under `$PDK_ROOT`. `build/` holds every result and is not
-committed.
+IHP SG13G2 kit under `$PDK_ROOT` and the flow's platform views of it under
+`$FLOW_HOME/platforms`; make stops at once, naming the setting, if either is
+missing. `build/` holds every result and is not committed.
 
 | Folder | Contents |
 |---|---|
