@@ -177,7 +177,12 @@ and scan target check, the scan shift and the four-state reset check.
 `.ci/run` installs its packages and calls it from a clean checkout.
 A rehearsal of `.ci/run` on a clean clone of 5bd0f28 (release 2.0) with an
 empty HOME passed 12 of 12 steps in 18.3 minutes (run ci-13), while the
-release run went on beside it.
+release run went on beside it. A rehearsal on a clean clone of 5216ff4 on a
+newly laid machine, with an empty HOME and nothing else running, passed 12
+of 12 in 9.8 minutes (run ci-14). One before it, with the whole environment
+stripped (no `PDK_ROOT` or `FLOW_HOME`), failed 8 of 12 steps on missing kit
+files without naming the cause; make now stops at once and names the
+missing setting.
 
 `make signoff` rebuilds every stage to GDS, builds release 1.2's layout from
 its commit for the [frozen] table (`make frozen-start`), and runs the whole
