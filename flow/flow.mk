@@ -236,11 +236,11 @@ check-floorplan: $(FLOW_DIR)/place.def
 early: $(FLOW_DIR)/place.def
 	signoff run signoff/kpiv.toml --early $< -j $(THREADS)
 
-# Start of the 160 MHz grade's [frozen] table: release 1.2's layout, built
+# Start of the 160 MHz grade's [frozen] table: release 2.0's layout, built
 # by that release's own make from its commit
-RELEASE_1_2_COMMIT := 38c4b34
-FROZEN_START_DIR := build/release-1.2
-FROZEN_START := $(FROZEN_START_DIR)/build/eco/kpiv/final.def
+RELEASE_2_0_COMMIT := 5bd0f28
+FROZEN_START_DIR := build/release-2.0
+FROZEN_START := $(FROZEN_START_DIR)/build/kpiv/final.def
 
 .PHONY: frozen-start
 frozen-start: $(FROZEN_START)
@@ -248,9 +248,9 @@ frozen-start: $(FROZEN_START)
 $(FROZEN_START):
 	rm -rf $(FROZEN_START_DIR)
 	mkdir -p $(FROZEN_START_DIR)
-	git archive $(RELEASE_1_2_COMMIT) | tar -x -C $(FROZEN_START_DIR)
+	git archive $(RELEASE_2_0_COMMIT) | tar -x -C $(FROZEN_START_DIR)
 	unset MAKEFLAGS MAKELEVEL FLOW_DIR FLOW_SDC FLOW_SHIFT_SDC GRADE RELEASE; \
-	    $(MAKE) -C $(FROZEN_START_DIR) eco-layout > build/release-1.2.log 2>&1 || (tail -30 build/release-1.2.log; exit 1)
+	    $(MAKE) -C $(FROZEN_START_DIR) final > build/release-2.0.log 2>&1 || (tail -30 build/release-2.0.log; exit 1)
 	@test -s $@ || (echo "frozen-start: no layout at $@"; exit 1)
 
 # Every stage to GDS, then the project's own checks (the floorplan and scan

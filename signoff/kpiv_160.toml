@@ -29,9 +29,11 @@ built = "build/kpiv/views/160/kpiv_*.lib"
 committed = "views/160/kpiv_*.sdc"
 built = "build/kpiv/views/160/kpiv_*.sdc"
 
-# Outline, pins and their order as release 1.2 placed them in the chip's
-# slot, against that release's layout as make frozen-start builds it
+# Outline, pins and their order as release 2.0 placed them in the chip's
+# slot, against that release's layout as make frozen-start builds it. The
+# logic is not kept, since the scan chains are stitched again with the spare
+# flip-flops in them.
 [frozen]
-start = "build/release-1.2/build/eco/kpiv/final.def"
+start = "build/release-2.0/build/kpiv/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the grade takes release 1.2's slot in the chip's floorplan unchanged"
+reason = "release 2.1 takes release 2.0's slot in the chip's floorplan unchanged"
