@@ -49,10 +49,64 @@ proc delay_early_macros {limit buffer most} {
     return $added
 }
 
-# An SRAM clock pin later than the target is fed from higher up its branch,
-# through a buffer of its own placed at the pin: the level chosen is the
-# latest whose arrival leaves the buffer's delay before the target
-proc advance_macro_clocks {target buffer buffer_delay pin_offset} {
+# Tree buffers of one clock with room for one more load, other than the
+# SRAM clock pins' own: net, arrival at the output and location
+proc clock_feed_points {clock buffers} {
+    set points {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $buffers || [string match clock_macro_* [$inst getName]]} continue
+        set output [$inst findITerm X]
+        set net [$output getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getITerms]] >= 8} continue
+        set pin [get_pins -quiet [$inst getName]/X]
+        if {![llength $pin] || $clock ni [get_full_name [get_property $pin clocks]]} continue
+        lassign [$inst getLocation] x y
+        lappend points [list $net [get_property $pin arrival_max_rise] $x $y]
+    }
+    return $points
+}
+
+# The tree net nearest to a pin box, within reach, whose arrival with the
+# given delay lands within the margin before the target: net and arrival
+proc nearest_feed_point {target margin delay pin_box reach} {
+    set nearest [expr {$reach * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set found {}
+    foreach point [clock_feed_points clk $::clock_buffers] {
+        lassign $point net arrival x y
+        set landing [expr {$arrival + $delay}]
+        if {$landing > $target || $landing < $target - $margin} continue
+        set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
+        if {$distance < $nearest} {
+            set nearest $distance
+            set found [list $net $arrival]
+        }
+    }
+    return $found
+}
+
+# Buffers left with no load go, up their branch
+proc remove_unloaded_buffers {net} {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+        set driver_inst [[lindex [$net getITerms] 0] getInst]
+        set upstream "NULL"
+        foreach candidate [$driver_inst getITerms] {
+            if {[$candidate isInputSignal]} { set upstream [$candidate getNet] }
+        }
+        puts "clock: [$driver_inst getName] left with no load, removed"
+        odb::dbInst_destroy $driver_inst
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+}
+
+# An SRAM clock pin later than the target gets a buffer of its own placed
+# at the pin. It is fed from the nearest tree net within reach whose arrival
+# with the buffer lands within the margin before the target, and otherwise
+# from the latest level of its own branch that leaves the buffer's delay
+# before the target. Its own branch alone gave levels 0.5 to 0.9 ns early
+# at the plane buffer and field memory, which then took up to eight delay
+# buffers in series.
+proc advance_macro_clocks {target buffer buffer_delay pin_offset margin reach} {
     set block [ord::get_db_block]
     set offset [expr {round($pin_offset * [$block getDbUnitsPerMicron])}]
     set moved 0
@@ -63,9 +117,15 @@ proc advance_macro_clocks {target buffer buffer_delay pin_offset} {
         set arrival [get_property $pin arrival_max_rise]
         if {$arrival <= $target} continue
 
-        # Branch nets from the pin up to the root, with their arrivals
+        # Nearest feed point in the window, taken afresh since each pin's
+        # move can remove buffers of its old branch
+        set pin_box [$iterm getBBox]
         set chosen {}
-        set net [$iterm getNet]
+        set feed [nearest_feed_point $target $margin $buffer_delay $pin_box $reach]
+        if {[llength $feed]} { lassign $feed chosen chosen_arrival }
+
+        # Else the pin's own branch, from the pin up to the root
+        set net [expr {$chosen eq {} ? [$iterm getNet] : "NULL"}]
         while {$net ne "NULL"} {
             set driver {}
             foreach candidate [$net getITerms] {
@@ -97,7 +157,6 @@ proc advance_macro_clocks {target buffer buffer_delay pin_offset} {
         set new_net [odb::dbNet_create $block clock_macro_advance_net_$moved]
         $new_net setSigType CLOCK
         # Outside the pin edge's keep-out, on the side the pin faces
-        set pin_box [$iterm getBBox]
         set macro_box [$inst getBBox]
         if {[$pin_box yMin] < ([$macro_box yMin] + [$macro_box yMax]) / 2} {
             set y [expr {[$macro_box yMin] - $offset - [$master getHeight]}]
@@ -112,20 +171,23 @@ proc advance_macro_clocks {target buffer buffer_delay pin_offset} {
         [$new_inst findITerm X] connect $new_net
         $iterm connect $new_net
 
-        # Buffers left with no load go, up the old branch
-        while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
-            set driver [lindex [$old_net getITerms] 0]
-            set driver_inst [$driver getInst]
-            set upstream "NULL"
-            foreach candidate [$driver_inst getITerms] {
-                if {[$candidate isInputSignal]} { set upstream [$candidate getNet] }
-            }
-            puts "clock: [$driver_inst getName] left with no load, removed"
-            odb::dbInst_destroy $driver_inst
-            odb::dbNet_destroy $old_net
-            set old_net $upstream
+        remove_unloaded_buffers $old_net
+
+        # The buffer's delay with its wire, once measured, can leave the pin
+        # early: it is fed once more from the nearest net that lands in the
+        # window at that delay
+        estimate_parasitics -placement
+        set delay [expr {[get_property $pin arrival_max_rise] - $chosen_arrival}]
+        set feed [nearest_feed_point $target $margin $delay $pin_box $reach]
+        if {[llength $feed] && [lindex $feed 0] ne $chosen} {
+            set old_net $chosen
+            lassign $feed chosen chosen_arrival
+            [$new_inst findITerm A] disconnect
+            [$new_inst findITerm A] connect $chosen
+            remove_unloaded_buffers $old_net
         }
-        puts [format "clock: %s from %s, %.3f ns at the branch" [get_full_name $pin] [$chosen getName] $chosen_arrival]
+        puts [format "clock: %s from %s, %.3f ns at the branch, %.3f ns through the buffer" \
+            [get_full_name $pin] [$chosen getName] $chosen_arrival $delay]
     }
     return $moved
 }

@@ -32,7 +32,7 @@ puts [format "clock: clk arrivals %.3f to %.3f ns, mean %.3f ns" \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean $arrivals]]
 set sram_target [expr {[mean $arrivals] - $sram_clock_advance}]
 puts "clock: [advance_macro_clocks $sram_target [lindex $clock_buffers 0] $sram_clock_buffer_delay \
-    $sram_clock_buffer_offset] SRAM clock pins fed from higher up the tree"
+    $sram_clock_buffer_offset $clock_early_margin $sram_clock_feed_reach] SRAM clock pins fed from higher up the tree"
 estimate_parasitics -placement
 set early_limit [expr {$sram_target - $clock_early_margin}]
 puts "clock: [delay_early_macros $early_limit $clock_net_buffer 8] buffers before early SRAM clock pins"

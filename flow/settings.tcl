@@ -156,6 +156,8 @@ set sram_clock_advance 0.25
 set clock_early_margin 0.10
 set sram_clock_buffer_delay 0.27
 set sram_clock_buffer_offset 12.0
+# Farthest in um from an SRAM clock pin to a tree net that may feed it
+set sram_clock_feed_reach 300.0
 set clock_gate_cell sg13g2_slgcp_1
 # A clock net that the tree builder leaves with its sinks on the driver gets
 # one buffer
