@@ -91,7 +91,7 @@ $(eval $(call stamp,repair,flow/eco.tcl $(FLOW_SCRIPTS) $(FLOW_SDC),$(TOOL_VERSI
 $(eval $(call stamp,final,flow/final.tcl $(FLOW_SCRIPTS) $(FLOW_SDC),$(TOOL_VERSIONS)))
 $(eval $(call stamp,gds,$(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map $(GDS_MERGE) $(CELL_GDS) $(MACRO_GDS),$(KLAYOUT)))
 $(eval $(call stamp,picture,flow/picture.tcl,$(OPENROAD)))
-$(eval $(call stamp,views,flow/views.tcl flow/abstract.tcl flow/handoff_sdc.tcl $(FLOW_SCRIPTS) constraints/kpiv_*.sdc,$(TOOL_VERSIONS)))
+$(eval $(call stamp,views,flow/views.tcl flow/abstract.tcl flow/handoff_sdc.tcl scripts/liberty_complete.py $(FLOW_SCRIPTS) constraints/kpiv_*.sdc,$(TOOL_VERSIONS)))
 $(eval $(call stamp,eco,flow/eco.tcl $(FLOW_SCRIPTS) $(FLOW_SDC),$(TOOL_VERSIONS)))
 
 # A stage that fails leaves its log and no result
@@ -173,10 +173,13 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def $(STAMPS)/picture
 # view and constraints that stand alone, each written in a session of its
 # own, with the netlist and its extracted parasitics at each corner. The
 # timing views are written from the grade's SDC without its input driver
-# lines, since a timing model would count the driver into every arc. views/
-# holds committed copies of the abstract and of the 137.5 MHz grade's timing
-# views and constraints, views/160 the 160 MHz grade's, which sign-off holds
-# equal to a rebuild.
+# lines, since a timing model would count the driver into every arc. The
+# writer's model then gets its supply pins from the abstract, and the clock
+# pins' transition limit and the checks between clk and axi_clk from the
+# hand-off SDC of its grade, mode and corner, which the chip reads beside it
+# (scripts/liberty_complete.py). views/ holds committed copies of the
+# abstract and of the 137.5 MHz grade's timing views and constraints,
+# views/160 the 160 MHz grade's, which sign-off holds equal to a rebuild.
 VIEWS_DIR := $(FLOW_DIR)/views
 VIEW_GRADES := 137 160
 VIEW_CORNERS := slow fast
@@ -199,9 +202,13 @@ $(VIEWS_DIR)/kpiv.lef: $(FLOW_DIR)/final.def $(STAMPS)/views
 	$(call run_stage,views_lef,$(PNR) flow/abstract.tcl)
 
 define timing_view
-$(call grade_views,$(1))/kpiv_$(2)_$(3).lib: $(FLOW_DIR)/final.def $(FLOW_DIR)/view_sdc/$(notdir $(call grade_sdc,$(1),$(2))) $(STAMPS)/views
+$(call grade_views,$(1))/kpiv_$(2)_$(3).lib: $(FLOW_DIR)/final.def $(FLOW_DIR)/view_sdc/$(notdir $(call grade_sdc,$(1),$(2))) \
+    $(call grade_views,$(1))/kpiv_$(2)_$(3).sdc $(VIEWS_DIR)/kpiv.lef $(STAMPS)/views
+	@rm -f $$@
 	$$(call run_stage,views_$(1)_$(2)_$(3),VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_GRADE=$(1) \
-	    VIEW_SDC=$(FLOW_DIR)/view_sdc/$(notdir $(call grade_sdc,$(1),$(2))) VIEW_FILE=$$@ $(PNR) flow/views.tcl)
+	    VIEW_SDC=$(FLOW_DIR)/view_sdc/$(notdir $(call grade_sdc,$(1),$(2))) VIEW_FILE=$$@.raw $(PNR) flow/views.tcl)
+	python3 scripts/liberty_complete.py $$@.raw --sdc $(call grade_views,$(1))/kpiv_$(2)_$(3).sdc --lef $(VIEWS_DIR)/kpiv.lef -o $$@
+	@rm $$@.raw
 
 $(call grade_views,$(1))/kpiv_$(2)_$(3).sdc: $(FLOW_DIR)/final.def $(call grade_sdc,$(1),$(2)) $(STAMPS)/views
 	$$(call run_stage,handoff_$(1)_$(2)_$(3),VIEW_MODE=$(2) VIEW_CORNER=$(3) HANDOFF_SDC=$(call grade_sdc,$(1),$(2)) \
