@@ -33,7 +33,7 @@ help:
 	@echo "make views         hand-off views; make commit-views copies the abstract and timing views to views/"
 	@echo "make abstract-trial   the abstract at a stand-in top level"
 	@echo "make handoff-check    the hand-off SDCs with the netlist alone, against the block's own constraints"
-	@echo "make model-trial      the timing models at a stand-in top level, against the netlist"
+	@echo "make model-trial      the timing models at a stand-in top level, against the netlist, and their clock band checks"
 	@echo "make signoff       every stage to GDS, the whole sign-off and the own scripts"
 	@echo "make drc-full      the kit's DRC deck with its extra rules on the routed block"
 	@echo "make ci            what CI runs, step by step (.ci/run calls it on a clean checkout)"

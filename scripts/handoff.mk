@@ -4,7 +4,9 @@
 # handoff-check: the hand-off netlist, parasitics and SDC alone, with the
 # kit's Liberty, against the routed block under the block's own SDC.
 # model-trial: the timing models at a stand-in top level under the hand-off
-# SDC, against the hand-off netlist under the same SDC.
+# SDC, against the hand-off netlist under the same SDC (model-slacks), and
+# their checks between clk and axi_clk with axi_clk moved against clk
+# (model-clock-band).
 
 STA ?= sta
 HANDOFF_REPORTS ?= build/kpiv/handoff/$(GRADE)
@@ -20,7 +22,12 @@ MODEL_TOLERANCE_PS := 10
 CELL_LIB_slow := $(firstword $(SLOW_LIBS))
 CELL_LIB_fast := $(firstword $(FAST_LIBS))
 
-.PHONY: handoff-check model-trial
+# axi_clk against clk at the model's pins, in ns: the band's two ends, in
+# phase, and the outside divider's largest lag, and 10 ps beyond each end
+CLOCK_BAND_INSIDE := -0.3 0 0.45 0.6
+CLOCK_BAND_OUTSIDE := -0.31 0.61
+
+.PHONY: handoff-check model-trial model-slacks model-clock-band
 
 # One line per mode and corner, each from sessions of its own
 define slack_sessions
@@ -51,7 +58,26 @@ model_candidate = SLACK_SETTING=model SLACK_SDC=$$handoff_sdc SLACK_LIBS="$$cell
 handoff-check: $(VIEWS)
 	$(call slack_sessions,handoff,$(handoff_reference),$(handoff_candidate),$(HANDOFF_TOLERANCE_PS))
 
-model-trial: $(VIEWS)
-	@mkdir -p $(HANDOFF_REPORTS)
-	python3 scripts/stand_in_top.py $(VIEWS_DIR)/kpiv.v $(HANDOFF_REPORTS)/kpiv_top.v
+model-trial: model-slacks model-clock-band
+
+$(HANDOFF_REPORTS)/kpiv_top.v: $(VIEWS_DIR)/kpiv.v scripts/stand_in_top.py
+	@mkdir -p $(@D)
+	python3 scripts/stand_in_top.py $< $@
+
+model-slacks: $(VIEWS) $(HANDOFF_REPORTS)/kpiv_top.v
 	$(call slack_sessions,model,$(model_reference),$(model_candidate),$(MODEL_TOLERANCE_PS),--skip block)
+
+# One session per mode and corner, which passes only if every offset inside
+# the band meets both checks and every offset outside fails the check at
+# that end
+model-clock-band: $(VIEWS) $(HANDOFF_REPORTS)/kpiv_top.v
+	@status=0; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    case $$corner in slow) cell_lib=$(CELL_LIB_slow) ;; fast) cell_lib=$(CELL_LIB_fast) ;; esac; \
+	    report=$(HANDOFF_REPORTS)/band_$${mode}_$$corner.txt; \
+	    BAND_LABEL="$(GRADE) $$mode $$corner" BAND_INSIDE="$(CLOCK_BAND_INSIDE)" BAND_OUTSIDE="$(CLOCK_BAND_OUTSIDE)" \
+	        BAND_SDC=$(HANDOFF_SDC_DIR)/kpiv_$${mode}_$$corner.sdc BAND_LIBS="$$cell_lib $(MODEL_DIR)/kpiv_$${mode}_$$corner.lib" \
+	        BAND_NETLIST=$(HANDOFF_REPORTS)/kpiv_top.v $(STA) -no_init -no_splash -exit scripts/clock_band.tcl > $$report 2>&1; \
+	    grep '^band ' $$report; \
+	    if grep -qx 'band: PASS' $$report; then echo "band $(GRADE) $$mode $$corner: PASS"; \
+	    else status=1; grep -E '^Error' $$report; echo "band $(GRADE) $$mode $$corner: FAIL, see $$report"; fi; \
+	done; done; exit $$status
