@@ -176,7 +176,9 @@ At both grades ``axi_clk`` must be ``clk`` divided by two, in phase with it
 and rising with every other rising edge of ``clk``. The block's constraints
 allow ``axi_clk`` to arrive at its port between 0.3 ns before and 0.6 ns after
 ``clk`` arrives at its own port, at either corner, and the chip's clock
-generator must keep the two ports inside that band. No other relation between
+generator must keep the two ports inside that band. The timing models carry
+the band as checks between the two clock pins (section Timing views and
+constraints). No other relation between
 the clocks is assumed, and the block has no asynchronous crossing.
 
 The 160 MHz grade registers the AXI4-Lite address, write data and strobe at
@@ -334,6 +336,73 @@ data nets and 0.25 ns on clock nets, ports included.
    * - test ports, scan shift at 25 MHz
      - 16 ns
      - 20 fF
+
+Supply pins, clock pins and clock checks in the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each model has the pg_pin groups ``VDD`` (primary power) and ``VSS``
+(primary ground), with a voltage map at the corner's supply, and every signal
+pin and bus names them as its ``related_power_pin`` and
+``related_ground_pin``. These are the supply pins of the LEF abstract. The
+clock pins ``clk`` and ``axi_clk`` carry the constraints' 0.25 ns clock
+transition limit as their ``max_transition``, and the other inputs the 0.5 ns
+limit of the input cell behind them.
+
+The band of ``axi_clk`` against ``clk`` is carried in the models as two
+checks on pin ``axi_clk`` with ``clk`` as related pin, a ``setup_rising``
+and a ``hold_rising`` check with a rise constraint alone. The chip's timer
+then times ``axi_clk`` as data at the block's pin and flags it when it
+reaches the pin more than 0.3 ns before or 0.6 ns after ``clk`` reaches its
+own. The timer pairs a rising edge of ``axi_clk`` with the next rising edge
+of ``clk`` for setup and with the coincident one for hold, and it takes the
+inter-clock uncertainty from ``axi_clk`` to ``clk`` off both checks. The
+values are therefore written against the hand-off SDC of the same grade,
+mode and corner, which holds the band in that uncertainty, so the band counts
+once:
+
+- setup value = ``clk`` period - setup uncertainty from ``axi_clk`` to ``clk`` - 0.6 ns
+- hold value = -0.3 ns - hold uncertainty from ``axi_clk`` to ``clk``
+
+.. list-table:: Clock band checks on pin ``axi_clk``, setup / hold (ns, the same at both corners)
+   :header-rows: 1
+
+   * - Mode
+     - 137.5 MHz grade
+     - 160 MHz grade
+   * - functional
+     - 5.85 / -0.65 (7.27 - 0.82 - 0.6, and -0.3 - 0.35)
+     - 4.86 / -0.65 (6.25 - 0.79 - 0.6, and -0.3 - 0.35)
+   * - scan test
+     - 37.6 / -0.65 (40 - 1.8 - 0.6, and -0.3 - 0.35)
+     - 37.6 / -0.65 (40 - 1.8 - 0.6, and -0.3 - 0.35)
+
+In the scan test mode both clocks run at the tester's 40 ns, ``axi_clk`` as
+a copy of ``clk``, and the timer pairs the edges as in functional use, so
+the checks hold the same band at the tester's period. The checks are right
+only beside the hand-off SDC of their own grade, mode and corner (views/ and
+views/160), or a chip SDC with the same clocks and the same uncertainty
+between ``clk`` and ``axi_clk``. A chip SDC with other uncertainties between
+the two clocks moves both ends of the band by the difference. The values are
+written by scripts/liberty_complete.py, which ``make views`` runs on each
+model as the router writes it, and which stops the build on anything it
+cannot read in the model, the SDC or the abstract.
+
+The checks measure at the pins. The hand-off SDCs drive each input, the clock
+ports included, from ``sg13g2_buf_4``, and the larger load of the ``clk``
+pin (21.6 fF against 3.7 fF at the slow corner) puts ``clk`` 21 to 24 ps
+behind ``axi_clk`` at the pins at the slow corner and 10 to 11 ps at the fast
+(``make model-trial`` on release 2.0's layout). Sign-off took the band
+before those drivers, so at the pins it covered ``axi_clk`` from about
+0.32 ns early to about 0.58 ns late, and the checks are about 20 ps
+optimistic at the late end.
+
+``make model-trial`` also moves ``axi_clk`` against ``clk`` at the stand-in
+top level, for each mode and corner of the grade: at -0.3, 0, +0.45 and
++0.6 ns, where both checks must be met, and at -0.31 and +0.61 ns, where the
+hold and the setup check must fail. The offsets are set at the model's pins,
+with the drivers' difference above taken off ``axi_clk``'s source latency,
+late for setup and early for hold. A slack is read at 0.1 ps, so a check
+exactly at an end of the band is met.
 
 Hand-off
 --------
