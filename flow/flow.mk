@@ -83,7 +83,7 @@ $(eval $(call stamp,synth,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.m
     $(TOOL_VERSIONS) $(RTL_FILES) $(DONT_USE_CELLS) threads=$(THREADS)))
 $(eval $(call stamp,floorplan,flow/floorplan.tcl $(FLOW_SCRIPTS) $(FLOW_SDC) $(KIT_VIEWS),$(TOOL_VERSIONS)))
 $(eval $(call stamp,grid,flow/grid.tcl $(FLOW_SCRIPTS),$(TOOL_VERSIONS)))
-$(eval $(call stamp,place,flow/place.tcl $(FLOW_SCRIPTS) $(FLOW_SDC),$(TOOL_VERSIONS)))
+$(eval $(call stamp,place,flow/place.tcl flow/spares.tcl $(FLOW_SCRIPTS) $(FLOW_SDC),$(TOOL_VERSIONS)))
 $(eval $(call stamp,cts,flow/cts.tcl flow/clock.tcl $(FLOW_SCRIPTS) $(FLOW_SDC),$(TOOL_VERSIONS)))
 $(eval $(call stamp,route,flow/route.tcl $(FLOW_SCRIPTS) $(FLOW_SDC) $(FLOW_SHIFT_SDC),$(TOOL_VERSIONS)))
 $(eval $(call stamp,extract,flow/extract.tcl $(FLOW_SCRIPTS),$(TOOL_VERSIONS)))

@@ -26,6 +26,7 @@ foreach inst [$block getInsts] {
 }
 
 global_placement -timing_driven -density $place_density
+source flow/spares.tcl
 stitch_scan_chains $out/scan_chains.txt
 global_connect
 
@@ -89,6 +90,17 @@ foreach inst [$block getInsts] {
 puts "place: $tie_count tie cells among their loads"
 global_connect
 
+# Spare gates and their tie cells are held from here on, so that repair
+# neither sizes nor removes them. The spare flip-flops stay free, since the
+# clock tree builder moves every register onto a leaf buffer.
+set held 0
+foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}_* [$inst getName]] && [[$inst getMaster] getName] ni [dict values $scan_twins]} {
+        $inst setDoNotTouch 1
+        incr held
+    }
+}
+puts "place: $held spare gates and tie cells held"
 
 # The guides have done their work once the cells are placed. They come off
 # here, since the detailed placer keeps every cell outside a guide out of its

@@ -138,6 +138,54 @@ set tie_reach 40
 # 0.528 ns had passed the repair.
 set slew_margin 20
 
+# Spare cells
+# Clusters for later metal-only changes, placed after global placement. Each
+# unit below gets one where its cells are densest, on the clock of its
+# domain. Further clusters then cover the rest of the rows one square of the
+# pitch at a time, each named after the unit with most cells within reach.
+set spare_prefix spare
+set spare_cells {
+    sg13g2_sdfrbpq_1 2
+    sg13g2_inv_2     2
+    sg13g2_nand2_1   2
+    sg13g2_nor2_1    2
+    sg13g2_mux2_1    1
+    sg13g2_xor2_1    1
+    sg13g2_a21oi_1   1
+    sg13g2_o21ai_1   1
+    sg13g2_nand3_1   1
+    sg13g2_buf_2     1
+}
+set spare_units {
+    regs        u_regs.             axi_clk
+    stall       u_stall.            clk
+    vector_out  u_vector_out.       clk
+    peak        u_peak.             clk
+    validator   u_validator.        clk
+    resampler   u_resampler.        clk
+    feed        u_feed.             clk
+    lanes_row0  u_array.g_row[0].   clk
+    lanes_row1  u_array.g_row[1].   clk
+    lanes_row2  u_array.g_row[2].   clk
+}
+# Units that only name a covering cluster near them
+set spare_neighbours {
+    dma         u_dma.              clk
+    sequencer   u_sequencer.        clk
+    arbiter     u_field_arbiter.    clk
+}
+set spare_pitch 300.0
+set spare_reach 150.0
+# A covering cluster is added while it would cover at least this share of a
+# square of the pitch that no cluster covers yet
+set spare_least_cover 0.15
+set spare_least_clusters 20
+# Farthest in um that a cluster stands from its target, its widest row, and
+# the grid in um of the density and cover maps
+set spare_search 100.0
+set spare_row_width 36.0
+set spare_grid 50.0
+
 # Clock tree: leaf clusters within the Liberty fanout limit of 8, which
 # binds clock nets too
 set clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
