@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Checks a placed DEF against the floorplan and scan targets of the flow settings."""
 import argparse
+import math
 import re
 import sys
 from collections import defaultdict
@@ -17,6 +18,10 @@ CHAIN_SPREAD = 2
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYERS = SIGNAL_LAYERS + ["TopMetal1"]
 ORIENT = {"up": "FS", "down": "N"}
+# A spare cluster's cells after legalization, in um from their middle, and
+# the cells of its unit that must lie within reach of that middle
+SPARE_SPREAD = 40.0
+SPARE_UNIT_CELLS = 25
 
 
 def tcl_settings(path):
@@ -123,6 +128,172 @@ def overlaps(a, b):
 
 def polygon_area(points):
     return abs(sum(x0 * y1 - x1 * y0 for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]))) / 2
+
+
+def centre(box):
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def fault_note(faults):
+    return "; %d faults, such as %s" % (len(faults), faults[0]) if faults else ""
+
+
+def check_spares(settings, layout, directions, drivers, loads, net_of, chain_clock, check):
+    """Spare clusters: count and mix, place by unit, scan and clock, ties."""
+    prefix = settings["spare_prefix"]
+    mix = dict(zip(settings["spare_cells"][0::2], (int(n) for n in settings["spare_cells"][1::2])))
+    table = settings["spare_units"] + settings["spare_neighbours"]
+    units = {name: (path, clock) for name, path, clock in zip(table[0::3], table[1::3], table[2::3])}
+    named = settings["spare_units"][0::3]
+    reach = number(settings, "spare_reach")
+    most_loads = int(settings["tie_max_loads"])
+    ties = ["sg13g2_tielo", "sg13g2_tiehi"]
+    flops = [cell for cell in mix if cell.startswith("sg13g2_sdf")]
+    cells = [cell[len("sg13g2_"):] for cell in list(mix) + ties]
+    name = re.compile(r"%s_((%s)_\d+)_(%s)_\d+$" % (re.escape(prefix), "|".join(map(re.escape, units)),
+                                                   "|".join(map(re.escape, cells))))
+
+    # Clusters from the names; a spare flip-flop may have been sized up
+    clusters = defaultdict(list)
+    unread = []
+    for component, (master, _, box) in layout.components.items():
+        if not component.startswith(prefix + "_"):
+            continue
+        match = name.match(component)
+        if not match:
+            unread.append(component)
+            continue
+        clusters[match.group(1)].append((component, match.group(2), master, box))
+    faults = ["unread spare name %s" % component for component in unread]
+    least = int(settings["spare_least_clusters"])
+    if len(clusters) < least:
+        faults.append("%d clusters, fewer than %d" % (len(clusters), least))
+    spread = 0.0
+    middles = {}
+    for cluster, members in sorted(clusters.items()):
+        count = defaultdict(int)
+        for _, _, master, _ in members:
+            slot = next((flop for flop in flops if re.sub(r"_\d+$", "", flop) == re.sub(r"_\d+$", "", master)), master)
+            count[slot] += 1
+        wrong = {cell: count[cell] for cell in mix if count[cell] != mix[cell]}
+        wrong.update({cell: n for cell, n in count.items() if cell not in mix and cell not in ties})
+        if wrong:
+            faults.append("cluster %s holds %s" % (cluster, ", ".join("%d %s" % (n, c) for c, n in sorted(wrong.items()))))
+        if not all(count[tie] for tie in ties):
+            faults.append("cluster %s lacks a tie cell of each kind" % cluster)
+        points = [centre(box) for _, _, _, box in members]
+        middle = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        middles[cluster] = middle
+        spread = max([spread] + [math.hypot(x - middle[0], y - middle[1]) for x, y in points])
+    if spread > SPARE_SPREAD:
+        faults.append("cells up to %.0f um from their cluster's middle" % spread)
+    by_unit = defaultdict(int)
+    for members in clusters.values():
+        by_unit[members[0][1]] += 1
+    total = sum(len(members) for members in clusters.values())
+    area = sum((box[2] - box[0]) * (box[3] - box[1]) for members in clusters.values() for _, _, _, box in members)
+    check(not faults, "spares: %d clusters of the mix, %d cells with their tie cells, %.0f um2, within %.0f um of their "
+          "middles (%s)%s" % (len(clusters), total, area, spread,
+                              ", ".join("%s %d" % item for item in sorted(by_unit.items())),
+                              fault_note(faults)))
+
+    # Each cluster near the cells of the unit it is named after, and each
+    # unit of its own with a cluster near its cells
+    unit_cells = defaultdict(list)
+    for component, (master, _, box) in layout.components.items():
+        for unit, (path, _) in units.items():
+            if component.startswith(path) and not master.startswith("RM_"):
+                unit_cells[unit].append(centre(box))
+                break
+
+    def near(unit, middle):
+        points = unit_cells[unit]
+        found = sum(1 for x, y in points if math.hypot(x - middle[0], y - middle[1]) <= reach)
+        return found >= min(SPARE_UNIT_CELLS, max(1, len(points) // 10)), found
+
+    faults = []
+    served = set()
+    for cluster, members in sorted(clusters.items()):
+        unit = members[0][1]
+        near_enough, found = near(unit, middles[cluster])
+        if near_enough:
+            served.add(unit)
+        else:
+            faults.append("cluster %s has %d cells of %s within %.0f um" % (cluster, found, unit, reach))
+    for unit in named:
+        if not unit_cells[unit]:
+            faults.append("no cell of %s (%s)" % (unit, units[unit][0]))
+        elif unit not in served:
+            faults.append("no cluster of %s within %.0f um of its cells" % (unit, reach))
+    check(not faults, "spares: each of %d units with a cluster of its own within %.0f um of its cells, and every "
+          "cluster near its unit's cells (at least %d of them, or a tenth)%s" % (len(named), reach, SPARE_UNIT_CELLS,
+                                                                                 fault_note(faults)))
+
+    # Spare flip-flops: in a chain of their domain, clocked from its port
+    # through buffers and inverter pairs alone, scan enable likewise
+    def root(term):
+        inverted = False
+        for _ in range(64):
+            net = net_of.get(term)
+            if net is None or net not in drivers:
+                return "nothing"
+            driver, pin = drivers[net]
+            if driver == "PIN":
+                return pin + (" inverted" if inverted else "")
+            master = layout.components[driver][0]
+            if not re.match(r"sg13g2_(buf|inv|dlygate)", master):
+                return driver
+            inverted ^= master.startswith("sg13g2_inv")
+            term = (driver, "A")
+        return "a long string of buffers"
+
+    faults = []
+    flop_count = 0
+    for cluster, members in sorted(clusters.items()):
+        for component, unit, master, _ in members:
+            if not master.startswith("sg13g2_sdf"):
+                continue
+            flop_count += 1
+            clock = units[unit][1]
+            found = root((component, "CLK"))
+            if found != clock:
+                faults.append("%s clocked from %s, not %s" % (component, found, clock))
+            if chain_clock.get(component) != clock:
+                faults.append("%s in %s" % (component, "a chain of " + chain_clock[component]
+                                            if component in chain_clock else "no chain"))
+            found = root((component, "SCE"))
+            if found != settings["scan_enable_port"]:
+                faults.append("%s has its scan enable from %s" % (component, found))
+    check(not faults and flop_count, "spares: %d flip-flops in chains of their own clock, clocked from its port "
+          "through buffers and inverter pairs alone, scan enable likewise%s" % (flop_count, fault_note(faults)))
+
+    # Inputs on tie cells of the cluster's own, outputs free
+    faults = []
+    tied = 0
+    for cluster, members in sorted(clusters.items()):
+        for component, unit, master, _ in members:
+            if master in ties:
+                continue
+            is_flop = master.startswith("sg13g2_sdf")
+            for pin, direction in directions[master].items():
+                net = net_of.get((component, pin))
+                if direction == "OUTPUT":
+                    if not is_flop and net is not None and loads.get(net):
+                        faults.append("%s/%s drives %d loads" % (component, pin, len(loads[net])))
+                    continue
+                if direction != "INPUT" or (is_flop and pin in ("CLK", "SCE", "SCD")):
+                    continue
+                tie, _ = drivers.get(net, (None, None))
+                want = {"D": "sg13g2_tielo", "RESET_B": "sg13g2_tiehi"}.get(pin) if is_flop else None
+                if tie is None or tie == "PIN" or layout.components[tie][0] not in ties \
+                        or not tie.startswith("%s_%s_" % (prefix, cluster)) or (want and layout.components[tie][0] != want):
+                    faults.append("%s/%s is not on a tie cell of its cluster%s" % (component, pin, " (%s)" % want if want else ""))
+                elif len(loads[net]) > most_loads:
+                    faults.append("%s/%s shares its tie cell with %d loads" % (component, pin, len(loads[net])))
+                else:
+                    tied += 1
+    check(not faults and tied, "spares: %d inputs on tie cells of their own cluster with at most %d loads, gate outputs "
+          "free%s" % (tied, most_loads, fault_note(faults)))
 
 
 def main():
@@ -292,6 +463,7 @@ def main():
     domains = dict(zip(settings["scan_chains"][0::2], (int(n) for n in settings["scan_chains"][1::2])))
     expected = [root for root, count in domains.items() for _ in range(count)]
     chained = set()
+    chain_clock = {}
     lengths = defaultdict(list)
     faults = []
     def reached(net, inverted=False):
@@ -340,6 +512,7 @@ def main():
                 if readers != {members[position + 1]}:
                     faults.append("synchronizer stage %s feeds %d cells" % (member, len(readers)))
         lengths[root].append(len(members))
+        chain_clock.update((member, root) for member in members)
     unchained = [name for name in flops if name not in chained]
     for root, counts in lengths.items():
         if max(counts) - min(counts) > CHAIN_SPREAD:
@@ -348,6 +521,8 @@ def main():
     check(not faults and not unchained,
           "scan: %d chains (%s), %d flip-flops in none%s"
           % (len(expected), summary, len(unchained), "; " + faults[0] if faults else ""))
+
+    check_spares(settings, layout, directions, drivers, loads, net_of, chain_clock, check)
 
     print("check_floorplan: %s" % ("FAIL, %d of the checks above" % len(failures) if failures else "PASS"))
     return 1 if failures else 0
