@@ -26,7 +26,7 @@ help:
 	@echo "make lint          lint the RTL"
 	@echo "make sim           run every bench run in Verilator (TEST=workload for one)"
 	@echo "make sim-lanes18   the bench runs that apply to the 18-lane build"
-	@echo "make synth | floorplan | grid | place | picture   flow stages"
+	@echo "make synth | floorplan | grid | place | picture   flow stages (spares-picture: the spare cells on the placed block)"
 	@echo "make equivalence | scan-shift | xcheck | check-floorplan   own checks on the flow's results"
 	@echo "make path-report | clock-skew   stall, broadcast and skew reports on sign-off's parasitics"
 	@echo "make unit          the four unit testbenches"

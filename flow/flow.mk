@@ -52,7 +52,7 @@ GRADE ?= 160
 
 export FLOW_DIR FLOW_SDC FLOW_SHIFT_SDC THREADS DONT_USE_CELLS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS
 
-.PHONY: synth floorplan grid place cts route repair final gds picture readme-picture views eco signoff \
+.PHONY: synth floorplan grid place cts route repair final gds picture spares-picture readme-picture views eco signoff \
     check-floorplan early flow-clean commit-views drc-full release FORCE
 
 synth: $(FLOW_DIR)/synth/kpiv.v $(FLOW_DIR)/synth/cell_count.txt
@@ -65,6 +65,7 @@ repair: $(FLOW_DIR)/repair.odb
 final: $(FLOW_DIR)/final.def
 gds: $(FLOW_DIR)/final.gds
 picture: $(FLOW_DIR)/place.png $(FLOW_DIR)/final.png
+spares-picture: $(FLOW_DIR)/place_spares.png
 eco: $(FLOW_DIR)/eco.def
 
 # Content stamps. The checkout is laid anew with new dates while build/
@@ -90,7 +91,7 @@ $(eval $(call stamp,extract,flow/extract.tcl $(FLOW_SCRIPTS),$(TOOL_VERSIONS)))
 $(eval $(call stamp,repair,flow/eco.tcl $(FLOW_SCRIPTS) $(FLOW_SDC),$(TOOL_VERSIONS)))
 $(eval $(call stamp,final,flow/final.tcl $(FLOW_SCRIPTS) $(FLOW_SDC),$(TOOL_VERSIONS)))
 $(eval $(call stamp,gds,$(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map $(GDS_MERGE) $(CELL_GDS) $(MACRO_GDS),$(KLAYOUT)))
-$(eval $(call stamp,picture,flow/picture.tcl,$(OPENROAD)))
+$(eval $(call stamp,picture,flow/picture.tcl flow/settings.tcl,$(OPENROAD)))
 $(eval $(call stamp,views,flow/views.tcl flow/abstract.tcl flow/handoff_sdc.tcl $(FLOW_SCRIPTS) constraints/kpiv_*.sdc,$(TOOL_VERSIONS)))
 $(eval $(call stamp,eco,flow/eco.tcl $(FLOW_SCRIPTS) $(FLOW_SDC),$(TOOL_VERSIONS)))
 
@@ -163,6 +164,12 @@ readme-picture: $(FLOW_DIR)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$(abspath runs/layout.png) LAYOUT_WIRES=1 LAYOUT_WIDTH=400 \
 	    $(OPENROAD) -gui -exit flow/picture.tcl > $(FLOW_DIR)/picture_readme.log 2>&1 || (tail -20 $(FLOW_DIR)/picture_readme.log; exit 1)
 	@test -s runs/layout.png || (echo "flow: no picture written"; exit 1)
+
+# The placed block with its spare cells highlighted
+$(FLOW_DIR)/place_spares.png: $(FLOW_DIR)/place.def $(STAMPS)/picture
+	$(call run_stage,picture_spares,QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$(abspath $@) \
+	    LAYOUT_WIRES=0 LAYOUT_SPARES=1 $(OPENROAD) -gui -exit flow/picture.tcl)
+	@test -s $@ || (echo "flow: no picture written"; exit 1)
 
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def $(STAMPS)/picture
 	$(call run_stage,picture_$*,QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$(abspath $@) \

@@ -23,6 +23,13 @@ if {[info exists ::env(LAYOUT_MARK)]} {
     }
 }
 
+# Spare cells, highlighted
+if {[info exists ::env(LAYOUT_SPARES)] && $::env(LAYOUT_SPARES)} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ${spare_prefix}_* [$inst getName]]} { gui::highlight_inst [$inst getName] 0 }
+    }
+}
+
 # The whole die, given as an area, since an offscreen window has no size yet
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDefUnits]
