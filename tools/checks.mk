@@ -68,11 +68,11 @@ scan-shift: $(SCAN_STAGE)
 	@grep '^scan:' $(SCAN_DIR)/sim.log
 	$(call sim_result,$(SCAN_DIR)/sim.log,SCAN PASS,scan-shift)
 
-# Control outputs after reset in four states, on the RTL and on the
-# synthesized netlist
+# Control outputs after reset in four states, on the RTL, on the
+# synthesized netlist and on the placed netlist, which holds the spare cells
 XCHECK_DIR = $(FLOW_DIR)/xcheck
 
-xcheck: synth
+xcheck: synth place
 	@mkdir -p $(XCHECK_DIR)
 	$(SIM) $(CHECK_MODELS) $(RTL_FILES) tests/xcheck/xcheck_tb.sv --top xcheck_tb > $(XCHECK_DIR)/rtl.log 2>&1 \
 	    || (tail -30 $(XCHECK_DIR)/rtl.log; echo "xcheck on the RTL failed, see $(XCHECK_DIR)/rtl.log"; exit 1)
@@ -81,6 +81,10 @@ xcheck: synth
 	    --top xcheck_tb > $(XCHECK_DIR)/netlist.log 2>&1 \
 	    || (tail -30 $(XCHECK_DIR)/netlist.log; echo "xcheck on the netlist failed, see $(XCHECK_DIR)/netlist.log"; exit 1)
 	$(call sim_result,$(XCHECK_DIR)/netlist.log,XCHECK PASS,xcheck on the netlist)
+	$(SIM) -nospecify $(CHECK_MODELS) $(CHECK_CELLS) $(FLOW_DIR)/place.v tests/xcheck/xcheck_tb.sv \
+	    --top xcheck_tb > $(XCHECK_DIR)/place.log 2>&1 \
+	    || (tail -30 $(XCHECK_DIR)/place.log; echo "xcheck on the placed netlist failed, see $(XCHECK_DIR)/place.log"; exit 1)
+	$(call sim_result,$(XCHECK_DIR)/place.log,XCHECK PASS,xcheck on the placed netlist)
 
 # Unit testbenches on the RTL alone, with their vectors generated first. A
 # fault run passes its own UNIT_DIR and a file list with the faulty copy.
