@@ -143,6 +143,9 @@ set slew_margin 20
 # unit below gets one where its cells are densest, on the clock of its
 # domain. Further clusters then cover the rest of the rows one square of the
 # pitch at a time, each named after the unit with most cells within reach.
+# The stall unit's logic lies in three groups up to 330 um apart, so its
+# register, which a change to the stall decision would most likely reach,
+# gets a cluster of its own.
 set spare_prefix spare
 set spare_cells {
     sg13g2_sdfrbpq_1 2
@@ -157,22 +160,23 @@ set spare_cells {
     sg13g2_buf_2     1
 }
 set spare_units {
-    regs        u_regs.             axi_clk
-    stall       u_stall.            clk
-    vector_out  u_vector_out.       clk
-    peak        u_peak.             clk
-    validator   u_validator.        clk
-    resampler   u_resampler.        clk
-    feed        u_feed.             clk
-    lanes_row0  u_array.g_row[0].   clk
-    lanes_row1  u_array.g_row[1].   clk
-    lanes_row2  u_array.g_row[2].   clk
+    regs            u_regs.             axi_clk
+    stall           u_stall.            clk
+    stall_register  u_stall.stall_q     clk
+    vector_out      u_vector_out.       clk
+    peak            u_peak.             clk
+    validator       u_validator.        clk
+    resampler       u_resampler.        clk
+    feed            u_feed.             clk
+    lanes_row0      u_array.g_row[0].   clk
+    lanes_row1      u_array.g_row[1].   clk
+    lanes_row2      u_array.g_row[2].   clk
 }
 # Units that only name a covering cluster near them
 set spare_neighbours {
-    dma         u_dma.              clk
-    sequencer   u_sequencer.        clk
-    arbiter     u_field_arbiter.    clk
+    dma             u_dma.              clk
+    sequencer       u_sequencer.        clk
+    arbiter         u_field_arbiter.    clk
 }
 set spare_pitch 300.0
 set spare_reach 150.0

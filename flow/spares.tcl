@@ -65,7 +65,6 @@ foreach inst [$block getInsts] {
         if {[string first $prefix $name] == 0} {
             if {[info exists unit_cells($unit,$key)]} { incr unit_cells($unit,$key) } else { set unit_cells($unit,$key) 1 }
             dict lappend unit_points $unit [$inst getLocation]
-            break
         }
     }
 }

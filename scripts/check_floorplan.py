@@ -204,7 +204,6 @@ def check_spares(settings, layout, directions, drivers, loads, net_of, chain_clo
         for unit, (path, _) in units.items():
             if component.startswith(path) and not master.startswith("RM_"):
                 unit_cells[unit].append(centre(box))
-                break
 
     def near(unit, middle):
         points = unit_cells[unit]
