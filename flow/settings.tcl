@@ -182,7 +182,7 @@ set spare_pitch 300.0
 set spare_reach 150.0
 # A covering cluster is added while it would cover at least this share of a
 # square of the pitch that no cluster covers yet
-set spare_least_cover 0.15
+set spare_least_cover 0.10
 set spare_least_clusters 20
 # Farthest in um that a cluster stands from its target, its widest row, and
 # the grid in um of the density and cover maps

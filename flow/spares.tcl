@@ -24,6 +24,25 @@ foreach blockage [$block getBlockages] {
     lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# The SRAM columns with their channels, out to the halo on each side. The
+# channels hold the SRAM capture and broadcast registers, whose read paths
+# have about 0.2 ns to spare at 160 MHz. With eight clusters in them, clk's
+# leaves in the window channel came 0.64 ns after the SRAM clock pins,
+# against the 0.6 ns that the tree stage allows.
+set halo [expr {round($macro_halo * $dbu)}]
+set columns {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[dict exists $columns [$box xMin]]} {
+        lassign [dict get $columns [$box xMin]] low_x low_y high_x high_y
+        dict set columns [$box xMin] [list $low_x [expr {min($low_y, [$box yMin])}] $high_x [expr {max($high_y, [$box yMax])}]]
+    } else {
+        dict set columns [$box xMin] [list [expr {[$box xMin] - $halo}] [$box yMin] [expr {[$box xMax] + $halo}] [$box yMax]]
+    }
+}
+lappend blocked {*}[dict values $columns]
+
 # A box on rows and clear of blockages and other clusters: the orientation
 # of each of its rows, or nothing
 proc free_rows {x0 y0 x1 y1} {
@@ -187,7 +206,10 @@ proc free_place {x y} {
     lrange $best 1 end
 }
 
-# One cluster at its place, tied and clocked
+# One cluster at its place, tied and clocked. Its cells stand firm, on rows
+# and sites of their own, so that the detailed placer moves the logic aside
+# and setup repair does not move them (it took a free spare flip-flop 320 um
+# away from its cluster).
 set cluster_boxes {}
 set clusters {}
 set cluster_count {}
@@ -206,7 +228,7 @@ proc add_cluster {unit x0 y0 orients} {
         set inst [odb::dbInst_create $block $master ${::spare_prefix}_${cluster}_$suffix]
         $inst setOrient [lindex $orients $row]
         $inst setLocation [expr {$x0 + $offset}] [expr {$y0 + $row * $::row_step}]
-        $inst setPlacementStatus PLACED
+        $inst setPlacementStatus FIRM
         set ::spare_area [expr {$::spare_area + double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
         incr ::spare_cell_count
         set cell [$master getName]
