@@ -266,7 +266,11 @@ def check_spares(settings, layout, directions, drivers, loads, net_of, chain_clo
     check(not faults and flop_count, "spares: %d flip-flops in chains of their own clock, clocked from its port "
           "through buffers and inverter pairs alone, scan enable likewise%s" % (flop_count, fault_note(faults)))
 
-    # Inputs on tie cells of the cluster's own, outputs free
+    # Inputs on tie cells of the cluster's own, outputs free. Antenna diodes
+    # that routing adds are no loads.
+    def tie_loads(net):
+        return [(c, p) for c, p in loads[net] if c == "PIN" or layout.components[c][0] != "sg13g2_antennanp"]
+
     faults = []
     tied = 0
     for cluster, members in sorted(clusters.items()):
@@ -287,8 +291,8 @@ def check_spares(settings, layout, directions, drivers, loads, net_of, chain_clo
                 if tie is None or tie == "PIN" or layout.components[tie][0] not in ties \
                         or not tie.startswith("%s_%s_" % (prefix, cluster)) or (want and layout.components[tie][0] != want):
                     faults.append("%s/%s is not on a tie cell of its cluster%s" % (component, pin, " (%s)" % want if want else ""))
-                elif len(loads[net]) > most_loads:
-                    faults.append("%s/%s shares its tie cell with %d loads" % (component, pin, len(loads[net])))
+                elif len(tie_loads(net)) > most_loads:
+                    faults.append("%s/%s shares its tie cell with %d loads" % (component, pin, len(tie_loads(net))))
                 else:
                     tied += 1
     check(not faults and tied, "spares: %d inputs on tie cells of their own cluster with at most %d loads, gate outputs "
