@@ -184,6 +184,8 @@ set spare_reach 150.0
 # square of the pitch that no cluster covers yet
 set spare_least_cover 0.10
 set spare_least_clusters 20
+# A grid square takes part in the cover only where cells fill this share of it
+set spare_least_logic 0.10
 # Farthest in um that a cluster stands from its target, its widest row, and
 # the grid in um of the density and cover maps
 set spare_search 100.0

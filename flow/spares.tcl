@@ -295,12 +295,17 @@ foreach {unit prefix clock} $spare_units {
     lappend centres [add_cluster $unit {*}$place]
 }
 
-# Covering clusters: grid points on free rows, taken greedily by how many
-# points of the square of the pitch around them no cluster covers yet
+# Covering clusters: grid points on free rows among the logic, taken
+# greedily by how many points of the square of the pitch around them no
+# cluster covers yet. Points with few cells are left out: clusters in the
+# empty band north of the guides stretched clk's tree over it and raised its
+# mean latency by 0.3 ns.
 set half [expr {int($spare_pitch / $spare_grid / 2)}]
+set least_logic [expr {$spare_least_logic * $grid * $grid}]
 set points {}
 for {set i [expr {[$core xMin] / $grid}]} {$i * $grid < [$core xMax]} {incr i} {
     for {set j [expr {[$core yMin] / $grid}]} {$j * $grid < [$core yMax]} {incr j} {
+        if {![info exists occupied($i,$j)] || $occupied($i,$j) < $least_logic} continue
         set x [expr {$i * $grid + $grid / 2}]
         set y [expr {[$core yMin] + ($j * $grid + $grid / 2 - [$core yMin]) / $row_step * $row_step}]
         if {[llength [free_rows $x $y [expr {$x + $site_step}] [expr {$y + $row_step}]]]} { dict set points $i,$j 1 }
