@@ -64,47 +64,47 @@ set_load 0.020 $south_outputs
 # Port budgets from the mean clock arrival at the registers. An input's
 # delay is its budget plus the arrival, late for -max and early for -min,
 # and an output's is its budget less the arrival.
-# clk: mean arrival 0.6764 ns late and 0.6120 ns early at this corner, as at
-# u_resampler.u_field.s5_inner_q$_DFFE_PP_/CLK
-# axi_clk: mean arrival 0.6847 ns late and 0.6195 ns early at this corner, as at
-# u_regs.read_data_q[21]$_DFFE_PP_/CLK
+# clk: mean arrival 0.6650 ns late and 0.6017 ns early at this corner, as at
+# u_resampler.u_channel_b.head_data_q[42]$_DFFE_PP_/CLK
+# axi_clk: mean arrival 0.7520 ns late and 0.6804 ns early at this corner, as at
+# u_regs.read_data_q[0]$_DFFE_PP_/CLK
 
 # DMA write port
 set dma_inputs [get_ports {dma_valid dma_addr[*] dma_data[*] dma_last}]
-set_input_delay -clock clk -max 3.9764 $dma_inputs
-set_input_delay -clock clk -min 0.6120 $dma_inputs
-set_output_delay -clock clk -max 2.6236 [get_ports dma_ready]
-set_output_delay -clock clk -min -0.6120 [get_ports dma_ready]
+set_input_delay -clock clk -max 3.9650 $dma_inputs
+set_input_delay -clock clk -min 0.6017 $dma_inputs
+set_output_delay -clock clk -max 2.6350 [get_ports dma_ready]
+set_output_delay -clock clk -min -0.6017 [get_ports dma_ready]
 
 # Vector stream and interrupt
-set_input_delay -clock clk -max 4.2764 [get_ports vec_ready]
-set_input_delay -clock clk -min 0.6120 [get_ports vec_ready]
+set_input_delay -clock clk -max 4.2650 [get_ports vec_ready]
+set_input_delay -clock clk -min 0.6017 [get_ports vec_ready]
 set stream_outputs [get_ports {vec_valid vec_data[*] vec_last irq}]
-set_output_delay -clock clk -max 2.9236 $stream_outputs
-set_output_delay -clock clk -min -0.6120 $stream_outputs
+set_output_delay -clock clk -max 2.9350 $stream_outputs
+set_output_delay -clock clk -min -0.6017 $stream_outputs
 
 # AXI4-Lite
 set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
-set_input_delay -clock axi_clk -max 7.9847 $axi_inputs
-set_input_delay -clock axi_clk -min 0.6195 $axi_inputs
-set_output_delay -clock axi_clk -max 6.6153 $axi_outputs
-set_output_delay -clock axi_clk -min -0.6195 $axi_outputs
+set_input_delay -clock axi_clk -max 8.0520 $axi_inputs
+set_input_delay -clock axi_clk -min 0.6804 $axi_inputs
+set_output_delay -clock axi_clk -max 6.5480 $axi_outputs
+set_output_delay -clock axi_clk -min -0.6804 $axi_outputs
 
 # Resets, sampled on edges of their own clock by the reset synchronizers
-set_input_delay -clock clk -max 4.2764 [get_ports rst_n]
-set_input_delay -clock clk -min 0.6120 [get_ports rst_n]
-set_input_delay -clock axi_clk -max 4.2847 [get_ports axi_rst_n]
-set_input_delay -clock axi_clk -min 0.6195 [get_ports axi_rst_n]
+set_input_delay -clock clk -max 4.2650 [get_ports rst_n]
+set_input_delay -clock clk -min 0.6017 [get_ports rst_n]
+set_input_delay -clock axi_clk -max 4.3520 [get_ports axi_rst_n]
+set_input_delay -clock axi_clk -min 0.6804 [get_ports axi_rst_n]
 
 # Test ports, with chain 7 in the AXI domain
 set core_test_inputs [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock clk -max 4.2764 $core_test_inputs
-set_input_delay -clock clk -min 0.6120 $core_test_inputs
-set_input_delay -clock axi_clk -max 4.2847 [get_ports {scan_in[7]}]
-set_input_delay -clock axi_clk -min 0.6195 [get_ports {scan_in[7]}]
-set_output_delay -clock clk -max 2.9236 $core_scan_outputs
-set_output_delay -clock clk -min -0.6120 $core_scan_outputs
-set_output_delay -clock axi_clk -max 2.9153 [get_ports {scan_out[7]}]
-set_output_delay -clock axi_clk -min -0.6195 [get_ports {scan_out[7]}]
+set_input_delay -clock clk -max 4.2650 $core_test_inputs
+set_input_delay -clock clk -min 0.6017 $core_test_inputs
+set_input_delay -clock axi_clk -max 4.3520 [get_ports {scan_in[7]}]
+set_input_delay -clock axi_clk -min 0.6804 [get_ports {scan_in[7]}]
+set_output_delay -clock clk -max 2.9350 $core_scan_outputs
+set_output_delay -clock clk -min -0.6017 $core_scan_outputs
+set_output_delay -clock axi_clk -max 2.8480 [get_ports {scan_out[7]}]
+set_output_delay -clock axi_clk -min -0.6804 [get_ports {scan_out[7]}]

@@ -64,47 +64,47 @@ set_load 0.020 $south_outputs
 # Port budgets from the mean clock arrival at the registers. An input's
 # delay is its budget plus the arrival, late for -max and early for -min,
 # and an output's is its budget less the arrival.
-# clk: mean arrival 1.6271 ns late and 1.4721 ns early at this corner, as at
-# u_array.g_row[0].g_lane[1].u_lane.product_q[0]$_DFF_P_/CLK
-# axi_clk: mean arrival 1.6472 ns late and 1.4903 ns early at this corner, as at
-# u_regs.read_data_q[14]$_DFFE_PP_/CLK
+# clk: mean arrival 1.6019 ns late and 1.4494 ns early at this corner, as at
+# u_resampler.u_channel_a.tap_01_q[6]$_DFFE_PP_/CLK
+# axi_clk: mean arrival 1.7568 ns late and 1.5895 ns early at this corner, as at
+# u_regs.write_address_q[1]$_DFF_P_/CLK
 
 # DMA write port
 set dma_inputs [get_ports {dma_valid dma_addr[*] dma_data[*] dma_last}]
-set_input_delay -clock clk -max 4.9271 $dma_inputs
-set_input_delay -clock clk -min 1.4721 $dma_inputs
-set_output_delay -clock clk -max 1.6729 [get_ports dma_ready]
-set_output_delay -clock clk -min -1.4721 [get_ports dma_ready]
+set_input_delay -clock clk -max 4.9019 $dma_inputs
+set_input_delay -clock clk -min 1.4494 $dma_inputs
+set_output_delay -clock clk -max 1.6981 [get_ports dma_ready]
+set_output_delay -clock clk -min -1.4494 [get_ports dma_ready]
 
 # Vector stream and interrupt
-set_input_delay -clock clk -max 5.2271 [get_ports vec_ready]
-set_input_delay -clock clk -min 1.4721 [get_ports vec_ready]
+set_input_delay -clock clk -max 5.2019 [get_ports vec_ready]
+set_input_delay -clock clk -min 1.4494 [get_ports vec_ready]
 set stream_outputs [get_ports {vec_valid vec_data[*] vec_last irq}]
-set_output_delay -clock clk -max 1.9729 $stream_outputs
-set_output_delay -clock clk -min -1.4721 $stream_outputs
+set_output_delay -clock clk -max 1.9981 $stream_outputs
+set_output_delay -clock clk -min -1.4494 $stream_outputs
 
 # AXI4-Lite
 set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
-set_input_delay -clock axi_clk -max 8.9472 $axi_inputs
-set_input_delay -clock axi_clk -min 1.4903 $axi_inputs
-set_output_delay -clock axi_clk -max 5.6528 $axi_outputs
-set_output_delay -clock axi_clk -min -1.4903 $axi_outputs
+set_input_delay -clock axi_clk -max 9.0568 $axi_inputs
+set_input_delay -clock axi_clk -min 1.5895 $axi_inputs
+set_output_delay -clock axi_clk -max 5.5432 $axi_outputs
+set_output_delay -clock axi_clk -min -1.5895 $axi_outputs
 
 # Resets, sampled on edges of their own clock by the reset synchronizers
-set_input_delay -clock clk -max 5.2271 [get_ports rst_n]
-set_input_delay -clock clk -min 1.4721 [get_ports rst_n]
-set_input_delay -clock axi_clk -max 5.2472 [get_ports axi_rst_n]
-set_input_delay -clock axi_clk -min 1.4903 [get_ports axi_rst_n]
+set_input_delay -clock clk -max 5.2019 [get_ports rst_n]
+set_input_delay -clock clk -min 1.4494 [get_ports rst_n]
+set_input_delay -clock axi_clk -max 5.3568 [get_ports axi_rst_n]
+set_input_delay -clock axi_clk -min 1.5895 [get_ports axi_rst_n]
 
 # Test ports, with chain 7 in the AXI domain
 set core_test_inputs [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock clk -max 5.2271 $core_test_inputs
-set_input_delay -clock clk -min 1.4721 $core_test_inputs
-set_input_delay -clock axi_clk -max 5.2472 [get_ports {scan_in[7]}]
-set_input_delay -clock axi_clk -min 1.4903 [get_ports {scan_in[7]}]
-set_output_delay -clock clk -max 1.9729 $core_scan_outputs
-set_output_delay -clock clk -min -1.4721 $core_scan_outputs
-set_output_delay -clock axi_clk -max 1.9528 [get_ports {scan_out[7]}]
-set_output_delay -clock axi_clk -min -1.4903 [get_ports {scan_out[7]}]
+set_input_delay -clock clk -max 5.2019 $core_test_inputs
+set_input_delay -clock clk -min 1.4494 $core_test_inputs
+set_input_delay -clock axi_clk -max 5.3568 [get_ports {scan_in[7]}]
+set_input_delay -clock axi_clk -min 1.5895 [get_ports {scan_in[7]}]
+set_output_delay -clock clk -max 1.9981 $core_scan_outputs
+set_output_delay -clock clk -min -1.4494 $core_scan_outputs
+set_output_delay -clock axi_clk -max 1.8432 [get_ports {scan_out[7]}]
+set_output_delay -clock axi_clk -min -1.5895 [get_ports {scan_out[7]}]
