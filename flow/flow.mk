@@ -52,7 +52,7 @@ GRADE ?= 160
 
 export FLOW_DIR FLOW_SDC FLOW_SHIFT_SDC THREADS DONT_USE_CELLS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS
 
-.PHONY: synth floorplan grid place cts route repair final gds picture spares-picture readme-picture views eco signoff \
+.PHONY: synth floorplan grid place cts route repair final gds picture spares-picture readme-picture record-spares-picture views eco signoff \
     check-floorplan early flow-clean commit-views drc-full release FORCE
 
 synth: $(FLOW_DIR)/synth/kpiv.v $(FLOW_DIR)/synth/cell_count.txt
@@ -164,6 +164,14 @@ readme-picture: $(FLOW_DIR)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$(abspath runs/layout.png) LAYOUT_WIRES=1 LAYOUT_WIDTH=400 \
 	    $(OPENROAD) -gui -exit flow/picture.tcl > $(FLOW_DIR)/picture_readme.log 2>&1 || (tail -20 $(FLOW_DIR)/picture_readme.log; exit 1)
 	@test -s runs/layout.png || (echo "flow: no picture written"; exit 1)
+
+# The run record's picture of the spare clusters on the placed block,
+# committed under runs/
+record-spares-picture: $(FLOW_DIR)/place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$(abspath runs/spares.png) LAYOUT_WIRES=0 LAYOUT_SPARES=1 \
+	    LAYOUT_WIDTH=600 $(OPENROAD) -gui -exit flow/picture.tcl > $(FLOW_DIR)/picture_record.log 2>&1 \
+	    || (tail -20 $(FLOW_DIR)/picture_record.log; exit 1)
+	@test -s runs/spares.png || (echo "flow: no picture written"; exit 1)
 
 # The placed block with its spare cells highlighted
 $(FLOW_DIR)/place_spares.png: $(FLOW_DIR)/place.def $(STAMPS)/picture
