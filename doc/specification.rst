@@ -679,10 +679,18 @@ Design for 6.25 ns
 The timing report of a first placement at 6.25 ns sets the five measures
 below. They hold at both grades, since both are signed off on one layout.
 
-*Early SRAM clocks.* Once the clock tree is built, each SRAM clock pin is fed
-from higher up its branch through a buffer of its own, so that it arrives
-0.25 to 0.35 ns before the mean latency of ``clk`` (``sram_clock_advance``
-and ``clock_early_margin`` in flow/settings.tcl). Every SRAM read gains that
+*Early SRAM clocks.* Once the clock tree is built, each SRAM clock pin gets
+a buffer of its own at the pin, so that it arrives 0.25 to 0.35 ns before
+the mean latency of ``clk`` (``sram_clock_advance`` and
+``clock_early_margin`` in flow/settings.tcl). The buffer is fed from the
+nearest tree net within 300 um whose arrival with the buffer lands in that
+window, and fed once more after its delay with the wire has been measured.
+Where no net lands there, it is fed from higher up the pin's own branch, and
+buffers in front of it take up what is left. Release 2.0 fed every pin from
+its own branch, whose level came 0.9 ns before the target at the plane buffer
+and field memory, so each took four buffers in series and the eight pins 13
+in all. In release 2.1 (run r21-03) no pin has more than one, four in all,
+and the pins arrive 0.22 to 0.32 ns before the mean. Every SRAM read gains that
 time: edge 1, the tile banks' reads, the field memory and the plane buffer's
 read into the peak unit. The SRAM inputs gain the same hold margin. The paths
 from registers into the SRAMs lose the same setup, which they can spare with
@@ -796,15 +804,123 @@ to a rebuild, and its own rows in runs/signoff.csv.
      - views/kpiv.lef
 
 The ``kpiv_160`` configuration also holds a ``[frozen]`` table, which keeps
-the ports, pins, pin order and outline against release 1.2's layout. ``make
-frozen-start`` builds that layout from release 1.2's commit (38c4b34) with
-that release's own make.
+the ports, pins, pin order and outline against release 2.0's layout. ``make
+frozen-start`` builds that layout from release 2.0's commit (5bd0f28) with
+that release's own make. The logic is not kept: the spare flip-flops join
+the scan chains (section Spare cells), so the chains are stitched anew and
+the scan connections of other registers change. The lock holds release
+2.0's RTL, and sign-off's equivalence and RTL checks prove the netlist
+against it.
 
 The project's own scripts run at both grades where the period matters: the
 stall and broadcast path report at both corners, the capture report, the
 hand-off check and the model trial. The others run once, on the layout: the
 floorplan and scan target check, the feed points, the clock skew, the scan
 shift through all chains, the four-state reset check and the abstract trial.
+
+Spare cells
+-----------
+
+A metal-only change can use only cells that are already in the base
+layers, so from release 2.1 the layout carries clusters of spare cells.
+Each cluster holds 14 cells and five tie cells of its own:
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+
+   * - Cells
+     - Count
+   * - ``sg13g2_sdfrbpq_1`` (scan flip-flop with reset)
+     - 2
+   * - ``sg13g2_inv_2``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+   * - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``,
+       ``sg13g2_o21ai_1``, ``sg13g2_nand3_1``, ``sg13g2_buf_2``
+     - 1 each
+   * - ``sg13g2_tielo`` (25 gate inputs and the two data inputs)
+     - 4
+   * - ``sg13g2_tiehi`` (the two resets)
+     - 1
+
+The placement stage places the clusters after global placement and before
+the scan stitching and the clock tree (flow/spares.tcl). It finds each
+unit's cells by their instance path and puts one cluster where they lie
+densest: the AXI register block, the stall unit and, apart from it, the
+stall register itself, the vector output stage, the peak unit, the
+validator, the resampler, the window feed, lane row 0 in the west leg and
+lane rows 1 and 2 in the south leg. Further clusters then cover the rest of
+the logic at about one cluster per 300 um square, each named after the unit
+with most cells within 150 um of it. The cover takes only grid squares that
+cells fill to a tenth or more. Clusters in the empty band north of the
+guides and in the die's far corners had stretched the ``clk`` tree over
+them, from 1.59 to 1.72 ns of latency to 1.66 to 1.93 ns, and the spread of
+arrivals over the core domain to 0.576 ns (runs r21-01 and r21-03). The
+SRAM columns and their channels get no cluster, since eight clusters there
+took the tree to a spread of 0.64 ns (run spare-01).
+
+.. list-table:: Spare clusters by unit (run r21-03)
+   :header-rows: 1
+
+   * - Unit
+     - Clusters
+   * - AXI register block (``axi_clk``)
+     - 2
+   * - stall unit, and the stall register
+     - 1 and 1
+   * - vector output stage
+     - 1
+   * - peak unit
+     - 1
+   * - validator
+     - 3
+   * - resampler
+     - 4
+   * - window feed
+     - 1
+   * - lane row 0 (west leg)
+     - 3
+   * - lane rows 1 and 2 (south leg)
+     - 2 and 1
+   * - total
+     - 20 clusters, 380 cells with their tie cells, 5,516 um2
+
+The gates' inputs are tied low, the flip-flops' data inputs low and their
+resets high. The tie cells of a cluster serve only that cluster, at most
+eight loads each, and their nets are held like the flow's other tie nets,
+so the placement stage's tie grouping, which splits tie nets of more than
+eight loads, leaves them alone. After the tie grouping and the stitching
+the gates and tie cells are marked dont_touch, so that repair neither sizes
+nor removes them. The flip-flops are not: the stitching connects their scan
+input and output, and the tree builder moves every clock sink onto a leaf
+buffer, and both refuse a dont_touch instance. Every spare cell is placed
+firm, because setup repair had moved a free spare flip-flop 320 um from its
+cluster.
+
+The spare flip-flops of the AXI register block's clusters are clocked by
+``axi_clk`` and the others by ``clk``, straight from the clock port before
+the tree is built, so each sits on a leaf of its own domain's tree and never
+behind a clock gate. Their scan enable is ``scan_en``, and the stitching
+takes them into the chains of their own clock, so full scan and the chain
+balance hold (seven ``clk`` chains of 1,069 flip-flops and one ``axi_clk``
+chain of 73). The floorplan and scan target check holds the mix, the count,
+the units, the tie cells and the chains of the spares, and the scan shift
+and the four-state reset check run on the placed netlist with them.
+
+A later change on the routed database takes a spare gate by cutting its
+inputs from the tie net and joining them to the nets it needs, and its
+output to the loads. A spare flip-flop keeps its clock, scan input, scan
+output and scan enable. The change moves its data input from the tie net
+to the new logic and takes its output to the new loads, which leaves the
+chain as it is. Where the new register needs the domain's reset, its reset
+input moves from the tie net to the reset net of the registers nearby.
+
+The spares take 5,516 um2, 0.20 points of the 2,739,211 um2 core. The
+floorplan holds the synthesized cells and macros at 52.9% of the L core,
+53.1% with the spares counted, within half a point of 53%. After placement
+the block fills 55.8% of the L core, under the 56.0% bound of the
+floorplan check (release 2.0: 55.6%). The plan's 28 clusters (0.28
+points) are not reached, because the SRAM channels and the empty band take
+no cluster.
 
 RTL freeze
 ----------
@@ -856,6 +972,13 @@ the release's commit (38c4b34).
 Release 2.0 rolls the flat-plane handling into the sources and adds the
 160 MHz grade, on a new layout in release 1.2's outline that is signed off
 at both grades (section Speed grade at 160 MHz).
+
+Release 2.1 keeps release 2.0's RTL, function, outline, pins and pin order.
+Its layout carries spare cells (section Spare cells), and its timing models
+name their supply pins, hold the clock pins to the 0.25 ns clock transition
+limit and check the band of ``axi_clk`` against ``clk`` at the pins
+(Integration notes, section Timing views and constraints). The layout is
+signed off again at both grades.
 
 Names used by sign-off
 ----------------------
