@@ -7,7 +7,7 @@ requirements added two cases (rows 17 and 18). The changes that the
 implementation made to the plan (floorplan, clock band, resets, unit sizes and
 the grid) went through the same kind of review, made apart from the work on
 them and from the requirements and the design's documents only (rows 19 to
-24). The plan's speed grade at 160 MHz added four findings (rows 25 to 28). Each row gives the failing
+24). The plan's speed grade at 160 MHz added four findings (rows 25 to 28). Its spare cells and hand-off models for release 2.1 added four more (rows 29 to 32). Each row gives the failing
 case, its severity, the fix now in the design and the test or run that covers
 it. Bench runs are named by their plusargs (``test=stalls``), assertions by
 the module that holds them.
@@ -235,3 +235,44 @@ the module that holds them.
        read binds, which the early SRAM clock serves.
      - sign-off slack of the plane-buffer-to-peak paths at 6.25 ns and
        ``test=workload``'s cycles per vector
+   * - 29. The scan stitching and the tree builder edit the connections of
+       every scan flip-flop, and the tie grouping those of every gate on a
+       tie net of more than eight loads. A dont_touch spare refuses the
+       edit, so the flow stops.
+     - serious
+     - The spare flip-flops stay free. The spare gates get tie cells of
+       their own cluster at eight loads at most, and are marked dont_touch
+       after the tie grouping and the stitching.
+     - the flow to GDS with the spares (runs r21-03 and release-2.1), and
+       the frozen and placement checks of both sign-off configurations
+       (signoff-08)
+   * - 30. The hand-off SDC already holds the band of ``axi_clk`` in the
+       uncertainty between the two clocks (0.79 ns setup, 0.35 ns hold at
+       160 MHz), so model checks set to the band itself fail every
+       arrangement, the in-phase one by 0.19 ns of setup and 0.05 ns of
+       hold.
+     - serious
+     - The check values are derived against the uncertainty of the hand-off
+       SDC of their grade, mode and corner (Integration notes, section
+       Timing views and constraints).
+     - ``make model-trial`` at both grades: met at -0.3, 0, +0.45 and
+       +0.6 ns and failed at -0.31 and +0.61 ns, at both corners and in both
+       modes; with the values set to the band itself every in-band offset
+       failed
+   * - 31. The chains are stitched anew with the spare flip-flops in them,
+       so the first flip-flops and the ``scan_out`` drivers change. These are
+       scan connections of registers that are not spares, which a
+       ``[frozen]`` table that keeps the logic does not allow.
+     - serious
+     - ``[frozen]`` keeps ports, pins, pin order and outline only, and the
+       lock holds release 2.0's RTL, against which equivalence and the RTL
+       check prove the netlist.
+     - the frozen, lock, equiv and rtl checks of signoff-08 and of the
+       release run
+   * - 32. The tie cells of the spares (about five a cluster) were left out of
+       the area budget.
+     - minor
+     - The specification counts them: 20 clusters of 19 cells with their
+       ties, 5,516 um2, 0.20 points of the core.
+     - the floorplan check's utilization at the floorplan (52.9%, 53.1% with
+       the spares) and after placement (55.8%, bound 56.0%) in run r21-03
