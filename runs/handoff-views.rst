@@ -206,23 +206,59 @@ models had been written again, found the old shift models 0.7 to 1.6 ns
 optimistic on the scan inputs, since they had no arcs from ``scan_en``,
 which the new constraints leave free.
 
+Release 2.1: supply pins, clock pin limit and clock band checks
+----------------------------------------------------------------
+
+From release 2.1, ``make views`` completes each model as the router writes
+it (scripts/liberty_complete.py): every signal pin and bus names VDD and VSS
+as its related power and ground pins, the clock pins take the constraints'
+0.25 ns transition limit, and pin ``axi_clk`` carries a setup and a hold
+check against ``clk`` whose values are derived from the hand-off SDC beside
+the model (Integration notes, section Timing views and constraints). ``make
+model-trial`` then also moves ``axi_clk`` against ``clk`` at the stand-in
+top level. On release 2.0's layout every mode and corner of both grades gave
+the same lines, in ns::
+
+    offset -0.31 setup +0.9100 hold -0.0100 early, hold fails
+    offset -0.30 setup +0.9000 hold +0.0000 in band, both met
+    offset +0.00 setup +0.6000 hold +0.3000 in band, both met
+    offset +0.45 setup +0.1500 hold +0.7500 in band, both met
+    offset +0.60 setup +0.0000 hold +0.9000 in band, both met
+    offset +0.61 setup -0.0100 hold +0.9100 late, setup fails
+
+The trial failed as it should on two bad inputs. Release 2.0's models,
+which have no checks, stopped every session with ``no max check at
+u_block/axi_clk``. Models whose values were the band itself (5.65 and
+-0.3 ns at 160 MHz, the band counted twice) failed every offset inside the
+band, the in-phase one by 0.19 ns of setup and 0.05 ns of hold, as the
+Design review's finding on the clock band foresaw. The release record gives
+the trial's lines on release 2.1's layout.
+
 Left out
 --------
 
 - Both checks compare the worst slack of each port group, not every port or
-  every arc. The models hold no register-to-register path, so the 54 paths
-  between ``clk`` and ``axi_clk`` inside the block (worst hold 0.25 ns at the
-  fast corner on a layout of this session) are seen only in the block's own
-  timing, and the chip must keep the two clocks inside the band that the
-  constraints allow.
+  every arc. The models hold no register-to-register path, so the paths
+  between ``clk`` and ``axi_clk`` inside the block are seen only in the
+  block's own timing. The models' clock band checks flag a chip whose clocks
+  leave the band, measured at the block's pins.
+- Sign-off took the band before the hand-off SDC's input drivers, and the
+  larger load of the ``clk`` pin puts ``clk`` 21 to 24 ps behind ``axi_clk``
+  at the pins at the slow corner. The checks at the pins are therefore about
+  20 ps looser at the late end than what sign-off covered, and about as much
+  tighter at the early end.
+- The checks are right beside the hand-off SDCs, or a chip SDC with the same
+  uncertainty between the two clocks. Only OpenSTA was tried, and the
+  trial's split early and late source latency on ``axi_clk`` may be read
+  differently by another timer. Falling edges of ``axi_clk`` are not
+  checked, and the checks cannot tell which edge of ``clk`` the divider
+  follows.
 - A probe of the hand-off, as a chip team would read it, found these too.
-  The models give the clock pins a max transition of about 0.5 ns, not the
-  constraints' 0.25 ns. Their signal pins name no related power pin, and
-  their area is the cells' area, not the outline's. Each output's early
-  clock-to-output arc is a second arc of its own. The corner parasitics are
-  the nominal extraction with the capacitance unit scaled (1.12 and 0.88),
-  and say so nowhere in the file. The functional SDC makes ``axi_clk`` a
-  generated clock of ``clk`` on its own port, and timers warn that no path
-  joins the two ports, so a chip team may define it at its divider
-  instead. None of these was tried in another vendor's tool, since none is
-  installed here.
+  The models' area is the cells' area, not the outline's. Each output's
+  early clock-to-output arc is a second arc of its own. The corner
+  parasitics are the nominal extraction with the capacitance unit scaled
+  (1.12 and 0.88), and say so nowhere in the file. The functional SDC makes
+  ``axi_clk`` a generated clock of ``clk`` on its own port, and timers warn
+  that no path joins the two ports, so a chip team may define it at its
+  divider instead. None of these was tried in another vendor's tool, since
+  none is installed here.

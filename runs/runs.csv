@@ -51,3 +51,8 @@ signoff-07,"kpiv_160 and kpiv sign-off with --record on the layout of g160-06 (c
 drc-full-04,"make drc-full on the layout of g160-06, beside signoff-07",drc (pass: 862 rules, 0 markers),,,,,,,,,
 ci-13,".ci/run on a clean clone of 5bd0f28 with an empty HOME, beside release-2.0: 12 of 12 steps in 18.3 minutes",CI (pass),,,,,,,,,
 release-2.0,"make release in a clean clone of 5bd0f28 (release 2.0): kpiv_160 and kpiv under the release bars side by side, record compared, own scripts at both grades; 91 minutes",sign-off (pass),sign-off,+0.367 (160 MHz) / +1.357 (137.5 MHz),,+0.378,+0.113,0.493 (own report),8,0,
+clock-01,"SRAM clock pins fed from the nearest tree net that lands in the window, on release 2.0's netlist and floorplan",final,router extraction,+0.162,,+0.390,+0.115,0.417 (flow),,0,
+spare-01,"first spare clusters, eight in the SRAM channels; then 24 clusters outside the channels, placed firm",cts (stopped: clk spread 0.64 ns); then final,router extraction,+0.165,,,+0.127,0.576 (flow),0,0,1529270
+r21-01,"spares (24 clusters) and the new SRAM clock feed together",final,router extraction,+0.173,0.000,+0.364,+0.126,0.576 (flow),0,0,1529270
+r21-02,"spare cover only where cells fill a fifth of a grid square",place (stopped: 19 clusters of at least 20),,,,,,,,,
+r21-03,"spare cover where cells fill a tenth of a grid square: 20 clusters, 380 cells, 5516 um2",final,router extraction,+0.313,0.000,+0.392,+0.113,0.464 (flow),9,0,1527943
