@@ -228,7 +228,7 @@ Scan
 Every flip-flop is a scan flip-flop. There are eight chains, each from
 ``scan_in[n]`` to ``scan_out[n]``, and no chain crosses a clock.
 
-.. list-table:: Scan chains (stitching record of g160-06, the layout of signoff-07)
+.. list-table:: Scan chains (stitching record of r21-03, the layout of signoff-08), spare flip-flops included
    :header-rows: 1
 
    * - Chains
@@ -236,10 +236,10 @@ Every flip-flop is a scan flip-flop. There are eight chains, each from
      - Length
    * - 0 to 6
      - ``clk``
-     - 1,064 flip-flops each, 1,063 on chain 0
+     - 1,069 flip-flops each
    * - 7
      - ``axi_clk``
-     - 69 flip-flops
+     - 73 flip-flops
 
 The test clock is 25 MHz (40 ns) on both clock ports, at both grades. The tester must drive
 the two ports from one source, in phase, and the shift mode's constraints
@@ -403,6 +403,18 @@ hold and the setup check must fail. The offsets are set at the model's pins,
 with the drivers' difference above taken off ``axi_clk``'s source latency,
 late for setup and early for hold. A slack is read at 0.1 ps, so a check
 exactly at an end of the band is met.
+
+Spare cells
+-----------
+
+From release 2.1 the block holds 20 clusters of spare cells for a later
+metal-only change: in each, two scan flip-flops with reset, 12 gates and five
+tie cells of their own (specification, section Spare cells). They change
+nothing that the chip sees. The outline, pins, pin order and abstract are
+release 2.0's, the spare gates' inputs are tied and their outputs free, and
+the spare flip-flops sit in the scan chains of their own clock, so the chain
+lengths in the section Scan include them. A metal-only change of the block
+changes its netlist, parasitics and timing views, and comes with new views.
 
 Hand-off
 --------
