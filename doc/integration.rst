@@ -389,12 +389,12 @@ cannot read in the model, the SDC or the abstract.
 
 The checks measure at the pins. The hand-off SDCs drive each input, the clock
 ports included, from ``sg13g2_buf_4``, and the larger load of the ``clk``
-pin (21.6 fF against 3.7 fF at the slow corner) puts ``clk`` 21 to 24 ps
-behind ``axi_clk`` at the pins at the slow corner and 10 to 11 ps at the fast
-(``make model-trial`` on release 2.0's layout). Sign-off took the band
-before those drivers, so at the pins it covered ``axi_clk`` from about
-0.32 ns early to about 0.58 ns late, and the checks are about 20 ps
-optimistic at the late end.
+pin puts ``clk`` 16 to 19 ps behind ``axi_clk`` at the pins at the slow
+corner and 8 to 9 ps at the fast (``make model-trial`` on the layout of
+signoff-08; 21 to 24 ps on release 2.0's). Sign-off took the band before
+those drivers, so at the pins it covered ``axi_clk`` from about 0.32 ns
+early to about 0.58 ns late, and the checks are 16 ps optimistic at the
+late end and 19 ps pessimistic at the early end.
 
 ``make model-trial`` also moves ``axi_clk`` against ``clk`` at the stand-in
 top level, for each mode and corner of the grade: at -0.3, 0, +0.45 and

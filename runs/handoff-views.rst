@@ -243,8 +243,8 @@ Left out
   block's own timing. The models' clock band checks flag a chip whose clocks
   leave the band, measured at the block's pins.
 - Sign-off took the band before the hand-off SDC's input drivers, and the
-  larger load of the ``clk`` pin puts ``clk`` 21 to 24 ps behind ``axi_clk``
-  at the pins at the slow corner. The checks at the pins are therefore about
+  larger load of the ``clk`` pin puts ``clk`` 16 to 24 ps behind ``axi_clk``
+  at the pins at the slow corner (signoff-08's layout and release 2.0's). The checks at the pins are therefore about
   20 ps looser at the late end than what sign-off covered, and about as much
   tighter at the early end.
 - The checks are right beside the hand-off SDCs, or a chip SDC with the same
