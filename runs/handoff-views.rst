@@ -244,9 +244,8 @@ Left out
   leave the band, measured at the block's pins.
 - Sign-off took the band before the hand-off SDC's input drivers, and the
   larger load of the ``clk`` pin puts ``clk`` 16 to 24 ps behind ``axi_clk``
-  at the pins at the slow corner (signoff-08's layout and release 2.0's). The checks at the pins are therefore about
-  20 ps looser at the late end than what sign-off covered, and about as much
-  tighter at the early end.
+  at the pins at the slow corner (signoff-08's layout and release 2.0's). The checks at the pins are therefore 16 to 21 ps looser at the late end
+  than what sign-off covered, and 19 to 24 ps tighter at the early end.
 - The checks are right beside the hand-off SDCs, or a chip SDC with the same
   uncertainty between the two clocks. Only OpenSTA was tried, and the
   trial's split early and late source latency on ``axi_clk`` may be read
