@@ -56,3 +56,4 @@ spare-01,"first spare clusters, eight in the SRAM channels; then 24 clusters out
 r21-01,"spares (24 clusters) and the new SRAM clock feed together",final,router extraction,+0.173,0.000,+0.364,+0.126,0.576 (flow),0,0,1529270
 r21-02,"spare cover only where cells fill a fifth of a grid square",place (stopped: 19 clusters of at least 20),,,,,,,,,
 r21-03,"spare cover where cells fill a tenth of a grid square: 20 clusters, 380 cells, 5516 um2",final,router extraction,+0.313,0.000,+0.392,+0.113,0.464 (flow),9,0,1527943
+signoff-08,"kpiv_160 and kpiv sign-off with --record on the layout of r21-03, side by side on six threads each: record written",sign-off (pass),sign-off,+0.274 (160 MHz) / +1.264 (137.5 MHz),,+0.383,+0.116,0.472 (own report),11,0,
