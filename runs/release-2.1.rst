@@ -51,6 +51,46 @@ modes and at both corners, for example at 160 MHz, func, slow::
     band 160 func slow offset +0.61 setup -0.0100 hold +0.9100 late, setup fails  ok
     band 160 func slow: PASS
 
+release-2.1
+-----------
+
+``make release`` ran in a fresh clone of commit 7e7bdb1 with an empty build
+folder, on four threads for each sign-off run, beside make drc-full and,
+for its last half, a CI rehearsal. It rebuilt the layout, whose final DEF is
+equal byte for byte to that of r21-03 and signoff-08, built release 2.0's
+layout from 5bd0f28 for the [frozen] table (its DEF equal to the one
+signoff-08 used), wrote the views of both grades, and ran both sign-off
+configurations with the release bars side by side, then the own scripts.
+Both compared their figures with runs/signoff.csv (record 15 of 15)::
+
+    PASS  lock 3/3, rebuilt 9/9, design 14/14, size 2/2, structure 7/7, equiv 6/6, crossings 4/4,
+          lvs 11/11, frozen 4/4, bench 13/13, drc 3/3, rtl 7/7, routing 6/6, antenna 1/1, grid 7/7,
+          placement 3/3, electrical 19/19, parasitics 3/3, slack 30/30, corners 12/12, coverage 3/3,
+          exceptions 3/3, constrained 19/19, clocks 16/16, sdc 23/23, power 4/4, macros 11/11,
+          ir 2/2, gatesim 18/18, mutants 2/2, goals 2/2, record 15/15; N/A levels, faults
+    figures: bench_cycles_per_vector=794 synth_cells=41364 die_area_um2=3.6431e+06 core_area_um2=3.5618e+06 cell_area_um2=9.4077e+05 wire_length_um=2.9908e+06 power_mw=105 period_ns=6.25 setup_slack_ns=0.274 hold_slack_ns=0.11603 timed_endpoints=39006 exceptions=3 excepted_endpoints=0
+    SIGNOFF PASS kpiv_160: 32 passed; not applicable: levels, faults
+
+    (kpiv: the same checks and counts, frozen not applicable)
+    SIGNOFF PASS kpiv: 31 passed; not applicable: frozen, levels, faults
+
+The run took 105 minutes and exited 0. Every own script passed: at both
+grades the stall and broadcast path report and the capture report at both
+corners, the hand-off check and the model trial, whose clock band sessions
+gave the lines of signoff-08 above in both modes and at both corners; once
+the floorplan and scan target check on the placed and routed DEF, the feed
+points, the clock skew (spread 0.472 ns at slow and 0.226 ns at fast), the
+scan shift through all eight chains, the four-state reset check on the RTL,
+the synthesized and the placed netlist, and the abstract trial (233 of 233
+nets routed at the stand-in top, overflow 0). The bench's runs took 121 s
+in kpiv_160's bench check.
+
+The CI rehearsal (ci-15) ran ``.ci/run`` on a clean clone of 7e7bdb1 with an
+empty HOME, beside the release run: 12 of 12 steps passed in 25.7 minutes,
+over the 20 minutes that CI aims at. Sign-off's function checks took 945 s
+of it, with the release run's two sign-off runs on the same cores. make drc-full on the same layout found no
+marker in 862 rules (drc-full-05).
+
 Before and after
 ----------------
 

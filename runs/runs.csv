@@ -57,3 +57,6 @@ r21-01,"spares (24 clusters) and the new SRAM clock feed together",final,router 
 r21-02,"spare cover only where cells fill a fifth of a grid square",place (stopped: 19 clusters of at least 20),,,,,,,,,
 r21-03,"spare cover where cells fill a tenth of a grid square: 20 clusters, 380 cells, 5516 um2",final,router extraction,+0.313,0.000,+0.392,+0.113,0.464 (flow),9,0,1527943
 signoff-08,"kpiv_160 and kpiv sign-off with --record on the layout of r21-03, side by side on six threads each: record written",sign-off (pass),sign-off,+0.274 (160 MHz) / +1.264 (137.5 MHz),,+0.383,+0.116,0.472 (own report),11,0,
+drc-full-05,"make drc-full on the layout of r21-03, beside the release run",drc (pass: 862 rules, 0 markers),,,,,,,,,
+release-2.1,"make release in a clean clone of 7e7bdb1 (release 2.1): kpiv_160 and kpiv under the release bars side by side, record compared, own scripts at both grades; 105 minutes",sign-off (pass),sign-off,+0.274 (160 MHz) / +1.264 (137.5 MHz),,+0.383,+0.116,0.472 (own report),11,0,
+ci-15,".ci/run on a clean clone of 7e7bdb1 with an empty HOME, beside release-2.1: 12 of 12 steps in 25.7 minutes",CI (pass),,,,,,,,,

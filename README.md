@@ -26,12 +26,20 @@ of `axi_clk` against `clk` at the pins. One layout is implemented at
 and outline against release 2.0's layout, which `make frozen-start` builds
 from 5bd0f28).
 
-Release 2.1's figures below come from the run signoff-08, both sign-off
-configurations with `--record` on the layout of run r21-03:
-**SIGNOFF PASS kpiv_160** (31 passed; levels, faults and record not
-applicable) and **SIGNOFF PASS kpiv** (30 passed; frozen, levels, faults and
-record not applicable), with every own script passing at both grades on the
-same layout ([runs/release-2.1.rst](runs/release-2.1.rst)).
+Release 2.1 is commit 7e7bdb1. Its figures below come from the run
+signoff-08, both sign-off configurations with `--record` on the layout of
+run r21-03, which that commit's `make` rebuilds: **SIGNOFF PASS kpiv_160**
+(31 passed; levels, faults and record not applicable) and **SIGNOFF PASS
+kpiv** (30 passed; frozen, levels, faults and record not applicable), with
+every own script passing at both grades on the same layout. `make release`
+in a clean clone of 7e7bdb1 with an empty build folder then gave **SIGNOFF
+PASS kpiv_160** (32 passed; levels and faults not applicable) and **SIGNOFF
+PASS kpiv** (31 passed; frozen, levels and faults not applicable) under the
+release bars, with every own script passing, in 105 minutes; its final DEF
+equals signoff-08's byte for byte. `make drc-full` found no marker in 862
+rules on that layout (drc-full-05). The release record
+([runs/release-2.1.rst](runs/release-2.1.rst)) has the lines and a
+before-and-after table of both releases at both grades.
 
 | Spare cells | |
 |---|---|
@@ -72,7 +80,7 @@ the own scripts on the layout of r21-03. The picture above is of release
 | Starting utilization of the L | 53% | 52.9% at the floorplan, 55.6% at placement | 52.9% (53.1% with the spares), 55.8% | the same layout | the same layout | floorplan script; floorplan check on the placed DEF (-0.5 / +3.0 points) |
 | Outline, `die_area_um2` | at most 3,643,100 um2 | 3,643,097 um2 | 3,643,097 um2; ports, pins, pin order and outline equal to release 2.0's | the same | the same | sign-off goals; frozen in kpiv_160 |
 | Static IR drop per rail | 3% | 0.12% (1.43 mV) | 0.17% (2.08 mV) | 0.14% (1.66 mV) | 0.20% (2.42 mV) | sign-off ir |
-| DRC, LVS, antennas, router | clean | clean, and 0 markers of 862 rules with the extra rules (drc-full-04) | clean (main rules) | the same layout | the same layout | sign-off decks and layout, `make drc-full` |
+| DRC, LVS, antennas, router | clean | clean, and 0 markers of 862 rules with the extra rules (drc-full-04) | clean, and 0 markers of 862 rules (drc-full-05) | the same layout | the same layout | sign-off decks and layout, `make drc-full` |
 | Hand-off SDCs and timing models against the block | within 2 ps and 10 ps | 0.3 ps and 3.3 ps at most | 0.5 ps and 2.6 ps at most | the same | the same | `make handoff-check`, `make model-trial` at each grade |
 | Models' `clk` to `axi_clk` checks: met from -0.3 to +0.6 ns, failed at -0.31 and +0.61 ns | both modes and corners | no checks | met and failed as required | no checks | met and failed as required | `make model-trial` at each grade |
 | Cells | about 31,000 planned, 62,000 ceiling | 41,364 synthesized, 53,857 placed | 41,364 synthesized, 54,842 placed | the same | the same | sign-off size and placement |
@@ -97,8 +105,9 @@ Closed:
   the models").
 - SRAM clock pins fed from the nearest tree net that lands before the
   target: at most one buffer in front of a pin, against four in release 2.0.
-- Both grades signed off on the new layout (signoff-08), with [frozen]
-  against release 2.0's layout and the lock holding release 2.0's RTL.
+- Both grades signed off on the new layout (signoff-08, and release-2.1
+  under the release bars), with [frozen] against release 2.0's layout and
+  the lock holding release 2.0's RTL; `make drc-full` clean (drc-full-05).
 - Release 2.0's work stays closed: the 160 MHz grade's fixes at their causes
   ([runs/g160-01.rst](runs/g160-01.rst), [runs/g160-02.rst](runs/g160-02.rst)),
   the hand-off SDCs and their check, mutants and coverage (27 of 30, 19 of
@@ -114,7 +123,9 @@ Open and not checked:
   the band before the input drivers: they are 16 ps optimistic at the late
   end and 19 ps pessimistic at the early end (slow corner). Only OpenSTA
   has read them.
-- `make drc-full` on release 2.1's layout: see the release record.
+- CI was rehearsed on release 2.1 only beside the release run, where it
+  took 25.7 minutes against the 20 that it aims at; it has not been timed
+  alone on this release.
 - Sign-off's mutant check runs the top-level testbench alone, so the four
   survivors still count there (within its bars).
 - The bench's nine runs took 123 s together in signoff-08, with a second
@@ -169,9 +180,11 @@ bench checks at 160 MHz, the unit testbenches, the flow through placement at
 constraint checks of both configurations on the placed DEF, the floorplan
 and scan target check (spare cells included), the scan shift and the
 four-state reset check. `.ci/run` installs its packages and calls it from a clean checkout.
-A rehearsal of `.ci/run` on a clean clone of 5bd0f28 (release 2.0) with an
-empty HOME passed 12 of 12 steps in 18.3 minutes (run ci-13), while the
-release run went on beside it. A rehearsal on a clean clone of 5216ff4 on a
+A rehearsal of `.ci/run` on a clean clone of 7e7bdb1 (release 2.1) with an
+empty HOME passed 12 of 12 steps in 25.7 minutes (run ci-15), over the 20
+minutes that CI aims at, while the release run went on beside it. On a clean
+clone of 5bd0f28 (release 2.0) it passed in 18.3 minutes (run ci-13), also
+beside a release run. A rehearsal on a clean clone of 5216ff4 on a
 newly laid machine, with an empty HOME and nothing else running, passed 12
 of 12 in 9.8 minutes (run ci-14). One before it, with the whole environment
 stripped (no `PDK_ROOT` or `FLOW_HOME`), failed 8 of 12 steps on missing kit
