@@ -123,9 +123,9 @@ Open and not checked:
   the band before the input drivers: they are 16 ps optimistic at the late
   end and 19 ps pessimistic at the early end (slow corner). Only OpenSTA
   has read them.
-- CI was rehearsed on release 2.1 only beside the release run, where it
-  took 25.7 minutes against the 20 that it aims at; it has not been timed
-  alone on this release.
+- CI takes about 20 minutes, at the edge of what it aims at: 19.9 minutes
+  alone on 3ac2a9c (run ci-16) and 25.7 beside the release run (ci-15), of
+  which sign-off's function checks at 137.5 MHz take 12 to 16.
 - Sign-off's mutant check runs the top-level testbench alone, so the four
   survivors still count there (within its bars).
 - The bench's nine runs took 123 s together in signoff-08, with a second
@@ -184,7 +184,8 @@ A rehearsal of `.ci/run` on a clean clone of 7e7bdb1 (release 2.1) with an
 empty HOME passed 12 of 12 steps in 25.7 minutes (run ci-15), over the 20
 minutes that CI aims at, while the release run went on beside it. On a clean
 clone of 5bd0f28 (release 2.0) it passed in 18.3 minutes (run ci-13), also
-beside a release run. A rehearsal on a clean clone of 5216ff4 on a
+beside a release run. Alone, on a clean clone of 3ac2a9c, the commit that
+states release 2.1, it passed 12 of 12 in 19.9 minutes (run ci-16). A rehearsal on a clean clone of 5216ff4 on a
 newly laid machine, with an empty HOME and nothing else running, passed 12
 of 12 in 9.8 minutes (run ci-14). One before it, with the whole environment
 stripped (no `PDK_ROOT` or `FLOW_HOME`), failed 8 of 12 steps on missing kit
