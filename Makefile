@@ -18,7 +18,7 @@ SIM_MODELS := tb/models/sg13g2_slgcp_1.v \
 SIM_DIR := build/sim
 SIGNOFF_CI := build/signoff-ci
 
-.PHONY: help cases check-model lint sim sim-lanes18 ci-function ci-function-160 ci-early ci-early-160 check-grade grade ci
+.PHONY: help cases check-model lint sim sim-lanes18 ci-function ci-function-160 ci-early ci-early-160 check-grade grade ci ci-lane
 
 help:
 	@echo "make check-model   model tests and a check of tests/cases against a fresh generation"
@@ -72,13 +72,12 @@ sim: $(SIM_DIR)/Vkpiv_tb
 
 # CI: the bench and the design description under sign-off at both grades,
 # the unit benches, the flow through placement at 6.25 ns and the checks on
-# its results. Every step runs, and each prints
-# one line.
+# its results. Every step runs, and each prints one line.
 ci-function:
 	signoff run signoff/kpiv.toml --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_CI)/function
 
 ci-function-160:
-	signoff run signoff/kpiv_160.toml --only lock,design,bench -j 8 --out $(SIGNOFF_CI)/function_160
+	signoff run signoff/kpiv_160.toml --only lock,design,bench -j 4 --out $(SIGNOFF_CI)/function_160
 
 ci-early: $(FLOW_DIR)/place.def
 	signoff run signoff/kpiv.toml --early $(FLOW_DIR)/place.def --out $(SIGNOFF_CI)/early
@@ -93,26 +92,43 @@ check-grade:
 grade:
 	python3 scripts/grade.py --grade 160
 
-CI_STEPS := model=check-model grade=check-grade function=ci-function function_160=ci-function-160 unit=unit \
-    place=place equivalence=equivalence early=ci-early early_160=ci-early-160 floorplan=check-floorplan \
-    scan=scan-shift xcheck=xcheck
+# Two lanes side by side, on 8 and 4 threads. The function checks at
+# 137.5 MHz take about 12 minutes alone, and the other lane fits beside them.
+# Only the second lane touches the flow's stages.
+CI_FUNCTION_LANE := model=check-model grade=check-grade function=ci-function
+CI_FLOW_LANE := function_160=ci-function-160 unit=unit place=place equivalence=equivalence \
+    early=ci-early early_160=ci-early-160 floorplan=check-floorplan scan=scan-shift xcheck=xcheck
+
+# Each step's lines are printed in one write, so the lanes' reports don't mix
+ci-lane:
+	@failed_steps=; \
+	for step in $(STEPS); do \
+	    name=$${step%%=*}; log=build/ci-$$name.log; start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $${step#*=} > $$log 2>&1; then \
+	        report="$$(tail -3 $$log)"; verdict="passed"; \
+	    else \
+	        report="$$(tail -40 $$log)"; verdict="FAILED"; failed_steps="$$failed_steps $$name"; \
+	    fi; \
+	    printf '=== %s (make %s)\n%s\n--- %s %s in %s s, see %s\n' "$$name" "$${step#*=}" "$$report" \
+	        "$$name" "$$verdict" "$$(( $$(date +%s) - start ))" "$$log"; \
+	done; \
+	echo "$$failed_steps" > build/ci-lane-$(LANE).failed
 
 ci:
 	@mkdir -p build
-	@passed=0; failed=0; failed_steps=; \
-	for step in $(CI_STEPS); do \
-	    name=$${step%%=*}; log=build/ci-$$name.log; start=$$(date +%s); \
-	    echo "=== $$name (make $${step#*=})"; \
-	    if $(MAKE) --no-print-directory $${step#*=} > $$log 2>&1; then \
-	        passed=$$((passed + 1)); tail -3 $$log; \
-	        echo "--- $$name passed in $$(( $$(date +%s) - start )) s"; \
-	    else \
-	        failed=$$((failed + 1)); failed_steps="$$failed_steps $$name"; tail -40 $$log; \
-	        echo "--- $$name FAILED in $$(( $$(date +%s) - start )) s, see $$log"; \
-	    fi; \
-	done; \
-	echo "ci: failed steps:$${failed_steps:- none}"; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	@rm -f build/ci-lane-function.failed build/ci-lane-flow.failed
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-lane LANE=function STEPS="$(CI_FUNCTION_LANE)" & \
+	$(MAKE) --no-print-directory ci-lane LANE=flow STEPS="$(CI_FLOW_LANE)" & \
+	wait; \
+	steps=$$(echo $(CI_FUNCTION_LANE) $(CI_FLOW_LANE) | wc -w); \
+	if [ ! -f build/ci-lane-function.failed ] || [ ! -f build/ci-lane-flow.failed ]; then \
+	    echo "ci: a lane ended without its result"; exit 1; \
+	fi; \
+	failed_steps=$$(cat build/ci-lane-function.failed build/ci-lane-flow.failed | xargs); \
+	failed=$$(echo $$failed_steps | wc -w); \
+	echo "ci: failed steps: $${failed_steps:-none}"; \
+	echo "ci: $$((steps - failed)) passed, $$failed failed, in $$(( $$(date +%s) - start )) s"; \
 	[ $$failed -eq 0 ]
 
 # The 18-lane build: the same RTL with LANES set to 18 in a copy of the top
