@@ -123,9 +123,10 @@ Open and not checked:
   the band before the input drivers: they are 16 ps optimistic at the late
   end and 19 ps pessimistic at the early end (slow corner). Only OpenSTA
   has read them.
-- CI takes about 20 minutes, at the edge of what it aims at: 19.9 minutes
-  alone on 3ac2a9c (run ci-16) and 25.7 beside the release run (ci-15), of
-  which sign-off's function checks at 137.5 MHz take 12 to 16.
+- CI runs in two lanes since 67d2f87 and took 15.4 minutes on a clean
+  clone of it (run ci-17), with a layout run of four threads beside it.
+  Sign-off's function checks at 137.5 MHz take 14 of them, so CI cannot
+  fall much further while they run on eight threads.
 - Sign-off's mutant check runs the top-level testbench alone, so the four
   survivors still count there (within its bars).
 - The bench's nine runs took 123 s together in signoff-08, with a second
@@ -172,25 +173,26 @@ The test command is
 
     make ci
 
-which runs, step by step with one line each, the model check, the check of
+which runs, with the lines of each step, the model check, the check of
 the 160 MHz grade's generated SDCs and design description, sign-off's lock,
 design, bench, mutants and coverage checks at 137.5 MHz, its lock, design and
 bench checks at 160 MHz, the unit testbenches, the flow through placement at
 6.25 ns, equivalence of the placed netlist with the RTL, sign-off's early
 constraint checks of both configurations on the placed DEF, the floorplan
 and scan target check (spare cells included), the scan shift and the
-four-state reset check. `.ci/run` installs its packages and calls it from a clean checkout.
-A rehearsal of `.ci/run` on a clean clone of 7e7bdb1 (release 2.1) with an
-empty HOME passed 12 of 12 steps in 25.7 minutes (run ci-15), over the 20
-minutes that CI aims at, while the release run went on beside it. On a clean
-clone of 5bd0f28 (release 2.0) it passed in 18.3 minutes (run ci-13), also
-beside a release run. Alone, on a clean clone of 3ac2a9c, the commit that
-states release 2.1, it passed 12 of 12 in 19.9 minutes (run ci-16). A rehearsal on a clean clone of 5216ff4 on a
-newly laid machine, with an empty HOME and nothing else running, passed 12
-of 12 in 9.8 minutes (run ci-14). One before it, with the whole environment
-stripped (no `PDK_ROOT` or `FLOW_HOME`), failed 8 of 12 steps on missing kit
-files without naming the cause; make now stops at once and names the
-missing setting.
+four-state reset check. The first three run in one lane and the rest in a
+second lane beside it, on eight and four threads. `.ci/run` installs its
+packages and calls it from a clean checkout. A rehearsal of `.ci/run` on a
+clean clone of 67d2f87 with an empty HOME passed 12 of 12 steps in 15.4
+minutes (run ci-17), while a layout run of four threads went on beside it.
+With the steps in one lane, the clone of 3ac2a9c (the commit that states
+release 2.1) passed in 19.9 minutes alone (ci-16) and that of 7e7bdb1
+(release 2.1) in 25.7 minutes beside the release run (ci-15). A rehearsal
+on a clean clone of 5216ff4 on a newly laid machine passed 12 of 12 in 9.8
+minutes (run ci-14). One before it, with the whole environment stripped
+(no `PDK_ROOT` or `FLOW_HOME`), failed 8 of 12 steps on missing kit files
+without naming the cause; make now stops at once and names the missing
+setting.
 
 `make signoff` rebuilds every stage to GDS, builds release 2.0's layout from
 its commit for the [frozen] table (`make frozen-start`), and runs the whole
