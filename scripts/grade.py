@@ -3,7 +3,8 @@
 
 The functional SDC sets the grade in four lines (both periods and both setup
 uncertainties); the grade's copy changes those lines and nothing else, and
-adds a header that names this generator. The shift SDC does not depend on the
+adds a header that names this generator (in the design description, a
+key of its own). The shift SDC does not depend on the
 grade, so its copy differs only in the header. --check compares the committed
 copies with a fresh generation instead of writing them.
 
@@ -51,7 +52,11 @@ def write_design(text, grade):
         clock["period_ns"] = period
         clock["target_ns"] = period
     design["flow"]["sdc"] = ["constraints/kpiv_%s_func.sdc" % grade]
-    return json.dumps(design, indent=2) + "\n"
+
+    # JSON has no comments, so the header is a key of its own, which sign-off ignores
+    header = {"generated": "by scripts/grade.py from design.json for the %s MHz grade; "
+                           "not edited by hand (make grade writes it, make check-grade compares)" % grade}
+    return json.dumps({**header, **design}, indent=2) + "\n"
 
 
 def compare_or_write(target, wanted, source, check):
