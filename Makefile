@@ -32,6 +32,7 @@ help:
 	@echo "make unit          the four unit testbenches"
 	@echo "make views         hand-off views; make commit-views copies the abstract and timing views to views/"
 	@echo "make abstract-trial   the abstract at a stand-in top level"
+	@echo "make spare-trial      a metal-only change with spare gates on the final block, routed, with its GDS"
 	@echo "make handoff-check    the hand-off SDCs with the netlist alone, against the block's own constraints"
 	@echo "make model-trial      the timing models at a stand-in top level, against the netlist, and their clock band checks"
 	@echo "make signoff       every stage to GDS, the whole sign-off and the own scripts"

@@ -11,3 +11,25 @@ abstract-trial: $(ABSTRACT)
 	status=$$?; \
 	grep -E '^(trial: \([abc]\)|Error)' $(TRIAL_DIR)/abstract_trial.log; \
 	exit $$status
+
+# Spare trial: a metal-only change on the final block, spare gates put in
+# series on live nets and routed on the routed database, with its own GDS.
+# The GDS is merged as the flow's is, with a technology file of its own.
+SPARE_TRIAL_DIR := $(FLOW_DIR)/spare_trial
+
+.PHONY: spare-trial
+spare-trial: $(SPARE_TRIAL_DIR)/kpiv.gds
+
+$(eval $(call stamp,spare_trial,flow/spare_trial.tcl $(FLOW_SCRIPTS) $(FLOW_SDC),$(TOOL_VERSIONS)))
+
+$(SPARE_TRIAL_DIR)/kpiv.def: $(FLOW_DIR)/final.def $(STAMPS)/spare_trial
+	$(call run_stage,spare_trial,$(PNR) flow/spare_trial.tcl)
+
+$(SPARE_TRIAL_DIR)/kpiv.gds: $(SPARE_TRIAL_DIR)/kpiv.def $(STAMPS)/gds
+	@sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),<lef-files>$(lef)</lef-files>)|' \
+	    -e 's|<map-file>.*</map-file>|<map-file>$(PLATFORM_DIR)/sg13g2.map</map-file>|' \
+	    $(PLATFORM_DIR)/sg13g2.lyt > $(SPARE_TRIAL_DIR)/klayout.lyt
+	$(call run_stage,spare_trial_gds,GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' $(KLAYOUT) -zz -rd design_name=kpiv \
+	    -rd in_def=$< -rd in_files="$(CELL_GDS) $(MACRO_GDS)" -rd seal_file= -rd out_file=$@ \
+	    -rd tech_file=$(SPARE_TRIAL_DIR)/klayout.lyt -rd layer_map= -r $(GDS_MERGE))
+	@test -s $@ || (echo "flow: no GDS written"; exit 1)
