@@ -33,3 +33,13 @@ $(SPARE_TRIAL_DIR)/kpiv.gds: $(SPARE_TRIAL_DIR)/kpiv.def $(STAMPS)/gds
 	    -rd in_def=$< -rd in_files="$(CELL_GDS) $(MACRO_GDS)" -rd seal_file= -rd out_file=$@ \
 	    -rd tech_file=$(SPARE_TRIAL_DIR)/klayout.lyt -rd layer_map= -r $(GDS_MERGE))
 	@test -s $@ || (echo "flow: no GDS written"; exit 1)
+
+# The run record's pictures of the spare trial, one around each cluster
+# used, committed under runs/ as spare-trial-CLUSTER.png
+.PHONY: record-spare-trial-pictures
+record-spare-trial-pictures: $(SPARE_TRIAL_DIR)/kpiv.def flow/spare_trial_picture.tcl
+	@rm -f runs/spare-trial-*.png
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< TRIAL_CHANGES=$(SPARE_TRIAL_DIR)/changes.txt LAYOUT_PNG=$(abspath runs/spare-trial) \
+	    $(OPENROAD) -gui -exit flow/spare_trial_picture.tcl > $(SPARE_TRIAL_DIR)/picture.log 2>&1 \
+	    || (tail -20 $(SPARE_TRIAL_DIR)/picture.log; exit 1)
+	@ls runs/spare-trial-*.png > /dev/null 2>&1 || (echo "flow: no picture written"; exit 1)
