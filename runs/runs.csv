@@ -61,3 +61,4 @@ drc-full-05,"make drc-full on the layout of r21-03, beside the release run",drc 
 release-2.1,"make release in a clean clone of 7e7bdb1 (release 2.1): kpiv_160 and kpiv under the release bars side by side, record compared, own scripts at both grades; 105 minutes",sign-off (pass),sign-off,+0.274 (160 MHz) / +1.264 (137.5 MHz),,+0.383,+0.116,0.472 (own report),11,0,
 ci-15,".ci/run on a clean clone of 7e7bdb1 with an empty HOME, beside release-2.1: 12 of 12 steps in 25.7 minutes",CI (pass),,,,,,,,,
 ci-16,".ci/run on a clean clone of 3ac2a9c with an empty HOME, nothing else running: 12 of 12 steps in 19.9 minutes",CI (pass),,,,,,,,,
+spare-trial-01,"metal-only change on the final block of r21-03: the spare buf_2 of regs_1 and both spare inv_2 of stall_1 in series on u_regs._0976_ and u_stall._061_; 7 nets rerouted, no cell added, moved, resized or removed",sign-off (partial: 8 of 8 selected checks pass),sign-off,+0.274,,+0.383,+0.116,,,0,
