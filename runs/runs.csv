@@ -48,7 +48,7 @@ g160-04,"kpiv_product in each lane",sign-off timing (fail: slew 0.528 ns),sign-o
 g160-05,"repair keeps 20% of the transition limit in hand",cts (stopped: SRAM clocks 0.18 ns early of target after three delay buffers),flow (cts),,,,,0.567 (flow),,,
 g160-06,"up to eight delay buffers before an early SRAM clock pin",sign-off timing (pass),sign-off (kpiv_160),+0.367,,,+0.113,0.493 (own report),8,0,
 signoff-07,"kpiv_160 and kpiv sign-off with --record on the layout of g160-06 (commit f24aa6d), side by side on five cores each: record written",sign-off (pass),sign-off,+0.367 (160 MHz) / +1.357 (137.5 MHz),,+0.378,+0.113,0.493 (own report),8,0,
-drc-full-04,"make drc-full on the layout of g160-06, beside signoff-07",drc (pass: 862 rules, 0 markers),,,,,,,,,
+drc-full-04,"make drc-full on the layout of g160-06, beside signoff-07","drc (pass: 862 rules, 0 markers)",,,,,,,,,
 ci-13,".ci/run on a clean clone of 5bd0f28 with an empty HOME, beside release-2.0: 12 of 12 steps in 18.3 minutes",CI (pass),,,,,,,,,
 release-2.0,"make release in a clean clone of 5bd0f28 (release 2.0): kpiv_160 and kpiv under the release bars side by side, record compared, own scripts at both grades; 91 minutes",sign-off (pass),sign-off,+0.367 (160 MHz) / +1.357 (137.5 MHz),,+0.378,+0.113,0.493 (own report),8,0,
 clock-01,"SRAM clock pins fed from the nearest tree net that lands in the window, on release 2.0's netlist and floorplan",final,router extraction,+0.162,,+0.390,+0.115,0.417 (flow),,0,
@@ -57,8 +57,9 @@ r21-01,"spares (24 clusters) and the new SRAM clock feed together",final,router 
 r21-02,"spare cover only where cells fill a fifth of a grid square",place (stopped: 19 clusters of at least 20),,,,,,,,,
 r21-03,"spare cover where cells fill a tenth of a grid square: 20 clusters, 380 cells, 5516 um2",final,router extraction,+0.313,0.000,+0.392,+0.113,0.464 (flow),9,0,1527943
 signoff-08,"kpiv_160 and kpiv sign-off with --record on the layout of r21-03, side by side on six threads each: record written",sign-off (pass),sign-off,+0.274 (160 MHz) / +1.264 (137.5 MHz),,+0.383,+0.116,0.472 (own report),11,0,
-drc-full-05,"make drc-full on the layout of r21-03, beside the release run",drc (pass: 862 rules, 0 markers),,,,,,,,,
+drc-full-05,"make drc-full on the layout of r21-03, beside the release run","drc (pass: 862 rules, 0 markers)",,,,,,,,,
 release-2.1,"make release in a clean clone of 7e7bdb1 (release 2.1): kpiv_160 and kpiv under the release bars side by side, record compared, own scripts at both grades; 105 minutes",sign-off (pass),sign-off,+0.274 (160 MHz) / +1.264 (137.5 MHz),,+0.383,+0.116,0.472 (own report),11,0,
 ci-15,".ci/run on a clean clone of 7e7bdb1 with an empty HOME, beside release-2.1: 12 of 12 steps in 25.7 minutes",CI (pass),,,,,,,,,
 ci-16,".ci/run on a clean clone of 3ac2a9c with an empty HOME, nothing else running: 12 of 12 steps in 19.9 minutes",CI (pass),,,,,,,,,
 ci-17,".ci/run on a clean clone of 67d2f87 (CI in two lanes) with an empty HOME, beside a layout run of four threads: 12 of 12 steps in 15.4 minutes, function checks at 137.5 MHz 846 s, the other lane 520 s",CI (pass),,,,,,,,,
+spare-trial-01,"metal-only change on the final block of r21-03: the spare buf_2 of regs_1 and both spare inv_2 of stall_1 in series on u_regs._0976_ and u_stall._061_; 7 nets rerouted, no cell added, moved, resized or removed",sign-off (partial: 8 of 8 selected checks pass),sign-off,+0.274,,+0.383,+0.116,,,0,
