@@ -914,6 +914,22 @@ to the new logic and takes its output to the new loads, which leaves the
 chain as it is. Where the new register needs the domain's reset, its reset
 input moves from the tie net to the reset net of the registers nearby.
 
+The placement stage holds the spare gates and their tie nets with
+dont_touch, and the database refuses to disconnect a held instance or net.
+A change therefore lifts the hold on the spares that it uses and on their
+tie nets, and sets it again after the route. The floorplan and scan target
+check takes every spare input that is off its tie cell as a fault, so it
+must be given the spares that a change uses before it can judge a changed
+layout.
+
+A trial on release 2.1's final block (``make spare-trial``, run
+spare-trial-01) put the spare buffer of cluster ``regs_1`` and both spare
+inverters of cluster ``stall_1`` in series on two live nets, which keeps the
+function. Seven nets were routed again without a router violation, and no
+cell was added, moved, resized or removed. On the result, sign-off's frozen
+check with the base layers kept, and its equivalence, routing, DRC, LVS,
+antenna, slack and electrical checks, passed (signoff/kpiv_spare_trial.toml).
+
 The spares take 5,516 um2, 0.20 points of the 2,739,211 um2 core. The
 floorplan holds the synthesized cells and macros at 52.9% of the L core,
 53.1% with the spares counted, within half a point of 53%. After placement

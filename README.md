@@ -97,6 +97,12 @@ Closed:
   and in its scan chains. The floorplan and scan target check, the scan
   shift and the four-state reset check cover them, and the flow through
   global placement in CI places them.
+- A metal-only change can use the spares: a trial on the final block put
+  a spare buffer and two spare inverters in series on live nets and routed
+  seven nets with no cell added, moved, resized or removed; sign-off's
+  frozen check with the base layers kept, and its equivalence, routing,
+  DRC, LVS, antenna, slack and electrical checks, passed on it
+  ([runs/spare-trial-01.rst](runs/spare-trial-01.rst)).
 - Timing models of both grades, modes and corners with related supply pins,
   the 0.25 ns clock-pin transition limit and the clock band checks, written
   by a script that make runs and held equal to a rebuild by sign-off. `make
@@ -122,6 +128,10 @@ Open and not checked:
   take none, since clusters there broke the clock tree's spread limit, and
   the empty areas none, since clusters there stretched the tree. The
   resampler's cells in the bank channels have no spare within 150 um.
+- The spare trial ran eight of sign-off's checks at 160 MHz and none of
+  the own scripts, on two short nets of one load each. The floorplan and
+  scan target check takes a used spare as a fault, so it needs a list of
+  the spares in use before a real change.
 - The models' clock checks measure at the block's pins, where sign-off took
   the band before the input drivers: they are 16 ps optimistic at the late
   end and 19 ps pessimistic at the early end (slow corner). Only OpenSTA
@@ -203,7 +213,8 @@ and the model trial (port groups and the clock band checks), and once the
 clock skew, scan shift, four-state check and abstract trial. `make
 record-spares-picture` draws the spare clusters on the placed block for the
 run record. `make release` does the same with sign-off's release
-bars, the two sign-off runs side by side. `make drc-full` runs the kit's DRC
+bars, the two sign-off runs side by side. `make spare-trial` makes the metal-only trial on the final block, and
+`signoff run signoff/kpiv_spare_trial.toml` judges it. `make drc-full` runs the kit's DRC
 deck with its extra rules (about 50 minutes). `make endpoint-classes GRADE=160`
 groups the setup endpoints under +0.5 ns by path class. Run one make at a
 time in a build folder, since two can race on the stages' content stamps.
@@ -228,7 +239,7 @@ missing. `build/` holds every result and is not committed.
 | design.json, design_160.json | the design description for sign-off at each grade (the second written by scripts/grade.py) |
 | flow/ | the layout flow, one script per stage |
 | tools/ | the binding of the flow to the team's tools |
-| signoff/ | sign-off configurations (137.5 MHz, 160 MHz, and the DRC with the extra rules), the locked limits of both grades and the grid's feed points |
+| signoff/ | sign-off configurations (137.5 MHz, 160 MHz, the spare trial, and the DRC with the extra rules), the locked limits of both grades and the grid's feed points |
 | scripts/ | floorplan check, feed points, path, clock skew, capture and endpoint-class reports, hand-off check, model trial, grade generator |
 | doc/ | specification, interface, arithmetic, integration notes, review |
 | runs/ | table and records of the runs that decided something |
