@@ -918,9 +918,9 @@ The placement stage holds the spare gates and their tie nets with
 dont_touch, and the database refuses to disconnect a held instance or net.
 A change therefore lifts the hold on the spares that it uses and on their
 tie nets, and sets it again after the route. The floorplan and scan target
-check takes every spare input that is off its tie cell as a fault, so it
-must be given the spares that a change uses before it can judge a changed
-layout.
+check takes a spare input that is off its tie cell as a fault, unless the
+spare is on the list of spares in use that the change writes. A listed
+spare must have every input driven by logic and its output loaded.
 
 A trial on release 2.1's final block (``make spare-trial``, run
 spare-trial-01) put the spare buffer of cluster ``regs_1`` and both spare

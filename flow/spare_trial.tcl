@@ -190,6 +190,13 @@ foreach change $changes {
     puts "spare trial: $line"
 }
 
+set listing [open $trial/used_spares.txt w]
+puts $listing "# Spare cells in use, written by the spare trial stage (flow/spare_trial.tcl)"
+foreach change $changes {
+    foreach inst [lindex $change 1] { puts $listing [$inst getName] }
+}
+close $listing
+
 # Route of the touched nets alone, on the routed block. Antennas are cured
 # with metal bridges only, since the router's other cures add cells.
 global_route -start_incremental

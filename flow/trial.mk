@@ -34,6 +34,13 @@ $(SPARE_TRIAL_DIR)/kpiv.gds: $(SPARE_TRIAL_DIR)/kpiv.def $(STAMPS)/gds
 	    -rd tech_file=$(SPARE_TRIAL_DIR)/klayout.lyt -rd layer_map= -r $(GDS_MERGE))
 	@test -s $@ || (echo "flow: no GDS written"; exit 1)
 
+# The floorplan and scan target check on the trial's layout, with the
+# spares that it uses
+.PHONY: check-spare-trial
+check-spare-trial: $(SPARE_TRIAL_DIR)/kpiv.def
+	python3 scripts/check_floorplan.py $< --routed --used-spares $(SPARE_TRIAL_DIR)/used_spares.txt \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+
 # The run record's pictures of the spare trial, one around each cluster
 # used, committed under runs/ as spare-trial-CLUSTER.png
 .PHONY: record-spare-trial-pictures

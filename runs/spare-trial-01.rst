@@ -160,14 +160,28 @@ The project's floorplan and scan target check, run once by hand on the
 trial's DEF, fails the spares' tie rule (6 faults, such as
 ``spare_regs_1_buf_2_0/A is not on a tie cell of its cluster``), since it
 takes every spare input off a tie net as a fault. Its other lines pass.
-Before a real change it needs a list of the spares that the change uses.
+The check now takes a list of the spares in use (``--used-spares``), which
+the stage writes (used_spares.txt), and holds each listed spare to inputs
+driven by logic and a loaded output instead. ``make check-spare-trial``
+passes on the trial's DEF::
+
+    pass  spares: 577 inputs on tie cells of their own cluster with at most 8 loads, gate outputs free, 3 spares in use
+    check_floorplan: PASS
+
+Without the list it fails as above. With a list that also names an unused
+spare NAND gate and a cell that is no spare, it fails with four faults,
+such as ``spare_regs_1_nand2_1_0/Y is in use but drives nothing``. On the
+placed block, with no list, the line reads 580 inputs and 0 spares in use,
+as before.
 
 Not checked
 -----------
 
-Only the eight checks above ran. The other sign-off checks, the 137.5 MHz
-configuration and the project's own scripts (scan shift, four-state check,
-clock skew, path reports, hand-off views) were not run on the trial. The
+Of sign-off's checks only the eight above ran, and of the project's own
+scripts only the floorplan and scan target check. The other sign-off
+checks, the 137.5 MHz configuration and the other own scripts (scan shift,
+four-state check, clock skew, path reports, hand-off views) were not run on
+the trial. The
 DRC left out the kit's extra rules and density, and the SRAMs were checked
 at their outline only. The two nets are short, one load each, so the trial
 shows the mechanism but not a change that spans a long distance. The

@@ -138,7 +138,7 @@ def fault_note(faults):
     return "; %d faults, such as %s" % (len(faults), faults[0]) if faults else ""
 
 
-def check_spares(settings, layout, directions, drivers, loads, net_of, chain_clock, check):
+def check_spares(settings, layout, directions, drivers, loads, net_of, chain_clock, used, check):
     """Spare clusters: count and mix, place by unit, scan and clock, ties."""
     prefix = settings["spare_prefix"]
     mix = dict(zip(settings["spare_cells"][0::2], (int(n) for n in settings["spare_cells"][1::2])))
@@ -266,6 +266,22 @@ def check_spares(settings, layout, directions, drivers, loads, net_of, chain_clo
     check(not faults and flop_count, "spares: %d flip-flops in chains of their own clock, clocked from its port "
           "through buffers and inverter pairs alone, scan enable likewise%s" % (flop_count, fault_note(faults)))
 
+    # A spare that a change uses has every input driven by logic, not by a
+    # tie cell, and its output loaded
+    def used_spare_faults(component, master, is_flop):
+        found = []
+        for pin, direction in directions[master].items():
+            if is_flop and pin in ("CLK", "SCE", "SCD"):
+                continue
+            net = net_of.get((component, pin))
+            if direction == "INPUT":
+                driver, _ = drivers.get(net, (None, None))
+                if driver is None or (driver != "PIN" and layout.components[driver][0] in ties):
+                    found.append("%s/%s is in use but not driven by logic" % (component, pin))
+            elif direction == "OUTPUT" and not (net is not None and loads.get(net)):
+                found.append("%s/%s is in use but drives nothing" % (component, pin))
+        return found
+
     # Inputs on tie cells of the cluster's own, outputs free. Antenna diodes
     # that routing adds are no loads.
     def tie_loads(net):
@@ -273,11 +289,16 @@ def check_spares(settings, layout, directions, drivers, loads, net_of, chain_clo
 
     faults = []
     tied = 0
+    taken = 0
     for cluster, members in sorted(clusters.items()):
         for component, unit, master, _ in members:
             if master in ties:
                 continue
             is_flop = master.startswith("sg13g2_sdf")
+            if component in used:
+                taken += 1
+                faults.extend(used_spare_faults(component, master, is_flop))
+                continue
             for pin, direction in directions[master].items():
                 net = net_of.get((component, pin))
                 if direction == "OUTPUT":
@@ -295,8 +316,10 @@ def check_spares(settings, layout, directions, drivers, loads, net_of, chain_clo
                     faults.append("%s/%s shares its tie cell with %d loads" % (component, pin, len(tie_loads(net))))
                 else:
                     tied += 1
+    unknown = sorted(set(used) - {component for members in clusters.values() for component, *_ in members})
+    faults.extend("%s is listed as used but is no spare" % component for component in unknown)
     check(not faults and tied, "spares: %d inputs on tie cells of their own cluster with at most %d loads, gate outputs "
-          "free%s" % (tied, most_loads, fault_note(faults)))
+          "free, %d spares in use%s" % (tied, most_loads, taken, fault_note(faults)))
 
 
 def main():
@@ -305,6 +328,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--scan", help="chain record of the flow, for the domains")
+    parser.add_argument("--used-spares", help="file naming the spare cells that a change uses, one a line")
     parser.add_argument("--routed", action="store_true",
                         help="the DEF is routed: utilization is reported without fill cells, not held to the start target")
     args = parser.parse_args()
@@ -525,7 +549,11 @@ def main():
           "scan: %d chains (%s), %d flip-flops in none%s"
           % (len(expected), summary, len(unchained), "; " + faults[0] if faults else ""))
 
-    check_spares(settings, layout, directions, drivers, loads, net_of, chain_clock, check)
+    used = set()
+    if args.used_spares:
+        with open(args.used_spares) as listing:
+            used = {line.split("#")[0].strip() for line in listing} - {""}
+    check_spares(settings, layout, directions, drivers, loads, net_of, chain_clock, used, check)
 
     print("check_floorplan: %s" % ("FAIL, %d of the checks above" % len(failures) if failures else "PASS"))
     return 1 if failures else 0

@@ -128,10 +128,9 @@ Open and not checked:
   take none, since clusters there broke the clock tree's spread limit, and
   the empty areas none, since clusters there stretched the tree. The
   resampler's cells in the bank channels have no spare within 150 um.
-- The spare trial ran eight of sign-off's checks at 160 MHz and none of
-  the own scripts, on two short nets of one load each. The floorplan and
-  scan target check takes a used spare as a fault, so it needs a list of
-  the spares in use before a real change.
+- The spare trial ran eight of sign-off's checks at 160 MHz and, of the
+  own scripts, only the floorplan and scan target check (with the list of
+  spares in use), on two short nets of one load each.
 - The models' clock checks measure at the block's pins, where sign-off took
   the band before the input drivers: they are 16 ps optimistic at the late
   end and 19 ps pessimistic at the early end (slow corner). Only OpenSTA
@@ -213,7 +212,8 @@ and the model trial (port groups and the clock band checks), and once the
 clock skew, scan shift, four-state check and abstract trial. `make
 record-spares-picture` draws the spare clusters on the placed block for the
 run record. `make release` does the same with sign-off's release
-bars, the two sign-off runs side by side. `make spare-trial` makes the metal-only trial on the final block, and
+bars, the two sign-off runs side by side. `make spare-trial` makes the metal-only trial on the final block, `make
+check-spare-trial` runs the floorplan and scan target check on it, and
 `signoff run signoff/kpiv_spare_trial.toml` judges it. `make drc-full` runs the kit's DRC
 deck with its extra rules (about 50 minutes). `make endpoint-classes GRADE=160`
 groups the setup endpoints under +0.5 ns by path class. Run one make at a
