@@ -52,6 +52,16 @@ The specification's section "Spare cells" says how they are tied, clocked
 and chained and how a metal-only change uses them, and the record of runs
 r21-01 to r21-03 ([runs/r21.rst](runs/r21.rst)) has their picture.
 
+The commits after 7e7bdb1 change no RTL, constraint, flow stage or view.
+They run CI in two lanes, add a metal-only trial with the spares and its
+sign-off configuration, let the floorplan and scan target check take a list
+of spares in use, and give design_160.json a key that names its generator.
+Both configurations, run on 45b3d57 without `--record` and on the release
+layout, still gave **SIGNOFF PASS kpiv_160** (32 passed; levels and faults
+not applicable) and **SIGNOFF PASS kpiv** (31 passed; frozen, levels and
+faults not applicable), each comparing its figures with runs/signoff.csv
+(record 15 of 15; run signoff-09).
+
 Release 2.0 is commit 5bd0f28, release 1.2 commit 38c4b34, release 1.1
 commit 85cce56 and release 1.0 commit ca78663. Each rebuilds from its own
 commit with its own make: for example `git worktree add ../kpiv-2.0
