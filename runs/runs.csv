@@ -64,3 +64,4 @@ ci-16,".ci/run on a clean clone of 3ac2a9c with an empty HOME, nothing else runn
 ci-17,".ci/run on a clean clone of 67d2f87 (CI in two lanes) with an empty HOME, beside a layout run of four threads: 12 of 12 steps in 15.4 minutes, function checks at 137.5 MHz 846 s, the other lane 520 s",CI (pass),,,,,,,,,
 spare-trial-01,"metal-only change on the final block of r21-03: the spare buf_2 of regs_1 and both spare inv_2 of stall_1 in series on u_regs._0976_ and u_stall._061_; 7 nets rerouted, no cell added, moved, resized or removed",sign-off (partial: 8 of 8 selected checks pass),sign-off,+0.274,,+0.383,+0.116,,,0,
 signoff-09,"kpiv_160 and kpiv sign-off without --record on 45b3d57 (after release 2.1: CI lanes, spare trial, design_160.json generator key, floorplan check's list of spares in use) and the release layout, side by side on five threads each, about 55 minutes: both PASS, record 15 of 15",sign-off (pass),sign-off,+0.274 (160 MHz) / +1.264 (137.5 MHz),,+0.383,+0.116,,11,0,
+ci-18,".ci/run on a clean clone of a821bae with an empty HOME, nothing else running: 12 of 12 steps in 13.5 minutes, function checks at 137.5 MHz 741 s",CI (pass),,,,,,,,,

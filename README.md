@@ -145,10 +145,10 @@ Open and not checked:
   the band before the input drivers: they are 16 ps optimistic at the late
   end and 19 ps pessimistic at the early end (slow corner). Only OpenSTA
   has read them.
-- CI runs in two lanes since 67d2f87 and took 15.4 minutes on a clean
-  clone of it (run ci-17), with a layout run of four threads beside it.
-  Sign-off's function checks at 137.5 MHz take 14 of them, so CI cannot
-  fall much further while they run on eight threads.
+- CI runs in two lanes since 67d2f87 and took 13.5 minutes alone on a
+  clean clone of a821bae (run ci-18). Sign-off's function checks at
+  137.5 MHz take 12.4 of them, so CI cannot fall much further while they
+  run on eight threads.
 - Sign-off's mutant check runs the top-level testbench alone, so the four
   survivors still count there (within its bars).
 - The bench's nine runs took 123 s together in signoff-08, with a second
@@ -203,8 +203,9 @@ and scan target check (spare cells included), the scan shift and the
 four-state reset check. The first three run in one lane and the rest in a
 second lane beside it, on eight and four threads. `.ci/run` installs its
 packages and calls it from a clean checkout. A rehearsal of `.ci/run` on a
-clean clone of 67d2f87 with an empty HOME passed 12 of 12 steps in 15.4
-minutes (run ci-17), while a layout run of four threads went on beside it.
+clean clone of a821bae with an empty HOME and nothing else running passed
+12 of 12 steps in 13.5 minutes (run ci-18), and one on 67d2f87 in 15.4
+minutes with a layout run of four threads beside it (ci-17).
 With the steps in one lane, the clone of 3ac2a9c (the commit that states
 release 2.1) passed in 19.9 minutes alone (ci-16) and that of 7e7bdb1
 (release 2.1) in 25.7 minutes beside the release run (ci-15). A rehearsal
