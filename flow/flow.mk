@@ -149,14 +149,20 @@ $(FLOW_DIR)/final.def: $(FLOW_DIR)/repair.odb $(STAMPS)/final
 # 8. GDS: the routed DEF merged with the cells' and SRAMs' layouts. The
 # technology file gets the LEFs by full path, since KLayout looks for them
 # from the DEF's folder.
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(STAMPS)/gds
+# GDS merge of the DEF ($<) with the kit's cells and SRAMs, with a
+# technology file beside the GDS; the argument names the stage
+define merge_gds
 	@sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),<lef-files>$(lef)</lef-files>)|' \
 	    -e 's|<map-file>.*</map-file>|<map-file>$(PLATFORM_DIR)/sg13g2.map</map-file>|' \
-	    $(PLATFORM_DIR)/sg13g2.lyt > $(FLOW_DIR)/klayout.lyt
-	$(call run_stage,gds,GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' $(KLAYOUT) -zz -rd design_name=kpiv \
+	    $(PLATFORM_DIR)/sg13g2.lyt > $(dir $@)klayout.lyt
+	$(call run_stage,$(1),GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' $(KLAYOUT) -zz -rd design_name=kpiv \
 	    -rd in_def=$< -rd in_files="$(CELL_GDS) $(MACRO_GDS)" -rd seal_file= -rd out_file=$@ \
-	    -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map= -r $(GDS_MERGE))
+	    -rd tech_file=$(dir $@)klayout.lyt -rd layer_map= -r $(GDS_MERGE))
 	@test -s $@ || (echo "flow: no GDS written"; exit 1)
+endef
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(STAMPS)/gds
+	$(call merge_gds,gds)
 
 # Pictures of the placed block, and of the routed block with its wires
 # The README's small picture of the routed block, committed under runs/

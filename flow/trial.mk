@@ -13,8 +13,7 @@ abstract-trial: $(ABSTRACT)
 	exit $$status
 
 # Spare trial: a metal-only change on the final block, spare gates put in
-# series on live nets and routed on the routed database, with its own GDS.
-# The GDS is merged as the flow's is, with a technology file of its own.
+# series on live nets and routed on the routed database, with its own GDS
 SPARE_TRIAL_DIR := $(FLOW_DIR)/spare_trial
 
 .PHONY: spare-trial
@@ -26,13 +25,7 @@ $(SPARE_TRIAL_DIR)/kpiv.def: $(FLOW_DIR)/final.def $(STAMPS)/spare_trial
 	$(call run_stage,spare_trial,$(PNR) flow/spare_trial.tcl)
 
 $(SPARE_TRIAL_DIR)/kpiv.gds: $(SPARE_TRIAL_DIR)/kpiv.def $(STAMPS)/gds
-	@sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),<lef-files>$(lef)</lef-files>)|' \
-	    -e 's|<map-file>.*</map-file>|<map-file>$(PLATFORM_DIR)/sg13g2.map</map-file>|' \
-	    $(PLATFORM_DIR)/sg13g2.lyt > $(SPARE_TRIAL_DIR)/klayout.lyt
-	$(call run_stage,spare_trial_gds,GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' $(KLAYOUT) -zz -rd design_name=kpiv \
-	    -rd in_def=$< -rd in_files="$(CELL_GDS) $(MACRO_GDS)" -rd seal_file= -rd out_file=$@ \
-	    -rd tech_file=$(SPARE_TRIAL_DIR)/klayout.lyt -rd layer_map= -r $(GDS_MERGE))
-	@test -s $@ || (echo "flow: no GDS written"; exit 1)
+	$(call merge_gds,spare_trial_gds)
 
 # The floorplan and scan target check on the trial's layout, with the
 # spares that it uses
