@@ -55,7 +55,9 @@ r21-01 to r21-03 ([runs/r21.rst](runs/r21.rst)) has their picture.
 The commits after 7e7bdb1 change no RTL, constraint, flow stage or view.
 They run CI in two lanes, add a metal-only trial with the spares and its
 sign-off configuration, let the floorplan and scan target check take a list
-of spares in use, and give design_160.json a key that names its generator.
+of spares in use, give design_160.json a key that names its generator,
+and let the final block and the trial share one GDS merge recipe, which
+gives the same GDS as before apart from its header dates.
 Both configurations, run on 45b3d57 without `--record` and on the release
 layout, still gave **SIGNOFF PASS kpiv_160** (32 passed; levels and faults
 not applicable) and **SIGNOFF PASS kpiv** (31 passed; frozen, levels and
