@@ -57,7 +57,8 @@ Core reset alone (``rst_n``)
   pair. The predictor field becomes invalid and a pending clear is dropped, so
   the next pair starts from a zero field. The sequencer, the
   core-side status bits (``PAIR_DONE``, ``DMA_ERROR``) and the counters are
-  cleared. The AXI registers ``CTRL`` and ``IRQ_ENABLE`` keep their values.
+  cleared (and ``OUTLIER`` from release 2.2). The AXI registers ``CTRL`` and
+  ``IRQ_ENABLE`` keep their values.
   While the core is in reset, ``STATUS.CORE_RESET`` reads 1 and a write to
   ``COMMAND`` is dropped and sets ``IRQ_STATUS.COMMAND_LOST``.
 
@@ -65,7 +66,7 @@ AXI reset alone (``axi_rst_n``)
   All AXI ready and valid outputs go low, an access in progress is abandoned
   without a response, and ``CTRL``, ``IRQ_ENABLE`` and
   ``IRQ_STATUS.COMMAND_LOST`` return to their reset values. A pending clear
-  and every core-side bit and count are kept. The core does not
+  and every core-side bit and count are kept, ``OUTLIER`` among them. The core does not
   start a new pair while the AXI side is in reset. A pair already running
   finishes all its passes with the configuration it latched at its start, and
   its vectors are streamed. Since ``CTRL.ENABLE`` resets to 0, software must
@@ -344,12 +345,13 @@ payload adds no latency.
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - bit 0 ``PAIR_DONE``; bit 1 ``DMA_ERROR``; bit 2 ``COMMAND_LOST``
+     - bit 0 ``PAIR_DONE``; bit 1 ``DMA_ERROR``; bit 2 ``COMMAND_LOST``;
+       bit 3 ``OUTLIER`` (from release 2.2)
    * - 0x14
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - the same bits as ``IRQ_STATUS``
+     - the same bits as ``IRQ_STATUS``, bit 3 from release 2.2
    * - 0x18
      - ``PAIR_COUNT``
      - RO
@@ -389,6 +391,22 @@ the stream. They wrap at
 bits one ``clk`` cycle later. ``PAIR_DONE`` is set when a pair's vector 48 is taken
 on the stream. ``DMA_ERROR`` is set when a pair is dropped. ``COMMAND_LOST``
 is set when ``COMMAND`` is written while ``STATUS.CORE_RESET`` is 1.
+``OUTLIER`` is set by every vector that the validator replaces, in any pass:
+by each event that ``OUTLIER_COUNT`` counts.
+
+Release 2.2 added bit 3 ``OUTLIER`` to ``IRQ_STATUS`` and ``IRQ_ENABLE``, so
+that software can take an interrupt when the validator replaces a vector
+instead of reading ``OUTLIER_COUNT`` after every pair. In releases up to 2.1
+bit 3 of both registers reads 0 and ignores writes. Every other bit, register,
+port and cycle is the same in both releases. ``OUTLIER`` is a core-side bit
+like ``PAIR_DONE`` and ``DMA_ERROR``: it is cleared by a core reset and kept
+through an AXI reset, a write of 1 to it with ``s_axi_wstrb[0]`` high clears
+it (a write with byte 0 disabled leaves it as it is), and the clear reaches
+the core a few ``clk`` cycles after the write's transfer, as for the other
+core-side bits. A replaced vector and a clear that the core takes at the same
+``clk`` edge leave the bit set. ``IRQ_ENABLE`` bit 3 is an AXI-side bit like
+bits 0 to 2: it keeps its value through a core reset and returns to 0 at an
+AXI reset.
 
 ``BUSY`` is 1 from the start of a pair's first pass until its stream has
 been started, so ``BUSY`` at 0 means that a new pair can start. The stream of
