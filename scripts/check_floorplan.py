@@ -138,7 +138,7 @@ def fault_note(faults):
     return "; %d faults, such as %s" % (len(faults), faults[0]) if faults else ""
 
 
-def check_spares(settings, layout, directions, drivers, loads, net_of, chain_clock, used, check):
+def check_spares(settings, layout, directions, drivers, loads, net_of, chain_clock, reached, used, check):
     """Spare clusters: count and mix, place by unit, scan and clock, ties."""
     prefix = settings["spare_prefix"]
     mix = dict(zip(settings["spare_cells"][0::2], (int(n) for n in settings["spare_cells"][1::2])))
@@ -266,20 +266,60 @@ def check_spares(settings, layout, directions, drivers, loads, net_of, chain_clo
     check(not faults and flop_count, "spares: %d flip-flops in chains of their own clock, clocked from its port "
           "through buffers and inverter pairs alone, scan enable likewise%s" % (flop_count, fault_note(faults)))
 
-    # A spare that a change uses has every input driven by logic, not by a
-    # tie cell, and its output loaded
-    def used_spare_faults(component, master, is_flop):
+    # A spare gate that a change uses has every input driven by logic, not by
+    # a tie cell, and its output loaded
+    def on_tie(net):
+        driver, _ = drivers.get(net, (None, None))
+        return driver is None or (driver != "PIN" and layout.components[driver][0] in ties)
+
+    def used_spare_faults(component, master):
         found = []
         for pin, direction in directions[master].items():
-            if is_flop and pin in ("CLK", "SCE", "SCD"):
-                continue
             net = net_of.get((component, pin))
-            if direction == "INPUT":
-                driver, _ = drivers.get(net, (None, None))
-                if driver is None or (driver != "PIN" and layout.components[driver][0] in ties):
-                    found.append("%s/%s is in use but not driven by logic" % (component, pin))
+            if direction == "INPUT" and on_tie(net):
+                found.append("%s/%s is in use but not driven by logic" % (component, pin))
             elif direction == "OUTPUT" and not (net is not None and loads.get(net)):
                 found.append("%s/%s is in use but drives nothing" % (component, pin))
+        return found
+
+    # Reset nets: nets driven by logic or a port on which RESET_B of a
+    # non-spare flip-flop lies directly. Tie nets never count, so where every
+    # register resets synchronously there is no reset net, and a used spare
+    # flip-flop keeps RESET_B on its cluster's tie-high cell.
+    reset_nets = set()
+    for net, terms in layout.nets.items():
+        if on_tie(net):
+            continue
+        for component, pin in terms:
+            if pin == "RESET_B" and component != "PIN" and not component.startswith(prefix + "_") \
+                    and re.match(r"sg13g2_s?dfr", layout.components[component][0]):
+                reset_nets.add(net)
+                break
+
+    # A spare flip-flop in use: D from logic or a port, Q loaded beyond the
+    # scan path, RESET_B on its cluster's tie-high cell or on a reset net.
+    # Its clock and scan pins stay as placed, which the chain and spare
+    # flip-flop checks above hold.
+    def used_flop_faults(component, cluster):
+        found = []
+        net = net_of.get((component, "D"))
+        driver, _ = drivers.get(net, (None, None))
+        if driver is None:
+            found.append("%s/D is in use but not driven" % component)
+        elif on_tie(net):
+            found.append("%s/D is in use but still on the tie cell %s" % (component, driver))
+        net = net_of.get((component, "RESET_B"))
+        driver, _ = drivers.get(net, (None, None))
+        own_tie = driver not in (None, "PIN") and driver.startswith("%s_%s_" % (prefix, cluster)) \
+            and layout.components[driver][0] == "sg13g2_tiehi"
+        if not own_tie and net not in reset_nets:
+            found.append("%s/RESET_B is in use on %s, neither a tie-high cell of its cluster nor a reset net"
+                         % (component, net or "no net"))
+        functional = [(c, p) for c, p in reached(net_of.get((component, "Q")))
+                      if p.rstrip("~") != "SCD" and not (c == "PIN" and p.startswith("scan_out"))
+                      and (c == "PIN" or layout.components[c][0] != "sg13g2_antennanp")]
+        if not functional:
+            found.append("%s/Q is in use but drives only its scan path" % component)
         return found
 
     # Inputs on tie cells of the cluster's own, outputs free. Antenna diodes
@@ -297,7 +337,7 @@ def check_spares(settings, layout, directions, drivers, loads, net_of, chain_clo
             is_flop = master.startswith("sg13g2_sdf")
             if component in used:
                 taken += 1
-                faults.extend(used_spare_faults(component, master, is_flop))
+                faults.extend(used_flop_faults(component, cluster) if is_flop else used_spare_faults(component, master))
                 continue
             for pin, direction in directions[master].items():
                 net = net_of.get((component, pin))
@@ -553,7 +593,7 @@ def main():
     if args.used_spares:
         with open(args.used_spares) as listing:
             used = {line.split("#")[0].strip() for line in listing} - {""}
-    check_spares(settings, layout, directions, drivers, loads, net_of, chain_clock, used, check)
+    check_spares(settings, layout, directions, drivers, loads, net_of, chain_clock, reached, used, check)
 
     print("check_floorplan: %s" % ("FAIL, %d of the checks above" % len(failures) if failures else "PASS"))
     return 1 if failures else 0
