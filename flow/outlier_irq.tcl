@@ -53,8 +53,8 @@ set command_lost_n u_regs._1044_
 # Logic, one line a pin: spare cell, pin, net. A net named here that the
 # block lacks is created. Nets longer than about 200 um get an inverter or
 # buffer of drive 2, and gates with inputs joined stand in for an inverter or
-# a two-input NAND where the cluster has none left. The port's copy goes
-# through two NORs, as it has no input buffer of its own. The new terms of the read data and of irq join
+# a two-input NAND where the cluster has none left. The port gets a buffer
+# of its own, and its copy goes through two NORs for hold. The new terms of the read data and of irq join
 # their cones ahead of release 2.1's hold delay cells there, and the seen
 # copy takes the delayed AXI reset of toggle_seen_q[2:0].
 set q_write_bit3 [$q_net(write_bit3) getName]
@@ -64,8 +64,10 @@ set q_toggle_seen3 [$q_net(toggle_seen3) getName]
 set q_outlier [$q_net(outlier) getName]
 
 set connections [subst {
-    regs_2_nor2_1_0         A   s_axi_wdata\[3\]
-    regs_2_nor2_1_0         B   s_axi_wdata\[3\]
+    resampler_4_buf_2_0     A   s_axi_wdata\[3\]
+    resampler_4_buf_2_0     X   outlier_irq_write_bit3_port
+    regs_2_nor2_1_0         A   outlier_irq_write_bit3_port
+    regs_2_nor2_1_0         B   outlier_irq_write_bit3_port
     regs_2_nor2_1_0         Y   outlier_irq_write_bit3_n
     regs_2_nor2_1_1         A   outlier_irq_write_bit3_n
     regs_2_nor2_1_1         B   outlier_irq_write_bit3_n
@@ -120,8 +122,9 @@ set connections [subst {
     resampler_4_xor2_1_0    A   outlier_irq_seen_d
     resampler_4_xor2_1_0    B   $q_toggle_seen3
     resampler_4_xor2_1_0    X   outlier_irq_clear_event
-    resampler_4_inv_2_1     A   outlier_irq_clear_event
-    resampler_4_inv_2_1     Y   outlier_irq_clear_event_n
+    resampler_4_nand2_1_0   A   outlier_irq_clear_event
+    resampler_4_nand2_1_0   B   outlier_irq_clear_event
+    resampler_4_nand2_1_0   Y   outlier_irq_clear_event_n
     resampler_4_o21ai_1_0   A1  outlier_irq_clear_event_n
     resampler_4_o21ai_1_0   A2  $axi_reset_buffered
     resampler_4_o21ai_1_0   B1  $q_outlier
@@ -131,8 +134,10 @@ set connections [subst {
     resampler_4_a21oi_1_0   B1  $core_reset
     resampler_4_a21oi_1_0   Y   outlier_irq_status_d
     resampler_4_sdfrbpq_1_1 D   outlier_irq_status_d
-    resampler_4_buf_2_0     A   $q_outlier
-    resampler_4_buf_2_0     X   outlier_irq_status
+    resampler_4_inv_2_0     A   $q_outlier
+    resampler_4_inv_2_0     Y   outlier_irq_status_n
+    resampler_4_inv_2_1     A   outlier_irq_status_n
+    resampler_4_inv_2_1     Y   outlier_irq_status
 
     regs_2_a21oi_1_0        A1  $status_word
     regs_2_a21oi_1_0        A2  outlier_irq_status
