@@ -33,6 +33,32 @@ foreach variable {core axi} {
     dict set arrivals $variable [list $clock [get_full_name $pin] $late $early]
 }
 
+# Arrival of each clock at its port, after the port's input driver, and at
+# the first cell behind the port, from the setup check (axi_clk late, clk
+# early) and the hold check (axi_clk early, clk late) from axi_clk's
+# registers to clk's.
+# The timing models' checks between the clock pins take the band at the pins
+# from them. The timer gives these arrivals only as the delays of the port's
+# line and the next one in a path report.
+set port_arrivals {}
+foreach side {max min} axi_side {late early} clk_side {early late} {
+    sta::with_output_to_variable report {
+        report_checks -from [all_registers -rise_clock axi_clk -edge_triggered -clock_pins] -rise_to [get_clocks clk] \
+            -path_delay $::side -format full_clock -fields input_pin -digits 5
+    }
+    foreach clock {axi_clk clk} clock_side [list $axi_side $clk_side] {
+        set port [get_full_name [get_property [get_clocks $clock] sources]]
+        set found [regexp -all -inline -line \
+            "^\\s*(-?\[0-9.\]+)\\s+-?\[0-9.\]+ \\^ $port \\(in\\)\\n\\s*(-?\[0-9.\]+)\\s+-?\[0-9.\]+ \\^ \\S+ \\(" $report]
+        if {[llength $found] != 3} {
+            error "the $side check from axi_clk to clk gives no single arrival at port $port:\n$report"
+        }
+        lassign $found -> driver wire
+        dict set port_arrivals $clock port $clock_side $driver
+        dict set port_arrivals $clock cell $clock_side [expr {$driver + $wire}]
+    }
+}
+
 # Budget lines are rewritten, the rest is copied
 set file [open $source_sdc]
 set lines [split [string trimright [read $file] \n] \n]
@@ -42,6 +68,14 @@ append text "# and the routed block: kpiv in $mode mode at the $corner corner. P
 append text "# count from the ideal clock edge at the clock port, with this corner's mean\n"
 append text "# clock arrival at the registers added in. Read it with kpiv.v and\n"
 append text "# kpiv_$corner.spef of the same hand-off.\n"
+append text "#\n# Each clock port's input driver puts the clock behind its ideal edge by\n"
+append text "# these arrivals, from the checks between the two clocks.\n"
+foreach clock {clk axi_clk} {
+    append text [format "# %s: arrival at its port after the input driver %.5f ns late and %.5f ns early\n" \
+        $clock [dict get $port_arrivals $clock port late] [dict get $port_arrivals $clock port early]]
+    append text [format "# %s: arrival at the first cell behind its port %.5f ns late and %.5f ns early\n" \
+        $clock [dict get $port_arrivals $clock cell late] [dict get $port_arrivals $clock cell early]]
+}
 append text "\nset_units -time ns -capacitance pF\n"
 set skip_block 0
 foreach line [lrange $lines 1 end] {

@@ -6,6 +6,7 @@
 
 import argparse
 import ast
+import math
 import operator
 import os
 import re
@@ -158,6 +159,14 @@ def supply_pins(lef_path):
 
 ARITHMETIC = {ast.Add: operator.add, ast.Sub: operator.sub, ast.Mult: operator.mul, ast.Div: operator.truediv}
 
+# A clock's arrival after its port's input driver, at the port and at the
+# first cell behind it, which the hand-off SDC states in comments, as measured
+# on the routed block
+PORT_ARRIVAL_START = re.compile(r"#\s*\w+: arrival at ")
+PORT_ARRIVAL = re.compile(r"# (\w+): arrival (at its port after the input driver|at the first cell behind its port) "
+                          r"(-?\d+\.\d+) ns late and (-?\d+\.\d+) ns early")
+ARRIVAL_PLACES = {"at its port after the input driver": "port", "at the first cell behind its port": "cell"}
+
 # Commands that do not bear on the clocks' relation at the pins
 UNRELATED = {"set_units", "set_propagated_clock", "set_case_analysis", "set_driving_cell", "set_load",
              "set_input_delay", "set_output_delay", "set_input_transition"}
@@ -194,16 +203,29 @@ class Constraints:
         self.clocks = {}
         self.uncertainty = {}
         self.clock_transition = None
+        self.port_arrivals = {}
         with open(path) as file:
             text = file.read().replace("\\\n", " ")
         for line_number, line in enumerate(text.split("\n"), 1):
             line = line.strip()
+            if PORT_ARRIVAL_START.match(line):
+                self.port_arrival(line, line_number)
+                continue
             if not line or line.startswith("#"):
                 continue
             try:
                 self.command(tcl_words(line))
             except Unreadable as error:
                 raise Unreadable(f"{path}, line {line_number}: {error}: {line}") from None
+
+    def port_arrival(self, line, line_number):
+        match = PORT_ARRIVAL.fullmatch(line)
+        if not match:
+            raise Unreadable(f"{self.path}, line {line_number}: a clock's arrival that is not understood: {line}")
+        clock, place = match.group(1), ARRIVAL_PLACES[match.group(2)]
+        if place in self.port_arrivals.get(clock, {}):
+            raise Unreadable(f"{self.path}, line {line_number}: a second arrival of {clock} {match.group(2)}")
+        self.port_arrivals.setdefault(clock, {})[place] = {"late": float(match.group(3)), "early": float(match.group(4))}
 
     def value(self, word):
         if word.startswith("$"):
@@ -364,6 +386,28 @@ def band_checks(constraints):
     if abs(widening("setup", master, clock) - early) > 1e-9 or abs(widening("hold", master, clock) - late) > 1e-9:
         raise Unreadable(f"{constraints.path}: the uncertainties between {master} and {clock} hold no consistent band")
 
+    # The SDC takes the band at the clock sources, ahead of the ports' input
+    # drivers, but the checks measure at the pins. Each end moves by the
+    # drivers' arrivals as the timer pairs them there (the generated clock
+    # late against its master early at the late end, early against late at
+    # the early end). Timers differ on whether the delay of the wire from the
+    # port to the first cell behind it belongs to the port's arrival, so each
+    # end is taken from whichever place gives the narrower band, and rounded
+    # inward to 0.1 ps.
+    arrivals = constraints.port_arrivals
+    if set(arrivals) != {clock, master} or any(set(arrivals[name]) != set(ARRIVAL_PLACES.values()) for name in arrivals):
+        found = sorted(f"{name} {place}" for name in arrivals for place in arrivals[name])
+        raise Unreadable(f"{constraints.path}: measured arrivals for {found or 'no clock'}, not for {master} and {clock} "
+                         f"at the port and at the first cell behind it, so the band at the pins is unknown")
+    late_ends = {place: late + arrivals[clock][place]["late"] - arrivals[master][place]["early"] for place in ARRIVAL_PLACES.values()}
+    early_ends = {place: -early + arrivals[clock][place]["early"] - arrivals[master][place]["late"] for place in ARRIVAL_PLACES.values()}
+    late_place = min(late_ends, key=late_ends.get)
+    early_place = max(early_ends, key=early_ends.get)
+    pin_late = math.floor(late_ends[late_place] * 1e4 + 1e-6) / 1e4
+    pin_early = math.floor(-early_ends[early_place] * 1e4 + 1e-6) / 1e4
+    if pin_late <= -pin_early:
+        raise Unreadable(f"{constraints.path}: no band left at the pins ({-pin_early} to {pin_late} ns)")
+
     # Both clocks rise at time zero, and the generated clock's rising edges
     # fall on rising edges of its master, so the timer pairs a rising edge of
     # the generated clock with the master's next rising edge, one period on,
@@ -375,10 +419,12 @@ def band_checks(constraints):
         "pin": constraints.clocks[clock]["port"],
         "related": constraints.clocks[master]["port"],
         "clock": clock, "master": master, "period": period, "divide": constraints.clocks[clock]["divide"],
-        "early": early, "late": late,
+        "early": early, "late": late, "pin_early": pin_early, "pin_late": pin_late,
+        "late_arrivals": (arrivals[clock][late_place]["late"], arrivals[master][late_place]["early"]),
+        "early_arrivals": (arrivals[clock][early_place]["early"], arrivals[master][early_place]["late"]),
         "setup_uncertainty": setup_uncertainty, "hold_uncertainty": hold_uncertainty,
-        "setup": period - setup_uncertainty - late,
-        "hold": -early - hold_uncertainty,
+        "setup": period - setup_uncertainty - pin_late,
+        "hold": -pin_early - hold_uncertainty,
     }
 
 
@@ -472,13 +518,22 @@ def complete(text, constraints, power, ground, generator_line):
         related = timing.attribute("related_pin")
         if related and related["value"] == band["related"]:
             raise Unreadable(f"pin {band['pin']} already has checks against {band['related']}")
+    clock, master = band["clock"], band["master"]
     comment = (
-        f"      /* Band of {band['clock']} against {band['master']} at the pins, {fixed(-band['early'])} to +{fixed(band['late'])} ns. The\n"
-        f"         timer pairs a rising edge of {band['clock']} with the next rising edge of {band['master']}\n"
-        f"         for setup and the same edge for hold, and takes the SDC's inter-clock\n"
-        f"         uncertainty ({fixed(band['setup_uncertainty'])} ns setup, {fixed(band['hold_uncertainty'])} ns hold) off each check, so\n"
-        f"         setup is {fixed(band['period'])} - {fixed(band['setup_uncertainty'])} - {fixed(band['late'])} ns and hold is"
-        f" -{fixed(band['early'])} - {fixed(band['hold_uncertainty'])} ns. */\n")
+        f"      /* Band of {clock} against {master} at the pins, {-band['pin_early']:+.4f} to {band['pin_late']:+.4f} ns.\n"
+        f"         The SDC takes {fixed(-band['early'])} to +{fixed(band['late'])} ns at the clock sources, ahead of the ports'\n"
+        f"         input drivers. Each end moves by {clock}'s arrival after its driver less\n"
+        f"         {master}'s (late less early at the late end, early less late at the early\n"
+        f"         end), taken at the port or at the first cell behind it, whichever gives\n"
+        f"         the narrower band, since timers differ on which of the two carries the\n"
+        f"         delay of the wire between them. Rounded inward to 0.1 ps, the late end\n"
+        f"         is {fixed(band['late'])} + {band['late_arrivals'][0]:.5f} - {band['late_arrivals'][1]:.5f} ns and the early end"
+        f" {fixed(-band['early'])} + {band['early_arrivals'][0]:.5f} - {band['early_arrivals'][1]:.5f} ns.\n"
+        f"         The timer pairs a rising edge of {clock} with the next rising edge\n"
+        f"         of {master} for setup and the same edge for hold, and takes the SDC's\n"
+        f"         inter-clock uncertainty ({fixed(band['setup_uncertainty'])} ns setup, {fixed(band['hold_uncertainty'])} ns hold) off each check,\n"
+        f"         so setup is {fixed(band['period'])} - {fixed(band['setup_uncertainty'])} - {fixed(band['pin_late'])} ns"
+        f" and hold is {fixed(-band['pin_early'])} - {fixed(band['hold_uncertainty'])} ns. */\n")
     checks = "".join(
         f'      timing() {{\n        related_pin : "{band["related"]}";\n        timing_type : {kind}_rising;\n'
         f'        rise_constraint(scalar) {{\n          values("{fixed(band[kind])}");\n        }}\n      }}\n'
@@ -521,6 +576,11 @@ def verify(text, constraints, power, ground, band):
                 checks.setdefault(kind["value"], []).append(timing)
     if sorted(checks) != ["hold_rising", "setup_rising"] or any(len(found) != 1 for found in checks.values()):
         raise Unreadable(f"written model: checks {sorted(checks)} on {band['pin']}")
+    for kind in ("setup", "hold"):
+        constraint = checks[f"{kind}_rising"][0].children("rise_constraint")
+        values = [item for item in constraint[0].attributes if item["name"] == "values"] if len(constraint) == 1 else []
+        if len(values) != 1 or values[0]["args"] != [fixed(band[kind])]:
+            raise Unreadable(f"written model: the {kind} check on {band['pin']} is not {fixed(band[kind])} ns")
 
 
 def main():
@@ -546,8 +606,9 @@ def main():
     with open(partial, "w") as file:
         file.write(text)
     os.replace(partial, args.output)
-    print(f"liberty_complete: {args.output}: {band['clock']} setup {fixed(band['setup'])} hold {fixed(band['hold'])} ns "
-          f"against {band['master']}, clock pins max_transition {fixed(constraints.clock_transition)} ns, supplies {power} {ground}")
+    print(f"liberty_complete: {args.output}: {band['clock']} against {band['master']} at the pins "
+          f"{-band['pin_early']:+.4f} to {band['pin_late']:+.4f} ns, setup {fixed(band['setup'])} hold {fixed(band['hold'])} ns, "
+          f"clock pins max_transition {fixed(constraints.clock_transition)} ns, supplies {power} {ground}")
 
 
 if __name__ == "__main__":
