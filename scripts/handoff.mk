@@ -22,10 +22,19 @@ MODEL_TOLERANCE_PS := 10
 CELL_LIB_slow := $(firstword $(SLOW_LIBS))
 CELL_LIB_fast := $(firstword $(FAST_LIBS))
 
-# axi_clk against clk at the model's pins, in ns: the band's two ends, in
-# phase, and the outside divider's largest lag, and 10 ps beyond each end
-CLOCK_BAND_INSIDE := -0.3 0 0.45 0.6
-CLOCK_BAND_OUTSIDE := -0.31 0.61
+# axi_clk against clk in ns: the band at the clock sources that the block's
+# constraints take, two offsets at the model's pins inside any band at the
+# pins (in phase, and the outside divider's largest lag), and how far beyond
+# each end of the model's band the checks must fail
+CLOCK_BAND_SOURCE := -0.3 0.6
+CLOCK_BAND_INSIDE := 0 0.45
+CLOCK_BAND_STEP := 0.01
+# The model's band against the band at the pins that sign-off covers: it may
+# be narrower by its 0.1 ps rounding and by where each timer puts the delay of
+# the wire behind a clock port (0.2 ps on release 2.1's layout), and wider
+# only by the 0.01 ps to which the arrivals are read
+CLOCK_BAND_WIDER_PS := 0.05
+CLOCK_BAND_NARROWER_PS := 0.5
 
 .PHONY: handoff-check model-trial model-slacks model-clock-band
 
@@ -67,17 +76,25 @@ $(HANDOFF_REPORTS)/kpiv_top.v: $(VIEWS_DIR)/kpiv.v scripts/stand_in_top.py
 model-slacks: $(VIEWS) $(HANDOFF_REPORTS)/kpiv_top.v
 	$(call slack_sessions,model,$(model_reference),$(model_candidate),$(MODEL_TOLERANCE_PS),--skip block)
 
-# One session per mode and corner, which passes only if every offset inside
-# the band meets both checks and every offset outside fails the check at
-# that end
+# Two sessions per mode and corner: the clocks' arrivals after the ports'
+# input drivers in the hand-off netlist, then the model at the stand-in top
+# level, which passes only if its band matches the one at the pins that those
+# arrivals give, every offset inside it meets both checks, and each offset
+# just outside fails the check at that end
 model-clock-band: $(VIEWS) $(HANDOFF_REPORTS)/kpiv_top.v
 	@status=0; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
-	    case $$corner in slow) cell_lib=$(CELL_LIB_slow) ;; fast) cell_lib=$(CELL_LIB_fast) ;; esac; \
+	    case $$corner in slow) libs="$(SLOW_LIBS)"; cell_lib=$(CELL_LIB_slow) ;; fast) libs="$(FAST_LIBS)"; cell_lib=$(CELL_LIB_fast) ;; esac; \
 	    report=$(HANDOFF_REPORTS)/band_$${mode}_$$corner.txt; \
-	    BAND_LABEL="$(GRADE) $$mode $$corner" BAND_INSIDE="$(CLOCK_BAND_INSIDE)" BAND_OUTSIDE="$(CLOCK_BAND_OUTSIDE)" \
-	        BAND_SDC=$(HANDOFF_SDC_DIR)/kpiv_$${mode}_$$corner.sdc BAND_LIBS="$$cell_lib $(MODEL_DIR)/kpiv_$${mode}_$$corner.lib" \
-	        BAND_NETLIST=$(HANDOFF_REPORTS)/kpiv_top.v $(STA) -no_init -no_splash -exit scripts/clock_band.tcl > $$report 2>&1; \
+	    ports=$(HANDOFF_REPORTS)/band_$${mode}_$$corner.ports.txt; \
+	    PORTS_LABEL="$(GRADE) $$mode $$corner" PORTS_SDC=$(HANDOFF_SDC_DIR)/kpiv_$${mode}_$$corner.sdc PORTS_LIBS="$$libs" \
+	        PORTS_NETLIST=$(VIEWS_DIR)/kpiv.v PORTS_SPEF=$(VIEWS_DIR)/kpiv_$$corner.spef \
+	        $(STA) -no_init -no_splash -exit scripts/clock_ports.tcl > $$ports 2>&1; \
+	    BAND_LABEL="$(GRADE) $$mode $$corner" BAND_SOURCE="$(CLOCK_BAND_SOURCE)" BAND_INSIDE="$(CLOCK_BAND_INSIDE)" \
+	        BAND_STEP=$(CLOCK_BAND_STEP) BAND_WIDER_PS=$(CLOCK_BAND_WIDER_PS) BAND_NARROWER_PS=$(CLOCK_BAND_NARROWER_PS) \
+	        BAND_PORTS=$$ports BAND_SDC=$(HANDOFF_SDC_DIR)/kpiv_$${mode}_$$corner.sdc BAND_LIBS=$$cell_lib \
+	        BAND_MODEL=$(MODEL_DIR)/kpiv_$${mode}_$$corner.lib BAND_NETLIST=$(HANDOFF_REPORTS)/kpiv_top.v \
+	        $(STA) -no_init -no_splash -exit scripts/clock_band.tcl > $$report 2>&1; \
 	    grep '^band ' $$report; \
 	    if grep -qx 'band: PASS' $$report; then echo "band $(GRADE) $$mode $$corner: PASS"; \
-	    else status=1; grep -E '^Error' $$report; echo "band $(GRADE) $$mode $$corner: FAIL, see $$report"; fi; \
+	    else status=1; grep -E '^Error' $$ports $$report; echo "band $(GRADE) $$mode $$corner: FAIL, see $$report"; fi; \
 	done; done; exit $$status
