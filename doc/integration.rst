@@ -159,9 +159,15 @@ Clocks
    * - ``axi_clk`` period
      - 14.55 ns
      - 12.5 ns
-   * - ``axi_clk`` at its port against ``clk`` at its port
+   * - ``axi_clk`` against ``clk`` at the clock sources, ahead of the ports' drivers
      - -0.3 to +0.6 ns
      - -0.3 to +0.6 ns
+   * - ``axi_clk`` against ``clk`` at the block's pins, slow corner
+     - -0.3191 to +0.5837 ns
+     - -0.3191 to +0.5837 ns
+   * - ``axi_clk`` against ``clk`` at the block's pins, fast corner
+     - -0.3093 to +0.5918 ns
+     - -0.3093 to +0.5918 ns
    * - scan test clock on both ports
      - 25 MHz (40 ns)
      - 25 MHz (40 ns)
@@ -174,12 +180,17 @@ Clocks
 
 At both grades ``axi_clk`` must be ``clk`` divided by two, in phase with it
 and rising with every other rising edge of ``clk``. The block's constraints
-allow ``axi_clk`` to arrive at its port between 0.3 ns before and 0.6 ns after
-``clk`` arrives at its own port, at either corner, and the chip's clock
-generator must keep the two ports inside that band. The timing models carry
-the band as checks between the two clock pins (section Timing views and
-constraints). No other relation between
-the clocks is assumed, and the block has no asynchronous crossing.
+allow ``axi_clk`` from 0.3 ns before to 0.6 ns after ``clk`` at the clock
+sources, at either corner. They take each clock port as driven by
+``sg13g2_buf_4``, whose delay into the larger load of the ``clk`` pin puts
+``clk`` 16.3 to 19.1 ps behind ``axi_clk`` at the pins at the slow corner
+and 8.2 to 9.4 ps at the fast. At the pins, sign-off therefore covers a band
+narrower at the late end and wider at the early end, as in the table
+(measured on release 2.1's layout, ``make model-trial``). The chip must keep
+``axi_clk`` at its pin inside the band at the pins of each corner. The
+timing models carry that band as checks between the two clock pins (section
+Timing views and constraints). No other relation between the clocks is
+assumed, and the block has no asynchronous crossing.
 
 The 160 MHz grade registers the AXI4-Lite address, write data and strobe at
 the ports, and the AXI latency in ``axi_clk`` cycles is the same as before
@@ -244,7 +255,8 @@ Every flip-flop is a scan flip-flop. There are eight chains, each from
 The test clock is 25 MHz (40 ns) on both clock ports, at both grades. The tester must drive
 the two ports from one source, in phase, and the shift mode's constraints
 allow them the same band as in functional use (``axi_clk`` from 0.3 ns
-early to 0.6 ns late against ``clk``), since capture times the paths between
+early to 0.6 ns late against ``clk`` at the clock sources, and the same band
+at the pins as in section Clocks), since capture times the paths between
 the two domains.
 ``test_mode`` is held high for the whole test. ``scan_en`` is high while the
 chains shift and low for each capture cycle, on the same 40 ns clock. In
@@ -352,29 +364,59 @@ The band of ``axi_clk`` against ``clk`` is carried in the models as two
 checks on pin ``axi_clk`` with ``clk`` as related pin, a ``setup_rising``
 and a ``hold_rising`` check with a rise constraint alone. The chip's timer
 then times ``axi_clk`` as data at the block's pin and flags it when it
-reaches the pin more than 0.3 ns before or 0.6 ns after ``clk`` reaches its
-own. The timer pairs a rising edge of ``axi_clk`` with the next rising edge
-of ``clk`` for setup and with the coincident one for hold, and it takes the
-inter-clock uncertainty from ``axi_clk`` to ``clk`` off both checks. The
+reaches the pin outside the band at the pins (section Clocks). Since the
+checks measure at the pins, the chip's own clock drivers and wires count in
+its timing. The timer pairs a rising edge of ``axi_clk`` with the next rising
+edge of ``clk`` for setup and with the coincident one for hold, and it takes
+the inter-clock uncertainty from ``axi_clk`` to ``clk`` off both checks. The
 values are therefore written against the hand-off SDC of the same grade,
-mode and corner, which holds the band in that uncertainty, so the band counts
-once:
+mode and corner, which holds the band at the clock sources in that
+uncertainty, so the band counts once:
 
-- setup value = ``clk`` period - setup uncertainty from ``axi_clk`` to ``clk`` - 0.6 ns
-- hold value = -0.3 ns - hold uncertainty from ``axi_clk`` to ``clk``
+- setup value = ``clk`` period - setup uncertainty from ``axi_clk`` to ``clk`` - late end of the band at the pins
+- hold value = early end of the band at the pins - hold uncertainty from ``axi_clk`` to ``clk``
 
-.. list-table:: Clock band checks on pin ``axi_clk``, setup / hold (ns, the same at both corners)
+The band at the pins is the band at the clock sources moved by the two
+clocks' arrivals after their ports' drivers. ``make views`` reads these
+arrivals on the routed block at each corner, from the setup and hold checks
+from the ``axi_clk`` registers to the ``clk`` registers, and writes them into
+the header of each hand-off SDC. The late end moves by the late arrival of
+``axi_clk`` less the early arrival of ``clk``, and the early end by the early
+arrival of ``axi_clk`` less the late arrival of ``clk``, as the timer pairs
+them at each end. Timers differ on whether the delay of the short wire from a
+clock port to the first cell behind it belongs to the port, so each end is
+taken at the port or at that cell, whichever gives the narrower band, and is
+then rounded inward to 0.1 ps. Each model states its band and these figures
+in a comment beside the checks.
+
+.. list-table:: Band at the pins and clock band checks on pin ``axi_clk`` (measured on release 2.1's layout, ``make model-trial``)
    :header-rows: 1
 
-   * - Mode
-     - 137.5 MHz grade
-     - 160 MHz grade
-   * - functional
-     - 5.85 / -0.65 (7.27 - 0.82 - 0.6, and -0.3 - 0.35)
-     - 4.86 / -0.65 (6.25 - 0.79 - 0.6, and -0.3 - 0.35)
-   * - scan test
-     - 37.6 / -0.65 (40 - 1.8 - 0.6, and -0.3 - 0.35)
-     - 37.6 / -0.65 (40 - 1.8 - 0.6, and -0.3 - 0.35)
+   * - Corner
+     - Band at the pins
+     - Mode
+     - 137.5 MHz grade, setup / hold (ns)
+     - 160 MHz grade, setup / hold (ns)
+   * - slow
+     - -0.3191 to +0.5837 ns (-0.3 + 0.00605 - 0.02519, and 0.6 + 0.00674 - 0.02301)
+     - functional
+     - 5.8663 / -0.6691 (7.27 - 0.82 - 0.5837, and -0.3191 - 0.35)
+     - 4.8763 / -0.6691 (6.25 - 0.79 - 0.5837, and -0.3191 - 0.35)
+   * - slow
+     - the same
+     - scan test
+     - 37.6163 / -0.6691 (40 - 1.8 - 0.5837, and -0.3191 - 0.35)
+     - 37.6163 / -0.6691
+   * - fast
+     - -0.3093 to +0.5918 ns (-0.3 + 0.00226 - 0.01161, and 0.6 + 0.00255 - 0.01074)
+     - functional
+     - 5.8582 / -0.6593 (7.27 - 0.82 - 0.5918, and -0.3093 - 0.35)
+     - 4.8682 / -0.6593 (6.25 - 0.79 - 0.5918, and -0.3093 - 0.35)
+   * - fast
+     - the same
+     - scan test
+     - 37.6082 / -0.6593 (40 - 1.8 - 0.5918, and -0.3093 - 0.35)
+     - 37.6082 / -0.6593
 
 In the scan test mode both clocks run at the tester's 40 ns, ``axi_clk`` as
 a copy of ``clk``, and the timer pairs the edges as in functional use, so
@@ -382,27 +424,32 @@ the checks hold the same band at the tester's period. The checks are right
 only beside the hand-off SDC of their own grade, mode and corner (views/ and
 views/160), or a chip SDC with the same clocks and the same uncertainty
 between ``clk`` and ``axi_clk``. A chip SDC with other uncertainties between
-the two clocks moves both ends of the band by the difference. The values are
-written by scripts/liberty_complete.py, which ``make views`` runs on each
-model as the router writes it, and which stops the build on anything it
-cannot read in the model, the SDC or the abstract.
+the two clocks moves both ends of the band by the difference. The band at
+the pins belongs to the layout, and a new layout gets its own from ``make
+views``. The values are written by scripts/liberty_complete.py, which ``make
+views`` runs on each model as the router writes it, and which stops the
+build on anything it cannot read in the model, the SDC or the abstract,
+including a hand-off SDC without the clocks' arrivals.
 
-The checks measure at the pins. The hand-off SDCs drive each input, the clock
-ports included, from ``sg13g2_buf_4``, and the larger load of the ``clk``
-pin puts ``clk`` 16 to 19 ps behind ``axi_clk`` at the pins at the slow
-corner and 8 to 9 ps at the fast (``make model-trial`` on the layout of
-signoff-08; 21 to 24 ps on release 2.0's). Sign-off took the band before
-those drivers, so at the pins it covered ``axi_clk`` from about 0.32 ns
-early to about 0.58 ns late, and the checks are 16 ps optimistic at the
-late end and 19 ps pessimistic at the early end.
+``make model-trial`` checks the band of each model of the grade in two
+sessions. The first reads the clocks' arrivals after the ports' drivers in
+the hand-off netlist with its parasitics, under the hand-off SDC, and from
+them the band at the pins that the band at the clock sources covers. The
+model's band must lie within 0.05 ps of it at the wide side and 0.5 ps at
+the narrow side, which leaves room for the model's rounding and for the two
+timers' placing of the port wire's delay. The second moves ``axi_clk``
+against ``clk`` at the model's pins at a stand-in top level. Both checks
+must be met at each end of the model's band, in phase and at +0.45 ns, and
+the hold and the setup check must fail 10 ps before the early end and 10 ps
+after the late end. A slack is read at 0.1 ps, so a check exactly at an end
+of the band is met.
 
-``make model-trial`` also moves ``axi_clk`` against ``clk`` at the stand-in
-top level, for each mode and corner of the grade: at -0.3, 0, +0.45 and
-+0.6 ns, where both checks must be met, and at -0.31 and +0.61 ns, where the
-hold and the setup check must fail. The offsets are set at the model's pins,
-with the drivers' difference above taken off ``axi_clk``'s source latency,
-late for setup and early for hold. A slack is read at 0.1 ps, so a check
-exactly at an end of the band is met.
+The models committed with release 2.1 under views/ and views/160 were
+written before the band at the pins was derived, and check -0.3 to +0.6 ns
+at the pins. At the slow corner they are 16 ps optimistic at the late end
+and 19 ps pessimistic at the early end, and ``make model-trial`` fails on
+them. The release run's ``make views`` and ``make commit-views`` replace
+them.
 
 Spare cells
 -----------
