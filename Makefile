@@ -3,6 +3,7 @@
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+include eco/eco.mk
 include scripts/reports.mk
 include scripts/handoff.mk
 
@@ -30,7 +31,9 @@ help:
 	@echo "make equivalence | scan-shift | xcheck | check-floorplan   own checks on the flow's results"
 	@echo "make path-report | clock-skew   stall, broadcast and skew reports on sign-off's parasitics"
 	@echo "make unit          the four unit testbenches"
-	@echo "make views         hand-off views; make commit-views copies the abstract and timing views to views/"
+	@echo "make views         hand-off views (LAYOUT=outlier_irq: of the change); make commit-views copies the change's to views/"
+	@echo "make eco-sources | eco-synth   release 2.2's patched RTL and bench under build/eco, and its synthesis"
+	@echo "make outlier-irq   release 2.2's metal-only change on the final block, routed, with its GDS"
 	@echo "make abstract-trial   the abstract at a stand-in top level"
 	@echo "make spare-trial      a metal-only change with spare gates on the final block, routed, with its GDS"
 	@echo "make handoff-check    the hand-off SDCs with the netlist alone, against the block's own constraints"

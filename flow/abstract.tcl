@@ -2,13 +2,13 @@
 
 source flow/settings.tcl
 set_thread_count $threads
-file mkdir $out/views
+set abstract $::env(ABSTRACT_FILE)
+file mkdir [file dirname $abstract]
 
 foreach lef [concat $tech_lef $cell_lef $macro_lefs] { read_lef $lef }
-read_db $out/final.odb
+read_db $::env(VIEW_LAYOUT).odb
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set abstract $out/views/kpiv.lef
 write_abstract_lef -bloat_occupied_layers $abstract
 
 # Rectangles as lists {xl yl xh yh} in database units

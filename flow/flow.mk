@@ -201,56 +201,83 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def $(STAMPS)/picture
 # (scripts/liberty_complete.py). views/ holds committed copies of the
 # abstract and of the 137.5 MHz grade's timing views and constraints,
 # views/160 the 160 MHz grade's, which sign-off holds equal to a rebuild.
-VIEWS_DIR := $(FLOW_DIR)/views
 VIEW_GRADES := 137 160
 VIEW_CORNERS := slow fast
 VIEW_MODES := func shift
 grade_sdc = constraints/kpiv$(if $(filter 160,$(1)),_160)_$(2).sdc
-grade_views = $(VIEWS_DIR)$(if $(filter 160,$(1)),/160)
-TIMING_VIEWS := $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
-    $(call grade_views,$(grade))/kpiv_$(mode)_$(corner).lib)))
-HANDOFF_SDCS := $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
-    $(call grade_views,$(grade))/kpiv_$(mode)_$(corner).sdc)))
-HANDOFF_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/kpiv_$(corner).spef)
-VIEWS := $(VIEWS_DIR)/kpiv.lef $(TIMING_VIEWS) $(HANDOFF_SDCS) $(VIEWS_DIR)/kpiv.v $(HANDOFF_SPEFS)
+
+# Layouts. The final block is final.* in $(FLOW_DIR); a metal-only change on
+# it writes kpiv.* into a folder of its own name, $(FLOW_DIR)/NAME. Each
+# layout gets its views in its folder's views/, and LAYOUT picks the one that
+# make views, the reports and the own checks take.
+LAYOUT ?= final
+layout_dir = $(FLOW_DIR)$(if $(filter-out final,$(1)),/$(1))
+layout_base = $(call layout_dir,$(1))/$(if $(filter final,$(1)),final,kpiv)
+layout_stage = $(if $(filter-out final,$(1)),$(1)/)$(2)
+layout_views = $(call layout_dir,$(1))/views
+LAYOUT_BASE = $(call layout_base,$(LAYOUT))
+
+# A grade's views of LAYOUT, or of the layout given second
+grade_views = $(call layout_views,$(or $(2),$(LAYOUT)))$(if $(filter 160,$(1)),/160)
+# Timing views (lib) or hand-off SDCs (sdc) of a layout, at every grade or at the one given third
+timing_views = $(foreach grade,$(or $(3),$(VIEW_GRADES)),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+    $(call grade_views,$(grade),$(1))/kpiv_$(mode)_$(corner).$(2))))
+layout_all_views = $(call layout_views,$(1))/kpiv.lef $(call timing_views,$(1),lib) $(call timing_views,$(1),sdc) \
+    $(call layout_views,$(1))/kpiv.v $(foreach corner,$(VIEW_CORNERS),$(call layout_views,$(1))/kpiv_$(corner).spef)
+VIEWS_DIR = $(call layout_views,$(LAYOUT))
+VIEWS = $(call layout_all_views,$(LAYOUT))
 views: $(VIEWS)
 
 $(FLOW_DIR)/view_sdc/kpiv_%.sdc: constraints/kpiv_%.sdc $(STAMPS)/views
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS_DIR)/kpiv.lef: $(FLOW_DIR)/final.def $(STAMPS)/views
-	$(call run_stage,views_lef,$(PNR) flow/abstract.tcl)
+# The views scripts read VIEW_LAYOUT.odb and VIEW_LAYOUT_CORNER.spef
+define layout_view_copies
+$(call layout_views,$(1))/kpiv.lef: $(call layout_base,$(1)).def $(STAMPS)/views
+	$$(call run_stage,$(call layout_stage,$(1),views_lef),VIEW_LAYOUT=$(call layout_base,$(1)) ABSTRACT_FILE=$$@ \
+	    $(PNR) flow/abstract.tcl)
 
+$(call layout_views,$(1))/kpiv.v: $(call layout_base,$(1)).def
+	@mkdir -p $$(@D)
+	cp $(call layout_base,$(1)).v $$@
+
+$(call layout_views,$(1))/kpiv_%.spef: $(call layout_base,$(1)).def
+	@mkdir -p $$(@D)
+	cp $(call layout_base,$(1))_$$*.spef $$@
+endef
+
+# Arguments: layout, grade, mode, corner
 define timing_view
-$(call grade_views,$(1))/kpiv_$(2)_$(3).lib: $(FLOW_DIR)/final.def $(FLOW_DIR)/view_sdc/$(notdir $(call grade_sdc,$(1),$(2))) \
-    $(call grade_views,$(1))/kpiv_$(2)_$(3).sdc $(VIEWS_DIR)/kpiv.lef $(STAMPS)/views
+$(call grade_views,$(2),$(1))/kpiv_$(3)_$(4).lib: $(call layout_base,$(1)).def \
+    $(FLOW_DIR)/view_sdc/$(notdir $(call grade_sdc,$(2),$(3))) \
+    $(call grade_views,$(2),$(1))/kpiv_$(3)_$(4).sdc $(call layout_views,$(1))/kpiv.lef $(STAMPS)/views
 	@rm -f $$@
-	$$(call run_stage,views_$(1)_$(2)_$(3),VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_GRADE=$(1) \
-	    VIEW_SDC=$(FLOW_DIR)/view_sdc/$(notdir $(call grade_sdc,$(1),$(2))) VIEW_FILE=$$@.raw $(PNR) flow/views.tcl)
-	python3 scripts/liberty_complete.py $$@.raw --sdc $(call grade_views,$(1))/kpiv_$(2)_$(3).sdc --lef $(VIEWS_DIR)/kpiv.lef -o $$@
+	$$(call run_stage,$(call layout_stage,$(1),views_$(2)_$(3)_$(4)),VIEW_LAYOUT=$(call layout_base,$(1)) \
+	    VIEW_MODE=$(3) VIEW_CORNER=$(4) VIEW_GRADE=$(2) VIEW_SDC=$(FLOW_DIR)/view_sdc/$(notdir $(call grade_sdc,$(2),$(3))) \
+	    VIEW_FILE=$$@.raw $(PNR) flow/views.tcl)
+	python3 scripts/liberty_complete.py $$@.raw --sdc $(call grade_views,$(2),$(1))/kpiv_$(3)_$(4).sdc \
+	    --lef $(call layout_views,$(1))/kpiv.lef -o $$@
 	@rm $$@.raw
 
-$(call grade_views,$(1))/kpiv_$(2)_$(3).sdc: $(FLOW_DIR)/final.def $(call grade_sdc,$(1),$(2)) $(STAMPS)/views
-	$$(call run_stage,handoff_$(1)_$(2)_$(3),VIEW_MODE=$(2) VIEW_CORNER=$(3) HANDOFF_SDC=$(call grade_sdc,$(1),$(2)) \
-	    HANDOFF_FILE=$$@ $(PNR) flow/handoff_sdc.tcl)
+$(call grade_views,$(2),$(1))/kpiv_$(3)_$(4).sdc: $(call layout_base,$(1)).def $(call grade_sdc,$(2),$(3)) $(STAMPS)/views
+	$$(call run_stage,$(call layout_stage,$(1),handoff_$(2)_$(3)_$(4)),VIEW_LAYOUT=$(call layout_base,$(1)) \
+	    VIEW_MODE=$(3) VIEW_CORNER=$(4) HANDOFF_SDC=$(call grade_sdc,$(2),$(3)) HANDOFF_FILE=$$@ $(PNR) flow/handoff_sdc.tcl)
 endef
-$(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
-    $(eval $(call timing_view,$(grade),$(mode),$(corner))))))
 
-$(VIEWS_DIR)/kpiv.v: $(FLOW_DIR)/final.def
-	@mkdir -p $(@D)
-	cp $(FLOW_DIR)/final.v $@
+# Every rule of one layout's views
+layout_view_rules = $(eval $(call layout_view_copies,$(1)))$(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),\
+    $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(1),$(grade),$(mode),$(corner))))))
+$(call layout_view_rules,final)
 
-$(VIEWS_DIR)/kpiv_%.spef: $(FLOW_DIR)/final.def
-	@mkdir -p $(@D)
-	cp $(FLOW_DIR)/final_$*.spef $@
-
-# Copy the abstract, the timing views and the constraints into views/ for a release
-commit-views: $(VIEWS)
+# Copy a layout's abstract, timing views and constraints into views/ for a
+# release; the make file that adds the hand-off layout names it in
+# commit-views
+define commit_views
 	@mkdir -p views/160
-	cp $(VIEWS_DIR)/kpiv.lef $(filter-out $(VIEWS_DIR)/160/%,$(TIMING_VIEWS) $(HANDOFF_SDCS)) views/
-	cp $(filter $(VIEWS_DIR)/160/%,$(TIMING_VIEWS) $(HANDOFF_SDCS)) views/160/
+	cp $(call layout_views,$(1))/kpiv.lef $(call timing_views,$(1),lib,137) $(call timing_views,$(1),sdc,137) views/
+	cp $(call timing_views,$(1),lib,160) $(call timing_views,$(1),sdc,160) views/160/
+endef
 
 # 10. ECO on the final block, with an incremental route
 $(FLOW_DIR)/eco.def: $(FLOW_DIR)/final.def $(STAMPS)/eco

@@ -11,11 +11,11 @@ set handoff $::env(HANDOFF_FILE)
 file mkdir [file dirname $handoff]
 
 read_corner_view $corner
-read_db $out/final.odb
-read_spef $out/final_$corner.spef
+read_db $::env(VIEW_LAYOUT).odb
+read_spef $::env(VIEW_LAYOUT)_$corner.spef
 set ::clock_tree_built 1
 read_constraints $source_sdc
-read_spef $out/final_$corner.spef
+read_spef $::env(VIEW_LAYOUT)_$corner.spef
 
 # Reference of each budget variable: clock, register clock pin, and the
 # pin's late and early clock arrival in ns

@@ -10,10 +10,10 @@ set view $::env(VIEW_FILE)
 file mkdir [file dirname $view]
 
 read_corner_view $corner
-read_db $out/final.odb
+read_db $::env(VIEW_LAYOUT).odb
 set ::clock_tree_built 1
 read_constraints $::env(VIEW_SDC)
-read_spef $out/final_$corner.spef
+read_spef $::env(VIEW_LAYOUT)_$corner.spef
 set grade $::env(VIEW_GRADE)
 set library [expr {$grade eq "160" ? "kpiv_160_${mode}_$corner" : "kpiv_${mode}_$corner"}]
 write_timing_model -library_name $library -cell_name kpiv $view.tmp
