@@ -199,8 +199,9 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def $(STAMPS)/picture
 # pins' transition limit and the checks between clk and axi_clk from the
 # hand-off SDC of its grade, mode and corner, which the chip reads beside it
 # (scripts/liberty_complete.py). views/ holds committed copies of the
-# abstract and of the 137.5 MHz grade's timing views and constraints,
-# views/160 the 160 MHz grade's, which sign-off holds equal to a rebuild.
+# hand-off layout's abstract and of its 137.5 MHz grade's timing views and
+# constraints, views/160 the 160 MHz grade's, and views/2.1 the same of
+# release 2.1's final block; sign-off holds each equal to a rebuild.
 VIEW_GRADES := 137 160
 VIEW_CORNERS := slow fast
 VIEW_MODES := func shift

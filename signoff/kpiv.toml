@@ -14,16 +14,16 @@ synth = "build/kpiv/synth/kpiv.v"
 def = "build/kpiv/final.def"
 gds = "build/kpiv/final.gds"
 
-# Committed hand-off views (make commit-views) equal a rebuild
+# Release 2.1's committed hand-off views equal a rebuild of its final block
 [[rebuilt]]
-committed = "views/kpiv.lef"
+committed = "views/2.1/kpiv.lef"
 built = "build/kpiv/views/kpiv.lef"
 
 [[rebuilt]]
-committed = "views/kpiv_*.lib"
+committed = "views/2.1/kpiv_*.lib"
 built = "build/kpiv/views/kpiv_*.lib"
 
 [[rebuilt]]
-committed = "views/kpiv_*.sdc"
+committed = "views/2.1/kpiv_*.sdc"
 built = "build/kpiv/views/kpiv_*.sdc"
 

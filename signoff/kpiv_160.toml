@@ -15,18 +15,18 @@ synth = "build/kpiv/synth/kpiv.v"
 def = "build/kpiv/final.def"
 gds = "build/kpiv/final.gds"
 
-# The grade's own hand-off views (make views, then make commit-views); the
-# abstract is the layout's and serves both grades
+# Release 2.1's committed views of the grade (make views); the abstract is
+# the layout's and serves both grades
 [[rebuilt]]
-committed = "views/kpiv.lef"
+committed = "views/2.1/kpiv.lef"
 built = "build/kpiv/views/kpiv.lef"
 
 [[rebuilt]]
-committed = "views/160/kpiv_*.lib"
+committed = "views/2.1/160/kpiv_*.lib"
 built = "build/kpiv/views/160/kpiv_*.lib"
 
 [[rebuilt]]
-committed = "views/160/kpiv_*.sdc"
+committed = "views/2.1/160/kpiv_*.sdc"
 built = "build/kpiv/views/160/kpiv_*.sdc"
 
 # Outline, pins and their order as release 2.0 placed them in the chip's
