@@ -34,6 +34,7 @@ help:
 	@echo "make views         hand-off views (LAYOUT=outlier_irq: of the change); make commit-views copies the change's to views/"
 	@echo "make eco-sources | eco-synth   release 2.2's patched RTL and bench under build/eco, and its synthesis"
 	@echo "make outlier-irq   release 2.2's metal-only change on the final block, routed, with its GDS"
+	@echo "make eco-design    release 2.2's design descriptions from design.json and design_160.json (check-eco-design compares)"
 	@echo "make abstract-trial   the abstract at a stand-in top level"
 	@echo "make spare-trial      a metal-only change with spare gates on the final block, routed, with its GDS"
 	@echo "make handoff-check    the hand-off SDCs with the netlist alone, against the block's own constraints"

@@ -68,3 +68,12 @@ $(call layout_view_rules,outlier_irq)
 
 commit-views: $(call layout_all_views,outlier_irq)
 	$(call commit_views,outlier_irq)
+
+# Release 2.2's design descriptions against a fresh generation from
+# design.json and design_160.json
+.PHONY: eco-design check-eco-design
+eco-design:
+	python3 scripts/eco_design.py
+
+check-eco-design:
+	python3 scripts/eco_design.py --check
