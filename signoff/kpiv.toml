@@ -1,4 +1,4 @@
-include = ["signoff/kpiv.limits.toml", "signoff/kpiv.power.toml", "signoff/kpiv.common.toml"]
+include = ["signoff/kpiv.limits.toml", "signoff/kpiv.power.toml", "signoff/kpiv.common.toml", "signoff/kpiv.unread.toml"]
 design = "design.json"
 
 [[mode]]

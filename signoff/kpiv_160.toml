@@ -1,5 +1,6 @@
 # The 160 MHz grade: the same layout under the grade's limits and SDCs
-include = ["signoff/kpiv_160.limits.toml", "signoff/kpiv.power.toml", "signoff/kpiv.common.toml"]
+include = ["signoff/kpiv_160.limits.toml", "signoff/kpiv.power.toml", "signoff/kpiv.common.toml",
+    "signoff/kpiv.unread.toml"]
 design = "design_160.json"
 
 [[mode]]
