@@ -19,28 +19,40 @@ SIM_CACHE = $(FLOW_DIR)/poppy-cache
 SIM = timeout $(SIM_TIMEOUT) poppy sim --timescale 1ns/1ps -DFUNCTIONAL --seed 1 --threads $(THREADS) \
     --build-threads $(THREADS) --cache $(SIM_CACHE)
 
+# LAYOUT picks what the checks read: the final block's placed netlist with
+# rtl/ and its synthesis, or a change's routed netlist with its patched RTL
+# and that RTL's synthesis. LAYOUT is still unset here unless given to make.
+CHANGE = $(filter-out final,$(LAYOUT))
+CHECK_RTL = $(if $(CHANGE),$(ECO_RTL_FILES),$(RTL_FILES))
+CHECK_SYNTH = $(if $(CHANGE),$(ECO_DIR)/synth/kpiv.v,$(FLOW_DIR)/synth/kpiv.v)
+CHECK_NETLIST = $(if $(CHANGE),$(LAYOUT_BASE).v,$(FLOW_DIR)/place.v)
+CHECK_STAGE = $(if $(CHANGE),$(subst _,-,$(CHANGE)),place)
+CHECK_DIR = $(if $(CHANGE),$(FLOW_DIR)/$(CHANGE),$(FLOW_DIR))
+
 # A run passes on exit 0 with its pass line last
 define sim_result
 	@tail -1 $(1) | grep -qx '$(2)' || (tail -30 $(1); echo "$(3) failed, see $(1)"; exit 1)
 	@echo "$(3) passed"
 endef
 
-# Equivalence of the placed, scan-stitched netlist with the RTL. The checker
-# refuses paths through a link and inputs in its own folder, so it runs in
-# the real folder with its inputs one folder below. In the netlist copy
-# scan_out becomes an internal wire, whose drivers nothing reads.
-EQCHECK_DIR = $(FLOW_DIR)/eqcheck
+# Equivalence of the placed, scan-stitched netlist (or a change's routed
+# one) with the RTL. The checker refuses paths through a link and inputs in
+# its own folder, so it runs in the real folder with its inputs one folder
+# below. In the netlist copy scan_out becomes an internal wire, whose drivers
+# nothing reads. A change's layout keeps the final block's registers, so the
+# final block's synthesis stages are its hints.
+EQCHECK_DIR = $(CHECK_DIR)/eqcheck
 
-equivalence: place
+equivalence: $(CHECK_STAGE) $(if $(CHANGE),eco-sources)
 	@rm -rf $(EQCHECK_DIR)
 	@mkdir -p $(EQCHECK_DIR)/in $(EQCHECK_DIR)/out
 	gatesyn ref --top kpiv $(addprefix --lib ,$(realpath $(SLOW_LIBS))) --remove-port scan_out \
-	    --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) > $(EQCHECK_DIR)/ref.log 2>&1 \
+	    --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(CHECK_RTL) > $(EQCHECK_DIR)/ref.log 2>&1 \
 	    || (tail -20 $(EQCHECK_DIR)/ref.log; exit 1)
 	sed -e '/^ *scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;$$/ wire [7:0] scan_out;/' \
-	    $(FLOW_DIR)/place.v > $(EQCHECK_DIR)/in/place.v
-	@grep -qx ' wire \[7:0\] scan_out;' $(EQCHECK_DIR)/in/place.v && ! grep -q -e '^ *scan_out[,)]' -e 'output.*scan_out' \
-	    $(EQCHECK_DIR)/in/place.v || (echo "eqcheck: scan_out is still a port of the netlist copy"; exit 1)
+	    $(CHECK_NETLIST) > $(EQCHECK_DIR)/in/netlist.v
+	@grep -qx ' wire \[7:0\] scan_out;' $(EQCHECK_DIR)/in/netlist.v && ! grep -q -e '^ *scan_out[,)]' -e 'output.*scan_out' \
+	    $(EQCHECK_DIR)/in/netlist.v || (echo "eqcheck: scan_out is still a port of the netlist copy"; exit 1)
 	sed -e "s|@LIBERTY@|$(foreach lib,$(realpath $(SLOW_LIBS)),'$(lib)',)|;s|,]|]|" \
 	    -e "s|@STAGES@|$(realpath $(FLOW_DIR)/synth/stages)|" -e "s|@THREADS@|$(THREADS)|" \
 	    tools/eqcheck/place.yaml > $(EQCHECK_DIR)/job.yaml
@@ -50,13 +62,13 @@ equivalence: place
 	echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s, see $(EQCHECK_DIR)/eqcheck.out"; \
 	exit $$status
 
-# Scan shift through every chain of the placed netlist at 40 ns, with the
-# lengths of the stitching record
-SCAN_DIR = $(FLOW_DIR)/scan_shift
-# The placed netlist and its stitching record; an ECO names its own
-SCAN_NETLIST = $(FLOW_DIR)/place.v
+# Scan shift through every chain of the placed netlist (or a change's
+# routed one) at 40 ns, with the lengths of the stitching record. A
+# metal-only change keeps every chain as stitched, spare flip-flops included.
+SCAN_DIR = $(CHECK_DIR)/scan_shift
+SCAN_NETLIST = $(CHECK_NETLIST)
 SCAN_RECORD = $(FLOW_DIR)/scan_chains.txt
-SCAN_STAGE = place
+SCAN_STAGE = $(CHECK_STAGE)
 
 scan-shift: $(SCAN_STAGE)
 	@mkdir -p $(SCAN_DIR)
@@ -70,21 +82,22 @@ scan-shift: $(SCAN_STAGE)
 
 # Control outputs after reset in four states, on the RTL, on the
 # synthesized netlist and on the placed netlist, which holds the spare cells
-XCHECK_DIR = $(FLOW_DIR)/xcheck
+# (or a change's patched RTL, its synthesis and its routed netlist)
+XCHECK_DIR = $(CHECK_DIR)/xcheck
 
-xcheck: synth place
+xcheck: $(if $(CHANGE),eco-synth,synth) $(CHECK_STAGE)
 	@mkdir -p $(XCHECK_DIR)
-	$(SIM) $(CHECK_MODELS) $(RTL_FILES) tests/xcheck/xcheck_tb.sv --top xcheck_tb > $(XCHECK_DIR)/rtl.log 2>&1 \
+	$(SIM) $(CHECK_MODELS) $(CHECK_RTL) tests/xcheck/xcheck_tb.sv --top xcheck_tb > $(XCHECK_DIR)/rtl.log 2>&1 \
 	    || (tail -30 $(XCHECK_DIR)/rtl.log; echo "xcheck on the RTL failed, see $(XCHECK_DIR)/rtl.log"; exit 1)
 	$(call sim_result,$(XCHECK_DIR)/rtl.log,XCHECK PASS,xcheck on the RTL)
-	$(SIM) -nospecify $(CHECK_MODELS) $(CHECK_CELLS) $(FLOW_DIR)/synth/kpiv.v tests/xcheck/xcheck_tb.sv \
+	$(SIM) -nospecify $(CHECK_MODELS) $(CHECK_CELLS) $(CHECK_SYNTH) tests/xcheck/xcheck_tb.sv \
 	    --top xcheck_tb > $(XCHECK_DIR)/netlist.log 2>&1 \
 	    || (tail -30 $(XCHECK_DIR)/netlist.log; echo "xcheck on the netlist failed, see $(XCHECK_DIR)/netlist.log"; exit 1)
 	$(call sim_result,$(XCHECK_DIR)/netlist.log,XCHECK PASS,xcheck on the netlist)
-	$(SIM) -nospecify $(CHECK_MODELS) $(CHECK_CELLS) $(FLOW_DIR)/place.v tests/xcheck/xcheck_tb.sv \
+	$(SIM) -nospecify $(CHECK_MODELS) $(CHECK_CELLS) $(CHECK_NETLIST) tests/xcheck/xcheck_tb.sv \
 	    --top xcheck_tb > $(XCHECK_DIR)/place.log 2>&1 \
-	    || (tail -30 $(XCHECK_DIR)/place.log; echo "xcheck on the placed netlist failed, see $(XCHECK_DIR)/place.log"; exit 1)
-	$(call sim_result,$(XCHECK_DIR)/place.log,XCHECK PASS,xcheck on the placed netlist)
+	    || (tail -30 $(XCHECK_DIR)/place.log; echo "xcheck on the $(if $(CHANGE),routed,placed) netlist failed, see $(XCHECK_DIR)/place.log"; exit 1)
+	$(call sim_result,$(XCHECK_DIR)/place.log,XCHECK PASS,xcheck on the $(if $(CHANGE),routed,placed) netlist)
 
 # Unit testbenches on the RTL alone, with their vectors generated first. A
 # fault run passes its own UNIT_DIR and a file list with the faulty copy.
