@@ -65,6 +65,7 @@ outlier-irq: $(OUTLIER_IRQ_DIR)/kpiv.gds
 
 # Views of the changed layout, which are release 2.2's hand-off
 $(call layout_view_rules,outlier_irq)
+layout_signoff_outlier_irq := kpiv_eco
 
 commit-views: $(call layout_all_views,outlier_irq)
 	$(call commit_views,outlier_irq)

@@ -8,10 +8,11 @@ file mkdir $trial
 puts "trial: abstract $abstract"
 
 # Notch of the block, from the routed block's outline
-set file [open $out/final.def]
+set layout_def $::env(TRIAL_DEF)
+set file [open $layout_def]
 while {[gets $file line] >= 0 && ![regexp {^DIEAREA (.*);} $line -> points]} {}
 close $file
-if {![info exists points]} { error "trial: no DIEAREA in $out/final.def" }
+if {![info exists points]} { error "trial: no DIEAREA in $layout_def" }
 set corners [regexp -all -inline {\-?\d+} $points]
 set xs [lmap {x y} $corners { set x }]
 set ys [lmap {x y} $corners { set y }]
@@ -20,7 +21,7 @@ set die_y [tcl::mathfunc::max {*}$ys]
 foreach {x y} $corners {
     if {$x > 0 && $x < $die_x && $y > 0 && $y < $die_y} { set inner [list $x $y] }
 }
-if {![info exists inner]} { error "trial: the outline in $out/final.def has no notch" }
+if {![info exists inner]} { error "trial: the outline in $layout_def has no notch" }
 read_lef $tech_lef
 read_lef $cell_lef
 set tech [ord::get_db_tech]

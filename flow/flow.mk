@@ -217,6 +217,8 @@ layout_base = $(call layout_dir,$(1))/$(if $(filter final,$(1)),final,kpiv)
 layout_stage = $(if $(filter-out final,$(1)),$(1)/)$(2)
 layout_views = $(call layout_dir,$(1))/views
 LAYOUT_BASE = $(call layout_base,$(LAYOUT))
+# Sign-off configuration whose parasitics the own reports of a layout read
+layout_signoff_final := kpiv
 
 # A grade's views of LAYOUT, or of the layout given second
 grade_views = $(call layout_views,$(or $(2),$(LAYOUT)))$(if $(filter 160,$(1)),/160)
@@ -284,9 +286,11 @@ endef
 $(FLOW_DIR)/eco.def: $(FLOW_DIR)/final.def $(STAMPS)/eco
 	$(call run_stage,eco,REPAIR_FROM=final REPAIR_TO=eco $(PNR) flow/eco.tcl)
 
-# Floorplan and scan targets on the placed block
-check-floorplan: $(FLOW_DIR)/place.def
-	python3 scripts/check_floorplan.py $< --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+# Floorplan and scan targets on the placed block, or on a change's routed
+# layout with the spares that it uses
+check-floorplan: $(if $(filter final,$(LAYOUT)),$(FLOW_DIR)/place.def,$(LAYOUT_BASE).def)
+	python3 scripts/check_floorplan.py $< $(if $(filter-out final,$(LAYOUT)),--routed \
+	    --used-spares $(call layout_dir,$(LAYOUT))/used_spares.txt) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 
 # Sign-off's constraint checks on the placed block
 early: $(FLOW_DIR)/place.def

@@ -9,7 +9,8 @@
 # (model-clock-band).
 
 STA ?= sta
-HANDOFF_REPORTS ?= build/kpiv/handoff/$(GRADE)
+# LAYOUT picks the layout and its views
+HANDOFF_REPORTS ?= $(call layout_dir,$(LAYOUT))/handoff/$(GRADE)
 # Where the grade's hand-off SDCs and timing models are read from
 HANDOFF_SDC_DIR ?= $(call grade_views,$(GRADE))
 MODEL_DIR ?= $(call grade_views,$(GRADE))
@@ -46,7 +47,7 @@ define slack_sessions
 endef
 
 handoff_reference = SLACK_SETTING=block SLACK_SDC=$(call grade_sdc,$(GRADE),$$mode) SLACK_LIBS="$$libs" SLACK_SPEF=$$spef \
-    SLACK_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" SLACK_DEF=$(FLOW_DIR)/final.def \
+    SLACK_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" SLACK_DEF=$(LAYOUT_BASE).def \
     $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit scripts/port_slacks.tcl > $$reports.reference.txt 2>&1
 handoff_candidate = SLACK_SETTING=handoff SLACK_SDC=$$handoff_sdc SLACK_LIBS="$$libs" SLACK_SPEF=$$spef \
     SLACK_NETLIST=$(VIEWS_DIR)/kpiv.v $(STA) -no_init -no_splash -exit scripts/port_slacks.tcl > $$reports.candidate.txt 2>&1

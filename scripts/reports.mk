@@ -2,10 +2,13 @@
 # corners, on sign-off's extracted parasitics. Included after flow/flow.mk,
 # which sets and exports the kit views.
 
-TIMING_DEF ?= build/kpiv/final.def
-SLOW_SPEF ?= build/signoff/kpiv/parasitics/slow_1p08V_125C.spef
-FAST_SPEF ?= build/signoff/kpiv/parasitics/fast_1p32V_m40C.spef
-REPORT_DIR ?= build/kpiv/reports/$(GRADE)
+# LAYOUT picks the layout and its sign-off run. Both grades read the
+# parasitics of the 137.5 MHz configuration, which extracts the same layout.
+TIMING_DEF ?= $(LAYOUT_BASE).def
+SIGNOFF_DIR ?= build/signoff/$(layout_signoff_$(LAYOUT))
+SLOW_SPEF ?= $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
+FAST_SPEF ?= $(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
+REPORT_DIR ?= $(call layout_dir,$(LAYOUT))/reports/$(GRADE)
 # The grade's SDCs for the reports
 REPORT_SDCS = FLOW_SDC=$(call grade_sdc,$(GRADE),func) FLOW_SHIFT_SDC=$(call grade_sdc,$(GRADE),shift)
 TIMING_CORNERS = slow_1p08V_125C=$(SLOW_SPEF) fast_1p32V_m40C=$(FAST_SPEF)
