@@ -39,8 +39,9 @@ help:
 	@echo "make spare-trial      a metal-only change with spare gates on the final block, routed, with its GDS"
 	@echo "make handoff-check    the hand-off SDCs with the netlist alone, against the block's own constraints"
 	@echo "make model-trial      the timing models at a stand-in top level, against the netlist, and their clock band checks"
-	@echo "make signoff       every stage to GDS, the whole sign-off and the own scripts"
-	@echo "make drc-full      the kit's DRC deck with its extra rules on the routed block"
+	@echo "make signoff       release 2.2: release 2.1's final block and the change on it, the whole sign-off and the own scripts"
+	@echo "make signoff-2.1   release 2.1: every stage to GDS, the whole sign-off and the own scripts (release-2.1: with the release bars)"
+	@echo "make drc-full      the kit's DRC deck with its extra rules on the changed layout (DRC_LAYOUT=final: the final block)"
 	@echo "make ci            what CI runs, step by step (.ci/run calls it on a clean checkout)"
 
 # Reference model and cases

@@ -78,3 +78,32 @@ eco-design:
 
 check-eco-design:
 	python3 scripts/eco_design.py --check
+
+# Release 2.2: release 2.1's final block, the change on it with its GDS and
+# views, the floorplan and scan target check on the changed layout with the
+# spares it uses, the feed points against its grid, and sign-off of it at
+# both grades with the own checks on its results
+ECO_GRADE_CHECKS := $(OWN_GRADE_CHECKS) clock-skew
+ECO_CHECKS := $(filter-out clock-skew,$(OWN_CHECKS))
+
+.PHONY: signoff release drc-full
+
+release:
+	$(MAKE) signoff RELEASE=1
+
+signoff: $(OUTLIER_IRQ_DIR)/kpiv.gds $(call layout_all_views,outlier_irq) $(ECO_DIR)/synth/kpiv.v
+	python3 scripts/check_floorplan.py $(OUTLIER_IRQ_DIR)/kpiv.def --routed --used-spares $(OUTLIER_IRQ_DIR)/used_spares.txt \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+	python3 scripts/power_sources.py $(OUTLIER_IRQ_DIR)/kpiv.def --check signoff/kpiv.power.toml
+	$(call signoff_pair,kpiv_eco,kpiv_eco_160,LAYOUT=outlier_irq,$(ECO_GRADE_CHECKS),$(ECO_CHECKS))
+
+# The kit's DRC deck with its extra rules, which the sign-off runs leave
+# out, on the changed layout (DRC_LAYOUT=final: on the final block)
+DRC_LAYOUT ?= outlier_irq
+DRC_SYNTH = $(if $(filter final,$(DRC_LAYOUT)),$(FLOW_DIR)/synth/kpiv.v,$(ECO_DIR)/synth/kpiv.v)
+
+drc-full: $(call layout_base,$(DRC_LAYOUT)).gds $(DRC_SYNTH)
+	@start=$$(date +%s); status=0; \
+	signoff run signoff/kpiv_drc.toml --only drc -j $(THREADS) -D layout=$(call layout_base,$(DRC_LAYOUT)) \
+	    -D synth=$(DRC_SYNTH) --out build/signoff-drc-full || status=1; \
+	echo "drc-full: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status

@@ -52,8 +52,8 @@ GRADE ?= 160
 
 export FLOW_DIR FLOW_SDC FLOW_SHIFT_SDC THREADS DONT_USE_CELLS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS
 
-.PHONY: synth floorplan grid place cts route repair final gds picture spares-picture readme-picture record-spares-picture views eco signoff \
-    check-floorplan early flow-clean commit-views drc-full release FORCE
+.PHONY: synth floorplan grid place cts route repair final gds picture spares-picture readme-picture record-spares-picture views eco \
+    signoff-2.1 release-2.1 check-floorplan early flow-clean commit-views FORCE
 
 synth: $(FLOW_DIR)/synth/kpiv.v $(FLOW_DIR)/synth/cell_count.txt
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -313,45 +313,45 @@ $(FROZEN_START):
 	    $(MAKE) -C $(FROZEN_START_DIR) final > build/release-2.0.log 2>&1 || (tail -30 build/release-2.0.log; exit 1)
 	@test -s $@ || (echo "frozen-start: no layout at $@"; exit 1)
 
-# Every stage to GDS, then the project's own checks (the floorplan and scan
-# targets on the placed block, the feed points against the routed grid), the
-# sign-off of the layout at both grades, and the own reports, checks and
-# trials on its results: at both grades where the period matters, once
-# otherwise. make release applies sign-off's release bars, and compares the
-# figures with runs/signoff.csv instead of writing them. Released, the two
-# sign-off runs go side by side; recording, one after the other, since both
-# write that file.
+# Sign-off of a layout at both grades, configurations $(1) and $(2), then
+# the own reports, checks and trials on its results with the make arguments
+# $(3): the checks $(4) at both grades, as the period matters to them, and
+# $(5) once. With RELEASE set, sign-off applies its release bars and compares
+# the figures with runs/signoff.csv instead of writing them. Released, the
+# two sign-off runs go side by side; recording, one after the other, since
+# both write that file.
+define signoff_pair
+	@status=0; \
+	if [ -n "$(RELEASE)" ]; then \
+	    signoff run signoff/$(1).toml -j $(THREADS) --release > build/signoff-$(1).log 2>&1 & released=$$!; \
+	    signoff run signoff/$(2).toml -j $(THREADS) --release || status=1; \
+	    wait $$released || status=1; \
+	    grep -E '^(PASS|FAIL|N/A|OPEN|SIGNOFF|        fail)' build/signoff-$(1).log; \
+	else \
+	    signoff run signoff/$(1).toml -j $(THREADS) --record || status=1; \
+	    signoff run signoff/$(2).toml -j $(THREADS) --record || status=1; \
+	fi; \
+	for grade in 137 160; do \
+	    $(MAKE) --no-print-directory -k $(3) GRADE=$$grade $(4) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k $(3) $(5) || status=1; \
+	exit $$status
+endef
+
+# Release 2.1: every stage to GDS, the floorplan and scan targets on the
+# placed block, the feed points against the routed grid, and sign-off of the
+# final block with its own checks. Release 2.2's make signoff is in eco/eco.mk.
 OWN_GRADE_CHECKS := path-report capture-report handoff-check model-trial
 OWN_CHECKS := clock-skew scan-shift xcheck abstract-trial
 
-release:
-	$(MAKE) signoff RELEASE=1
+release-2.1:
+	$(MAKE) signoff-2.1 RELEASE=1
 
-signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png views $(FROZEN_START)
+signoff-2.1: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png $(call layout_all_views,final) $(FROZEN_START)
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/final.def --routed --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 	python3 scripts/power_sources.py $(FLOW_DIR)/final.def --check signoff/kpiv.power.toml
-	@status=0; \
-	if [ -n "$(RELEASE)" ]; then \
-	    signoff run signoff/kpiv.toml -j $(THREADS) --release > build/signoff-kpiv.log 2>&1 & released=$$!; \
-	    signoff run signoff/kpiv_160.toml -j $(THREADS) --release || status=1; \
-	    wait $$released || status=1; \
-	    grep -E '^(PASS|FAIL|N/A|OPEN|SIGNOFF|        fail)' build/signoff-kpiv.log; \
-	else \
-	    signoff run signoff/kpiv.toml -j $(THREADS) --record || status=1; \
-	    signoff run signoff/kpiv_160.toml -j $(THREADS) --record || status=1; \
-	fi; \
-	for grade in 137 160; do \
-	    $(MAKE) --no-print-directory -k GRADE=$$grade $(OWN_GRADE_CHECKS) || status=1; \
-	done; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
-	exit $$status
-
-# The kit's DRC deck with its extra rules, which the sign-off run leaves out
-drc-full: $(FLOW_DIR)/final.gds
-	@start=$$(date +%s); status=0; \
-	signoff run signoff/kpiv_drc.toml --only drc -j $(THREADS) -D layout=$(FLOW_DIR) --out build/signoff-drc-full || status=1; \
-	echo "drc-full: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+	$(call signoff_pair,kpiv,kpiv_160,LAYOUT=final,$(OWN_GRADE_CHECKS),$(OWN_CHECKS))
 
 flow-clean:
 	rm -rf $(FLOW_DIR)

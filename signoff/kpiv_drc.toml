@@ -1,17 +1,20 @@
-# The kit's full DRC deck, extra rules included, on the routed block. The
-# main configuration leaves the extra rules out, as sign-off allows over
-# 10,000 cells; this one runs them, alone: make drc-full.
+# The kit's full DRC deck, extra rules included, on a routed layout. The
+# main configurations leave the extra rules out, as sign-off allows over
+# 10,000 cells; this one runs them, alone: make drc-full. The layout is given
+# by the base of its files' names, release 2.2's changed layout unless -D
+# layout names another (build/kpiv/final for release 2.1's final block).
 include = ["signoff/kpiv.limits.toml"]
 design = "design.json"
 patience = 3
 
 [vars]
-layout = "build/kpiv"
+layout = "build/kpiv/outlier_irq/kpiv"
+synth = "build/eco/synth/kpiv.v"
 
 [files]
-synth = "$layout/synth/kpiv.v"
-def = "$layout/final.def"
-gds = "$layout/final.gds"
+synth = "$synth"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"
