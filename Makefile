@@ -19,7 +19,7 @@ SIM_MODELS := tb/models/sg13g2_slgcp_1.v \
 SIM_DIR := build/sim
 SIGNOFF_CI := build/signoff-ci
 
-.PHONY: help cases check-model lint sim sim-lanes18 ci-function ci-function-160 ci-early ci-early-160 check-grade grade ci ci-lane
+.PHONY: help cases check-model lint sim sim-lanes18 ci-function ci-function-160 ci-eco ci-early ci-early-160 check-grade grade ci ci-lane
 
 help:
 	@echo "make check-model   model tests and a check of tests/cases against a fresh generation"
@@ -77,13 +77,18 @@ sim: $(SIM_DIR)/Vkpiv_tb
 	done; exit $$status
 
 # CI: the bench and the design description under sign-off at both grades,
-# the unit benches, the flow through placement at 6.25 ns and the checks on
-# its results. Every step runs, and each prints one line.
+# and release 2.2's at 137.5 MHz, the unit benches, the flow through
+# placement at 6.25 ns and the checks on its results. Every step runs, and
+# each prints one line.
 ci-function:
 	signoff run signoff/kpiv.toml --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_CI)/function
 
 ci-function-160:
 	signoff run signoff/kpiv_160.toml --only lock,design,bench -j 4 --out $(SIGNOFF_CI)/function_160
+
+# Release 2.2's function at 137.5 MHz, on the patched sources (make eco-sources)
+ci-eco:
+	signoff run signoff/kpiv_eco.toml --only lock,design,bench -j 4 --out $(SIGNOFF_CI)/eco
 
 ci-early: $(FLOW_DIR)/place.def
 	signoff run signoff/kpiv.toml --early $(FLOW_DIR)/place.def --out $(SIGNOFF_CI)/early
@@ -99,10 +104,11 @@ grade:
 	python3 scripts/grade.py --grade 160
 
 # Two lanes side by side, on 8 and 4 threads. The function checks at
-# 137.5 MHz take about 12 minutes alone, and the other lane fits beside them.
-# Only the second lane touches the flow's stages.
-CI_FUNCTION_LANE := model=check-model grade=check-grade function=ci-function
-CI_FLOW_LANE := function_160=ci-function-160 unit=unit place=place equivalence=equivalence \
+# 137.5 MHz take about 12 minutes alone, and the other lane, with release
+# 2.2's patch step and function checks, fits beside them. Only the second
+# lane touches the flow's stages.
+CI_FUNCTION_LANE := model=check-model grade=check-grade eco_design=check-eco-design function=ci-function
+CI_FLOW_LANE := function_160=ci-function-160 eco_sources=eco-sources eco=ci-eco unit=unit place=place equivalence=equivalence \
     early=ci-early early_160=ci-early-160 floorplan=check-floorplan scan=scan-shift xcheck=xcheck
 
 # Each step's lines are printed in one write, so the lanes' reports don't mix
