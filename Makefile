@@ -36,7 +36,7 @@ help:
 	@echo "make outlier-irq   release 2.2's metal-only change on the final block, routed, with its GDS"
 	@echo "make eco-design    release 2.2's design descriptions from design.json and design_160.json (check-eco-design compares)"
 	@echo "make abstract-trial   the abstract at a stand-in top level"
-	@echo "make spare-trial      a metal-only change with spare gates on the final block, routed, with its GDS"
+	@echo "make record-outlier-irq-pictures   the change around each spare cluster it uses, for the run record"
 	@echo "make handoff-check    the hand-off SDCs with the netlist alone, against the block's own constraints"
 	@echo "make model-trial      the timing models at a stand-in top level, against the netlist, and their clock band checks"
 	@echo "make signoff       release 2.2: release 2.1's final block and the change on it, the whole sign-off and the own scripts"

@@ -922,13 +922,13 @@ check takes a spare input that is off its tie cell as a fault, unless the
 spare is on the list of spares in use that the change writes. A listed
 spare must have every input driven by logic and its output loaded.
 
-A trial on release 2.1's final block (``make spare-trial``, run
+A trial on release 2.1's final block (run
 spare-trial-01) put the spare buffer of cluster ``regs_1`` and both spare
 inverters of cluster ``stall_1`` in series on two live nets, which keeps the
 function. Seven nets were routed again without a router violation, and no
 cell was added, moved, resized or removed. On the result, sign-off's frozen
 check with the base layers kept, and its equivalence, routing, DRC, LVS,
-antenna, slack and electrical checks, passed (signoff/kpiv_spare_trial.toml).
+antenna, slack and electrical checks, passed at the 160 MHz grade.
 
 The spares take 5,516 um2, 0.20 points of the 2,739,211 um2 core. The
 floorplan holds the synthesized cells and macros at 52.9% of the L core,

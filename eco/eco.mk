@@ -63,6 +63,17 @@ $(OUTLIER_IRQ_DIR)/kpiv.gds: $(OUTLIER_IRQ_DIR)/kpiv.def $(STAMPS)/gds
 
 outlier-irq: $(OUTLIER_IRQ_DIR)/kpiv.gds
 
+# The run record's pictures of the change, one around each spare cluster
+# that it uses, committed under runs/ as outlier-irq-CLUSTER.png
+.PHONY: record-outlier-irq-pictures
+record-outlier-irq-pictures: $(OUTLIER_IRQ_DIR)/kpiv.def flow/outlier_irq_picture.tcl
+	@rm -f runs/outlier-irq-*.png
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< USED_SPARES=$(OUTLIER_IRQ_DIR)/used_spares.txt SPARE_CLUSTERS=$(FLOW_DIR)/spares.txt \
+	    LAYOUT_PNG=$(abspath runs/outlier-irq) $(OPENROAD) -gui -exit flow/outlier_irq_picture.tcl > $(OUTLIER_IRQ_DIR)/picture.log 2>&1 \
+	    || (tail -20 $(OUTLIER_IRQ_DIR)/picture.log; exit 1)
+	@grep '^picture:' $(OUTLIER_IRQ_DIR)/picture.log
+	@ls runs/outlier-irq-*.png > /dev/null 2>&1 || (echo "flow: no picture written"; exit 1)
+
 # Views of the changed layout, which are release 2.2's hand-off
 $(call layout_view_rules,outlier_irq)
 layout_signoff_outlier_irq := kpiv_eco

@@ -225,9 +225,8 @@ and the model trial (port groups and the clock band checks), and once the
 clock skew, scan shift, four-state check and abstract trial. `make
 record-spares-picture` draws the spare clusters on the placed block for the
 run record. `make release` does the same with sign-off's release
-bars, the two sign-off runs side by side. `make spare-trial` makes the metal-only trial on the final block, `make
-check-spare-trial` runs the floorplan and scan target check on it, and
-`signoff run signoff/kpiv_spare_trial.toml` judges it. `make drc-full` runs the kit's DRC
+bars, the two sign-off runs side by side. The spare trial's targets are retired, and its record stays in runs/.
+`make drc-full` runs the kit's DRC
 deck with its extra rules (about 50 minutes). `make endpoint-classes GRADE=160`
 groups the setup endpoints under +0.5 ns by path class. Run one make at a
 time in a build folder, since two can race on the stages' content stamps.
@@ -252,7 +251,7 @@ missing. `build/` holds every result and is not committed.
 | design.json, design_160.json | the design description for sign-off at each grade (the second written by scripts/grade.py) |
 | flow/ | the layout flow, one script per stage |
 | tools/ | the binding of the flow to the team's tools |
-| signoff/ | sign-off configurations (137.5 MHz, 160 MHz, the spare trial, and the DRC with the extra rules), the locked limits of both grades and the grid's feed points |
+| signoff/ | sign-off configurations (137.5 MHz and 160 MHz for releases 2.1 and 2.2, and the DRC with the extra rules), the locked limits of both grades and the grid's feed points |
 | scripts/ | floorplan check, feed points, path, clock skew, capture and endpoint-class reports, hand-off check, model trial, grade generator |
 | doc/ | specification, interface, arithmetic, integration notes, review |
 | runs/ | table and records of the runs that decided something |
