@@ -52,8 +52,8 @@ GRADE ?= 160
 
 export FLOW_DIR FLOW_SDC FLOW_SHIFT_SDC THREADS DONT_USE_CELLS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS
 
-.PHONY: synth floorplan grid place cts route repair final gds picture spares-picture readme-picture record-spares-picture views eco signoff \
-    check-floorplan early flow-clean commit-views drc-full release FORCE
+.PHONY: synth floorplan grid place cts route repair final gds picture spares-picture readme-picture record-spares-picture views eco \
+    signoff-2.1 release-2.1 check-floorplan early flow-clean commit-views FORCE
 
 synth: $(FLOW_DIR)/synth/kpiv.v $(FLOW_DIR)/synth/cell_count.txt
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -199,66 +199,98 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def $(STAMPS)/picture
 # pins' transition limit and the checks between clk and axi_clk from the
 # hand-off SDC of its grade, mode and corner, which the chip reads beside it
 # (scripts/liberty_complete.py). views/ holds committed copies of the
-# abstract and of the 137.5 MHz grade's timing views and constraints,
-# views/160 the 160 MHz grade's, which sign-off holds equal to a rebuild.
-VIEWS_DIR := $(FLOW_DIR)/views
+# hand-off layout's abstract and of its 137.5 MHz grade's timing views and
+# constraints, views/160 the 160 MHz grade's, and views/2.1 the same of
+# release 2.1's final block; sign-off holds each equal to a rebuild.
 VIEW_GRADES := 137 160
 VIEW_CORNERS := slow fast
 VIEW_MODES := func shift
 grade_sdc = constraints/kpiv$(if $(filter 160,$(1)),_160)_$(2).sdc
-grade_views = $(VIEWS_DIR)$(if $(filter 160,$(1)),/160)
-TIMING_VIEWS := $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
-    $(call grade_views,$(grade))/kpiv_$(mode)_$(corner).lib)))
-HANDOFF_SDCS := $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
-    $(call grade_views,$(grade))/kpiv_$(mode)_$(corner).sdc)))
-HANDOFF_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/kpiv_$(corner).spef)
-VIEWS := $(VIEWS_DIR)/kpiv.lef $(TIMING_VIEWS) $(HANDOFF_SDCS) $(VIEWS_DIR)/kpiv.v $(HANDOFF_SPEFS)
+
+# Layouts. The final block is final.* in $(FLOW_DIR); a metal-only change on
+# it writes kpiv.* into a folder of its own name, $(FLOW_DIR)/NAME. Each
+# layout gets its views in its folder's views/, and LAYOUT picks the one that
+# make views, the reports and the own checks take.
+LAYOUT ?= final
+layout_dir = $(FLOW_DIR)$(if $(filter-out final,$(1)),/$(1))
+layout_base = $(call layout_dir,$(1))/$(if $(filter final,$(1)),final,kpiv)
+layout_stage = $(if $(filter-out final,$(1)),$(1)/)$(2)
+layout_views = $(call layout_dir,$(1))/views
+LAYOUT_BASE = $(call layout_base,$(LAYOUT))
+# Sign-off configuration whose parasitics the own reports of a layout read
+layout_signoff_final := kpiv
+
+# A grade's views of LAYOUT, or of the layout given second
+grade_views = $(call layout_views,$(or $(2),$(LAYOUT)))$(if $(filter 160,$(1)),/160)
+# Timing views (lib) or hand-off SDCs (sdc) of a layout, at every grade or at the one given third
+timing_views = $(foreach grade,$(or $(3),$(VIEW_GRADES)),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+    $(call grade_views,$(grade),$(1))/kpiv_$(mode)_$(corner).$(2))))
+layout_all_views = $(call layout_views,$(1))/kpiv.lef $(call timing_views,$(1),lib) $(call timing_views,$(1),sdc) \
+    $(call layout_views,$(1))/kpiv.v $(foreach corner,$(VIEW_CORNERS),$(call layout_views,$(1))/kpiv_$(corner).spef)
+VIEWS_DIR = $(call layout_views,$(LAYOUT))
+VIEWS = $(call layout_all_views,$(LAYOUT))
 views: $(VIEWS)
 
 $(FLOW_DIR)/view_sdc/kpiv_%.sdc: constraints/kpiv_%.sdc $(STAMPS)/views
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS_DIR)/kpiv.lef: $(FLOW_DIR)/final.def $(STAMPS)/views
-	$(call run_stage,views_lef,$(PNR) flow/abstract.tcl)
+# The views scripts read VIEW_LAYOUT.odb and VIEW_LAYOUT_CORNER.spef
+define layout_view_copies
+$(call layout_views,$(1))/kpiv.lef: $(call layout_base,$(1)).def $(STAMPS)/views
+	$$(call run_stage,$(call layout_stage,$(1),views_lef),VIEW_LAYOUT=$(call layout_base,$(1)) ABSTRACT_FILE=$$@ \
+	    $(PNR) flow/abstract.tcl)
 
+$(call layout_views,$(1))/kpiv.v: $(call layout_base,$(1)).def
+	@mkdir -p $$(@D)
+	cp $(call layout_base,$(1)).v $$@
+
+$(call layout_views,$(1))/kpiv_%.spef: $(call layout_base,$(1)).def
+	@mkdir -p $$(@D)
+	cp $(call layout_base,$(1))_$$*.spef $$@
+endef
+
+# Arguments: layout, grade, mode, corner
 define timing_view
-$(call grade_views,$(1))/kpiv_$(2)_$(3).lib: $(FLOW_DIR)/final.def $(FLOW_DIR)/view_sdc/$(notdir $(call grade_sdc,$(1),$(2))) \
-    $(call grade_views,$(1))/kpiv_$(2)_$(3).sdc $(VIEWS_DIR)/kpiv.lef $(STAMPS)/views
+$(call grade_views,$(2),$(1))/kpiv_$(3)_$(4).lib: $(call layout_base,$(1)).def \
+    $(FLOW_DIR)/view_sdc/$(notdir $(call grade_sdc,$(2),$(3))) \
+    $(call grade_views,$(2),$(1))/kpiv_$(3)_$(4).sdc $(call layout_views,$(1))/kpiv.lef $(STAMPS)/views
 	@rm -f $$@
-	$$(call run_stage,views_$(1)_$(2)_$(3),VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_GRADE=$(1) \
-	    VIEW_SDC=$(FLOW_DIR)/view_sdc/$(notdir $(call grade_sdc,$(1),$(2))) VIEW_FILE=$$@.raw $(PNR) flow/views.tcl)
-	python3 scripts/liberty_complete.py $$@.raw --sdc $(call grade_views,$(1))/kpiv_$(2)_$(3).sdc --lef $(VIEWS_DIR)/kpiv.lef -o $$@
+	$$(call run_stage,$(call layout_stage,$(1),views_$(2)_$(3)_$(4)),VIEW_LAYOUT=$(call layout_base,$(1)) \
+	    VIEW_MODE=$(3) VIEW_CORNER=$(4) VIEW_GRADE=$(2) VIEW_SDC=$(FLOW_DIR)/view_sdc/$(notdir $(call grade_sdc,$(2),$(3))) \
+	    VIEW_FILE=$$@.raw $(PNR) flow/views.tcl)
+	python3 scripts/liberty_complete.py $$@.raw --sdc $(call grade_views,$(2),$(1))/kpiv_$(3)_$(4).sdc \
+	    --lef $(call layout_views,$(1))/kpiv.lef -o $$@
 	@rm $$@.raw
 
-$(call grade_views,$(1))/kpiv_$(2)_$(3).sdc: $(FLOW_DIR)/final.def $(call grade_sdc,$(1),$(2)) $(STAMPS)/views
-	$$(call run_stage,handoff_$(1)_$(2)_$(3),VIEW_MODE=$(2) VIEW_CORNER=$(3) HANDOFF_SDC=$(call grade_sdc,$(1),$(2)) \
-	    HANDOFF_FILE=$$@ $(PNR) flow/handoff_sdc.tcl)
+$(call grade_views,$(2),$(1))/kpiv_$(3)_$(4).sdc: $(call layout_base,$(1)).def $(call grade_sdc,$(2),$(3)) $(STAMPS)/views
+	$$(call run_stage,$(call layout_stage,$(1),handoff_$(2)_$(3)_$(4)),VIEW_LAYOUT=$(call layout_base,$(1)) \
+	    VIEW_MODE=$(3) VIEW_CORNER=$(4) HANDOFF_SDC=$(call grade_sdc,$(2),$(3)) HANDOFF_FILE=$$@ $(PNR) flow/handoff_sdc.tcl)
 endef
-$(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
-    $(eval $(call timing_view,$(grade),$(mode),$(corner))))))
 
-$(VIEWS_DIR)/kpiv.v: $(FLOW_DIR)/final.def
-	@mkdir -p $(@D)
-	cp $(FLOW_DIR)/final.v $@
+# Every rule of one layout's views
+layout_view_rules = $(eval $(call layout_view_copies,$(1)))$(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),\
+    $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(1),$(grade),$(mode),$(corner))))))
+$(call layout_view_rules,final)
 
-$(VIEWS_DIR)/kpiv_%.spef: $(FLOW_DIR)/final.def
-	@mkdir -p $(@D)
-	cp $(FLOW_DIR)/final_$*.spef $@
-
-# Copy the abstract, the timing views and the constraints into views/ for a release
-commit-views: $(VIEWS)
+# Copy a layout's abstract, timing views and constraints into views/ for a
+# release; the make file that adds the hand-off layout names it in
+# commit-views
+define commit_views
 	@mkdir -p views/160
-	cp $(VIEWS_DIR)/kpiv.lef $(filter-out $(VIEWS_DIR)/160/%,$(TIMING_VIEWS) $(HANDOFF_SDCS)) views/
-	cp $(filter $(VIEWS_DIR)/160/%,$(TIMING_VIEWS) $(HANDOFF_SDCS)) views/160/
+	cp $(call layout_views,$(1))/kpiv.lef $(call timing_views,$(1),lib,137) $(call timing_views,$(1),sdc,137) views/
+	cp $(call timing_views,$(1),lib,160) $(call timing_views,$(1),sdc,160) views/160/
+endef
 
 # 10. ECO on the final block, with an incremental route
 $(FLOW_DIR)/eco.def: $(FLOW_DIR)/final.def $(STAMPS)/eco
 	$(call run_stage,eco,REPAIR_FROM=final REPAIR_TO=eco $(PNR) flow/eco.tcl)
 
-# Floorplan and scan targets on the placed block
-check-floorplan: $(FLOW_DIR)/place.def
-	python3 scripts/check_floorplan.py $< --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+# Floorplan and scan targets on the placed block, or on a change's routed
+# layout with the spares that it uses
+check-floorplan: $(if $(filter final,$(LAYOUT)),$(FLOW_DIR)/place.def,$(LAYOUT_BASE).def)
+	python3 scripts/check_floorplan.py $< $(if $(filter-out final,$(LAYOUT)),--routed \
+	    --used-spares $(call layout_dir,$(LAYOUT))/used_spares.txt) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 
 # Sign-off's constraint checks on the placed block
 early: $(FLOW_DIR)/place.def
@@ -281,45 +313,45 @@ $(FROZEN_START):
 	    $(MAKE) -C $(FROZEN_START_DIR) final > build/release-2.0.log 2>&1 || (tail -30 build/release-2.0.log; exit 1)
 	@test -s $@ || (echo "frozen-start: no layout at $@"; exit 1)
 
-# Every stage to GDS, then the project's own checks (the floorplan and scan
-# targets on the placed block, the feed points against the routed grid), the
-# sign-off of the layout at both grades, and the own reports, checks and
-# trials on its results: at both grades where the period matters, once
-# otherwise. make release applies sign-off's release bars, and compares the
-# figures with runs/signoff.csv instead of writing them. Released, the two
-# sign-off runs go side by side; recording, one after the other, since both
-# write that file.
+# Sign-off of a layout at both grades, configurations $(1) and $(2), then
+# the own reports, checks and trials on its results with the make arguments
+# $(3): the checks $(4) at both grades, as the period matters to them, and
+# $(5) once. With RELEASE set, sign-off applies its release bars and compares
+# the figures with runs/signoff.csv instead of writing them. Released, the
+# two sign-off runs go side by side; recording, one after the other, since
+# both write that file.
+define signoff_pair
+	@status=0; \
+	if [ -n "$(RELEASE)" ]; then \
+	    signoff run signoff/$(1).toml -j $(THREADS) --release > build/signoff-$(1).log 2>&1 & released=$$!; \
+	    signoff run signoff/$(2).toml -j $(THREADS) --release || status=1; \
+	    wait $$released || status=1; \
+	    grep -E '^(PASS|FAIL|N/A|OPEN|SIGNOFF|        fail)' build/signoff-$(1).log; \
+	else \
+	    signoff run signoff/$(1).toml -j $(THREADS) --record || status=1; \
+	    signoff run signoff/$(2).toml -j $(THREADS) --record || status=1; \
+	fi; \
+	for grade in 137 160; do \
+	    $(MAKE) --no-print-directory -k $(3) GRADE=$$grade $(4) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k $(3) $(5) || status=1; \
+	exit $$status
+endef
+
+# Release 2.1: every stage to GDS, the floorplan and scan targets on the
+# placed block, the feed points against the routed grid, and sign-off of the
+# final block with its own checks. Release 2.2's make signoff is in eco/eco.mk.
 OWN_GRADE_CHECKS := path-report capture-report handoff-check model-trial
 OWN_CHECKS := clock-skew scan-shift xcheck abstract-trial
 
-release:
-	$(MAKE) signoff RELEASE=1
+release-2.1:
+	$(MAKE) signoff-2.1 RELEASE=1
 
-signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png views $(FROZEN_START)
+signoff-2.1: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png $(call layout_all_views,final) $(FROZEN_START)
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/final.def --routed --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 	python3 scripts/power_sources.py $(FLOW_DIR)/final.def --check signoff/kpiv.power.toml
-	@status=0; \
-	if [ -n "$(RELEASE)" ]; then \
-	    signoff run signoff/kpiv.toml -j $(THREADS) --release > build/signoff-kpiv.log 2>&1 & released=$$!; \
-	    signoff run signoff/kpiv_160.toml -j $(THREADS) --release || status=1; \
-	    wait $$released || status=1; \
-	    grep -E '^(PASS|FAIL|N/A|OPEN|SIGNOFF|        fail)' build/signoff-kpiv.log; \
-	else \
-	    signoff run signoff/kpiv.toml -j $(THREADS) --record || status=1; \
-	    signoff run signoff/kpiv_160.toml -j $(THREADS) --record || status=1; \
-	fi; \
-	for grade in 137 160; do \
-	    $(MAKE) --no-print-directory -k GRADE=$$grade $(OWN_GRADE_CHECKS) || status=1; \
-	done; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
-	exit $$status
-
-# The kit's DRC deck with its extra rules, which the sign-off run leaves out
-drc-full: $(FLOW_DIR)/final.gds
-	@start=$$(date +%s); status=0; \
-	signoff run signoff/kpiv_drc.toml --only drc -j $(THREADS) -D layout=$(FLOW_DIR) --out build/signoff-drc-full || status=1; \
-	echo "drc-full: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+	$(call signoff_pair,kpiv,kpiv_160,LAYOUT=final,$(OWN_GRADE_CHECKS),$(OWN_CHECKS))
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
