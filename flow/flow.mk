@@ -282,6 +282,14 @@ define commit_views
 	cp $(call timing_views,$(1),lib,160) $(call timing_views,$(1),sdc,160) views/160/
 endef
 
+# Release 2.1's views in views/2.1, written from the final block by the
+# current view scripts
+.PHONY: commit-views-2.1
+commit-views-2.1: $(call layout_all_views,final)
+	@mkdir -p views/2.1/160
+	cp $(call layout_views,final)/kpiv.lef $(call timing_views,final,lib,137) $(call timing_views,final,sdc,137) views/2.1/
+	cp $(call timing_views,final,lib,160) $(call timing_views,final,sdc,160) views/2.1/160/
+
 # 10. ECO on the final block, with an incremental route
 $(FLOW_DIR)/eco.def: $(FLOW_DIR)/final.def $(STAMPS)/eco
 	$(call run_stage,eco,REPAIR_FROM=final REPAIR_TO=eco $(PNR) flow/eco.tcl)

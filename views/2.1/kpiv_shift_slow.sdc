@@ -3,6 +3,13 @@
 # count from the ideal clock edge at the clock port, with this corner's mean
 # clock arrival at the registers added in. Read it with kpiv.v and
 # kpiv_slow.spef of the same hand-off.
+#
+# Each clock port's input driver puts the clock behind its ideal edge by
+# these arrivals, from the checks between the two clocks.
+# clk: arrival at its port after the input driver 0.02519 ns late and 0.02279 ns early
+# clk: arrival at the first cell behind its port 0.02543 ns late and 0.02301 ns early
+# axi_clk: arrival at its port after the input driver 0.00669 ns late and 0.00605 ns early
+# axi_clk: arrival at the first cell behind its port 0.00674 ns late and 0.00610 ns early
 
 set_units -time ns -capacitance pF
 

@@ -3,6 +3,13 @@
 # count from the ideal clock edge at the clock port, with this corner's mean
 # clock arrival at the registers added in. Read it with kpiv.v and
 # kpiv_fast.spef of the same hand-off.
+#
+# Each clock port's input driver puts the clock behind its ideal edge by
+# these arrivals, from the checks between the two clocks.
+# clk: arrival at its port after the input driver 0.01161 ns late and 0.01050 ns early
+# clk: arrival at the first cell behind its port 0.01188 ns late and 0.01074 ns early
+# axi_clk: arrival at its port after the input driver 0.00250 ns late and 0.00226 ns early
+# axi_clk: arrival at the first cell behind its port 0.00255 ns late and 0.00230 ns early
 
 set_units -time ns -capacitance pF
 # not edited by hand (make grade writes it, make check-grade compares)
