@@ -7,7 +7,7 @@ requirements added two cases (rows 17 and 18). The changes that the
 implementation made to the plan (floorplan, clock band, resets, unit sizes and
 the grid) went through the same kind of review, made apart from the work on
 them and from the requirements and the design's documents only (rows 19 to
-24). The plan's speed grade at 160 MHz added four findings (rows 25 to 28). Its spare cells and hand-off models for release 2.1 added four more (rows 29 to 32). Each row gives the failing
+24). The plan's speed grade at 160 MHz added four findings (rows 25 to 28). Its spare cells and hand-off models for release 2.1 added four more (rows 29 to 32), and the metal-only outlier interrupt of release 2.2 four more (rows 33 to 36). Each row gives the failing
 case, its severity, the fix now in the design and the test or run that covers
 it. Bench runs are named by their plusargs (``test=stalls``), assertions by
 the module that holds them.
@@ -276,3 +276,46 @@ the module that holds them.
        ties, 5,516 um2, 0.20 points of the core.
      - the floorplan check's utilization at the floorplan (52.9%, 53.1% with
        the spares) and after placement (55.8%, bound 56.0%) in run r21-03
+   * - 33. The plan named only the toggle's crossing, but ``OUTLIER`` to
+       ``read_data_q[3]`` runs from ``clk`` to ``axi_clk`` with 0.65 ns of
+       hold uncertainty, and a spare flip-flop and one or two spare gates
+       arrive 0.3 to 0.4 ns short of it at the fast corner. A metal-only
+       change cannot add delay cells.
+     - serious
+     - Every new crossing is listed with its direction in both modes. The
+       read and ``irq`` terms join their cones ahead of release 2.1's delay
+       cells, the seen copy takes the delayed AXI reset of
+       ``toggle_seen_q[2:0]``, and the toggle's path is built from spare
+       stages. Hold of zero or better at the fast corner on the router's
+       timer is the stage's condition for the detailed route
+       (specification, section Outlier interrupt).
+     - the stage's crossing list before and after the route (run
+       outlier-irq-03), and sign-off's hold at the fast corner on each
+       crossing in both modes at both grades (release-2.2)
+   * - 34. The floorplan check's rule for a spare in use wanted ``RESET_B``
+       driven by logic, while every new register keeps it on its tie cell,
+       as the RTL's resets are synchronous: five faults.
+     - serious
+     - A used flip-flop needs ``D`` driven by logic or a port and ``Q``
+       loaded beyond its scan path, with ``RESET_B`` on its cluster's
+       tie-high cell or on a reset net.
+     - the floorplan and scan target check on the change with its list of
+       spares in use (pass), and with an unused spare flip-flop added to
+       the list, whose ``D`` is still tied (fail)
+   * - 35. The plan put the validator in the south leg. It sits at the north
+       end of the west leg, and its registered ``outlier`` pulse already
+       reaches the register block, so a new branch from the validator would
+       run 1 to 2.5 mm against the 0.5 ns transition limit.
+     - minor
+     - ``OUTLIER``'s set input comes from the existing net where it ends,
+       in ``resampler_4``, the ``clk`` cluster beside that net, and every
+       new net is listed with driver, loads and length.
+     - sign-off's electrical check and setup at 160 MHz on the change
+       (release-2.2), and the specification's table of new nets
+   * - 36. ``s_axi_wdata[3]`` stayed on the allowed list of unread inputs,
+       with a reason that no field lies outside bits 0 to 2, 4 and 5.
+     - minor
+     - The change's configurations carry their own list without bit 3 and
+       with the reason corrected.
+     - sign-off's structure check on both of the change's configurations
+       (release-2.2)
