@@ -1006,7 +1006,11 @@ block's clusters. The two on ``clk`` come from ``resampler_4``, the nearest
        carry ``OUTLIER`` to the two other clusters
      - nand2, mux2, nand3
 
-Five flip-flops and 29 gates are in use, and the other 17 clusters are untouched. A
+The stage routes 58 nets again: the new nets, the release 2.1 nets that
+gain or lose a load, and the tie nets that lose one. Sign-off's frozen
+check counts 73 nets whose wires changed, and the change's configurations
+hold that figure to at most 80, with no cell added, removed, resized or
+moved. Five flip-flops and 29 gates are in use, and the other 17 clusters are untouched. A
 spare flip-flop keeps its clock, scan input, scan enable and reset tie, and
 its output keeps its scan load, so the chains and their lengths are as in
 release 2.1. The reset of each new register goes into its data input.

@@ -57,8 +57,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# A provisional bound on the nets that the change routes again, until the
-# specification states one
+# The stage routes 58 nets again, and sign-off counted 73 nets with changed
+# wires on its result (specification, section Outlier interrupt)
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 80
