@@ -118,3 +118,9 @@ drc-full: $(call layout_base,$(DRC_LAYOUT)).gds $(DRC_SYNTH)
 	signoff run signoff/kpiv_drc.toml --only drc -j $(THREADS) -D layout=$(call layout_base,$(DRC_LAYOUT)) \
 	    -D synth=$(DRC_SYNTH) --out build/signoff-drc-full || status=1; \
 	echo "drc-full: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+
+# Mutants of the new register logic against the patched bench, one build
+# with a plusarg that selects the mutant
+.PHONY: eco-mutants
+eco-mutants: $(ECO_DIR)/applied.txt design_eco.json
+	python3 scripts/eco_mutants.py --design design_eco.json --out $(ECO_DIR)/mutants
