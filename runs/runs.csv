@@ -65,3 +65,8 @@ ci-17,".ci/run on a clean clone of 67d2f87 (CI in two lanes) with an empty HOME,
 spare-trial-01,"metal-only change on the final block of r21-03: the spare buf_2 of regs_1 and both spare inv_2 of stall_1 in series on u_regs._0976_ and u_stall._061_; 7 nets rerouted, no cell added, moved, resized or removed",sign-off (partial: 8 of 8 selected checks pass),sign-off,+0.274,,+0.383,+0.116,,,0,
 signoff-09,"kpiv_160 and kpiv sign-off without --record on 45b3d57 (after release 2.1: CI lanes, spare trial, design_160.json generator key, floorplan check's list of spares in use) and the release layout, side by side on five threads each, about 55 minutes: both PASS, record 15 of 15",sign-off (pass),sign-off,+0.274 (160 MHz) / +1.264 (137.5 MHz),,+0.383,+0.116,,11,0,
 ci-18,".ci/run on a clean clone of a821bae with an empty HOME, nothing else running: 12 of 12 steps in 13.5 minutes, function checks at 137.5 MHz 741 s",CI (pass),,,,,,,,,
+outlier-irq-01,"release 2.2's outlier interrupt on release 2.1's final block, first arrangement (not committed): spare flip-flops and drive-1 gates on every net, the port straight into its copy; every new crossing met hold at the fast corner at global route (toggle to seen copy +0.096 ns), but the port's hold path missed (-0.018 ns) and three nets of 330 to 360 um broke the 0.5 ns transition limit (0.70, 0.55, 0.51 ns)",global route (stopped),router's timer,,,,-0.018,,,,
+outlier-irq-02,"second arrangement (51e7a34): drive-2 inverters and buffers on nets over about 200 um, gates with inputs joined where a cluster had none left, the port through two NORs, two NORs at the end of the toggle's path to its seen copy; routed clean; partial sign-off at 160 MHz failed electrical port_buffers on s_axi_wdata[3]",sign-off (partial: electrical fails),router's timer,+0.313,,,+0.038,,,0,
+outlier-irq-03,"third arrangement (0774f38): the port buffered by the spare buf_2 of resampler_4, OUTLIER's 700 um net by its inverter pair; 58 nets routed again, 0 router and 0 antenna violations, no cell added, moved, resized or removed; new crossings at least +0.165 ns hold at fast extracted; partial sign-off at 160 MHz passed every selected check but power, whose failure was the configuration's bench period",sign-off (partial),router's timer,+0.313,,+0.385,+0.113,,,0,
+eco-mutants-01,"make eco-mutants on 67ec1fb (bench patch of ab2c5ae): 15 mutants of release 2.2's new register logic against the outlier_irq, regs and resets runs of the patched bench, one build; 13 of 15 caught, the clear toggle and the seen copy kept through an AXI reset survive",mutants (fail: 2 survivors),,,,,,,,,
+signoff-10,"kpiv_eco and kpiv_eco_160 with --record on 67ec1fb and the change's layout (outlier-irq-03 rebuilt by make, DEF equal), side by side on six threads each in two checkouts of the same commit, about 94 minutes beside the own checks and a mutant run: both PASS (31 passed; levels, faults and record not applicable); the own checks at both grades and once passed on the same layout",sign-off (pass),sign-off,+0.274 (160 MHz) / +1.264 (137.5 MHz),,,+0.110,,,0,
