@@ -53,7 +53,7 @@ release 2.1's. Apply with patch -p1 at the checkout's root.
 +        // enabled and not yet known, only a known enabled bit decides it.
          if (checks_on && core_quiet && axi_quiet && cycle - irq_model_change > 12
                  && cycle - core_quiet_since > 12 && 2 * (axi_cycle - axi_quiet_since) > 12
-+                && (outlier_known() || !model_irq_enable[3] || |(model_irq_status[2:0] & model_irq_enable[2:0]))
++                && (!model_irq_enable[3] || |(model_irq_status[2:0] & model_irq_enable[2:0]) || outlier_known())
                  && irq !== |(model_irq_status & model_irq_enable))
              fail($sformatf("irq is %b, IRQ_STATUS model %b and IRQ_ENABLE model %b", irq, model_irq_status,
                             model_irq_enable));
@@ -274,11 +274,65 @@ release 2.1's. Apply with patch -p1 at the checkout's root.
                  s_axi_rready <= 1'b0;
              end
              if (axi_cycle - release_edge > 80) begin
-@@ -1745,6 +1777,378 @@
+@@ -1745,6 +1777,438 @@
          read_busy = 1'b0;
      endtask
  
 +    // OUTLIER interrupt bit
++
++    // The run's register accesses go through one write and one read process.
++    // The simulator copies a task into each of its call sites, and every
++    // copied nonblocking drive is checked at every evaluation, so accesses
++    // called from many places would slow the other runs down as well.
++    event write_request;
++    event write_done;
++    event read_request;
++    event read_done;
++    logic [7:0] request_write_address;
++    logic [31:0] request_write_data;
++    logic [3:0] request_strobe;
++    logic [7:0] request_read_address;
++    logic [31:0] read_result;
++
++    task automatic start_register_agents();
++        fork
++            forever begin
++                @(write_request);
++                axi_write(request_write_address, request_write_data, request_strobe);
++                -> write_done;
++            end
++            forever begin
++                @(read_request);
++                axi_read(request_read_address, read_result);
++                -> read_done;
++            end
++        join_none
++        @(posedge clk);
++    endtask
++
++    task automatic agent_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
++        request_write_address = address;
++        request_write_data = data;
++        request_strobe = strobe;
++        -> write_request;
++        @(write_done);
++    endtask
++
++    task automatic agent_read(input logic [7:0] address, output logic [31:0] data);
++        request_read_address = address;
++        -> read_request;
++        @(read_done);
++        data = read_result;
++    endtask
++
++    task automatic agent_expect(input logic [7:0] address, input logic [31:0] expected, input logic [31:0] mask,
++                                input string label);
++        logic [31:0] value;
++        agent_read(address, value);
++        if ((value & mask) !== (expected & mask))
++            fail($sformatf("%s: register %h reads %h, expected %h under mask %h", label, address, value,
++                           expected, mask));
++    endtask
 +
 +    // The clk edge at which the design last raised or dropped irq, one
 +    // before the edge that first samples the new level
@@ -303,7 +357,7 @@ release 2.1's. Apply with patch -p1 at the checkout's root.
 +        int fall_before = irq_fall_edge;
 +        int transfer;
 +        int changed;
-+        axi_write(address, data, strobe);
++        agent_write(address, data, strobe);
 +        transfer = 2 * write_taken_edge;
 +        repeat (6)
 +            @(posedge clk);
@@ -332,7 +386,7 @@ release 2.1's. Apply with patch -p1 at the checkout's root.
 +        write_latency = -1;
 +        @(posedge axi_clk);
 +        call_edge = cycle;
-+        axi_write(REG_IRQ_STATUS, {28'd0, bits}, 4'b0001);
++        agent_write(REG_IRQ_STATUS, {28'd0, bits}, 4'b0001);
 +        transfer = 2 * write_taken_edge;
 +        write_latency = transfer - call_edge;
 +        repeat (16)
@@ -384,7 +438,7 @@ release 2.1's. Apply with patch -p1 at the checkout's root.
 +        do
 +            @(posedge axi_clk);
 +        while (cycle < call_edge);
-+        axi_write(REG_IRQ_STATUS, {28'd0, OUTLIER}, 4'b0001);
++        agent_write(REG_IRQ_STATUS, {28'd0, OUTLIER}, 4'b0001);
 +        if (2 * write_taken_edge + latency != core_edge)
 +            fail($sformatf("%s: W1C transfer at edge %0d reaches the core at %0d, not at %0d", label,
 +                           2 * write_taken_edge, 2 * write_taken_edge + latency, core_edge));
@@ -402,15 +456,15 @@ release 2.1's. Apply with patch -p1 at the checkout's root.
 +        rst_n <= 1'b0;
 +        note(label);
 +        do
-+            axi_read(REG_STATUS, value);
++            agent_read(REG_STATUS, value);
 +        while (value[3] !== 1'b1 && cycle - core_low_edge < 100);
 +        if (value[3] !== 1'b1)
 +            fail($sformatf("%s: STATUS.CORE_RESET not set", label));
 +        model_core_in_reset = 1'b1;
-+        request_clear();
++        agent_write(REG_COMMAND, 32'h1);
 +        model_core_in_reset = 1'b0;
-+        expect_register(REG_IRQ_STATUS, {28'd0, COMMAND_LOST}, 32'hF, {label, ", IRQ_STATUS in reset"});
-+        expect_register(REG_IRQ_ENABLE, {28'd0, model_irq_enable}, 32'hF, {label, ", IRQ_ENABLE in reset"});
++        agent_expect(REG_IRQ_STATUS, {28'd0, COMMAND_LOST}, 32'hF, {label, ", IRQ_STATUS in reset"});
++        agent_expect(REG_IRQ_ENABLE, {28'd0, model_irq_enable}, 32'hF, {label, ", IRQ_ENABLE in reset"});
 +        if (irq_sampled !== 1'b0 || irq_fall_edge < core_low_edge || irq_fall_edge > core_low_edge + 3)
 +            fail($sformatf("%s: reset sampled low at edge %0d, irq %b, last fell at edge %0d", label, core_low_edge,
 +                           irq_sampled, irq_fall_edge));
@@ -432,15 +486,19 @@ release 2.1's. Apply with patch -p1 at the checkout's root.
 +        if ((value & 32'hF) !== {28'd0, COMMAND_LOST})
 +            fail($sformatf("%s: IRQ_STATUS %h in the first cycle after the reset, expected %h", label, value,
 +                           COMMAND_LOST));
-+        expect_register(REG_IRQ_ENABLE, {28'd0, model_irq_enable}, 32'hF, {label, ", IRQ_ENABLE after"});
++        agent_expect(REG_IRQ_ENABLE, {28'd0, model_irq_enable}, 32'hF, {label, ", IRQ_ENABLE after"});
 +        repeat (20)
 +            @(posedge clk);
 +        if (irq_sampled !== 1'b0 || irq_rise_edge > irq_fall_edge)
 +            fail($sformatf("%s: irq %b after the reset, last rose at edge %0d", label, irq_sampled, irq_rise_edge));
 +        if (pairs_streamed != streamed || vectors_taken != vectors)
 +            fail($sformatf("%s: vectors taken around the reset, so the pair was no longer processing", label));
-+        check_model_registers({label, ", after"});
-+        expect_status(0, STATUS_FLAGS, {label, ", after"});
++        agent_expect(REG_CTRL, model_ctrl, CTRL_FIELDS, {label, ", after"});
++        agent_expect(REG_IRQ_ENABLE, {28'd0, model_irq_enable}, 32'hF, {label, ", after"});
++        agent_expect(REG_IRQ_STATUS, {28'd0, model_irq_status}, irq_status_mask(), {label, ", after"});
++        agent_expect(REG_PAIR_COUNT, {model_dropped[15:0], model_streamed[15:0]}, 32'hFFFF_FFFF, {label, ", after"});
++        agent_expect(REG_OUTLIER_COUNT, model_outliers, 32'hFFFF_FFFF, {label, ", after"});
++        agent_expect(REG_STATUS, 0, STATUS_FLAGS, {label, ", after"});
 +    endtask
 +
 +    // Set by the first pass and by a later one, W1C and its strobe, IRQ_ENABLE
@@ -452,10 +510,9 @@ release 2.1's. Apply with patch -p1 at the checkout's root.
 +        int passes;
 +        int first_pass_outliers = 0;
 +        logic [31:0] value;
-+        logic [31:0] outliers;
-+        int streamed;
 +        int tile_edge;
 +        int event_edges [$];
++        string spacing = "";
 +        int clear_latencies [$];
 +        int error_latency = -1;
 +        int latency = -1;
@@ -480,14 +537,15 @@ release 2.1's. Apply with patch -p1 at the checkout's root.
 +        ready_mode = READY_ALWAYS;
 +        dma_gap_percent = 0;
 +        response_delay_percent = 0;
++        start_register_agents();
 +
 +        // IRQ_ENABLE bit 3 and its byte strobe
-+        axi_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 4'b1110);
-+        expect_register(REG_IRQ_ENABLE, 0, 32'hF, "IRQ_ENABLE all ones, byte 0 not enabled");
-+        axi_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 4'b0001);
-+        expect_register(REG_IRQ_ENABLE, 32'hF, 32'hF, "IRQ_ENABLE all ones in byte 0");
-+        axi_write(REG_IRQ_ENABLE, 32'h0);
-+        expect_register(REG_IRQ_STATUS, 0, 32'hFFFF_FFFF, "IRQ_STATUS before the first pair");
++        agent_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 4'b1110);
++        agent_expect(REG_IRQ_ENABLE, 0, 32'hF, "IRQ_ENABLE all ones, byte 0 not enabled");
++        agent_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 4'b0001);
++        agent_expect(REG_IRQ_ENABLE, 32'hF, 32'hF, "IRQ_ENABLE all ones in byte 0");
++        agent_write(REG_IRQ_ENABLE, 32'h0);
++        agent_expect(REG_IRQ_STATUS, 0, 32'hFFFF_FFFF, "IRQ_STATUS before the first pair");
 +
 +        // Clear delay of a core-side bit, DMA_ERROR from a dropped tile
 +        send_short_tile(first, 3);
@@ -498,19 +556,18 @@ release 2.1's. Apply with patch -p1 at the checkout's root.
 +        write_check_irq(REG_IRQ_ENABLE, 32'h2, 4'hF, 1'b1, "IRQ_ENABLE DMA_ERROR alone");
 +        clear_latency(DMA_ERROR, "DMA_ERROR", error_latency, unused);
 +        write_check_irq(REG_IRQ_ENABLE, 32'h8, 4'hF, 1'b0, "IRQ_ENABLE OUTLIER alone");
-+        expect_register(REG_IRQ_STATUS, 0, 32'hF, "IRQ_STATUS after the W1C of DMA_ERROR");
++        agent_expect(REG_IRQ_STATUS, 0, 32'hF, "IRQ_STATUS after the W1C of DMA_ERROR");
 +
 +        // First pair. Each rise of irq in its first pass is a replace event
 +        // after a cleared OUTLIER; the bit is cleared again at once, which
 +        // gives the clear delay and the spacing of the events.
-+        set_passes(passes);
-+        streamed = pairs_streamed;
++        agent_write(REG_CTRL, {26'd0, 2'(passes - 1), 3'b000, 1'b1});
 +        send_pair(first);
 +        tile_edge = last_beat_edge;
 +        fork
 +            begin
 +                do
-+                    axi_read(REG_STATUS, value);
++                    agent_read(REG_STATUS, value);
 +                while (!(value[0] === 1'b1 && value[5:4] === 2'd1) && vec_valid !== 1'b1);
 +                second_pass = 1'b1;
 +            end
@@ -524,7 +581,7 @@ release 2.1's. Apply with patch -p1 at the checkout's root.
 +                        falls = irq_fall_edge;
 +                        @(posedge axi_clk);
 +                        start = cycle;
-+                        axi_write(REG_IRQ_STATUS, {28'd0, OUTLIER}, 4'b0001);
++                        agent_write(REG_IRQ_STATUS, {28'd0, OUTLIER}, 4'b0001);
 +                        write_latency = 2 * write_taken_edge - start;
 +                        while (irq_fall_edge == falls && cycle < 2 * write_taken_edge + 16)
 +                            @(posedge clk);
@@ -533,26 +590,29 @@ release 2.1's. Apply with patch -p1 at the checkout's root.
 +                end
 +            end
 +        join
-+        note($sformatf("first pass: %0d replace events seen by irq, %0d cycles after the tile's last beat at edge %0d and on: %p",
-+                       event_edges.size(), event_edges.size() > 0 ? event_edges[0] - tile_edge : -1, tile_edge,
-+                       event_edges));
-+        note($sformatf("first pass: W1C of OUTLIER taken by the core %p cycles after the transfer, DMA_ERROR's %0d",
-+                       clear_latencies, error_latency));
++        foreach (event_edges[index])
++            spacing = {spacing, $sformatf(" %0d", event_edges[index] - event_edges[0])};
 +        if (event_edges.size() == 0)
 +            fail("first pass: irq did not rise with IRQ_ENABLE 8, so OUTLIER was not set");
++        else
++            note($sformatf("first pass: %0d replace events seen by irq, the first at edge %0d, %0d cycles after the tile's last beat, then at +%s",
++                           event_edges.size(), event_edges[0], event_edges[0] - tile_edge, spacing));
 +        foreach (clear_latencies[index])
 +            if (clear_latencies[index] != error_latency)
 +                fail($sformatf("first pass: W1C of OUTLIER after event %0d taken by the core %0d cycles after the transfer, DMA_ERROR's %0d",
 +                               index, clear_latencies[index], error_latency));
 +        latency = error_latency;
-+        expect_register(REG_OUTLIER_COUNT, first_pass_outliers, 32'hFFFF_FFFF,
++        note($sformatf("first pass: %0d W1Cs of OUTLIER, each taken by the core %0d cycles after its transfer",
++                       clear_latencies.size(), latency));
++        agent_expect(REG_OUTLIER_COUNT, first_pass_outliers, 32'hFFFF_FFFF,
 +                        "OUTLIER_COUNT at the start of the second pass");
-+        expect_register(REG_IRQ_STATUS, 0, 32'hF, "IRQ_STATUS after the W1C of each first-pass event");
++        agent_expect(REG_IRQ_STATUS, 0, 32'hF, "IRQ_STATUS after the W1C of each first-pass event");
 +
 +        // Second pass: OUTLIER is set again, and a core reset follows while
-+        // the pair is still processing. The reset ends on the edge parity that
-+        // puts the next pair's events on the edges where a W1C can reach the
-+        // core, as events keep the phase of the reset's release.
++        // the pair is still processing. A W1C reaches the core only on edges
++        // of one parity, and this design's replace events keep the phase of
++        // the edge that released the core reset, so the reset ends on the
++        // parity that puts the next pair's events on those edges.
 +        seen = irq_rise_edge;
 +        while (irq_rise_edge == seen && vec_valid !== 1'b1)
 +            @(posedge clk);
@@ -612,21 +672,21 @@ release 2.1's. Apply with patch -p1 at the checkout's root.
 +        // Register checks between the first and the second pass, where no
 +        // replace event falls
 +        do
-+            axi_read(REG_STATUS, value);
++            agent_read(REG_STATUS, value);
 +        while (!(value[0] === 1'b1 && value[5:4] === 2'd1) && vec_valid !== 1'b1);
-+        expect_register(REG_OUTLIER_COUNT, first_pass_outliers, 32'hFFFF_FFFF, "second run, OUTLIER_COUNT");
-+        axi_read(REG_IRQ_STATUS, value);
++        agent_expect(REG_OUTLIER_COUNT, first_pass_outliers, 32'hFFFF_FFFF, "second run, OUTLIER_COUNT");
++        agent_read(REG_IRQ_STATUS, value);
 +        model_irq_status[3] = value[3];
-+        expect_register(REG_IRQ_STATUS, {28'd0, COMMAND_LOST | OUTLIER}, 32'hF, "second run, IRQ_STATUS");
++        agent_expect(REG_IRQ_STATUS, {28'd0, COMMAND_LOST | OUTLIER}, 32'hF, "second run, IRQ_STATUS");
 +        write_check_irq(REG_IRQ_STATUS, 32'hFFFF_FFFF, 4'b1110, 1'b1, "W1C of all ones, byte 0 not enabled");
-+        expect_register(REG_IRQ_STATUS, {28'd0, COMMAND_LOST | OUTLIER}, 32'hF,
++        agent_expect(REG_IRQ_STATUS, {28'd0, COMMAND_LOST | OUTLIER}, 32'hF,
 +                        "W1C of all ones, byte 0 not enabled");
 +        write_check_irq(REG_IRQ_ENABLE, 32'hC, 4'hF, 1'b1, "IRQ_ENABLE COMMAND_LOST and OUTLIER");
 +        write_check_irq(REG_IRQ_ENABLE, 32'h4, 4'hF, 1'b1, "IRQ_ENABLE COMMAND_LOST alone");
 +        write_check_irq(REG_IRQ_ENABLE, 32'h3, 4'hF, 1'b0, "IRQ_ENABLE PAIR_DONE and DMA_ERROR");
 +        write_check_irq(REG_IRQ_ENABLE, 32'hF, 4'hF, 1'b1, "IRQ_ENABLE all bits");
 +        write_check_irq(REG_IRQ_STATUS, 32'hFFFF_FFF7, 4'hF, 1'b1, "W1C of every bit but OUTLIER");
-+        expect_register(REG_IRQ_STATUS, {28'd0, OUTLIER}, 32'hF, "W1C of every bit but OUTLIER");
++        agent_expect(REG_IRQ_STATUS, {28'd0, OUTLIER}, 32'hF, "W1C of every bit but OUTLIER");
 +        write_check_irq(REG_IRQ_ENABLE, 32'h7, 4'hF, 1'b0, "IRQ_ENABLE bits 2 to 0 with OUTLIER set");
 +        write_check_irq(REG_IRQ_ENABLE, 32'h8, 4'hF, 1'b1, "IRQ_ENABLE OUTLIER alone");
 +
@@ -637,12 +697,12 @@ release 2.1's. Apply with patch -p1 at the checkout's root.
 +        if (irq_sampled !== 1'b0 || irq_fall_edge != 2 * (axi_low_edge + 3) + 1)
 +            fail($sformatf("AXI reset: irq %b, fell at edge %0d, expected at %0d, one clk cycle after IRQ_ENABLE is cleared",
 +                           irq_sampled, irq_fall_edge, 2 * (axi_low_edge + 3) + 1));
-+        expect_register(REG_IRQ_ENABLE, 0, 32'hFFFF_FFFF, "IRQ_ENABLE after an AXI reset");
-+        expect_register(REG_IRQ_STATUS, {28'd0, OUTLIER}, 32'hF, "OUTLIER kept by an AXI reset");
++        agent_expect(REG_IRQ_ENABLE, 0, 32'hFFFF_FFFF, "IRQ_ENABLE after an AXI reset");
++        agent_expect(REG_IRQ_STATUS, {28'd0, OUTLIER}, 32'hF, "OUTLIER kept by an AXI reset");
 +        write_check_irq(REG_IRQ_ENABLE, 32'h8, 4'hF, 1'b1, "IRQ_ENABLE OUTLIER after an AXI reset");
-+        expect_register(REG_OUTLIER_COUNT, first_pass_outliers, 32'hFFFF_FFFF,
++        agent_expect(REG_OUTLIER_COUNT, first_pass_outliers, 32'hFFFF_FFFF,
 +                        "OUTLIER_COUNT after the register checks, so no event fell among them");
-+        axi_read(REG_STATUS, value);
++        agent_read(REG_STATUS, value);
 +        if (!(value[0] === 1'b1 && value[5:4] === 2'd1))
 +            fail($sformatf("STATUS %h after the register checks, expected the second pass running", value));
 +
@@ -653,7 +713,7 @@ release 2.1's. Apply with patch -p1 at the checkout's root.
      // Flat planes
  
      // Fails a case whose expected stream has no NOPEAK vector, as a case from
-@@ -1866,6 +2270,7 @@
+@@ -1866,6 +2330,7 @@
              "resets": test_resets();
              "flat": test_flat();
              "flat_sequence": test_flat_sequence();
