@@ -1107,46 +1107,55 @@ delay cells. The stage lists every new crossing in both modes before the
 detailed route and stops unless hold at the fast corner is zero or better
 on each, on the router's timer.
 
-.. list-table:: New crossings, hold plan and hold at the fast corner (ns, router's timer, run outlier-irq-03)
+.. list-table:: New crossings, hold plan, and hold at the fast corner and setup at the slow corner (ns): router's timer in run outlier-irq-03, sign-off's parasitics in signoff-10 (``make crossing-report``)
    :header-rows: 1
 
    * - Crossing
      - Direction, uncertainty
      - Plan
-     - Global route
-     - Extracted
+     - Hold, global route / extracted
+     - Hold, sign-off
+     - Setup, 160 / 137.5 MHz
    * - ``OUTLIER`` to ``read_data_q[3]``
      - ``clk`` to ``axi_clk``, 0.65
      - joins the read cone ahead of release 2.1's two delay cells there
-     - +0.516
-     - +0.374
+     - +0.516 / +0.374
+     - +0.447
+     - +2.043 / +3.003
    * - ``IRQ_ENABLE[3]`` to ``irq_q``
      - ``axi_clk`` to ``clk``, 0.35
      - joins ``irq``'s cone ahead of its delay cell
-     - +0.272
-     - +0.373
+     - +0.272 / +0.373
+     - +0.326
+     - +2.857 / +3.847
    * - toggle to its seen copy
      - ``axi_clk`` to ``clk``, 0.35
      - NAND, three drive-2 inverters over 700 um of wire and two NORs
-     - +0.075
-     - +0.165
+     - +0.075 / +0.165
+     - +0.110
+     - +3.441 / +4.431
    * - toggle through the edge detect to ``OUTLIER``
      - ``axi_clk`` to ``clk``, 0.35
      - the seen path, then XOR, NAND, o21ai and a21oi
-     - +0.241
-     - +0.328
+     - +0.241 / +0.328
+     - +0.295
+     - +2.691 / +3.681
    * - AXI reset to the seen copy
      - ``axi_clk`` to ``clk``, 0.35
      - the delayed branch of ``toggle_seen_q[2:0]``
-     - +0.413
-     - +0.517
+     - +0.413 / +0.517
+     - +0.461
+     - +2.300 / +3.290
    * - AXI reset to ``OUTLIER``
      - ``axi_clk`` to ``clk``, 0.35
      - through the keep term
-     - +0.148
-     - +0.210
+     - +0.148 / +0.210
+     - +0.139
+     - +1.549 / +2.539
 
-The shift mode gives the same hold figures. The toggle's path to its seen
+The shift mode gives the same hold figures, within 1 ps, and hold is the
+same at both grades. The toggle's path to its seen copy is now the block's
+worst hold path, +0.110 ns against release 2.1's +0.116 ns. The toggle's path to its seen
 copy, stage by stage at the fast corner, is written by the stage
 (toggle_path_fast.txt). A first arrangement with drive-1 gates on the long
 nets met every crossing but broke the transition limit, and the second

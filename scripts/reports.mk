@@ -57,3 +57,8 @@ endpoint-classes:
 	    || (tail -20 $(REPORT_DIR)/endpoints.txt; exit 1)
 	python3 scripts/endpoint_classes.py $(REPORT_DIR)/endpoints.txt \
 	    | tee $(REPORT_DIR)/classes.txt
+
+# Release 2.2's new crossings, setup and hold in both modes
+.PHONY: crossing-report
+crossing-report:
+	$(call corner_sessions,crossing_report,crossing report)
