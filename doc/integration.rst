@@ -186,7 +186,8 @@ sources, at either corner. They take each clock port as driven by
 ``clk`` 16.3 to 19.1 ps behind ``axi_clk`` at the pins at the slow corner
 and 8.2 to 9.4 ps at the fast. At the pins, sign-off therefore covers a band
 narrower at the late end and wider at the early end, as in the table
-(measured on release 2.1's layout, ``make model-trial``). The chip must keep
+(measured on release 2.1's layout and again on release 2.2's, which gives the
+same figures, ``make model-trial``). The chip must keep
 ``axi_clk`` at its pin inside the band at the pins of each corner. The
 timing models carry that band as checks between the two clock pins (section
 Timing views and constraints). No other relation between the clocks is
@@ -389,7 +390,7 @@ taken at the port or at that cell, whichever gives the narrower band, and is
 then rounded inward to 0.1 ps. Each model states its band and these figures
 in a comment beside the checks.
 
-.. list-table:: Band at the pins and clock band checks on pin ``axi_clk`` (measured on release 2.1's layout, ``make model-trial``)
+.. list-table:: Band at the pins and clock band checks on pin ``axi_clk`` (measured on the layouts of releases 2.1 and 2.2 alike, ``make model-trial``)
    :header-rows: 1
 
    * - Corner
@@ -444,12 +445,13 @@ the hold and the setup check must fail 10 ps before the early end and 10 ps
 after the late end. A slack is read at 0.1 ps, so a check exactly at an end
 of the band is met.
 
-The models committed with release 2.1 under views/ and views/160 were
-written before the band at the pins was derived, and check -0.3 to +0.6 ns
-at the pins. At the slow corner they are 16 ps optimistic at the late end
-and 19 ps pessimistic at the early end, and ``make model-trial`` fails on
-them. The release run's ``make views`` and ``make commit-views`` replace
-them.
+The models that release 2.1 shipped (commit 7e7bdb1) were written before
+the band at the pins was derived, and check -0.3 to +0.6 ns at the pins. At
+the slow corner they are 16 ps optimistic at the late end and 19 ps
+pessimistic at the early end, and ``make model-trial`` fails on them.
+Release 2.2's models under views/ and views/160 carry the band at the pins,
+and views/2.1 holds release 2.1's layout's views as the same scripts write
+them now.
 
 Spare cells
 -----------
@@ -462,6 +464,11 @@ release 2.0's, the spare gates' inputs are tied and their outputs free, and
 the spare flip-flops sit in the scan chains of their own clock, so the chain
 lengths in the section Scan include them. A metal-only change of the block
 changes its netlist, parasitics and timing views, and comes with new views.
+Release 2.2 is such a change: it uses 34 spare cells of three clusters for
+the ``OUTLIER`` interrupt bit (interface specification, section AXI4-Lite
+registers) and keeps the outline, pins, pin order and base layers of
+release 2.1, so the chip's floorplan takes it as before. The chain lengths
+are unchanged.
 
 Hand-off
 --------
@@ -469,7 +476,8 @@ Hand-off
 The block is delivered as GDS, the LEF abstract, the four Liberty models and
 the four SDCs of each grade, the netlist, and the parasitics of each corner
 (kpiv_slow.spef, kpiv_fast.spef), all from ``make views`` on the release
-layout. The abstract and the 137.5 MHz grade's models and SDCs are committed
+layout (for release 2.2, ``make views LAYOUT=outlier_irq`` on the changed
+layout). The abstract and the 137.5 MHz grade's models and SDCs are committed
 under views/, and the 160 MHz grade's models and SDCs under views/160. The
 figures measured at sign-off are in the repository's overview, Kakariki-PIV
 (section Targets and results), with the run that made each. An abstract trial
