@@ -274,7 +274,7 @@ release 2.1's. Apply with patch -p1 at the checkout's root.
                  s_axi_rready <= 1'b0;
              end
              if (axi_cycle - release_edge > 80) begin
-@@ -1745,6 +1777,438 @@
+@@ -1745,6 +1777,517 @@
          read_busy = 1'b0;
      endtask
  
@@ -501,9 +501,45 @@ release 2.1's. Apply with patch -p1 at the checkout's root.
 +        agent_expect(REG_STATUS, 0, STATUS_FLAGS, {label, ", after"});
 +    endtask
 +
++    // Registers that the model predicts, read through the agent
++    task automatic agent_check_model_registers(input string label);
++        agent_expect(REG_CTRL, model_ctrl, CTRL_FIELDS, label);
++        agent_expect(REG_IRQ_ENABLE, {28'd0, model_irq_enable}, 32'hF, label);
++        agent_expect(REG_IRQ_STATUS, {28'd0, model_irq_status}, irq_status_mask(), label);
++        agent_expect(REG_PAIR_COUNT, {model_dropped[15:0], model_streamed[15:0]}, 32'hFFFF_FFFF, label);
++        agent_expect(REG_OUTLIER_COUNT, model_outliers, 32'hFFFF_FFFF, label);
++    endtask
++
++    // AXI reset alone with OUTLIER set and enabled and no replace event due.
++    // OUTLIER must read 1 in the first cycle after the reset, after IRQ_ENABLE
++    // bit 3 is written again, and 40 clk cycles later, with irq high throughout.
++    task automatic outlier_kept_by_axi_reset(input int passes, input string label);
++        logic [31:0] expected = {28'd0, model_irq_status & ~COMMAND_LOST};
++        int fall_before;
++        if (irq_sampled !== 1'b1 || !model_irq_status[3] || !model_irq_enable[3])
++            fail($sformatf("%s: irq %b, IRQ_STATUS model %b and IRQ_ENABLE model %b before the reset, expected OUTLIER set and enabled",
++                           label, irq_sampled, model_irq_status, model_irq_enable));
++        axi_reset_with_traffic(REG_CTRL, {26'd0, 2'(passes - 1), 3'b000, 1'b1}, REG_IRQ_STATUS, expected, 32'hF,
++                               label);
++        if (irq_sampled !== 1'b0 || irq_fall_edge != 2 * (axi_low_edge + 3) + 1)
++            fail($sformatf("%s: irq %b, fell at edge %0d, expected at %0d, one clk cycle after IRQ_ENABLE is cleared",
++                           label, irq_sampled, irq_fall_edge, 2 * (axi_low_edge + 3) + 1));
++        write_check_irq(REG_IRQ_ENABLE, 32'h8, 4'hF, 1'b1, {label, ", IRQ_ENABLE OUTLIER after the reset"});
++        agent_expect(REG_IRQ_STATUS, expected, 32'hF, {label, ", IRQ_STATUS after the reset"});
++        fall_before = irq_fall_edge;
++        repeat (40)
++            @(posedge clk);
++        if (irq_sampled !== 1'b1 || irq_fall_edge != fall_before)
++            fail($sformatf("%s: irq %b 40 cycles later, last fell at edge %0d, reset sampled high at AXI edge %0d",
++                           label, irq_sampled, irq_fall_edge, axi_high_edge));
++        agent_expect(REG_IRQ_STATUS, expected, 32'hF, {label, ", IRQ_STATUS 40 cycles later"});
++        note($sformatf("%s: OUTLIER kept, reset sampled high at AXI edge %0d", label, axi_high_edge));
++    endtask
++
 +    // Set by the first pass and by a later one, W1C and its strobe, IRQ_ENABLE
 +    // bit 3 with and without the other bits, an event and a clear that the
-+    // core takes at one edge, and each reset alone with OUTLIER set
++    // core takes at one edge, each reset alone with OUTLIER set, and an AXI
++    // reset after an odd and after an even count of OUTLIER clears
 +    task automatic test_outlier_irq();
 +        int first;
 +        int count;
@@ -526,6 +562,8 @@ release 2.1's. Apply with patch -p1 at the checkout's root.
 +        int first_edge;
 +        int target;
 +        int falls;
++        int streamed;
++        int outlier_latency;
 +
 +        first = load_case("two_pass", count, passes);
 +        for (int index = 0; index < VECTORS; index++)
@@ -708,12 +746,53 @@ release 2.1's. Apply with patch -p1 at the checkout's root.
 +
 +        // The pair is abandoned by a second core reset
 +        core_reset_with_accesses(release_parity, "core reset in the second pass after an AXI reset");
++
++        // Third run of the pair, with an AXI reset after one W1C of OUTLIER
++        // since the previous AXI reset and then after two. The reset has one
++        // call site, since each copy of its bus drives slows every run.
++        watchdog_cycles = cycle + 3 * PASS_CYCLES;
++        streamed = pairs_streamed;
++        for (int clears = 1; clears <= 2; clears++) begin
++            if (clears == 1) begin
++                // One W1C, then OUTLIER set by the first pass
++                write_check_irq(REG_IRQ_STATUS, {28'd0, OUTLIER}, 4'hF, 1'b0,
++                                "W1C of OUTLIER, one since the AXI reset");
++                send_pair(first);
++                do
++                    agent_read(REG_STATUS, value);
++                while (!(value[0] === 1'b1 && value[5:4] === 2'd1) && vec_valid !== 1'b1);
++                agent_expect(REG_OUTLIER_COUNT, first_pass_outliers, 32'hFFFF_FFFF, "third run, OUTLIER_COUNT");
++                agent_expect(REG_IRQ_STATUS, {28'd0, model_irq_status | OUTLIER}, 32'hF, "third run, IRQ_STATUS");
++                model_irq_status |= OUTLIER;
++                irq_model_change = cycle;
++            end else begin
++                // Two W1Cs, then OUTLIER set again by the second pass
++                clear_latency(OUTLIER, "OUTLIER after an AXI reset", outlier_latency, unused);
++                if (outlier_latency != error_latency)
++                    fail($sformatf("W1C of OUTLIER after an AXI reset taken by the core %0d cycles after the transfer, DMA_ERROR's %0d",
++                                   outlier_latency, error_latency));
++                write_check_irq(REG_IRQ_STATUS, {28'd0, OUTLIER}, 4'hF, 1'b0,
++                                "W1C of OUTLIER, two since the AXI reset");
++                agent_expect(REG_OUTLIER_COUNT, first_pass_outliers, 32'hFFFF_FFFF,
++                             "OUTLIER_COUNT after the two W1Cs, so no event fell among the third run's checks");
++                agent_read(REG_STATUS, value);
++                if (!(value[0] === 1'b1 && value[5:4] === 2'd1))
++                    fail($sformatf("STATUS %h after the third run's checks, expected the second pass running", value));
++                wait_streamed(streamed + 1, 2 * PASS_CYCLES, "third run");
++                repeat (20)
++                    @(posedge clk);
++                agent_check_model_registers("third run, streamed");
++            end
++            outlier_kept_by_axi_reset(passes,
++                                      $sformatf("AXI reset after %s W1C of OUTLIER", clears == 1 ? "one" : "two"));
++        end
++        agent_check_model_registers("third run, after the AXI resets");
 +    endtask
 +
      // Flat planes
  
      // Fails a case whose expected stream has no NOPEAK vector, as a case from
-@@ -1866,6 +2330,7 @@
+@@ -1866,6 +2409,7 @@
              "resets": test_resets();
              "flat": test_flat();
              "flat_sequence": test_flat_sequence();
