@@ -70,3 +70,7 @@ outlier-irq-02,"second arrangement (51e7a34): drive-2 inverters and buffers on n
 outlier-irq-03,"third arrangement (0774f38): the port buffered by the spare buf_2 of resampler_4, OUTLIER's 700 um net by its inverter pair; 58 nets routed again, 0 router and 0 antenna violations, no cell added, moved, resized or removed; new crossings at least +0.165 ns hold at fast extracted; partial sign-off at 160 MHz passed every selected check but power, whose failure was the configuration's bench period",sign-off (partial),router's timer,+0.313,,+0.385,+0.113,,,0,
 eco-mutants-01,"make eco-mutants on 67ec1fb (bench patch of ab2c5ae): 15 mutants of release 2.2's new register logic against the outlier_irq, regs and resets runs of the patched bench, one build; 13 of 15 caught, the clear toggle and the seen copy kept through an AXI reset survive",mutants (fail: 2 survivors),,,,,,,,,
 signoff-10,"kpiv_eco and kpiv_eco_160 with --record on 67ec1fb and the change's layout (outlier-irq-03 rebuilt by make, DEF equal), side by side on six threads each in two checkouts of the same commit, about 94 minutes beside the own checks and a mutant run: both PASS (31 passed; levels, faults and record not applicable); the own checks at both grades and once passed on the same layout",sign-off (pass),sign-off,+0.274 (160 MHz) / +1.264 (137.5 MHz),,,+0.110,,,0,
+drc-full-06,"make drc-full on release 2.2's changed layout (signoff-10's), four threads beside the release run: PASS, drc 3 of 3, no marker, 2,344 s",DRC (pass),,,,,,,,,
+eco-mutants-02,"make eco-mutants with the bench patch of c72f20b (the third outlier_irq run: OUTLIER kept through an AXI reset after one and after two clears of bit 3): 15 of 15 caught, the two survivors of eco-mutants-01 by outlier_irq; the other seven runs of the bench pass on the same build, workload 794 cycles per vector",mutants (pass),,,,,,,,,
+signoff-11,"kpiv_eco --only lock,design,bench on 42edfd2 (the bench patch of c72f20b), four threads beside the release run: lock 2 of 2, design 14 of 14, bench 14 of 14 (runs 165 s in all)",sign-off (partial: 3 of 3 selected pass),,,,,,,,,
+ci-19,".ci/run on a clean clone of 42edfd2 (release 2.2's CI: patch step, the change's lock, design and bench, the check of its design descriptions) with an empty HOME, beside the release run's sign-off: 15 of 15 steps in 24.0 minutes",CI (pass),,,,,,,,,
