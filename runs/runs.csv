@@ -74,3 +74,4 @@ drc-full-06,"make drc-full on release 2.2's changed layout (signoff-10's), four 
 eco-mutants-02,"make eco-mutants with the bench patch of c72f20b (the third outlier_irq run: OUTLIER kept through an AXI reset after one and after two clears of bit 3): 15 of 15 caught, the two survivors of eco-mutants-01 by outlier_irq; the other seven runs of the bench pass on the same build, workload 794 cycles per vector",mutants (pass),,,,,,,,,
 signoff-11,"kpiv_eco --only lock,design,bench on 42edfd2 (the bench patch of c72f20b), four threads beside the release run: lock 2 of 2, design 14 of 14, bench 14 of 14 (runs 165 s in all)",sign-off (partial: 3 of 3 selected pass),,,,,,,,,
 ci-19,".ci/run on a clean clone of 42edfd2 (release 2.2's CI: patch step, the change's lock, design and bench, the check of its design descriptions) with an empty HOME, beside the release run's sign-off: 15 of 15 steps in 24.0 minutes",CI (pass),,,,,,,,,
+release-2.2,"make release in a clean clone of 750b286 (built from an empty build folder at 67ec1fb, fast-forwarded to 750b286, which changes only the run tables; make rebuilt nothing): SIGNOFF PASS kpiv_eco and kpiv_eco_160, 32 passed each (record 15 of 15); floorplan check with the spares in use and feed points PASS; the own checks after sign-off were cut by the session's end",sign-off (pass; own checks not finished),sign-off,+0.274 (160 MHz) / +1.264 (137.5 MHz),,+0.385,+0.110,,,0,
