@@ -41,7 +41,8 @@ signoff-10, both of the change's configurations with `--record` on the
 changed layout of 67ec1fb, which 750b286's `make` rebuilds: **SIGNOFF
 PASS kpiv_eco** (31 passed; levels, faults and record not applicable) and
 **SIGNOFF PASS kpiv_eco_160** (31 passed; the same), with every own script
-passing at both grades on the same layout. `make release` in a clean clone of 750b286 with an empty build folder then gave **SIGNOFF PASS kpiv_eco: 32 passed; not applicable: levels, faults** and **SIGNOFF PASS kpiv_eco_160: 32 passed; not applicable: levels, faults** under the release bars (run release-2.2); the release run's own checks had begun when this was written and were cut by the session's end, so the own scripts' results are those of signoff-10 on the same layout (make rebuilt the DEF byte for byte). The record
+passing at both grades on the same layout. `make release` in a clean clone (built from an empty build folder at
+67ec1fb, then fast-forwarded to 750b286, which changes only the run tables) gave **SIGNOFF PASS kpiv_eco: 32 passed; not applicable: levels, faults** and **SIGNOFF PASS kpiv_eco_160: 32 passed; not applicable: levels, faults** under the release bars (run release-2.2); the release run's own checks had begun when this was written and were cut by the session's end, so the own scripts' results are those of signoff-10 on the same layout (make rebuilt the DEF byte for byte). The record
 of the change ([runs/outlier-irq.rst](runs/outlier-irq.rst)) gives its three
 arrangements, and the release record
 ([runs/release-2.2.rst](runs/release-2.2.rst)) a before-and-after table of
