@@ -71,7 +71,8 @@
       "+test=edges",
       "+test=dma",
       "+test=flat",
-      "+test=flat_sequence"
+      "+test=flat_sequence",
+      "+test=outlier_irq"
     ]
   },
   "spec": "doc/specification.rst",

@@ -91,3 +91,8 @@ max = 870
 [[goal]]
 figure = "die_area_um2"
 max = 3643100
+
+# power at the workload, at least 10% below the 105.0 mW of release 2.2
+[[goal]]
+figure = "power_mw"
+max = 94.5
