@@ -291,7 +291,19 @@ set centres {}
 foreach {unit prefix clock} $spare_units {
     lassign [densest_point $unit] x y
     set place [free_place $x $y]
-    if {![llength $place]} { error "spares: no free place within $spare_search um of $unit's cells" }
+    # A unit whose densest cells sit in an SRAM channel, which holds no
+    # cluster, gets the nearest free rows at twice the distance
+    if {![llength $place]} {
+        set search [expr {2 * $search}]
+        set place [free_place $x $y]
+        set search [expr {$search / 2}]
+        puts [format "spares: %s's densest cells at (%.1f, %.1f) um have no free rows within %s um, searched twice as far" \
+            $unit [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $spare_search]
+    }
+    if {![llength $place]} {
+        error [format "spares: no free place within %s um of %s's cells, densest at (%.1f, %.1f) um" \
+            [expr {2 * $spare_search}] $unit [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
     lappend centres [add_cluster $unit {*}$place]
 }
 
