@@ -304,10 +304,10 @@ check-floorplan: $(if $(filter final,$(LAYOUT)),$(FLOW_DIR)/place.def,$(LAYOUT_B
 early: $(FLOW_DIR)/place.def
 	signoff run signoff/kpiv.toml --early $< -j $(THREADS)
 
-# Start of the 160 MHz grade's [frozen] table: release 2.0's layout, built
-# by that release's own make from its commit
-RELEASE_2_0_COMMIT := 5bd0f28
-FROZEN_START_DIR := build/release-2.0
+# Start of both grades' [frozen] tables: release 2.1's final block, built by
+# that release's own make from its commit. Release 2.2 changed no pin of it.
+RELEASE_2_1_COMMIT := 7e7bdb1
+FROZEN_START_DIR := build/release-2.1
 FROZEN_START := $(FROZEN_START_DIR)/build/kpiv/final.def
 
 .PHONY: frozen-start
@@ -316,9 +316,9 @@ frozen-start: $(FROZEN_START)
 $(FROZEN_START):
 	rm -rf $(FROZEN_START_DIR)
 	mkdir -p $(FROZEN_START_DIR)
-	git archive $(RELEASE_2_0_COMMIT) | tar -x -C $(FROZEN_START_DIR)
-	unset MAKEFLAGS MAKELEVEL FLOW_DIR FLOW_SDC FLOW_SHIFT_SDC GRADE RELEASE; \
-	    $(MAKE) -C $(FROZEN_START_DIR) final > build/release-2.0.log 2>&1 || (tail -30 build/release-2.0.log; exit 1)
+	git archive $(RELEASE_2_1_COMMIT) | tar -x -C $(FROZEN_START_DIR)
+	unset MAKEFLAGS MAKELEVEL FLOW_DIR FLOW_SDC FLOW_SHIFT_SDC GRADE RELEASE LAYOUT; \
+	    $(MAKE) -C $(FROZEN_START_DIR) final > build/release-2.1.log 2>&1 || (tail -30 build/release-2.1.log; exit 1)
 	@test -s $@ || (echo "frozen-start: no layout at $@"; exit 1)
 
 # Sign-off of a layout at both grades, configurations $(1) and $(2), then
