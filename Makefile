@@ -3,7 +3,6 @@
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
-include eco/eco.mk
 include scripts/reports.mk
 include scripts/handoff.mk
 
@@ -19,7 +18,7 @@ SIM_MODELS := tb/models/sg13g2_slgcp_1.v \
 SIM_DIR := build/sim
 SIGNOFF_CI := build/signoff-ci
 
-.PHONY: help cases check-model lint sim sim-lanes18 ci-function ci-function-160 ci-eco ci-early ci-early-160 check-grade grade ci ci-lane
+.PHONY: help cases check-model lint sim sim-lanes18 ci-function ci-function-160 ci-early ci-early-160 check-grade grade ci ci-lane
 
 help:
 	@echo "make check-model   model tests and a check of tests/cases against a fresh generation"
@@ -27,21 +26,17 @@ help:
 	@echo "make lint          lint the RTL"
 	@echo "make sim           run every bench run in Verilator (TEST=workload for one)"
 	@echo "make sim-lanes18   the bench runs that apply to the 18-lane build"
-	@echo "make synth | floorplan | grid | place | picture   flow stages (spares-picture: the spare cells on the placed block)"
+	@echo "make synth | floorplan | grid | place | cts | route | final | gds   flow stages"
+	@echo "make picture | spares-picture | readme-picture   pictures of the placed and routed block"
 	@echo "make equivalence | scan-shift | xcheck | check-floorplan   own checks on the flow's results"
-	@echo "make path-report | clock-skew   stall, broadcast and skew reports on sign-off's parasitics"
-	@echo "make unit          the four unit testbenches"
-	@echo "make views         hand-off views (LAYOUT=outlier_irq: of the change); make commit-views copies the change's to views/"
-	@echo "make eco-sources | eco-synth   release 2.2's patched RTL and bench under build/eco, and its synthesis"
-	@echo "make outlier-irq   release 2.2's metal-only change on the final block, routed, with its GDS"
-	@echo "make eco-design    release 2.2's design descriptions from design.json and design_160.json (check-eco-design compares)"
+	@echo "make path-report | clock-skew | capture-report   stall, broadcast, skew and capture reports on sign-off's parasitics"
+	@echo "make unit          the unit testbenches (unit-faults: each with its planted faults)"
+	@echo "make views         hand-off views of the final block; make commit-views copies them to views/"
 	@echo "make abstract-trial   the abstract at a stand-in top level"
-	@echo "make record-outlier-irq-pictures   the change around each spare cluster it uses, for the run record"
 	@echo "make handoff-check    the hand-off SDCs with the netlist alone, against the block's own constraints"
 	@echo "make model-trial      the timing models at a stand-in top level, against the netlist, and their clock band checks"
-	@echo "make signoff       release 2.2: release 2.1's final block and the change on it, the whole sign-off and the own scripts"
-	@echo "make signoff-2.1   release 2.1: every stage to GDS, the whole sign-off and the own scripts (release-2.1: with the release bars)"
-	@echo "make drc-full      the kit's DRC deck with its extra rules on the changed layout (DRC_LAYOUT=final: the final block)"
+	@echo "make signoff       every stage to GDS, the whole sign-off at both grades and the own scripts (release: with the release bars)"
+	@echo "make drc-full      the kit's DRC deck with its extra rules on the final block"
 	@echo "make ci            what CI runs, step by step (.ci/run calls it on a clean checkout)"
 
 # Reference model and cases
@@ -77,18 +72,13 @@ sim: $(SIM_DIR)/Vkpiv_tb
 	done; exit $$status
 
 # CI: the bench and the design description under sign-off at both grades,
-# and release 2.2's at 137.5 MHz, the unit benches, the flow through
-# placement at 6.25 ns and the checks on its results. Every step runs, and
-# each prints one line.
+# the unit benches, the flow through placement at 6.25 ns and the checks on
+# its results. Every step runs, and each prints one line.
 ci-function:
 	signoff run signoff/kpiv.toml --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_CI)/function
 
 ci-function-160:
 	signoff run signoff/kpiv_160.toml --only lock,design,bench -j 4 --out $(SIGNOFF_CI)/function_160
-
-# Release 2.2's function at 137.5 MHz, on the patched sources (make eco-sources)
-ci-eco:
-	signoff run signoff/kpiv_eco.toml --only lock,design,bench -j 4 --out $(SIGNOFF_CI)/eco
 
 ci-early: $(FLOW_DIR)/place.def
 	signoff run signoff/kpiv.toml --early $(FLOW_DIR)/place.def --out $(SIGNOFF_CI)/early
@@ -104,11 +94,10 @@ grade:
 	python3 scripts/grade.py --grade 160
 
 # Two lanes side by side, on 8 and 4 threads. The function checks at
-# 137.5 MHz take about 12 minutes alone, and the other lane, with release
-# 2.2's patch step and function checks, fits beside them. Only the second
-# lane touches the flow's stages.
-CI_FUNCTION_LANE := model=check-model grade=check-grade eco_design=check-eco-design function=ci-function
-CI_FLOW_LANE := function_160=ci-function-160 eco_sources=eco-sources eco=ci-eco unit=unit place=place equivalence=equivalence \
+# 137.5 MHz take about 12 minutes alone, and the other lane fits beside
+# them. Only the second lane touches the flow's stages.
+CI_FUNCTION_LANE := model=check-model grade=check-grade function=ci-function
+CI_FLOW_LANE := function_160=ci-function-160 unit=unit place=place equivalence=equivalence \
     early=ci-early early_160=ci-early-160 floorplan=check-floorplan scan=scan-shift xcheck=xcheck
 
 # Each step's lines are printed in one write, so the lanes' reports don't mix

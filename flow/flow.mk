@@ -53,7 +53,7 @@ GRADE ?= 160
 export FLOW_DIR FLOW_SDC FLOW_SHIFT_SDC THREADS DONT_USE_CELLS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS
 
 .PHONY: synth floorplan grid place cts route repair final gds picture spares-picture readme-picture record-spares-picture views eco \
-    signoff-2.1 release-2.1 check-floorplan early flow-clean commit-views FORCE
+    check-floorplan early flow-clean FORCE
 
 synth: $(FLOW_DIR)/synth/kpiv.v $(FLOW_DIR)/synth/cell_count.txt
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -200,8 +200,8 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def $(STAMPS)/picture
 # hand-off SDC of its grade, mode and corner, which the chip reads beside it
 # (scripts/liberty_complete.py). views/ holds committed copies of the
 # hand-off layout's abstract and of its 137.5 MHz grade's timing views and
-# constraints, views/160 the 160 MHz grade's, and views/2.1 the same of
-# release 2.1's final block; sign-off holds each equal to a rebuild.
+# constraints, and views/160 the 160 MHz grade's; sign-off holds each equal
+# to a rebuild.
 VIEW_GRADES := 137 160
 VIEW_CORNERS := slow fast
 VIEW_MODES := func shift
@@ -282,14 +282,6 @@ define commit_views
 	cp $(call timing_views,$(1),lib,160) $(call timing_views,$(1),sdc,160) views/160/
 endef
 
-# Release 2.1's views in views/2.1, written from the final block by the
-# current view scripts
-.PHONY: commit-views-2.1
-commit-views-2.1: $(call layout_all_views,final)
-	@mkdir -p views/2.1/160
-	cp $(call layout_views,final)/kpiv.lef $(call timing_views,final,lib,137) $(call timing_views,final,sdc,137) views/2.1/
-	cp $(call timing_views,final,lib,160) $(call timing_views,final,sdc,160) views/2.1/160/
-
 # 10. ECO on the final block, with an incremental route
 $(FLOW_DIR)/eco.def: $(FLOW_DIR)/final.def $(STAMPS)/eco
 	$(call run_stage,eco,REPAIR_FROM=final REPAIR_TO=eco $(PNR) flow/eco.tcl)
@@ -346,20 +338,35 @@ define signoff_pair
 	exit $$status
 endef
 
-# Release 2.1: every stage to GDS, the floorplan and scan targets on the
-# placed block, the feed points against the routed grid, and sign-off of the
-# final block with its own checks. Release 2.2's make signoff is in eco/eco.mk.
-OWN_GRADE_CHECKS := path-report capture-report handoff-check model-trial
-OWN_CHECKS := clock-skew scan-shift xcheck abstract-trial
+# Every stage to GDS, the hand-off views, the floorplan and scan targets on
+# the placed and routed block, the feed points against the routed grid, and
+# sign-off of the final block at both grades with its own checks and trials
+OWN_GRADE_CHECKS := path-report capture-report handoff-check model-trial clock-skew
+OWN_CHECKS := scan-shift xcheck abstract-trial
 
-release-2.1:
-	$(MAKE) signoff-2.1 RELEASE=1
+.PHONY: signoff release drc-full
 
-signoff-2.1: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png $(call layout_all_views,final) $(FROZEN_START)
+release:
+	$(MAKE) signoff RELEASE=1
+
+signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png $(call layout_all_views,final) $(FROZEN_START)
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/final.def --routed --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 	python3 scripts/power_sources.py $(FLOW_DIR)/final.def --check signoff/kpiv.power.toml
 	$(call signoff_pair,kpiv,kpiv_160,LAYOUT=final,$(OWN_GRADE_CHECKS),$(OWN_CHECKS))
+
+# Copy the final block's abstract, timing views and constraints into views/
+# for a release
+.PHONY: commit-views
+commit-views: $(call layout_all_views,final)
+	$(call commit_views,final)
+
+# The kit's DRC deck with its extra rules, which the sign-off runs leave out
+drc-full: $(FLOW_DIR)/final.gds $(FLOW_DIR)/synth/kpiv.v
+	@start=$$(date +%s); status=0; \
+	signoff run signoff/kpiv_drc.toml --only drc -j $(THREADS) -D layout=$(FLOW_DIR)/final \
+	    -D synth=$(FLOW_DIR)/synth/kpiv.v --out build/signoff-drc-full || status=1; \
+	echo "drc-full: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
 
 flow-clean:
 	rm -rf $(FLOW_DIR)

@@ -58,7 +58,3 @@ endpoint-classes:
 	python3 scripts/endpoint_classes.py $(REPORT_DIR)/endpoints.txt \
 	    | tee $(REPORT_DIR)/classes.txt
 
-# Release 2.2's new crossings, setup and hold in both modes
-.PHONY: crossing-report
-crossing-report:
-	$(call corner_sessions,crossing_report,crossing report)

@@ -1,7 +1,5 @@
-# Settings of the block that the sign-off configurations of releases 2.1
-# and 2.2 share at both grades: SRAMs, allowed structures, scan, power and
-# decks. The unread inputs differ between the releases, so each release has
-# a file of its own for them.
+# Settings of the block that both grades share: SRAMs, allowed structures,
+# scan, power and decks. The unread inputs are in a file of their own.
 
 # A flat block of about 60,000 cells with eight SRAMs and fill: every tool
 # gets three times its usual time

@@ -1,15 +1,13 @@
-# The kit's full DRC deck, extra rules included, on a routed layout. The
+# The kit's full DRC deck, extra rules included, on the routed block. The
 # main configurations leave the extra rules out, as sign-off allows over
-# 10,000 cells; this one runs them, alone: make drc-full. The layout is given
-# by the base of its files' names, release 2.2's changed layout unless -D
-# layout names another (build/kpiv/final for release 2.1's final block).
+# 10,000 cells; this one runs them, alone: make drc-full.
 include = ["signoff/kpiv.limits.toml"]
 design = "design.json"
 patience = 3
 
 [vars]
-layout = "build/kpiv/outlier_irq/kpiv"
-synth = "build/eco/synth/kpiv.v"
+layout = "build/kpiv/final"
+synth = "build/kpiv/synth/kpiv.v"
 
 [files]
 synth = "$synth"
