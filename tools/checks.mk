@@ -19,15 +19,12 @@ SIM_CACHE = $(FLOW_DIR)/poppy-cache
 SIM = timeout $(SIM_TIMEOUT) poppy sim --timescale 1ns/1ps -DFUNCTIONAL --seed 1 --threads $(THREADS) \
     --build-threads $(THREADS) --cache $(SIM_CACHE)
 
-# LAYOUT picks what the checks read: the final block's placed netlist with
-# rtl/ and its synthesis, or a change's routed netlist with its patched RTL
-# and that RTL's synthesis. LAYOUT is still unset here unless given to make.
-CHANGE = $(filter-out final,$(LAYOUT))
-CHECK_RTL = $(if $(CHANGE),$(ECO_RTL_FILES),$(RTL_FILES))
-CHECK_SYNTH = $(if $(CHANGE),$(ECO_DIR)/synth/kpiv.v,$(FLOW_DIR)/synth/kpiv.v)
-CHECK_NETLIST = $(if $(CHANGE),$(LAYOUT_BASE).v,$(FLOW_DIR)/place.v)
-CHECK_STAGE = $(if $(CHANGE),$(subst _,-,$(CHANGE)),place)
-CHECK_DIR = $(if $(CHANGE),$(FLOW_DIR)/$(CHANGE),$(FLOW_DIR))
+# The checks read rtl/, its synthesis and the placed netlist
+CHECK_RTL = $(RTL_FILES)
+CHECK_SYNTH = $(FLOW_DIR)/synth/kpiv.v
+CHECK_NETLIST = $(FLOW_DIR)/place.v
+CHECK_STAGE = place
+CHECK_DIR = $(FLOW_DIR)
 
 # A run passes on exit 0 with its pass line last
 define sim_result
@@ -35,15 +32,13 @@ define sim_result
 	@echo "$(3) passed"
 endef
 
-# Equivalence of the placed, scan-stitched netlist (or a change's routed
-# one) with the RTL. The checker refuses paths through a link and inputs in
-# its own folder, so it runs in the real folder with its inputs one folder
-# below. In the netlist copy scan_out becomes an internal wire, whose drivers
-# nothing reads. A change's layout keeps the final block's registers, so the
-# final block's synthesis stages are its hints.
+# Equivalence of the placed, scan-stitched netlist with the RTL. The
+# checker refuses paths through a link and inputs in its own folder, so it
+# runs in the real folder with its inputs one folder below. In the netlist
+# copy scan_out becomes an internal wire, whose drivers nothing reads.
 EQCHECK_DIR = $(CHECK_DIR)/eqcheck
 
-equivalence: $(CHECK_STAGE) $(if $(CHANGE),eco-sources)
+equivalence: $(CHECK_STAGE)
 	@rm -rf $(EQCHECK_DIR)
 	@mkdir -p $(EQCHECK_DIR)/in $(EQCHECK_DIR)/out
 	gatesyn ref --top kpiv $(addprefix --lib ,$(realpath $(SLOW_LIBS))) --remove-port scan_out \
@@ -62,9 +57,8 @@ equivalence: $(CHECK_STAGE) $(if $(CHANGE),eco-sources)
 	echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s, see $(EQCHECK_DIR)/eqcheck.out"; \
 	exit $$status
 
-# Scan shift through every chain of the placed netlist (or a change's
-# routed one) at 40 ns, with the lengths of the stitching record. A
-# metal-only change keeps every chain as stitched, spare flip-flops included.
+# Scan shift through every chain of the placed netlist at 40 ns, with the
+# lengths of the stitching record
 SCAN_DIR = $(CHECK_DIR)/scan_shift
 SCAN_NETLIST = $(CHECK_NETLIST)
 SCAN_RECORD = $(FLOW_DIR)/scan_chains.txt
@@ -82,10 +76,9 @@ scan-shift: $(SCAN_STAGE)
 
 # Control outputs after reset in four states, on the RTL, on the
 # synthesized netlist and on the placed netlist, which holds the spare cells
-# (or a change's patched RTL, its synthesis and its routed netlist)
 XCHECK_DIR = $(CHECK_DIR)/xcheck
 
-xcheck: $(if $(CHANGE),eco-synth,synth) $(CHECK_STAGE)
+xcheck: synth $(CHECK_STAGE)
 	@mkdir -p $(XCHECK_DIR)
 	$(SIM) $(CHECK_MODELS) $(CHECK_RTL) tests/xcheck/xcheck_tb.sv --top xcheck_tb > $(XCHECK_DIR)/rtl.log 2>&1 \
 	    || (tail -30 $(XCHECK_DIR)/rtl.log; echo "xcheck on the RTL failed, see $(XCHECK_DIR)/rtl.log"; exit 1)
@@ -96,8 +89,8 @@ xcheck: $(if $(CHANGE),eco-synth,synth) $(CHECK_STAGE)
 	$(call sim_result,$(XCHECK_DIR)/netlist.log,XCHECK PASS,xcheck on the netlist)
 	$(SIM) -nospecify $(CHECK_MODELS) $(CHECK_CELLS) $(CHECK_NETLIST) tests/xcheck/xcheck_tb.sv \
 	    --top xcheck_tb > $(XCHECK_DIR)/place.log 2>&1 \
-	    || (tail -30 $(XCHECK_DIR)/place.log; echo "xcheck on the $(if $(CHANGE),routed,placed) netlist failed, see $(XCHECK_DIR)/place.log"; exit 1)
-	$(call sim_result,$(XCHECK_DIR)/place.log,XCHECK PASS,xcheck on the $(if $(CHANGE),routed,placed) netlist)
+	    || (tail -30 $(XCHECK_DIR)/place.log; echo "xcheck on the placed netlist failed, see $(XCHECK_DIR)/place.log"; exit 1)
+	$(call sim_result,$(XCHECK_DIR)/place.log,XCHECK PASS,xcheck on the placed netlist)
 
 # Unit testbenches on the RTL alone, with their vectors generated first. A
 # fault run passes its own UNIT_DIR and a file list with the faulty copy.
