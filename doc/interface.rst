@@ -402,11 +402,40 @@ port and cycle is the same in both releases. ``OUTLIER`` is a core-side bit
 like ``PAIR_DONE`` and ``DMA_ERROR``: it is cleared by a core reset and kept
 through an AXI reset, a write of 1 to it with ``s_axi_wstrb[0]`` high clears
 it (a write with byte 0 disabled leaves it as it is), and the clear reaches
-the core a few ``clk`` cycles after the write's transfer, as for the other
-core-side bits. A replaced vector and a clear that the core takes at the same
-``clk`` edge leave the bit set. ``IRQ_ENABLE`` bit 3 is an AXI-side bit like
+the core one ``clk`` cycle after the write's transfer, as for the other
+core-side bits. ``IRQ_ENABLE`` bit 3 is an AXI-side bit like
 bits 0 to 2: it keeps its value through a core reset and returns to 0 at an
 AXI reset.
+
+A clear and a replace event can meet on one ``clk`` edge. A write whose
+transfer completes at an ``axi_clk`` edge (``s_axi_wvalid`` and
+``s_axi_wready`` both high) is taken by the core at the next ``clk`` edge, so a
+clear is taken only at a ``clk`` edge that follows an ``axi_clk`` edge by one
+cycle. A replace event sets ``OUTLIER`` at one ``clk`` edge, and ``irq`` rises
+at the next edge when ``IRQ_ENABLE`` bit 3 is set. The order between the two
+is then as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clear taken by the core
+     - ``OUTLIER`` after that edge
+     - ``irq`` (bit 3 enabled, no other bit set)
+   * - at the edge of the event
+     - 1
+     - stays high
+   * - one or more edges after the event
+     - 0
+     - falls one edge after the clear is taken
+   * - one or more edges before the event
+     - 1
+     - rises one edge after the event
+
+Because ``axi_clk`` is ``clk`` divided by two, only events at the ``clk``
+edges of one parity can meet a clear at the same edge. The validator runs a
+fixed schedule, so the events of one validation keep fixed distances in
+``clk`` cycles from one another, and a test can aim a clear at a later event
+once it has seen the first one on ``irq``.
 
 ``BUSY`` is 1 from the start of a pair's first pass until its stream has
 been started, so ``BUSY`` at 0 means that a new pair can start. The stream of
