@@ -165,3 +165,6 @@ sim-lanes18: $(SIM18_DIR)/Vkpiv_tb
 	    echo "sim 18 lanes +test=$$test: $$result"; \
 	    [ "$$result" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
+
+# Power and activity tables, after the design and bench lists they use
+include scripts/power.mk
