@@ -309,7 +309,9 @@ foreach {unit prefix clock} $spare_units {
 
 # Covering clusters: grid points on free rows among the logic, taken
 # greedily by how many points of the square of the pitch around them no
-# cluster covers yet. Points with few cells are left out: clusters in the
+# cluster covers yet, down to the least share of a square, or further while
+# there are fewer than the least number of clusters. Points with few cells
+# are left out: clusters in the
 # empty band north of the guides stretched clk's tree over it and raised its
 # mean latency by 0.3 ns.
 set half [expr {int($spare_pitch / $spare_grid / 2)}]
@@ -347,7 +349,7 @@ while {[dict size $points]} {
             set chosen [list $i $j]
         }
     }
-    if {$best < $least} break
+    if {$best < $least && [llength $::clusters] >= $spare_least_clusters} break
     lassign $chosen i j
     set x [expr {$i * $grid + $grid / 2}]
     set y [expr {$j * $grid + $grid / 2}]
