@@ -476,8 +476,7 @@ Hand-off
 The block is delivered as GDS, the LEF abstract, the four Liberty models and
 the four SDCs of each grade, the netlist, and the parasitics of each corner
 (kpiv_slow.spef, kpiv_fast.spef), all from ``make views`` on the release
-layout (for release 2.2, ``make views LAYOUT=outlier_irq`` on the changed
-layout). The abstract and the 137.5 MHz grade's models and SDCs are committed
+layout. The abstract and the 137.5 MHz grade's models and SDCs are committed
 under views/, and the 160 MHz grade's models and SDCs under views/160. The
 figures measured at sign-off are in the repository's overview, Kakariki-PIV
 (section Targets and results), with the run that made each. An abstract trial

@@ -945,222 +945,26 @@ floorplan check (release 2.0: 55.6%). The plan's 28 clusters (0.28
 points) are not reached, because the SRAM channels and the empty band take
 no cluster.
 
-Outlier interrupt (release 2.2)
--------------------------------
+Outlier interrupt
+-----------------
 
-Release 2.2 adds bit 3 ``OUTLIER`` to ``IRQ_STATUS`` and ``IRQ_ENABLE``
-(interface specification, section AXI4-Lite registers), so that software
-can take an interrupt when the validator replaces a vector. Release 2.1 was
-already on its way to tape-out, so the change is made in metal alone on its
-routed database, with the spare cells. Release 2.1's RTL, testbench, model,
-constraints and flow stay as they are, and make still rebuilds its final
-block. The RTL and testbench changes are patches in eco/, which make applies
-to copies under build/eco, and the patched RTL is synthesized again with the
-flow's own script for the change's equivalence check.
-
-The new bit is built like bits 0 to 2. On ``axi_clk`` a copy of
-``s_axi_wdata[3]`` is taken at the port every cycle, ``IRQ_ENABLE[3]`` is
-written from it, and a clear toggle flips on a write of 1 to
-``IRQ_STATUS[3]``. On ``clk`` a seen copy of the toggle, reset by the AXI
+Bit 3 ``OUTLIER`` of ``IRQ_STATUS`` and ``IRQ_ENABLE`` (interface
+specification, section AXI4-Lite registers) lets software take an interrupt
+when the validator replaces a vector. The bit is built like bits 0 to 2. On
+``axi_clk`` a copy of ``s_axi_wdata[3]`` is taken at the port every cycle,
+``IRQ_ENABLE[3]`` is written from it, and a clear toggle flips on a write of 1
+to ``IRQ_STATUS[3]``. On ``clk`` a seen copy of the toggle, reset by the AXI
 reset, gives the clear event, and ``OUTLIER`` is set by the validator's
 ``outlier`` pulse, the one that ``OUTLIER_COUNT`` counts. The read data and
-``irq`` take the new terms in their existing cones.
+``irq`` take the new terms in their existing cones, so the new paths between
+the clocks are of the kinds that bits 0 to 2 already have.
 
-Spares and nets
-~~~~~~~~~~~~~~~
-
-The stage (flow/outlier_irq.tcl, ``make outlier-irq``) reads release 2.1's
-final database, cuts the spare inputs that it needs from their tie nets,
-joins them to live nets, and routes the touched nets again, first globally
-and then in detail. No cell is added, moved, resized or removed, fill
-included. The three flip-flops on ``axi_clk`` come from the AXI register
-block's clusters. The two on ``clk`` come from ``resampler_4``, the nearest
-``clk`` cluster, which lies on the west edge beside the net that carries
-``outlier`` down to the register block.
-
-.. list-table:: Spares in use (run outlier-irq-03)
-   :header-rows: 1
-
-   * - Cluster
-     - Flip-flops
-     - Gates
-     - Left unused
-   * - ``regs_1`` (``axi_clk``)
-     - ``IRQ_ENABLE[3]``, the clear toggle
-     - all 12: the enable's mux, inverter (a21oi with inputs joined) and reset
-       NOR; the toggle's NAND, XOR and reset NOR; the seen path's NAND and
-       first inverter; the ``irq`` term (o21ai as a NAND, nand3 as a NAND,
-       inverter); the buffer of ``IRQ_ENABLE[3]`` towards the read path
-     - none
-   * - ``regs_2`` (``axi_clk``)
-     - the copy of ``s_axi_wdata[3]``
-     - the copy's two NORs (a buffer for hold); the copy's buffer towards
-       ``regs_1``; two inverters of the seen path; the read term (a21oi and
-       two NANDs)
-     - one flip-flop, mux2, xor2, o21ai, nand3
-   * - ``resampler_4`` (``clk``)
-     - the seen copy, ``OUTLIER``
-     - the port buffer of ``s_axi_wdata[3]``; two NORs of the seen path; the
-       clear event's XOR and inverter (NAND with inputs joined); the keep term
-       (o21ai) and ``OUTLIER``'s set and reset (a21oi); two inverters that
-       carry ``OUTLIER`` to the two other clusters
-     - nand2, mux2, nand3
-
-The stage routes 58 nets again: the new nets, the release 2.1 nets that
-gain or lose a load, and the tie nets that lose one. Sign-off's frozen
-check counts 73 nets whose wires changed, and the change's configurations
-hold that figure to at most 80, with no cell added, removed, resized or
-moved. Five flip-flops and 29 gates are in use, and the other 17 clusters are untouched. A
-spare flip-flop keeps its clock, scan input, scan enable and reset tie, and
-its output keeps its scan load, so the chains and their lengths are as in
-release 2.1. The reset of each new register goes into its data input.
-
-Nets longer than about 200 um are driven by a drive-2 inverter or buffer,
-since a spare flip-flop or a drive-1 gate gave up to 0.70 ns of transition
-there on the router's timer (run outlier-irq-01). Where a cluster had no
-inverter or two-input NAND left, a gate with its inputs joined stands in. The
-port ``s_axi_wdata[3]`` had no buffer in release 2.1, and sign-off wants one
-at every port, so it gets the spare buffer of ``resampler_4``.
-
-The new logic reads these nets of release 2.1, each at the point where it
-already runs past the cluster:
-
-.. list-table:: Release 2.1 nets joined (names from its netlist)
-   :header-rows: 1
-
-   * - Net
-     - Carries
-     - New loads
-   * - ``s_axi_wdata[3]``
-     - the port
-     - the port buffer
-   * - ``u_regs._0737_``
-     - ``outlier``, inverted, where it ends at the register block
-     - ``OUTLIER``'s set (a21oi)
-   * - ``net12598``
-     - ``IRQ_ENABLE`` write or AXI reset (the select of bits 0 to 2)
-     - the enable's mux
-   * - ``u_regs._0435_``
-     - ``IRQ_STATUS`` write
-     - the toggle's NAND
-   * - ``net4498``, ``net4497``
-     - AXI reset
-     - the enable's and the toggle's reset NOR, the keep term
-   * - ``net15532``
-     - AXI reset, inverted and delayed, as ``toggle_seen_q[2:0]`` take it
-     - the seen path's NAND
-   * - ``net10674``
-     - core reset
-     - ``OUTLIER``'s reset
-   * - ``u_regs._0025_``, ``u_regs._0012_``
-     - read address decodes of words 4 and 5
-     - the read term
-   * - ``u_regs._0058_``
-     - bit 3 of the read word
-     - the read term (its load ``rebuffer6866`` moves to the new term)
-   * - ``u_regs._1044_``
-     - ``irq``'s ``COMMAND_LOST`` term
-     - the ``irq`` term (``u_regs._2090_/A2`` moves to the new term)
-
-.. list-table:: New nets longer than 100 um, routed (run outlier-irq-03)
-   :header-rows: 1
-
-   * - Net
-     - Driver
-     - Loads
-     - Length (um)
-   * - ``outlier_irq_status`` (``OUTLIER``)
-     - ``resampler_4`` inv_2
-     - read term (``regs_2``), ``irq`` term (``regs_1``)
-     - 708
-   * - ``outlier_irq_enable`` (``IRQ_ENABLE[3]``)
-     - ``regs_1`` buf_2
-     - read term (``regs_2``)
-     - 386
-   * - ``outlier_irq_write_bit3`` (the port's copy)
-     - ``regs_2`` buf_2
-     - the enable's mux and the toggle's NAND (``regs_1``)
-     - 380
-   * - ``outlier_irq_seen_north``, ``outlier_irq_seen_south`` (seen path)
-     - ``regs_1`` inv_2, ``regs_2`` inv_2
-     - ``regs_2`` inv_2, ``resampler_4`` NOR
-     - 377, 320
-   * - ``outlier_irq_write_bit3_port``
-     - ``resampler_4`` buf_2 (port buffer)
-     - the copy's NOR (``regs_2``)
-     - 325
-   * - ``outlier_irq_any`` (``irq`` term)
-     - ``regs_1`` inv_2
-     - ``u_regs._2090_/A2``
-     - 215
-
-Every other new net is under 40 um. Every new net's transition at the slow
-corner, extracted, is under 0.37 ns against the 0.5 ns limit.
-
-Crossings
-~~~~~~~~~
-
-The hand-off SDC holds the clock band in the hold uncertainty between the
-clocks, 0.65 ns from ``clk`` to ``axi_clk`` and 0.35 ns the other way, so
-hold is the hazard on the new crossings, and a metal-only change cannot add
-delay cells. The stage lists every new crossing in both modes before the
-detailed route and stops unless hold at the fast corner is zero or better
-on each, on the router's timer.
-
-.. list-table:: New crossings, hold plan, and hold at the fast corner and setup at the slow corner (ns): router's timer in run outlier-irq-03, sign-off's parasitics in signoff-10 (``make crossing-report``)
-   :header-rows: 1
-
-   * - Crossing
-     - Direction, uncertainty
-     - Plan
-     - Hold, global route / extracted
-     - Hold, sign-off
-     - Setup, 160 / 137.5 MHz
-   * - ``OUTLIER`` to ``read_data_q[3]``
-     - ``clk`` to ``axi_clk``, 0.65
-     - joins the read cone ahead of release 2.1's two delay cells there
-     - +0.516 / +0.374
-     - +0.447
-     - +2.043 / +3.003
-   * - ``IRQ_ENABLE[3]`` to ``irq_q``
-     - ``axi_clk`` to ``clk``, 0.35
-     - joins ``irq``'s cone ahead of its delay cell
-     - +0.272 / +0.373
-     - +0.326
-     - +2.857 / +3.847
-   * - toggle to its seen copy
-     - ``axi_clk`` to ``clk``, 0.35
-     - NAND, three drive-2 inverters over 700 um of wire and two NORs
-     - +0.075 / +0.165
-     - +0.110
-     - +3.441 / +4.431
-   * - toggle through the edge detect to ``OUTLIER``
-     - ``axi_clk`` to ``clk``, 0.35
-     - the seen path, then XOR, NAND, o21ai and a21oi
-     - +0.241 / +0.328
-     - +0.295
-     - +2.691 / +3.681
-   * - AXI reset to the seen copy
-     - ``axi_clk`` to ``clk``, 0.35
-     - the delayed branch of ``toggle_seen_q[2:0]``
-     - +0.413 / +0.517
-     - +0.461
-     - +2.300 / +3.290
-   * - AXI reset to ``OUTLIER``
-     - ``axi_clk`` to ``clk``, 0.35
-     - through the keep term
-     - +0.148 / +0.210
-     - +0.139
-     - +1.549 / +2.539
-
-The shift mode gives the same hold figures, within 1 ps, and hold is the
-same at both grades. The toggle's path to its seen copy is now the block's
-worst hold path, +0.110 ns against release 2.1's +0.116 ns. The toggle's path to its seen
-copy, stage by stage at the fast corner, is written by the stage
-(toggle_path_fast.txt). A first arrangement with drive-1 gates on the long
-nets met every crossing but broke the transition limit, and the second
-lost the toggle path's margin to the faster drive-2 inverters until two NORs
-were added at its end (runs outlier-irq-01 and -02).
+Release 2.2 made this change in metal alone on release 2.1's routed
+database, with five spare flip-flops and 29 spare gates and no cell added,
+and its RTL and bench changes were patches applied to copies. Its spares,
+nets, crossings and arrangements are recorded in runs/outlier-irq.rst. From
+release 3.0 the function is part of rtl/kpiv_axi_regs.sv and the bench, and
+the block is synthesized, placed and routed with it like any other logic.
 
 RTL freeze
 ----------
@@ -1224,6 +1028,10 @@ Release 2.2 adds the ``OUTLIER`` interrupt bit as a metal-only change on
 release 2.1's routed database (section Outlier interrupt). Its RTL is
 release 2.1's with the patch in eco/, and release 2.1's sources, constraints
 and flow are unchanged.
+
+Release 3.0 rolls the ``OUTLIER`` bit into the RTL and recovers power at the
+workload with the function, cycle counts, outline, pins and both grades
+unchanged (section Power recovery).
 
 Names used by sign-off
 ----------------------
