@@ -71,9 +71,9 @@ read_constraints $func_sdc
 unset_case_analysis [get_ports $scan_enable_port]
 set_false_path -setup -from [get_ports $scan_enable_port]
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin
+repair_design_all_nets
 repair_timing -setup -setup_margin $setup_margin
-repair_design -slew_margin $slew_margin
+repair_design_all_nets
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

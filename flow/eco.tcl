@@ -46,9 +46,9 @@ remove_fillers
 set before [placement_record $block]
 set pins_before [pin_record $block]
 global_route -start_incremental
-repair_design -slew_margin $slew_margin
+repair_design_all_nets
 repair_timing -setup -setup_margin 0
-repair_design -slew_margin $slew_margin
+repair_design_all_nets
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 

@@ -121,7 +121,7 @@ detailed_placement
 # leave drivers over the transition limit, so design repair runs again.
 estimate_parasitics -placement
 repair_timing -setup
-repair_design -slew_margin $slew_margin
+repair_design_all_nets
 detailed_placement
 check_placement -verbose
 

@@ -38,9 +38,9 @@ report_overflow $out/route_congestion.rpt
 estimate_parasitics -global_routing
 report_corner_slacks global_route
 global_route -start_incremental
-repair_design -slew_margin $slew_margin
+repair_design_all_nets
 repair_timing -setup -setup_margin $setup_margin_global_routes
-repair_design -slew_margin $slew_margin
+repair_design_all_nets
 
 # The SRAM inputs keep more hold in hand, by an uncertainty at the SRAM clock
 # pins that the flow alone sets

@@ -254,6 +254,17 @@ set scan_twins {
     sg13g2_dfrbp_2  sg13g2_sdfrbp_2
 }
 set scan_enable_port scan_en
+set test_mode_port test_mode
+
+# Slew repair with the test mode free. The timer propagates no slew behind a
+# case analysis, so the constant nets behind test_mode were never repaired,
+# and sign-off, which times them, found one of them at 0.76 ns against the
+# 0.5 ns limit on the baseline layout of release 3.0.
+proc repair_design_all_nets {args} {
+    unset_case_analysis [get_ports $::test_mode_port]
+    repair_design -slew_margin $::slew_margin {*}$args
+    set_case_analysis 0 [get_ports $::test_mode_port]
+}
 set scan_chains {clk 7 axi_clk 1}
 # A synchronizer's first stage is followed in its chain by its own second
 # stage and never ends a chain, so the pair stays a clean synchronizer.
