@@ -375,6 +375,10 @@ module kpiv #(
     logic                 lane_sum_first;
     logic                 lane_drain_load;
     logic [2:0]           lane_drain_sweep;
+    logic                 lane_drain_running;
+    logic [LANES/3-1:0]   lane_compute_enable;
+    logic [LANES/3-1:0]   lane_shadow_enable;
+    logic [LANES/3-1:0]   lane_drain_enable;
 
     kpiv_window_feed #(
         .LANES (LANES)
@@ -413,12 +417,16 @@ module kpiv #(
         .winb_din       (winb_din),
         .winb_dout      (winb_dout),
         .a_pixel        (lane_a_pixel),
+        .compute_enable (lane_compute_enable),
+        .shadow_enable  (lane_shadow_enable),
+        .drain_enable   (lane_drain_enable),
         .b_main         (lane_b_main),
         .b_shadow       (lane_b_shadow),
         .chain_copy     (lane_chain_copy),
         .sum_first      (lane_sum_first),
         .drain_load     (lane_drain_load),
-        .drain_sweep    (lane_drain_sweep)
+        .drain_sweep    (lane_drain_sweep),
+        .drain_running  (lane_drain_running)
     );
 
     // Plane buffer, written by the array and read by the peak unit
@@ -437,29 +445,33 @@ module kpiv #(
     kpiv_corr_array #(
         .LANES (LANES)
     ) u_array (
-        .clk           (clk),
-        .reset         (reset),
-        .scan_en       (scan_en),
-        .stall_q       (stall_q),
-        .pass_token    (pass_token),
-        .a_pixel       (lane_a_pixel),
-        .b_main        (lane_b_main),
-        .b_shadow      (lane_b_shadow),
-        .chain_copy    (lane_chain_copy),
-        .sum_first     (lane_sum_first),
-        .drain_load    (lane_drain_load),
-        .drain_sweep   (lane_drain_sweep),
-        .planes_done   (planes_done),
-        .planes_freed  (planes_freed),
-        .plane_full    (plane_full),
-        .plane_rd_req  (plane_rd_req),
-        .plane_rd_addr (plane_rd_addr),
-        .plane_rd_gnt  (plane_rd_gnt),
-        .sram_men      (plane_men),
-        .sram_wen      (plane_wen),
-        .sram_ren      (plane_ren),
-        .sram_addr     (plane_addr),
-        .sram_din      (plane_din)
+        .clk            (clk),
+        .reset          (reset),
+        .scan_en        (scan_en),
+        .stall_q        (stall_q),
+        .pass_token     (pass_token),
+        .compute_enable (lane_compute_enable),
+        .shadow_enable  (lane_shadow_enable),
+        .drain_enable   (lane_drain_enable),
+        .a_pixel        (lane_a_pixel),
+        .b_main         (lane_b_main),
+        .b_shadow       (lane_b_shadow),
+        .chain_copy     (lane_chain_copy),
+        .sum_first      (lane_sum_first),
+        .drain_load     (lane_drain_load),
+        .drain_sweep    (lane_drain_sweep),
+        .drain_running  (lane_drain_running),
+        .planes_done    (planes_done),
+        .planes_freed   (planes_freed),
+        .plane_full     (plane_full),
+        .plane_rd_req   (plane_rd_req),
+        .plane_rd_addr  (plane_rd_addr),
+        .plane_rd_gnt   (plane_rd_gnt),
+        .sram_men       (plane_men),
+        .sram_wen       (plane_wen),
+        .sram_ren       (plane_ren),
+        .sram_addr      (plane_addr),
+        .sram_din       (plane_din)
     );
 
     kpiv_sram_256x32 u_plane_sram (

@@ -13,6 +13,9 @@ module kpiv_corr_array #(
     input  logic                    stall_q,
     input  logic                    pass_token,
 
+    input  logic [LANES/3-1:0]      compute_enable,
+    input  logic [LANES/3-1:0]      shadow_enable,
+    input  logic [LANES/3-1:0]      drain_enable,
     input  logic [LANES/3-1:0][7:0] a_pixel,
     input  logic [LANES/9-1:0][7:0] b_main,
     input  logic [LANES/9-1:0][7:0] b_shadow,
@@ -20,6 +23,7 @@ module kpiv_corr_array #(
     input  logic                    sum_first,
     input  logic                    drain_load,
     input  logic [2:0]              drain_sweep,
+    output logic                    drain_running,
 
     output logic [5:0]              planes_done,
     input  logic [5:0]              planes_freed,
@@ -59,19 +63,22 @@ module kpiv_corr_array #(
             end
 
             kpiv_corr_lane u_lane (
-                .clk        (clk),
-                .scan_en    (scan_en),
-                .stall_q    (stall_q),
-                .a_pixel    (a_pixel[3*row+column/3]),
-                .chain_in   (chain_in),
-                .shadow_in  (shadow_in),
-                .chain_copy (chain_copy),
-                .sum_first  (sum_first),
-                .drain_load (drain_load),
-                .drain_in   (drain_link[9*row+column+1]),
-                .chain_out  (chain_link[row][column]),
-                .shadow_out (shadow_link[row][column]),
-                .drain_out  (drain_link[9*row+column])
+                .clk            (clk),
+                .scan_en        (scan_en),
+                .stall_q        (stall_q),
+                .compute_enable (compute_enable[3*row+column/3]),
+                .shadow_enable  (shadow_enable[3*row+column/3]),
+                .drain_enable   (drain_enable[3*row+column/3]),
+                .a_pixel        (a_pixel[3*row+column/3]),
+                .chain_in       (chain_in),
+                .shadow_in      (shadow_in),
+                .chain_copy     (chain_copy),
+                .sum_first      (sum_first),
+                .drain_load     (drain_load),
+                .drain_in       (drain_link[9*row+column+1]),
+                .chain_out      (chain_link[row][column]),
+                .shadow_out     (shadow_link[row][column]),
+                .drain_out      (drain_link[9*row+column])
             );
         end
     end
@@ -105,6 +112,7 @@ module kpiv_corr_array #(
     assign plane_base = (plane_q == 2'd0) ? 8'd0 : (plane_q == 2'd1) ? 8'd81 : 8'd162;
     assign sweep_base = 8'(drain_sweep) * 8'(LANES);
     assign plane_done = write_q & write_last_q & (write_left_q == 5'd1);
+    assign drain_running = write_q & (write_left_q != 5'd1);
 
     always_ff @(posedge drain_clk) begin
         token_q <= pass_token;
@@ -125,7 +133,7 @@ module kpiv_corr_array #(
                 write_q <= 1'b1;
                 first_pending_q <= drain_sweep == 3'd0;
             end else if (write_q) begin
-                write_q <= write_left_q != 5'd1;
+                write_q <= drain_running;
                 first_pending_q <= 1'b0;
             end
         end

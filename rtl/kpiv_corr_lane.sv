@@ -2,12 +2,17 @@
 //
 // The lane holds one stage of its lane row's B chain and shadow chain, the
 // product of the broadcast A pixel with its chain stage, the running sum and
-// one stage of the drain chain. Every register runs on the lane's own clock
-// gate, which the stall register closes.
+// one stage of the drain chain. The compute registers (chain, product and
+// sum), the shadow stage and the drain stage each have a clock gate of their
+// own. The window feed opens each gate only for the edges that its group
+// needs, and the stall register closes all three.
 module kpiv_corr_lane (
     input  logic        clk,
     input  logic        scan_en,
     input  logic        stall_q,
+    input  logic        compute_enable,
+    input  logic        shadow_enable,
+    input  logic        drain_enable,
     input  logic [7:0]  a_pixel,
     input  logic [7:0]  chain_in,
     input  logic [7:0]  shadow_in,
@@ -20,13 +25,30 @@ module kpiv_corr_lane (
     output logic [23:0] drain_out
 );
 
-    logic lane_clk;
+    // Clock gates
+    logic compute_clk;
+    logic shadow_clk;
+    logic drain_clk;
 
-    kpiv_clock_gate u_lane_gate (
+    kpiv_clock_gate u_compute_gate (
         .clk         (clk),
-        .enable      (~stall_q),
+        .enable      (~stall_q & compute_enable),
         .test_enable (scan_en),
-        .gated_clk   (lane_clk)
+        .gated_clk   (compute_clk)
+    );
+
+    kpiv_clock_gate u_shadow_gate (
+        .clk         (clk),
+        .enable      (~stall_q & shadow_enable),
+        .test_enable (scan_en),
+        .gated_clk   (shadow_clk)
+    );
+
+    kpiv_clock_gate u_drain_gate (
+        .clk         (clk),
+        .enable      (~stall_q & drain_enable),
+        .test_enable (scan_en),
+        .gated_clk   (drain_clk)
     );
 
     logic [7:0]  chain_q;
@@ -43,11 +65,19 @@ module kpiv_corr_lane (
         .product (product)
     );
 
-    always_ff @(posedge lane_clk) begin
+    // Compute
+    always_ff @(posedge compute_clk) begin
         chain_q <= chain_copy ? shadow_q : chain_in;
-        shadow_q <= shadow_in;
         product_q <= product;
         sum_q <= sum_first ? 24'(product_q) : sum_q + 24'(product_q);
+    end
+
+    // Shadow and drain stages
+    always_ff @(posedge shadow_clk) begin
+        shadow_q <= shadow_in;
+    end
+
+    always_ff @(posedge drain_clk) begin
         drain_q <= drain_load ? sum_q : drain_in;
     end
 

@@ -47,12 +47,16 @@ module kpiv_window_feed #(
     input  logic [63:0]                winb_dout,
 
     output logic [LANES/3-1:0][7:0]    a_pixel,
+    output logic [LANES/3-1:0]         compute_enable,
+    output logic [LANES/3-1:0]         shadow_enable,
+    output logic [LANES/3-1:0]         drain_enable,
     output logic [LANES/9-1:0][7:0]    b_main,
     output logic [LANES/9-1:0][7:0]    b_shadow,
     output logic                       chain_copy,
     output logic                       sum_first,
     output logic                       drain_load,
-    output logic [2:0]                 drain_sweep
+    output logic [2:0]                 drain_sweep,
+    input  logic                       drain_running
 );
 
     localparam int ROWS = LANES / 9;
@@ -76,6 +80,10 @@ module kpiv_window_feed #(
     localparam logic [3:0] SELECT_SHADOW = 4'd10;
     localparam logic [3:0] COPY_PHASE = 4'd4;
     localparam logic [3:0] SUM_PHASE = 4'd6;
+    localparam logic [3:0] COMPUTE_FROM = COPY_PHASE - 4'd1;
+    localparam logic [3:0] COMPUTE_LAST = SUM_PHASE - 4'd2;
+    localparam logic [3:0] SHADOW_FROM = COPY_PHASE - 4'd10;
+    localparam logic [3:0] SHADOW_LAST = COPY_PHASE - 4'd2;
 
     // Clock gates
     logic run;
@@ -468,6 +476,9 @@ module kpiv_window_feed #(
     // Lane strobes
     logic       last_row_done_q;
     logic [2:0] done_sweep_q;
+    logic       drain_load_next;
+
+    assign drain_load_next = (phase_next == SUM_PHASE) & last_row_done_q;
 
     always_ff @(posedge feed_clk) begin
         if (reset) begin
@@ -481,7 +492,7 @@ module kpiv_window_feed #(
             end
             chain_copy <= phase_next == COPY_PHASE;
             sum_first <= (phase_next == SUM_PHASE) & cur_real_q & (cur_y_q == 4'd0);
-            drain_load <= (phase_next == SUM_PHASE) & last_row_done_q;
+            drain_load <= drain_load_next;
         end
     end
 
@@ -492,6 +503,46 @@ module kpiv_window_feed #(
     end
 
     assign drain_sweep = done_sweep_q;
+
+    // Lane group enables, one register of each beside every broadcast leg.
+    // A register holds the enable of the coming cycle, so the terms below
+    // compare phase_q one phase ahead of the edge that they open.
+    //
+    // A pixel takes three edges (chain, product and sum), so the compute
+    // gates open from the first row's chain copy in phase 4 to the last sum
+    // in phase 5 after the last row, 258 edges for a sweep on its own. The
+    // shadow shifts in the nine phases before the copy of a real row (11 to
+    // 3), which fall in the row ahead and in the row itself. The drain follows
+    // the array's write count, so the last plane of a pass drains although no
+    // sweep follows.
+    logic compute_next;
+    logic shadow_next;
+    logic drain_next;
+
+    assign compute_next = cur_real_q & (phase_q >= COMPUTE_FROM || cur_y_q != 4'd0) | last_row_done_q & (phase_q <= COMPUTE_LAST);
+    assign shadow_next = (phase_q >= SHADOW_FROM) ? next_active_q : cur_real_q & (phase_q <= SHADOW_LAST);
+    assign drain_next = drain_load_next | drain_load | drain_running;
+
+    // Reset opens every gate
+    logic [LANES/3-1:0] compute_enable_q;
+    logic [LANES/3-1:0] shadow_enable_q;
+    logic [LANES/3-1:0] drain_enable_q;
+
+    always_ff @(posedge feed_clk) begin
+        if (reset) begin
+            compute_enable_q <= '1;
+            shadow_enable_q <= '1;
+            drain_enable_q <= '1;
+        end else begin
+            compute_enable_q <= {(LANES/3){compute_next}};
+            shadow_enable_q <= {(LANES/3){shadow_next}};
+            drain_enable_q <= {(LANES/3){drain_next}};
+        end
+    end
+
+    assign compute_enable = compute_enable_q;
+    assign shadow_enable = shadow_enable_q;
+    assign drain_enable = drain_enable_q;
 
     // Assertion support: coordinates of every word and pixel in flight.
     // These registers feed only the checks below.

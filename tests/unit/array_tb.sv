@@ -70,6 +70,10 @@ module array_tb;
     logic                 lane_sum_first;
     logic                 lane_drain_load;
     logic [2:0]           lane_sweep;
+    logic                 lane_drain_running;
+    logic [LANES/3-1:0]   lane_compute_enable;
+    logic [LANES/3-1:0]   lane_shadow_enable;
+    logic [LANES/3-1:0]   lane_drain_enable;
     logic                 stall_q;
     logic                 stall_resampler;
     logic                 stall_plane;
@@ -144,13 +148,17 @@ module array_tb;
         .winb_addr   (winb_addr),
         .winb_din    (winb_din),
         .winb_dout   (winb_dout),
-        .a_pixel     (lane_a_pixel),
-        .b_main      (lane_b_main),
-        .b_shadow    (lane_b_shadow),
-        .chain_copy  (lane_chain_copy),
-        .sum_first   (lane_sum_first),
-        .drain_load  (lane_drain_load),
-        .drain_sweep (lane_sweep)
+        .a_pixel        (lane_a_pixel),
+        .compute_enable (lane_compute_enable),
+        .shadow_enable  (lane_shadow_enable),
+        .drain_enable   (lane_drain_enable),
+        .b_main         (lane_b_main),
+        .b_shadow       (lane_b_shadow),
+        .chain_copy     (lane_chain_copy),
+        .sum_first      (lane_sum_first),
+        .drain_load     (lane_drain_load),
+        .drain_sweep    (lane_sweep),
+        .drain_running  (lane_drain_running)
     );
 
     kpiv_corr_array #(
@@ -161,6 +169,9 @@ module array_tb;
         .scan_en       (scan_en),
         .stall_q       (stall_q),
         .pass_token    (pass_token),
+        .compute_enable (lane_compute_enable),
+        .shadow_enable (lane_shadow_enable),
+        .drain_enable  (lane_drain_enable),
         .a_pixel       (lane_a_pixel),
         .b_main        (lane_b_main),
         .b_shadow      (lane_b_shadow),
@@ -168,6 +179,7 @@ module array_tb;
         .sum_first     (lane_sum_first),
         .drain_load    (lane_drain_load),
         .drain_sweep   (lane_sweep),
+        .drain_running (lane_drain_running),
         .planes_done   (planes_done),
         .planes_freed  (planes_freed),
         .plane_full    (plane_full),
@@ -465,6 +477,320 @@ module array_tb;
         end
     end
 
+    // Lane group trace. Every clock edge after reset is one entry: the stall
+    // register and the lane strobes as they stood before the edge, and the
+    // gated clocks of every lane 1 ns after it (high if the gate opened). The
+    // enables keep their reset value for one edge after reset, which counts
+    // with the reset edges.
+    localparam int TRACE = 1 << 18;
+
+    logic [LANES-1:0] compute_clocks;
+    logic [LANES-1:0] shadow_clocks;
+    logic [LANES-1:0] drain_clocks;
+
+    for (genvar row = 0; row < ROWS; row++) begin : g_probe_row
+        for (genvar column = 0; column < 9; column++) begin : g_probe
+            assign compute_clocks[9*row+column] = u_array.g_row[row].g_lane[column].u_lane.compute_clk;
+            assign shadow_clocks[9*row+column] = u_array.g_row[row].g_lane[column].u_lane.shadow_clk;
+            assign drain_clocks[9*row+column] = u_array.g_row[row].g_lane[column].u_lane.drain_clk;
+        end
+    end
+
+    logic [LANES-1:0] compute_trace [TRACE];
+    logic [LANES-1:0] shadow_trace [TRACE];
+    logic [LANES-1:0] drain_trace [TRACE];
+    logic             stall_trace [TRACE];
+    logic             first_trace [TRACE];
+    logic             load_trace [TRACE];
+    int               trace_length;
+    int               reset_edges;
+    int               reset_open_edges;
+    logic             reset_before;
+
+    initial begin
+        reset_before = 1'b0;
+        trace_length = 0;
+        reset_edges = 0;
+        reset_open_edges = 0;
+    end
+
+    always @(posedge clk) begin
+        logic in_reset;
+        logic stalled;
+        logic first;
+        logic load;
+        in_reset = reset;
+        stalled = stall_q;
+        first = lane_sum_first;
+        load = lane_drain_load;
+        #1;
+        if (in_reset || reset_before) begin
+            reset_edges++;
+            if (&compute_clocks === 1'b1 && &shadow_clocks === 1'b1 && &drain_clocks === 1'b1) begin
+                reset_open_edges++;
+            end
+        end else if (trace_length < TRACE) begin
+            compute_trace[trace_length] = compute_clocks;
+            shadow_trace[trace_length] = shadow_clocks;
+            drain_trace[trace_length] = drain_clocks;
+            stall_trace[trace_length] = stalled;
+            first_trace[trace_length] = first;
+            load_trace[trace_length] = load;
+            trace_length++;
+        end
+        reset_before = in_reset;
+    end
+
+    // Windows of the lane groups, counted in edges that no stall holds
+    // back (ticks). A sweep with its first sum at tick f and its drain load
+    // at f + 256 opens the compute gates for ticks f - 2 to f + 255, the
+    // shadow gates for the nine ticks before each row's chain copy at
+    // f - 2 + 16 i, and the drain gates for the load and 27 shifts.
+    localparam int SWEEP_TICKS = 256;
+    localparam int COMPUTE_BEFORE = 2;
+    localparam int SHADOW_LOADS = 9;
+    localparam int DRAIN_EDGES = 28;
+
+    int   tick_edge [TRACE];
+    logic expect_compute [TRACE];
+    logic expect_shadow [TRACE];
+    logic expect_drain [TRACE];
+    int   pass_end_edge [PASSES];
+    int   group_errors;
+
+    task automatic group_error(input string message);
+        group_errors++;
+        if (group_errors <= 20) begin
+            $display("LANE GROUPS: %s", message);
+        end
+    endtask
+
+    task automatic mark(ref logic window [TRACE], input int from, input int last, input int ticks);
+        int tick;
+        tick = from;
+        while (tick <= last) begin
+            if (tick >= 0 && tick < ticks) window[tick] = 1'b1;
+            tick++;
+        end
+    endtask
+
+    // Length of the run of open gates (lane 0) that starts at a tick
+    function automatic int run_length(input int group, input int from, input int ticks);
+        int tick;
+        tick = from;
+        while (tick < ticks) begin
+            logic open;
+            case (group)
+                0: open = compute_trace[tick_edge[tick]][0];
+                1: open = shadow_trace[tick_edge[tick]][0];
+                default: open = drain_trace[tick_edge[tick]][0];
+            endcase
+            if (!open) break;
+            tick++;
+        end
+        return tick - from;
+    endfunction
+
+    task automatic check_lane_groups();
+        int ticks;
+        int edge_index;
+        int tick;
+        int sweeps;
+        int drains;
+        int compute_edges;
+        int shadow_edges;
+        int drain_edges;
+        int stalled_edges;
+        int compute_runs;
+        int longest_run;
+        int shadow_runs;
+        int drain_runs;
+        int stall_compute;
+        int stall_shadow;
+        int stall_drain;
+        int pass;
+        group_errors = 0;
+
+        // Ticks, and no gated edge while stalled
+        ticks = 0;
+        stalled_edges = 0;
+        edge_index = 0;
+        while (edge_index < trace_length) begin
+            if (stall_trace[edge_index]) begin
+                stalled_edges++;
+                if (compute_trace[edge_index] != '0 || shadow_trace[edge_index] != '0 || drain_trace[edge_index] != '0) begin
+                    group_error($sformatf("gated edge while stalled at edge %0d", edge_index));
+                end
+            end else begin
+                tick_edge[ticks] = edge_index;
+                expect_compute[ticks] = 1'b0;
+                expect_shadow[ticks] = 1'b0;
+                expect_drain[ticks] = 1'b0;
+                ticks++;
+            end
+            edge_index++;
+        end
+
+        // Expected windows from the strobes
+        sweeps = 0;
+        drains = 0;
+        tick = 0;
+        while (tick < ticks) begin
+            if (first_trace[tick_edge[tick]]) begin
+                sweeps++;
+                if (tick + SWEEP_TICKS >= ticks || !load_trace[tick_edge[tick + SWEEP_TICKS]]) begin
+                    group_error($sformatf("sweep at tick %0d without its drain load %0d ticks later", tick, SWEEP_TICKS));
+                end
+                mark(expect_compute, tick - COMPUTE_BEFORE, tick + SWEEP_TICKS - 1, ticks);
+                for (int row = 0; row < 16; row++) begin
+                    mark(expect_shadow, tick - COMPUTE_BEFORE + 16 * row - SHADOW_LOADS, tick - COMPUTE_BEFORE + 16 * row - 1, ticks);
+                end
+            end
+            if (load_trace[tick_edge[tick]]) begin
+                drains++;
+                mark(expect_drain, tick, tick + DRAIN_EDGES - 1, ticks);
+            end
+            tick++;
+        end
+
+        // Every lane against the windows, tick by tick
+        compute_edges = 0;
+        shadow_edges = 0;
+        drain_edges = 0;
+        tick = 0;
+        while (tick < ticks) begin
+            edge_index = tick_edge[tick];
+            if (compute_trace[edge_index] != {LANES{expect_compute[tick]}}) begin
+                group_error($sformatf("compute gates %b at tick %0d, expected %b", compute_trace[edge_index], tick, expect_compute[tick]));
+            end
+            if (shadow_trace[edge_index] != {LANES{expect_shadow[tick]}}) begin
+                group_error($sformatf("shadow gates %b at tick %0d, expected %b", shadow_trace[edge_index], tick, expect_shadow[tick]));
+            end
+            if (drain_trace[edge_index] != {LANES{expect_drain[tick]}}) begin
+                group_error($sformatf("drain gates %b at tick %0d, expected %b", drain_trace[edge_index], tick, expect_drain[tick]));
+            end
+            compute_edges += int'(compute_trace[edge_index][0]);
+            shadow_edges += int'(shadow_trace[edge_index][0]);
+            drain_edges += int'(drain_trace[edge_index][0]);
+            tick++;
+        end
+
+        // Runs of open gates: n back-to-back sweeps take 256 n + 2 compute
+        // edges, every row nine shadow loads, every drain 28 edges
+        compute_runs = 0;
+        longest_run = 0;
+        shadow_runs = 0;
+        drain_runs = 0;
+        tick = 0;
+        while (tick < ticks) begin
+            int length;
+            length = run_length(0, tick, ticks);
+            if (length > 0) begin
+                int in_run;
+                in_run = 0;
+                for (int k = tick; k < tick + length; k++) in_run += int'(first_trace[tick_edge[k]]);
+                compute_runs++;
+                if (in_run > longest_run) longest_run = in_run;
+                if (length != SWEEP_TICKS * in_run + COMPUTE_BEFORE) begin
+                    group_error($sformatf("compute run of %0d edges at tick %0d holds %0d sweeps", length, tick, in_run));
+                end
+                tick += length;
+            end else begin
+                tick++;
+            end
+        end
+        tick = 0;
+        while (tick < ticks) begin
+            int length;
+            length = run_length(1, tick, ticks);
+            if (length > 0) begin
+                shadow_runs++;
+                if (length != SHADOW_LOADS) group_error($sformatf("shadow run of %0d edges at tick %0d", length, tick));
+                tick += length;
+            end else begin
+                tick++;
+            end
+        end
+        tick = 0;
+        while (tick < ticks) begin
+            int length;
+            length = run_length(2, tick, ticks);
+            if (length > 0) begin
+                drain_runs++;
+                if (length != DRAIN_EDGES) group_error($sformatf("drain run of %0d edges at tick %0d", length, tick));
+                tick += length;
+            end else begin
+                tick++;
+            end
+        end
+
+        // Stalls inside each group's window
+        stall_compute = 0;
+        stall_shadow = 0;
+        stall_drain = 0;
+        tick = 1;
+        while (tick < ticks) begin
+            int held;
+            held = tick_edge[tick] - tick_edge[tick - 1] - 1;
+            if (expect_compute[tick - 1] && expect_compute[tick]) stall_compute += held;
+            if (expect_shadow[tick - 1] && expect_shadow[tick]) stall_shadow += held;
+            if (expect_drain[tick - 1] && expect_drain[tick]) stall_drain += held;
+            tick++;
+        end
+
+        // Barriers: the last drain of a pass runs out, then no gate opens
+        // until the next pass
+        for (pass = 0; pass < PASSES; pass++) begin
+            int last_load;
+            int quiet;
+            last_load = -1;
+            quiet = 0;
+            tick = 0;
+            while (tick < ticks && tick_edge[tick] < pass_end_edge[pass]) begin
+                if (load_trace[tick_edge[tick]]) last_load = tick;
+                tick++;
+            end
+            if (last_load < 0) begin
+                group_error($sformatf("no drain load in pass %0d", pass));
+            end else begin
+                int compute_tail;
+                compute_tail = 0;
+                tick = last_load - SWEEP_TICKS - COMPUTE_BEFORE;
+                while (tick < last_load + DRAIN_EDGES && tick < ticks) begin
+                    if (tick >= 0) compute_tail += int'(compute_trace[tick_edge[tick]][0]);
+                    tick++;
+                end
+                tick = last_load + DRAIN_EDGES;
+                while (tick + COMPUTE_BEFORE < ticks && !first_trace[tick_edge[tick + COMPUTE_BEFORE]]) begin
+                    if (compute_trace[tick_edge[tick]] != '0 || drain_trace[tick_edge[tick]] != '0) begin
+                        group_error($sformatf("compute or drain gate open at tick %0d after the last drain of pass %0d", tick, pass));
+                    end
+                    quiet++;
+                    tick++;
+                end
+                $display("lane groups, barrier of pass %0d: last sweep %0d compute edges, last drain %0d edges, then %0d ticks without compute or drain edges",
+                         pass, compute_tail, run_length(2, last_load, ticks), quiet);
+                if (compute_tail != SWEEP_TICKS + COMPUTE_BEFORE || run_length(2, last_load, ticks) != DRAIN_EDGES) begin
+                    group_error($sformatf("barrier of pass %0d out of its windows", pass));
+                end
+            end
+        end
+
+        $display("lane groups: %0d edges traced, %0d stalled, %0d sweeps, %0d drains", trace_length, stalled_edges, sweeps, drains);
+        $display("lane groups, compute: %0d edges in %0d runs of 256 n + 2 for n sweeps back to back, longest n = %0d", compute_edges, compute_runs, longest_run);
+        $display("lane groups, shadow: %0d edges in %0d rows of nine", shadow_edges, shadow_runs);
+        $display("lane groups, drain: %0d edges in %0d drains of 28", drain_edges, drain_runs);
+        $display("lane groups, stalled edges inside the windows: compute %0d, shadow %0d, drain %0d, each without a gated edge",
+                 stall_compute, stall_shadow, stall_drain);
+        $display("lane groups, reset: %0d of %0d edges with every gate open", reset_open_edges, reset_edges);
+        if (trace_length >= TRACE) group_error("trace full");
+        if (shadow_runs != 16 * sweeps) group_error($sformatf("%0d shadow rows for %0d sweeps", shadow_runs, sweeps));
+        if (drain_runs != drains || drains != sweeps) group_error($sformatf("%0d drain runs for %0d drains", drain_runs, drains));
+        if (stall_compute == 0 || stall_shadow == 0 || stall_drain == 0) group_error("a group window never met a stall");
+        if (reset_open_edges != reset_edges - 1) group_error("gates closed during reset");
+        $display("lane groups: %0d errors", group_errors);
+    endtask
+
     // Pass sequence
     int cycles;
     int last_progress;
@@ -517,6 +843,7 @@ module array_tb;
                     $fatal(1, "array_tb: no progress");
                 end
             end
+            pass_end_edge[pass] = trace_length;
             $display("pass %0d: %0d cycles, %0d stalled, %0d per window without stalls", pass, cycles - start_cycle,
                      int'(stall_cycles) - start_stalls, (cycles - start_cycle - (int'(stall_cycles) - start_stalls)) / 49);
             repeat (50) @(posedge clk);
@@ -531,7 +858,8 @@ module array_tb;
         if (plane_full_early != 0) begin
             $error("array_tb: plane-full in %0d cycles with fewer than three planes held", plane_full_early);
         end
-        if (errors != 0 || sums_checked != PASSES * 49 * 81 || plane_stalls == 0 || plane_full_early != 0) begin
+        check_lane_groups();
+        if (errors != 0 || sums_checked != PASSES * 49 * 81 || plane_stalls == 0 || plane_full_early != 0 || group_errors != 0) begin
             $fatal(1, "array_tb: FAILED");
         end
         $display("array_tb: PASSED");
