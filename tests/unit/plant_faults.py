@@ -8,25 +8,42 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 FAULT_DIR = "build/unit/faults"
 
-# Bench, its file list, the RTL file, the line as it stands and as planted
+# Lane group enables of the window feed, each tied high and tied low, and
+# each reset value cleared
+FEED = "rtl/kpiv_window_feed.sv"
+LANE_ENABLES = [
+    ("compute", "assign compute_next = cur_real_q & (phase_q >= COMPUTE_FROM || cur_y_q != 4'd0) | "
+                "last_row_done_q & (phase_q <= COMPUTE_LAST);"),
+    ("shadow", "assign shadow_next = (phase_q >= SHADOW_FROM) ? next_active_q : cur_real_q & (phase_q <= SHADOW_LAST);"),
+    ("drain", "assign drain_next = drain_load_next | drain_load | drain_running;"),
+]
+LANE_FAULTS = [("array-%s-%s" % (group, level), "array", "tests/unit/array_tb.f", FEED, line,
+                line.split(" = ")[0] + " = 1'b%d;" % value)
+               for group, line in LANE_ENABLES for level, value in (("high", 1), ("low", 0))]
+LANE_FAULTS += [("array-%s-reset" % group, "array", "tests/unit/array_tb.f", FEED,
+                 "%s_enable_q <= '1;" % group, "%s_enable_q <= '0;" % group)
+                for group, _ in LANE_ENABLES]
+
+# Name, bench, its file list, the RTL file, the line as it stands and as planted
 FAULTS = [
-    ("array", "tests/unit/array_tb.f", "rtl/kpiv_corr_array.sv",
+    ("array", "array", "tests/unit/array_tb.f", "rtl/kpiv_corr_array.sv",
      "assign plane_full = ((drain_load & (drain_sweep == 3'd0)) | first_pending_q) & (planes_held >= 6'd3);",
      "assign plane_full = 1'b0;"),
-    ("backend", "tests/unit/backend.f", "rtl/kpiv_peak.sv",
+] + LANE_FAULTS + [
+    ("backend", "backend", "tests/unit/backend.f", "rtl/kpiv_peak.sv",
      "remainder_q <= {1'b0, magnitude, 5'd0} + {3'd0, denominator_q};",
      "remainder_q <= {1'b0, magnitude, 5'd0};"),
-    ("control", "tests/unit/control_tb.f", "rtl/kpiv_sequencer.sv",
+    ("control", "control", "tests/unit/control_tb.f", "rtl/kpiv_sequencer.sv",
      "assign region_in_stream = out_busy & (out_region_q == dst_region_q);",
      "assign region_in_stream = 1'b0;"),
-    ("resampler", "tests/unit/resampler.f", "rtl/kpiv_resampler_channel.sv",
+    ("resampler", "resampler", "tests/unit/resampler.f", "rtl/kpiv_resampler_channel.sv",
      "base_q <= {line_0_q, 5'd0} + 18'd512;",
      "base_q <= {line_0_q, 5'd0};"),
 ]
 
 
-def plant(bench, file_list, source, original, planted):
-    folder = os.path.join(FAULT_DIR, bench)
+def plant(name, file_list, source, original, planted):
+    folder = os.path.join(FAULT_DIR, name)
     os.makedirs(folder, exist_ok=True)
     with open(source) as handle:
         text = handle.read()
@@ -50,14 +67,20 @@ def plant(bench, file_list, source, original, planted):
 def main():
     os.chdir(ROOT)
     missed = 0
-    for bench, file_list, source, original, planted in FAULTS:
-        folder, copy_list = plant(bench, file_list, source, original, planted)
+    only = sys.argv[1:]
+    unknown = set(only) - set(fault[0] for fault in FAULTS)
+    if unknown:
+        sys.exit("plant_faults: no fault named %s" % ", ".join(sorted(unknown)))
+    for name, bench, file_list, source, original, planted in FAULTS:
+        if only and name not in only:
+            continue
+        folder, copy_list = plant(name, file_list, source, original, planted)
         run = subprocess.run(["make", "--no-print-directory", "unit", "UNIT_BENCHES=" + bench,
                               "UNIT_DIR=" + folder, "UNIT_LIST_%s=%s" % (bench, copy_list)],
                              capture_output=True, text=True)
         result = run.stdout.strip()
         caught = run.returncode != 0 and result == "unit %s: FAIL (see %s/%s.log)" % (bench, folder, bench)
-        print("fault %s in %s: %s, %s" % (bench, source, result or run.stderr.strip(),
+        print("fault %s in %s: %s, %s" % (name, source, result or run.stderr.strip(),
                                            "caught" if caught else "NOT CAUGHT"))
         missed += not caught
     sys.exit(1 if missed else 0)
