@@ -49,6 +49,15 @@ module kpiv_corr_array #(
 
     assign drain_link[LANES] = 24'd0;
 
+    // Gate enables, one AND of the stall register per leg and group
+    logic [LANES/3-1:0] compute_open;
+    logic [LANES/3-1:0] shadow_open;
+    logic [LANES/3-1:0] drain_open;
+
+    assign compute_open = ~{(LANES/3){stall_q}} & compute_enable;
+    assign shadow_open = ~{(LANES/3){stall_q}} & shadow_enable;
+    assign drain_open = ~{(LANES/3){stall_q}} & drain_enable;
+
     for (genvar row = 0; row < ROWS; row++) begin : g_row
         for (genvar column = 0; column < 9; column++) begin : g_lane
             logic [7:0] chain_in;
@@ -63,22 +72,21 @@ module kpiv_corr_array #(
             end
 
             kpiv_corr_lane u_lane (
-                .clk            (clk),
-                .scan_en        (scan_en),
-                .stall_q        (stall_q),
-                .compute_enable (compute_enable[3*row+column/3]),
-                .shadow_enable  (shadow_enable[3*row+column/3]),
-                .drain_enable   (drain_enable[3*row+column/3]),
-                .a_pixel        (a_pixel[3*row+column/3]),
-                .chain_in       (chain_in),
-                .shadow_in      (shadow_in),
-                .chain_copy     (chain_copy),
-                .sum_first      (sum_first),
-                .drain_load     (drain_load),
-                .drain_in       (drain_link[9*row+column+1]),
-                .chain_out      (chain_link[row][column]),
-                .shadow_out     (shadow_link[row][column]),
-                .drain_out      (drain_link[9*row+column])
+                .clk          (clk),
+                .scan_en      (scan_en),
+                .compute_open (compute_open[3*row+column/3]),
+                .shadow_open  (shadow_open[3*row+column/3]),
+                .drain_open   (drain_open[3*row+column/3]),
+                .a_pixel      (a_pixel[3*row+column/3]),
+                .chain_in     (chain_in),
+                .shadow_in    (shadow_in),
+                .chain_copy   (chain_copy),
+                .sum_first    (sum_first),
+                .drain_load   (drain_load),
+                .drain_in     (drain_link[9*row+column+1]),
+                .chain_out    (chain_link[row][column]),
+                .shadow_out   (shadow_link[row][column]),
+                .drain_out    (drain_link[9*row+column])
             );
         end
     end
@@ -139,12 +147,23 @@ module kpiv_corr_array #(
         end
     end
 
-    always_ff @(posedge drain_clk) begin
+    // Write count and address, clocked with the first leg's drain stages,
+    // whose gate opens for the drain load and every write
+    logic write_clk;
+
+    kpiv_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (drain_open[0]),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
         if (drain_load) begin
             write_left_q <= last_sweep ? 5'(LAST_COUNT) : 5'(LANES);
             write_addr_q <= plane_base + sweep_base;
             write_last_q <= last_sweep;
-        end else if (write_q) begin
+        end else begin
             write_left_q <= write_left_q - 5'd1;
             write_addr_q <= write_addr_q + 8'd1;
         end

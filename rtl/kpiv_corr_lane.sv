@@ -4,15 +4,13 @@
 // product of the broadcast A pixel with its chain stage, the running sum and
 // one stage of the drain chain. The compute registers (chain, product and
 // sum), the shadow stage and the drain stage each have a clock gate of their
-// own. The window feed opens each gate only for the edges that its group
-// needs, and the stall register closes all three.
+// own, and each gate's enable already holds the stall register.
 module kpiv_corr_lane (
     input  logic        clk,
     input  logic        scan_en,
-    input  logic        stall_q,
-    input  logic        compute_enable,
-    input  logic        shadow_enable,
-    input  logic        drain_enable,
+    input  logic        compute_open,
+    input  logic        shadow_open,
+    input  logic        drain_open,
     input  logic [7:0]  a_pixel,
     input  logic [7:0]  chain_in,
     input  logic [7:0]  shadow_in,
@@ -32,21 +30,21 @@ module kpiv_corr_lane (
 
     kpiv_clock_gate u_compute_gate (
         .clk         (clk),
-        .enable      (~stall_q & compute_enable),
+        .enable      (compute_open),
         .test_enable (scan_en),
         .gated_clk   (compute_clk)
     );
 
     kpiv_clock_gate u_shadow_gate (
         .clk         (clk),
-        .enable      (~stall_q & shadow_enable),
+        .enable      (shadow_open),
         .test_enable (scan_en),
         .gated_clk   (shadow_clk)
     );
 
     kpiv_clock_gate u_drain_gate (
         .clk         (clk),
-        .enable      (~stall_q & drain_enable),
+        .enable      (drain_open),
         .test_enable (scan_en),
         .gated_clk   (drain_clk)
     );

@@ -128,6 +128,7 @@ module kpiv_window_feed #(
     logic [2:0] next_sweep_q;
     logic [4:0] next_brow_q;
     logic [5:0] next_window_q;
+    logic [2:0] done_sweep_q;
 
     // Row after next
     logic       next_last_row;
@@ -244,24 +245,36 @@ module kpiv_window_feed #(
         end
     end
 
-    always_ff @(posedge feed_clk) begin
-        if (row_end) begin
-            cur_y_q <= new_cur_y;
-            cur_sweep_q <= new_cur_sweep;
-            cur_brow_q <= new_cur_brow;
-            next_y_q <= new_next_y;
-            next_sweep_q <= new_next_sweep;
-            next_brow_q <= new_next_brow;
-            next_window_q <= new_next_window;
-            if (window_ahead) begin
-                need_window <= new_next_window;
-                need_rows_a <= 5'd0;
-                need_rows_b <= 5'(ROWS);
-            end else begin
-                need_window <= new_window;
-                need_rows_a <= new_cur_real ? 5'(new_cur_y) + 5'd1 : 5'd0;
-                need_rows_b <= (top_rows_b > 6'd24) ? 5'd24 : 5'(top_rows_b);
-            end
+    // Row coordinates and needs, clocked only at the row boundary
+    logic row_load;
+    logic row_clk;
+
+    assign row_load = reset | row_end;
+
+    kpiv_clock_gate u_row_gate (
+        .clk         (clk),
+        .enable      (run & row_load),
+        .test_enable (scan_en),
+        .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+        cur_y_q <= new_cur_y;
+        cur_sweep_q <= new_cur_sweep;
+        cur_brow_q <= new_cur_brow;
+        next_y_q <= new_next_y;
+        next_sweep_q <= new_next_sweep;
+        next_brow_q <= new_next_brow;
+        next_window_q <= new_next_window;
+        done_sweep_q <= cur_sweep_q;
+        if (window_ahead) begin
+            need_window <= new_next_window;
+            need_rows_a <= 5'd0;
+            need_rows_b <= 5'(ROWS);
+        end else begin
+            need_window <= new_window;
+            need_rows_a <= new_cur_real ? 5'(new_cur_y) + 5'd1 : 5'd0;
+            need_rows_b <= (top_rows_b > 6'd24) ? 5'd24 : 5'(top_rows_b);
         end
     end
 
@@ -475,7 +488,6 @@ module kpiv_window_feed #(
 
     // Lane strobes
     logic       last_row_done_q;
-    logic [2:0] done_sweep_q;
     logic       drain_load_next;
 
     assign drain_load_next = (phase_next == SUM_PHASE) & last_row_done_q;
@@ -493,12 +505,6 @@ module kpiv_window_feed #(
             chain_copy <= phase_next == COPY_PHASE;
             sum_first <= (phase_next == SUM_PHASE) & cur_real_q & (cur_y_q == 4'd0);
             drain_load <= drain_load_next;
-        end
-    end
-
-    always_ff @(posedge feed_clk) begin
-        if (row_end) begin
-            done_sweep_q <= cur_sweep_q;
         end
     end
 

@@ -479,9 +479,10 @@ module array_tb;
 
     // Lane group trace. Every clock edge after reset is one entry: the stall
     // register and the lane strobes as they stood before the edge, and the
-    // gated clocks of every lane 1 ns after it (high if the gate opened). The
-    // enables keep their reset value for one edge after reset, which counts
-    // with the reset edges.
+    // gated clocks of every lane 1 ns after it (high if the gate opened), with
+    // the gates of the feed's row registers and the array's write count. The
+    // lane enables keep their reset value for one edge after reset, which
+    // counts with the reset edges. The row gate takes reset directly.
     localparam int TRACE = 1 << 18;
 
     logic [LANES-1:0] compute_clocks;
@@ -502,16 +503,30 @@ module array_tb;
     logic             stall_trace [TRACE];
     logic             first_trace [TRACE];
     logic             load_trace [TRACE];
+    logic             row_trace [TRACE];
+    logic             write_trace [TRACE];
+    int               a_reads [PASSES];
+    int               b_reads [PASSES];
+    int               read_pass;
     int               trace_length;
     int               reset_edges;
     int               reset_open_edges;
+    int               row_reset_edges;
+    int               row_reset_open_edges;
     logic             reset_before;
 
     initial begin
         reset_before = 1'b0;
+        read_pass = 0;
+        for (int pass = 0; pass < PASSES; pass++) begin
+            a_reads[pass] = 0;
+            b_reads[pass] = 0;
+        end
         trace_length = 0;
         reset_edges = 0;
         reset_open_edges = 0;
+        row_reset_edges = 0;
+        row_reset_open_edges = 0;
     end
 
     always @(posedge clk) begin
@@ -519,15 +534,23 @@ module array_tb;
         logic stalled;
         logic first;
         logic load;
+        logic a_read;
+        logic b_read;
         in_reset = reset;
+        a_read = wina_ren;
+        b_read = winb_ren;
         stalled = stall_q;
         first = lane_sum_first;
         load = lane_drain_load;
         #1;
         if (in_reset || reset_before) begin
             reset_edges++;
-            if (&compute_clocks === 1'b1 && &shadow_clocks === 1'b1 && &drain_clocks === 1'b1) begin
+            if (&compute_clocks === 1'b1 && &shadow_clocks === 1'b1 && &drain_clocks === 1'b1 && u_array.write_clk === 1'b1) begin
                 reset_open_edges++;
+            end
+            if (in_reset) begin
+                row_reset_edges++;
+                if (u_feed.row_clk === 1'b1) row_reset_open_edges++;
             end
         end else if (trace_length < TRACE) begin
             compute_trace[trace_length] = compute_clocks;
@@ -536,7 +559,13 @@ module array_tb;
             stall_trace[trace_length] = stalled;
             first_trace[trace_length] = first;
             load_trace[trace_length] = load;
+            row_trace[trace_length] = u_feed.row_clk;
+            write_trace[trace_length] = u_array.write_clk;
             trace_length++;
+            if (read_pass < PASSES) begin
+                a_reads[read_pass] += int'(a_read);
+                b_reads[read_pass] += int'(b_read);
+            end
         end
         reset_before = in_reset;
     end
@@ -545,11 +574,16 @@ module array_tb;
     // back (ticks). A sweep with its first sum at tick f and its drain load
     // at f + 256 opens the compute gates for ticks f - 2 to f + 255, the
     // shadow gates for the nine ticks before each row's chain copy at
-    // f - 2 + 16 i, and the drain gates for the load and 27 shifts.
+    // f - 2 + 16 i, and the drain gates and the write count's gate for the
+    // load and 27 shifts. The row registers load at every row boundary,
+    // ticks f + 9 + 16 i, also while the array is idle.
     localparam int SWEEP_TICKS = 256;
     localparam int COMPUTE_BEFORE = 2;
     localparam int SHADOW_LOADS = 9;
     localparam int DRAIN_EDGES = 28;
+    localparam int ROW_AFTER_FIRST = 9;
+    localparam int A_READS = 3 * 16 * 2;
+    localparam int B_READS = 3 * 16 * ROWS * 3;
 
     int   tick_edge [TRACE];
     logic expect_compute [TRACE];
@@ -609,6 +643,9 @@ module array_tb;
         int stall_shadow;
         int stall_drain;
         int pass;
+        int row_phase;
+        int row_edges;
+        int write_edges;
         group_errors = 0;
 
         // Ticks, and no gated edge while stalled
@@ -618,7 +655,8 @@ module array_tb;
         while (edge_index < trace_length) begin
             if (stall_trace[edge_index]) begin
                 stalled_edges++;
-                if (compute_trace[edge_index] != '0 || shadow_trace[edge_index] != '0 || drain_trace[edge_index] != '0) begin
+                if (compute_trace[edge_index] != '0 || shadow_trace[edge_index] != '0 || drain_trace[edge_index] != '0
+                    || row_trace[edge_index] || write_trace[edge_index]) begin
                     group_error($sformatf("gated edge while stalled at edge %0d", edge_index));
                 end
             end else begin
@@ -650,6 +688,30 @@ module array_tb;
                 drains++;
                 mark(expect_drain, tick, tick + DRAIN_EDGES - 1, ticks);
             end
+            tick++;
+        end
+
+        // Row registers: one edge in 16, in step with the first sweep
+        row_phase = -1;
+        tick = 0;
+        while (tick < ticks && row_phase < 0) begin
+            if (first_trace[tick_edge[tick]]) row_phase = (tick + ROW_AFTER_FIRST) % 16;
+            tick++;
+        end
+        if (row_phase < 0) group_error("no sweep");
+        row_edges = 0;
+        write_edges = 0;
+        tick = 0;
+        while (tick < ticks) begin
+            edge_index = tick_edge[tick];
+            if (row_trace[edge_index] != (tick % 16 == row_phase)) begin
+                group_error($sformatf("row gate %b at tick %0d, expected %b", row_trace[edge_index], tick, tick % 16 == row_phase));
+            end
+            if (write_trace[edge_index] != expect_drain[tick]) begin
+                group_error($sformatf("write count gate %b at tick %0d, expected %b", write_trace[edge_index], tick, expect_drain[tick]));
+            end
+            row_edges += int'(row_trace[edge_index]);
+            write_edges += int'(write_trace[edge_index]);
             tick++;
         end
 
@@ -780,14 +842,24 @@ module array_tb;
         $display("lane groups, compute: %0d edges in %0d runs of 256 n + 2 for n sweeps back to back, longest n = %0d", compute_edges, compute_runs, longest_run);
         $display("lane groups, shadow: %0d edges in %0d rows of nine", shadow_edges, shadow_runs);
         $display("lane groups, drain: %0d edges in %0d drains of 28", drain_edges, drain_runs);
+        $display("lane groups, row registers: %0d edges in %0d ticks; write count: %0d edges", row_edges, ticks, write_edges);
+        for (pass = 0; pass < PASSES; pass++) begin
+            $display("window buffer reads, pass %0d: A %0d, B %0d, per vector A %0d, B %0d", pass, a_reads[pass], b_reads[pass],
+                     a_reads[pass] / 49, b_reads[pass] / 49);
+            if (a_reads[pass] != 49 * A_READS || b_reads[pass] != 49 * B_READS) begin
+                group_error($sformatf("pass %0d: reads other than %0d A and %0d B per vector", pass, A_READS, B_READS));
+            end
+        end
+        if (write_edges != DRAIN_EDGES * drains) group_error($sformatf("%0d write count edges for %0d drains", write_edges, drains));
         $display("lane groups, stalled edges inside the windows: compute %0d, shadow %0d, drain %0d, each without a gated edge",
                  stall_compute, stall_shadow, stall_drain);
-        $display("lane groups, reset: %0d of %0d edges with every gate open", reset_open_edges, reset_edges);
+        $display("lane groups, reset: %0d of %0d edges with every lane gate open, row gate open on %0d of %0d",
+                 reset_open_edges, reset_edges, row_reset_open_edges, row_reset_edges);
         if (trace_length >= TRACE) group_error("trace full");
         if (shadow_runs != 16 * sweeps) group_error($sformatf("%0d shadow rows for %0d sweeps", shadow_runs, sweeps));
         if (drain_runs != drains || drains != sweeps) group_error($sformatf("%0d drain runs for %0d drains", drain_runs, drains));
         if (stall_compute == 0 || stall_shadow == 0 || stall_drain == 0) group_error("a group window never met a stall");
-        if (reset_open_edges != reset_edges - 1) group_error("gates closed during reset");
+        if (reset_open_edges != reset_edges - 1 || row_reset_open_edges != row_reset_edges - 1) group_error("gates closed during reset");
         $display("lane groups: %0d errors", group_errors);
     endtask
 
@@ -844,6 +916,7 @@ module array_tb;
                 end
             end
             pass_end_edge[pass] = trace_length;
+            read_pass++;
             $display("pass %0d: %0d cycles, %0d stalled, %0d per window without stalls", pass, cycles - start_cycle,
                      int'(stall_cycles) - start_stalls, (cycles - start_cycle - (int'(stall_cycles) - start_stalls)) / 49);
             repeat (50) @(posedge clk);
