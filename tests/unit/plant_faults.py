@@ -24,6 +24,12 @@ LANE_FAULTS += [("array-%s-reset" % group, "array", "tests/unit/array_tb.f", FEE
                  "%s_enable_q <= '1;" % group, "%s_enable_q <= '0;" % group)
                 for group, _ in LANE_ENABLES]
 
+# The feed's row gate tied high and low, and without reset
+ROW_LOAD = "assign row_load = reset | row_end;"
+LANE_FAULTS += [("array-row-%s" % level, "array", "tests/unit/array_tb.f", FEED, ROW_LOAD, planted)
+                for level, planted in (("high", "assign row_load = 1'b1;"), ("low", "assign row_load = 1'b0;"),
+                                       ("reset", "assign row_load = row_end;"))]
+
 # Name, bench, its file list, the RTL file, the line as it stands and as planted
 FAULTS = [
     ("array", "array", "tests/unit/array_tb.f", "rtl/kpiv_corr_array.sv",
