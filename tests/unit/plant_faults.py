@@ -35,6 +35,9 @@ FAULTS = [
     ("array", "array", "tests/unit/array_tb.f", "rtl/kpiv_corr_array.sv",
      "assign plane_full = ((drain_load & (drain_sweep == 3'd0)) | first_pending_q) & (planes_held >= 6'd3);",
      "assign plane_full = 1'b0;"),
+    ("array-planes-held", "array", "tests/unit/array_tb.f", "rtl/kpiv_corr_array.sv",
+     "assign planes_held = planes_done_q - planes_freed;",
+     "assign planes_held = (planes_done_q - planes_freed) | 6'd1;"),
 ] + LANE_FAULTS + [
     ("backend", "backend", "tests/unit/backend.f", "rtl/kpiv_peak.sv",
      "remainder_q <= {1'b0, magnitude, 5'd0} + {3'd0, denominator_q};",
