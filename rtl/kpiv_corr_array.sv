@@ -13,6 +13,9 @@ module kpiv_corr_array #(
     input  logic                    stall_q,
     input  logic                    pass_token,
 
+    input  logic [LANES/3-1:0]      compute_enable,
+    input  logic [LANES/3-1:0]      shadow_enable,
+    input  logic [LANES/3-1:0]      drain_enable,
     input  logic [LANES/3-1:0][7:0] a_pixel,
     input  logic [LANES/9-1:0][7:0] b_main,
     input  logic [LANES/9-1:0][7:0] b_shadow,
@@ -20,6 +23,7 @@ module kpiv_corr_array #(
     input  logic                    sum_first,
     input  logic                    drain_load,
     input  logic [2:0]              drain_sweep,
+    output logic                    drain_running,
 
     output logic [5:0]              planes_done,
     input  logic [5:0]              planes_freed,
@@ -45,6 +49,15 @@ module kpiv_corr_array #(
 
     assign drain_link[LANES] = 24'd0;
 
+    // Gate enables, one AND of the stall register per leg and group
+    logic [LANES/3-1:0] compute_open;
+    logic [LANES/3-1:0] shadow_open;
+    logic [LANES/3-1:0] drain_open;
+
+    assign compute_open = ~{(LANES/3){stall_q}} & compute_enable;
+    assign shadow_open = ~{(LANES/3){stall_q}} & shadow_enable;
+    assign drain_open = ~{(LANES/3){stall_q}} & drain_enable;
+
     for (genvar row = 0; row < ROWS; row++) begin : g_row
         for (genvar column = 0; column < 9; column++) begin : g_lane
             logic [7:0] chain_in;
@@ -59,19 +72,21 @@ module kpiv_corr_array #(
             end
 
             kpiv_corr_lane u_lane (
-                .clk        (clk),
-                .scan_en    (scan_en),
-                .stall_q    (stall_q),
-                .a_pixel    (a_pixel[3*row+column/3]),
-                .chain_in   (chain_in),
-                .shadow_in  (shadow_in),
-                .chain_copy (chain_copy),
-                .sum_first  (sum_first),
-                .drain_load (drain_load),
-                .drain_in   (drain_link[9*row+column+1]),
-                .chain_out  (chain_link[row][column]),
-                .shadow_out (shadow_link[row][column]),
-                .drain_out  (drain_link[9*row+column])
+                .clk          (clk),
+                .scan_en      (scan_en),
+                .compute_open (compute_open[3*row+column/3]),
+                .shadow_open  (shadow_open[3*row+column/3]),
+                .drain_open   (drain_open[3*row+column/3]),
+                .a_pixel      (a_pixel[3*row+column/3]),
+                .chain_in     (chain_in),
+                .shadow_in    (shadow_in),
+                .chain_copy   (chain_copy),
+                .sum_first    (sum_first),
+                .drain_load   (drain_load),
+                .drain_in     (drain_link[9*row+column+1]),
+                .chain_out    (chain_link[row][column]),
+                .shadow_out   (shadow_link[row][column]),
+                .drain_out    (drain_link[9*row+column])
             );
         end
     end
@@ -105,6 +120,7 @@ module kpiv_corr_array #(
     assign plane_base = (plane_q == 2'd0) ? 8'd0 : (plane_q == 2'd1) ? 8'd81 : 8'd162;
     assign sweep_base = 8'(drain_sweep) * 8'(LANES);
     assign plane_done = write_q & write_last_q & (write_left_q == 5'd1);
+    assign drain_running = write_q & (write_left_q != 5'd1);
 
     always_ff @(posedge drain_clk) begin
         token_q <= pass_token;
@@ -125,18 +141,29 @@ module kpiv_corr_array #(
                 write_q <= 1'b1;
                 first_pending_q <= drain_sweep == 3'd0;
             end else if (write_q) begin
-                write_q <= write_left_q != 5'd1;
+                write_q <= drain_running;
                 first_pending_q <= 1'b0;
             end
         end
     end
 
-    always_ff @(posedge drain_clk) begin
+    // Write count and address, clocked with the first leg's drain stages,
+    // whose gate opens for the drain load and every write
+    logic write_clk;
+
+    kpiv_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (drain_open[0]),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
         if (drain_load) begin
             write_left_q <= last_sweep ? 5'(LAST_COUNT) : 5'(LANES);
             write_addr_q <= plane_base + sweep_base;
             write_last_q <= last_sweep;
-        end else if (write_q) begin
+        end else begin
             write_left_q <= write_left_q - 5'd1;
             write_addr_q <= write_addr_q + 8'd1;
         end
