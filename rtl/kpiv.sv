@@ -93,6 +93,7 @@ module kpiv #(
         .axi_reset       (axi_reset),
         .clk             (clk),
         .reset           (reset),
+        .scan_en         (scan_en),
         .s_axi_awaddr    (s_axi_awaddr),
         .s_axi_awvalid   (s_axi_awvalid),
         .s_axi_awready   (s_axi_awready),
@@ -144,6 +145,7 @@ module kpiv #(
         .clk           (clk),
         .reset_early   (reset_early),
         .reset         (reset),
+        .scan_en       (scan_en),
         .dma_valid     (dma_valid),
         .dma_addr      (dma_addr),
         .dma_data      (dma_data),
@@ -235,6 +237,7 @@ module kpiv #(
     kpiv_field_arbiter u_field_arbiter (
         .clk       (clk),
         .reset     (reset),
+        .scan_en   (scan_en),
         .req       (fm_req),
         .we        (fm_we),
         .addr      (fm_addr),
@@ -476,6 +479,7 @@ module kpiv #(
     kpiv_peak u_peak (
         .clk           (clk),
         .reset         (reset),
+        .scan_en       (scan_en),
         .pass_start    (pass_start),
         .pred_zero     (pred_zero),
         .pred_region   (pred_region),
@@ -499,6 +503,7 @@ module kpiv #(
     kpiv_validator u_validator (
         .clk        (clk),
         .reset      (reset),
+        .scan_en    (scan_en),
         .start      (val_start),
         .dst_region (dst_region),
         .done       (val_done),
@@ -517,6 +522,7 @@ module kpiv #(
         .clk         (clk),
         .reset_early (reset_early),
         .reset       (reset),
+        .scan_en     (scan_en),
         .start       (out_start),
         .region      (out_region),
         .busy        (out_busy),

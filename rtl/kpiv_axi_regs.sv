@@ -15,6 +15,7 @@ module kpiv_axi_regs (
     input  logic        axi_reset,
     input  logic        clk,
     input  logic        reset,
+    input  logic        scan_en,
 
     input  logic [7:0]  s_axi_awaddr,
     input  logic        s_axi_awvalid,
@@ -245,33 +246,72 @@ module kpiv_axi_regs (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Counters, each clocked only on its event. They launch to the AXI
+    // side's read multiplexer from a gated clk, a path of the same kind.
+    logic [5:0] count_load;
+    logic [5:0] count_clk;
+
+    assign count_load[0] = pair_done | reset;
+    assign count_load[1] = dma_error | reset;
+    assign count_load[2] = outlier | reset;
+    assign count_load[3] = stall_resampler | reset;
+    assign count_load[4] = stall_plane | reset;
+    assign count_load[5] = stall_output | reset;
+
+    for (genvar counter = 0; counter < 6; counter++) begin : g_count
+        kpiv_clock_gate u_count_gate (
+            .clk         (clk),
+            .enable      (count_load[counter]),
+            .test_enable (scan_en),
+            .gated_clk   (count_clk[counter])
+        );
+    end
+
+    always_ff @(posedge count_clk[0]) begin
         if (reset) begin
             streamed_count_q <= 16'd0;
+        end else begin
+            streamed_count_q <= streamed_count_q + 16'd1;
+        end
+    end
+
+    always_ff @(posedge count_clk[1]) begin
+        if (reset) begin
             dropped_count_q <= 16'd0;
+        end else begin
+            dropped_count_q <= dropped_count_q + 16'd1;
+        end
+    end
+
+    always_ff @(posedge count_clk[2]) begin
+        if (reset) begin
             outlier_count_q <= 32'd0;
+        end else begin
+            outlier_count_q <= outlier_count_q + 32'd1;
+        end
+    end
+
+    always_ff @(posedge count_clk[3]) begin
+        if (reset) begin
             stall_resampler_count_q <= 32'd0;
+        end else begin
+            stall_resampler_count_q <= stall_resampler_count_q + 32'd1;
+        end
+    end
+
+    always_ff @(posedge count_clk[4]) begin
+        if (reset) begin
             stall_plane_count_q <= 32'd0;
+        end else begin
+            stall_plane_count_q <= stall_plane_count_q + 32'd1;
+        end
+    end
+
+    always_ff @(posedge count_clk[5]) begin
+        if (reset) begin
             stall_output_count_q <= 32'd0;
         end else begin
-            if (pair_done) begin
-                streamed_count_q <= streamed_count_q + 16'd1;
-            end
-            if (dma_error) begin
-                dropped_count_q <= dropped_count_q + 16'd1;
-            end
-            if (outlier) begin
-                outlier_count_q <= outlier_count_q + 32'd1;
-            end
-            if (stall_resampler) begin
-                stall_resampler_count_q <= stall_resampler_count_q + 32'd1;
-            end
-            if (stall_plane) begin
-                stall_plane_count_q <= stall_plane_count_q + 32'd1;
-            end
-            if (stall_output) begin
-                stall_output_count_q <= stall_output_count_q + 32'd1;
-            end
+            stall_output_count_q <= stall_output_count_q + 32'd1;
         end
     end
 
@@ -315,10 +355,22 @@ module kpiv_axi_regs (
     end
 
     // Read data is reset so that the port never shows an unknown word
-    always_ff @(posedge axi_clk) begin
+    logic read_load;
+    logic read_clk;
+
+    assign read_load = read_ready_q | axi_reset;
+
+    kpiv_clock_gate u_read_gate (
+        .clk         (axi_clk),
+        .enable      (read_load),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
         if (axi_reset) begin
             read_data_q <= 32'd0;
-        end else if (read_ready_q) begin
+        end else begin
             read_data_q <= read_word;
         end
     end

@@ -10,6 +10,7 @@ module kpiv_dma_port (
     input  logic             clk,
     input  logic             reset_early,
     input  logic             reset,
+    input  logic             scan_en,
 
     input  logic             dma_valid,
     input  logic [9:0]       dma_addr,
@@ -52,7 +53,19 @@ module kpiv_dma_port (
     assign count_complete = beat_count_q == PAIR_BEATS - 11'd1;
 
     // Beat registers, written into the bank in the next cycle
-    always_ff @(posedge clk) begin
+    logic beat_load;
+    logic beat_clk;
+
+    assign beat_load = beat_take | reset;
+
+    kpiv_clock_gate u_beat_gate (
+        .clk         (clk),
+        .enable      (beat_load),
+        .test_enable (scan_en),
+        .gated_clk   (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
         write_addr_q <= {dma_addr[8:4], dma_addr[2:0]};
         write_data_q <= dma_data;
     end
@@ -69,12 +82,22 @@ module kpiv_dma_port (
     end
 
     // Beat count, saturating above one pair
-    always_ff @(posedge clk) begin
-        if (reset) begin
+    logic count_load;
+    logic count_clk;
+
+    assign count_load = (beat_take & (dma_last | (beat_count_q != PAIR_BEATS))) | reset;
+
+    kpiv_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (count_load),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+        if (reset || last_take) begin
             beat_count_q <= 11'd0;
-        end else if (last_take) begin
-            beat_count_q <= 11'd0;
-        end else if (beat_take & (beat_count_q != PAIR_BEATS)) begin
+        end else begin
             beat_count_q <= beat_count_q + 11'd1;
         end
     end

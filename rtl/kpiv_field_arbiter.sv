@@ -8,6 +8,7 @@
 module kpiv_field_arbiter (
     input  logic             clk,
     input  logic             reset,
+    input  logic             scan_en,
 
     input  logic [3:0]       req,
     input  logic [3:0]       we,
@@ -63,7 +64,20 @@ module kpiv_field_arbiter (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Every client takes rdata only with its rvalid
+    logic data_load;
+    logic data_clk;
+
+    assign data_load = (|read_grant_q) | reset;
+
+    kpiv_clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (data_load),
+        .test_enable (scan_en),
+        .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
         rdata <= sram_dout;
     end
 

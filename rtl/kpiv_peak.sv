@@ -11,6 +11,7 @@
 module kpiv_peak (
     input  logic        clk,
     input  logic        reset,
+    input  logic        scan_en,
 
     input  logic        pass_start,
     input  logic        pred_zero,
@@ -56,8 +57,13 @@ module kpiv_peak (
     logic        pred_zero_q;
     logic        pred_region_q;
     logic        last_window;
+    logic        plane_start;
 
     assign last_window = (window_q == 6'd48);
+
+    // The scan's registers are set up in the last cycle of WAIT_PLANE alone,
+    // so that they are not clocked while the unit waits for its plane.
+    assign plane_start = (state_q == WAIT_PLANE) & (planes_done > window_q);
 
     // Plane reads
     logic        plane_granted;
@@ -73,7 +79,19 @@ module kpiv_peak (
     logic        return_neighbour_first_q;
     logic        return_neighbour_second_q;
 
-    always_ff @(posedge clk) begin
+    logic plane_load;
+    logic plane_clk;
+
+    assign plane_load = return_first_q | reset;
+
+    kpiv_clock_gate u_plane_gate (
+        .clk         (clk),
+        .enable      (plane_load),
+        .test_enable (scan_en),
+        .gated_clk   (plane_clk)
+    );
+
+    always_ff @(posedge plane_clk) begin
         plane_q <= plane_dout[23:0];
     end
 
@@ -123,7 +141,19 @@ module kpiv_peak (
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic scan_load;
+    logic scan_clk;
+
+    assign scan_load = plane_start | scan_landing | reset;
+
+    kpiv_clock_gate u_scan_gate (
+        .clk         (clk),
+        .enable      (scan_load),
+        .test_enable (scan_en),
+        .gated_clk   (scan_clk)
+    );
+
+    always_ff @(posedge scan_clk) begin
         if (state_q == WAIT_PLANE) begin
             best_q <= 24'd0;
             best_n_q <= 7'd0;
@@ -132,7 +162,7 @@ module kpiv_peak (
             landed_q <= 7'd0;
             landed_column_q <= 4'd0;
             landed_row_q <= 4'd0;
-        end else if (scan_landing) begin
+        end else begin
             if (flat_at_end) begin
                 best_n_q <= 7'd40;
                 best_column_q <= 4'd4;
@@ -159,7 +189,7 @@ module kpiv_peak (
     always_ff @(posedge clk) begin
         if (reset) begin
             plane_rd_req <= 1'b0;
-        end else if (state_q == WAIT_PLANE && planes_done > window_q) begin
+        end else if (plane_start) begin
             plane_rd_req <= 1'b1;
         end else if (state_q == SCAN_DRAIN && landed_q == PLANE_WORDS) begin
             plane_rd_req <= 1'b1;
@@ -168,13 +198,25 @@ module kpiv_peak (
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic read_load;
+    logic read_clk;
+
+    assign read_load = plane_start | (state_q == SCAN_DRAIN) | plane_granted | reset;
+
+    kpiv_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_load),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
         if (state_q == WAIT_PLANE) begin
             plane_rd_addr <= base_q;
             issued_q <= 7'd0;
         end else if (state_q == SCAN_DRAIN) begin
             plane_rd_addr <= centre - 8'd1;
-        end else if (plane_granted) begin
+        end else begin
             issued_q <= issued_q + 7'd1;
             case (issued_q)
                 PLANE_WORDS: plane_rd_addr <= centre + 8'd1;
@@ -238,7 +280,19 @@ module kpiv_peak (
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic log_load;
+    logic log_clk;
+
+    assign log_load = log_start | reset;
+
+    kpiv_clock_gate u_log_gate (
+        .clk         (clk),
+        .enable      (log_load),
+        .test_enable (scan_en),
+        .gated_clk   (log_clk)
+    );
+
+    always_ff @(posedge log_clk) begin
         log_tag_q <= log_tag;
         log_value_q <= log_input;
         log_exponent_q <= exponent;
@@ -263,11 +317,30 @@ module kpiv_peak (
     logic [4:0]       zero_q;
     logic [2:0]       logs_done_q;
 
-    always_ff @(posedge clk) begin
-        if (log_valid_q) begin
-            log_q[log_tag_q] <= logarithm;
-            zero_q[log_tag_q] <= log_zero_q;
+    // One gate per entry, opened by its tag
+    logic [4:0] entry_load;
+    logic [4:0] entry_clk;
+
+    assign entry_load = ({5{log_valid_q}} & (5'd1 << log_tag_q)) | {5{reset}};
+
+    for (genvar entry = 0; entry < 5; entry++) begin : g_entry
+        kpiv_clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      (entry_load[entry]),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk[entry])
+        );
+
+        logic [12:0] entry_log_q;
+        logic        entry_zero_q;
+
+        always_ff @(posedge entry_clk[entry]) begin
+            entry_log_q <= logarithm;
+            entry_zero_q <= log_zero_q;
         end
+
+        assign log_q[entry] = entry_log_q;
+        assign zero_q[entry] = entry_zero_q;
     end
 
     always_ff @(posedge clk) begin
@@ -293,12 +366,22 @@ module kpiv_peak (
                        ? (best_row_q != 4'd0 && best_row_q != 4'd8 && zero_q[4:3] == 2'b00)
                        : (best_column_q != 4'd0 && best_column_q != 4'd8 && zero_q[2:1] == 2'b00);
 
-    always_ff @(posedge clk) begin
-        if (state_q == FIT_TERMS) begin
-            numerator_q <= {1'b0, log_plus} - {1'b0, log_minus};
-            denominator_q <= {1'b0, log_q[0], 2'b00} - {2'b00, log_minus, 1'b0} - {2'b00, log_plus, 1'b0};
-            usable_q <= axis_usable & ~zero_q[0];
-        end
+    logic fit_load;
+    logic fit_clk;
+
+    assign fit_load = (state_q == FIT_TERMS) | reset;
+
+    kpiv_clock_gate u_fit_gate (
+        .clk         (clk),
+        .enable      (fit_load),
+        .test_enable (scan_en),
+        .gated_clk   (fit_clk)
+    );
+
+    always_ff @(posedge fit_clk) begin
+        numerator_q <= {1'b0, log_plus} - {1'b0, log_minus};
+        denominator_q <= {1'b0, log_q[0], 2'b00} - {2'b00, log_minus, 1'b0} - {2'b00, log_plus, 1'b0};
+        usable_q <= axis_usable & ~zero_q[0];
     end
 
     // Divider: floor((2 |16 num| + den) / (2 den)) by restoring steps 3 to 0
@@ -314,7 +397,19 @@ module kpiv_peak (
     assign magnitude = numerator_q[13] ? 13'(-numerator_q) : numerator_q[12:0];
     assign trial = {1'b0, remainder_q} - ({3'd0, divisor_q} << step_q);
 
-    always_ff @(posedge clk) begin
+    logic divide_load;
+    logic divide_clk;
+
+    assign divide_load = (state_q == DIVIDE_SETUP) | (state_q == DIVIDE) | reset;
+
+    kpiv_clock_gate u_divide_gate (
+        .clk         (clk),
+        .enable      (divide_load),
+        .test_enable (scan_en),
+        .gated_clk   (divide_clk)
+    );
+
+    always_ff @(posedge divide_clk) begin
         if (state_q == DIVIDE_SETUP) begin
             remainder_q <= {1'b0, magnitude, 5'd0} + {3'd0, denominator_q};
             divisor_q <= {denominator_q, 1'b0};
@@ -322,7 +417,7 @@ module kpiv_peak (
             divide_q <= usable_q & ~denominator_q[15] & (denominator_q != 16'd0);
             step_q <= 2'd3;
             quotient_q <= 4'd0;
-        end else if (state_q == DIVIDE) begin
+        end else begin
             if (!trial[19]) begin
                 remainder_q <= trial[18:0];
                 quotient_q[step_q] <= 1'b1;
@@ -351,11 +446,23 @@ module kpiv_peak (
     logic [23:0] predictor_q;
     logic        predictor_ready_q;
 
-    always_ff @(posedge clk) begin
+    logic predictor_load;
+    logic predictor_clk;
+
+    assign predictor_load = plane_start | fm_rvalid | reset;
+
+    kpiv_clock_gate u_predictor_gate (
+        .clk         (clk),
+        .enable      (predictor_load),
+        .test_enable (scan_en),
+        .gated_clk   (predictor_clk)
+    );
+
+    always_ff @(posedge predictor_clk) begin
         if (state_q == WAIT_PLANE) begin
             predictor_q <= 24'd0;
             predictor_ready_q <= pred_zero_q;
-        end else if (fm_rvalid) begin
+        end else begin
             predictor_q <= fm_rdata[23:0];
             predictor_ready_q <= 1'b1;
         end
@@ -395,21 +502,82 @@ module kpiv_peak (
     end
 
     // Field memory: predictor read at the start of a window, raw write at its end
+    logic predictor_read;
+    logic raw_write;
+
+    assign predictor_read = plane_start & ~pred_zero_q;
+    assign raw_write = (state_q == COMPOSE) & predictor_ready_q;
+
     always_ff @(posedge clk) begin
         if (reset) begin
             fm_req <= 1'b0;
             fm_we <= 1'b0;
-        end else if (state_q == WAIT_PLANE && planes_done > window_q && !pred_zero_q) begin
+        end else if (predictor_read) begin
             fm_req <= 1'b1;
             fm_we <= 1'b0;
-            fm_addr <= {1'b0, pred_region_q, window_q};
-        end else if (state_q == COMPOSE && predictor_ready_q) begin
+        end else if (raw_write) begin
             fm_req <= 1'b1;
             fm_we <= 1'b1;
-            fm_addr <= 8'h80 + {2'b00, window_q};
-            fm_wdata <= {6'd0, flat_q, 1'b0, vector_v, vector_u};
         end else if (fm_gnt) begin
             fm_req <= 1'b0;
+        end
+    end
+
+    logic address_load;
+    logic word_load;
+    logic address_clk;
+    logic word_clk;
+
+    assign address_load = predictor_read | raw_write | reset;
+    assign word_load = raw_write | reset;
+
+    kpiv_clock_gate u_address_gate (
+        .clk         (clk),
+        .enable      (address_load),
+        .test_enable (scan_en),
+        .gated_clk   (address_clk)
+    );
+
+    kpiv_clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (word_load),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+        if (raw_write) begin
+            fm_addr <= 8'h80 + {2'b00, window_q};
+        end else begin
+            fm_addr <= {1'b0, pred_region_q, window_q};
+        end
+    end
+
+    always_ff @(posedge word_clk) begin
+        fm_wdata <= {6'd0, flat_q, 1'b0, vector_v, vector_u};
+    end
+
+    // Window index and plane base, also loaded in reset but read only after
+    // the pass start that clears them
+    logic window_load;
+    logic window_clk;
+
+    assign window_load = pass_start | ((state_q == WRITE) & fm_gnt & ~last_window) | reset;
+
+    kpiv_clock_gate u_window_gate (
+        .clk         (clk),
+        .enable      (window_load),
+        .test_enable (scan_en),
+        .gated_clk   (window_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
+        if (pass_start) begin
+            window_q <= 6'd0;
+            base_q <= 8'd0;
+        end else begin
+            window_q <= window_q + 6'd1;
+            base_q <= (base_q == 8'd162) ? 8'd0 : base_q + 8'd81;
         end
     end
 
@@ -422,14 +590,12 @@ module kpiv_peak (
             pass_done <= 1'b0;
             if (pass_start) begin
                 state_q <= WAIT_PLANE;
-                window_q <= 6'd0;
-                base_q <= 8'd0;
                 pred_zero_q <= pred_zero;
                 pred_region_q <= pred_region;
             end else begin
                 case (state_q)
                     WAIT_PLANE: begin
-                        if (planes_done > window_q) begin
+                        if (plane_start) begin
                             state_q <= SCAN;
                         end
                     end
@@ -485,8 +651,6 @@ module kpiv_peak (
                                 pass_done <= 1'b1;
                             end else begin
                                 state_q <= WAIT_PLANE;
-                                window_q <= window_q + 6'd1;
-                                base_q <= (base_q == 8'd162) ? 8'd0 : base_q + 8'd81;
                             end
                         end
                     end

@@ -7,9 +7,12 @@
 // residuals of successive vectors, and the medians are picked by rank. The
 // schedule is fixed by phase and period, which relies on the validator's top
 // priority at the field memory: every request is granted in its own cycle.
+// The datapath is clocked only while a run is in progress, and each stage
+// only in the phase that loads it.
 module kpiv_validator (
     input  logic        clk,
     input  logic        reset,
+    input  logic        scan_en,
 
     input  logic        start,
     input  logic        dst_region,
@@ -110,7 +113,62 @@ module kpiv_validator (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Clock gates. The datapath holds nothing between runs: a run rebuilds
+    // the window before its first active key, and active_q, cleared at
+    // start, keeps results of keys from before the run out of result_q.
+    logic run_load;
+    logic phase_0_load;
+    logic phase_1_load;
+    logic phase_2_load;
+    logic phase_3_load;
+    logic run_clk;
+    logic phase_0_clk;
+    logic phase_1_clk;
+    logic phase_2_clk;
+    logic phase_3_clk;
+
+    assign run_load = running_q | reset;
+    assign phase_0_load = (running_q & (phase_q == 2'd0)) | reset;
+    assign phase_1_load = (running_q & (phase_q == 2'd1)) | reset;
+    assign phase_2_load = (running_q & (phase_q == 2'd2)) | reset;
+    assign phase_3_load = (running_q & (phase_q == 2'd3)) | reset;
+
+    kpiv_clock_gate u_run_gate (
+        .clk         (clk),
+        .enable      (run_load),
+        .test_enable (scan_en),
+        .gated_clk   (run_clk)
+    );
+
+    kpiv_clock_gate u_phase_0_gate (
+        .clk         (clk),
+        .enable      (phase_0_load),
+        .test_enable (scan_en),
+        .gated_clk   (phase_0_clk)
+    );
+
+    kpiv_clock_gate u_phase_1_gate (
+        .clk         (clk),
+        .enable      (phase_1_load),
+        .test_enable (scan_en),
+        .gated_clk   (phase_1_clk)
+    );
+
+    kpiv_clock_gate u_phase_2_gate (
+        .clk         (clk),
+        .enable      (phase_2_load),
+        .test_enable (scan_en),
+        .gated_clk   (phase_2_clk)
+    );
+
+    kpiv_clock_gate u_phase_3_gate (
+        .clk         (clk),
+        .enable      (phase_3_load),
+        .test_enable (scan_en),
+        .gated_clk   (phase_3_clk)
+    );
+
+    always_ff @(posedge run_clk) begin
         if (write_slot) begin
             fm_addr <= {1'b0, region_q, write_index_q};
         end else begin
@@ -118,31 +176,35 @@ module kpiv_validator (
         end
     end
 
-    // Window: columns left, centre, right and incoming, rows j-1, j, j+1
-    logic [3:0][2:0][23:0] window_q;
-    logic [3:1]            nopeak_q;
+    // Window: columns left, centre and right, and the incoming column, rows j-1, j, j+1
+    logic [2:0][2:0][23:0] window_q;
+    logic [23:0]           incoming_above_q;
+    logic [23:0]           incoming_centre_q;
+    logic [23:0]           incoming_below_q;
+    logic [2:1]            nopeak_q;
+    logic                  incoming_nopeak_q;
 
-    // NOPEAK only of the centre row, which holds the vectors' own words
-    always_ff @(posedge clk) begin
-        if (running_q && phase_q == 2'd1) begin
-            window_q[0] <= window_q[1];
-            window_q[1] <= window_q[2];
-            window_q[2] <= window_q[3];
-            nopeak_q[1] <= nopeak_q[2];
-            nopeak_q[2] <= nopeak_q[3];
-        end
-        if (running_q && phase_q == 2'd3) begin
-            nopeak_q[3] <= fm_rdata[25] & fm_rvalid;
-        end
+    // NOPEAK only of the centre row, which holds the vectors' own words.
+    // Rows outside the field are written as zero.
+    always_ff @(posedge phase_1_clk) begin
+        window_q[0] <= window_q[1];
+        window_q[1] <= window_q[2];
+        window_q[2] <= {incoming_below_q, incoming_centre_q, incoming_above_q};
+        nopeak_q[1] <= nopeak_q[2];
+        nopeak_q[2] <= incoming_nopeak_q;
+    end
 
-        // Rows outside the field are written as zero
-        if (running_q && phase_q != 2'd1) begin
-            case (phase_q)
-                2'd2: window_q[3][0] <= fm_rdata[23:0] & {24{fm_rvalid}};
-                2'd3: window_q[3][1] <= fm_rdata[23:0] & {24{fm_rvalid}};
-                default: window_q[3][2] <= fm_rdata[23:0] & {24{fm_rvalid}};
-            endcase
-        end
+    always_ff @(posedge phase_2_clk) begin
+        incoming_above_q <= fm_rdata[23:0] & {24{fm_rvalid}};
+    end
+
+    always_ff @(posedge phase_3_clk) begin
+        incoming_centre_q <= fm_rdata[23:0] & {24{fm_rvalid}};
+        incoming_nopeak_q <= fm_rdata[25] & fm_rvalid;
+    end
+
+    always_ff @(posedge phase_0_clk) begin
+        incoming_below_q <= fm_rdata[23:0] & {24{fm_rvalid}};
     end
 
     // Vector of the keys taken in this period
@@ -219,18 +281,17 @@ module kpiv_validator (
     logic [1:0]       class_v_q;
     logic [2:0]       active_q;
 
-    always_ff @(posedge clk) begin
-        if (phase_q == 2'd0) begin
-            key_u_q <= key_u;
-            own_u_q <= window_q[1][1][11:0];
-            own_nopeak_q <= nopeak_q[1];
-            class_u_q <= key_class;
-        end
-        if (phase_q == 2'd1) begin
-            key_v_q <= key_v;
-            own_v_q <= window_q[1][1][23:12];
-            class_v_q <= key_class;
-        end
+    always_ff @(posedge phase_0_clk) begin
+        key_u_q <= key_u;
+        own_u_q <= window_q[1][1][11:0];
+        own_nopeak_q <= nopeak_q[1];
+        class_u_q <= key_class;
+    end
+
+    always_ff @(posedge phase_1_clk) begin
+        key_v_q <= key_v;
+        own_v_q <= window_q[1][1][23:12];
+        class_v_q <= key_class;
     end
 
     always_ff @(posedge clk) begin
@@ -254,7 +315,7 @@ module kpiv_validator (
     logic [3:0] net_select_q;
     logic       residual_select_v_q;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge run_clk) begin
         net_select_q <= 4'd1 << next_phase;
         residual_select_v_q <= (next_phase == 2'd1);
     end
@@ -286,7 +347,7 @@ module kpiv_validator (
     logic [7:0][12:0] ranked_key_q;
     logic [1:0]       ranked_class_q;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge run_clk) begin
         order_q <= not_after;
         ranked_key_q <= net_key;
         ranked_class_q <= net_class;
@@ -349,7 +410,7 @@ module kpiv_validator (
     logic [12:0] low_q;
     logic [12:0] high_q;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge run_clk) begin
         low_q <= low;
         high_q <= high;
     end
@@ -364,7 +425,7 @@ module kpiv_validator (
     assign pair_sum = {low_q[12], low_q} + {high_q[12], high_q};
     assign pair_sum_up = {low_q[12], low_q} + {high_q[12], high_q} + 14'd1;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge run_clk) begin
         half_q <= pair_sum[13] ? pair_sum[13:1] : pair_sum_up[13:1];
     end
 
@@ -399,22 +460,21 @@ module kpiv_validator (
     logic [11:0] kept_v_q;
     logic        kept_nopeak_q;
 
-    always_ff @(posedge clk) begin
-        if (phase_q == 2'd0) begin
-            residual_u_q <= residual;
-            class_residual_u_q <= class_u_q;
-            distance_u_q <= own_distance;
-            median_u_q <= half_q[11:0];
-            kept_u_q <= own_u_q;
-            kept_nopeak_q <= own_nopeak_q;
-        end
-        if (phase_q == 2'd1) begin
-            residual_v_q <= residual;
-            class_residual_v_q <= class_v_q;
-            distance_v_q <= own_distance;
-            median_v_q <= half_q[11:0];
-            kept_v_q <= own_v_q;
-        end
+    always_ff @(posedge phase_0_clk) begin
+        residual_u_q <= residual;
+        class_residual_u_q <= class_u_q;
+        distance_u_q <= own_distance;
+        median_u_q <= half_q[11:0];
+        kept_u_q <= own_u_q;
+        kept_nopeak_q <= own_nopeak_q;
+    end
+
+    always_ff @(posedge phase_1_clk) begin
+        residual_v_q <= residual;
+        class_residual_v_q <= class_v_q;
+        distance_v_q <= own_distance;
+        median_v_q <= half_q[11:0];
+        kept_v_q <= own_v_q;
     end
 
     // Second stage of the vector's own values, held until its result
@@ -426,16 +486,14 @@ module kpiv_validator (
     logic [11:0] keep_v_q;
     logic        keep_nopeak_q;
 
-    always_ff @(posedge clk) begin
-        if (phase_q == 2'd0) begin
-            scaled_distance_u_q <= {1'b0, distance_u_q, 2'b00} + {3'd0, distance_u_q};
-            scaled_distance_v_q <= {1'b0, distance_v_q, 2'b00} + {3'd0, distance_v_q};
-            replace_u_q <= median_u_q;
-            replace_v_q <= median_v_q;
-            keep_u_q <= kept_u_q;
-            keep_v_q <= kept_v_q;
-            keep_nopeak_q <= kept_nopeak_q;
-        end
+    always_ff @(posedge phase_0_clk) begin
+        scaled_distance_u_q <= {1'b0, distance_u_q, 2'b00} + {3'd0, distance_u_q};
+        scaled_distance_v_q <= {1'b0, distance_v_q, 2'b00} + {3'd0, distance_v_q};
+        replace_u_q <= median_u_q;
+        replace_v_q <= median_v_q;
+        keep_u_q <= kept_u_q;
+        keep_v_q <= kept_v_q;
+        keep_nopeak_q <= kept_nopeak_q;
     end
 
     // Threshold test 5 d > 10 r + 16: phase 2 U, phase 3 V
@@ -449,25 +507,33 @@ module kpiv_validator (
     assign test_limit = {1'b0, half_q[11:0], 3'b000} + {3'd0, half_q[11:0], 1'b0} + 16'd16;
     assign fails = ({1'b0, test_distance} > test_limit);
 
-    always_ff @(posedge clk) begin
-        if (phase_q == 2'd2) begin
-            fails_u_q <= fails;
-        end
-        if (phase_q == 2'd3) begin
-            fails_v_q <= fails;
-        end
+    always_ff @(posedge phase_2_clk) begin
+        fails_u_q <= fails;
+    end
+
+    always_ff @(posedge phase_3_clk) begin
+        fails_v_q <= fails;
     end
 
     // Result and its write. A replaced vector keeps its own NOPEAK.
     logic [25:0] result_q;
+    logic        result_load;
+    logic        result_clk;
 
-    always_ff @(posedge clk) begin
-        if (phase_q == 2'd0 && active_q[2]) begin
-            if (fails_u_q || fails_v_q) begin
-                result_q <= {keep_nopeak_q, 1'b1, replace_v_q, replace_u_q};
-            end else begin
-                result_q <= {keep_nopeak_q, 1'b0, keep_v_q, keep_u_q};
-            end
+    assign result_load = ((phase_q == 2'd0) & active_q[2]) | reset;
+
+    kpiv_clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (result_load),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+        if (fails_u_q || fails_v_q) begin
+            result_q <= {keep_nopeak_q, 1'b1, replace_v_q, replace_u_q};
+        end else begin
+            result_q <= {keep_nopeak_q, 1'b0, keep_v_q, keep_u_q};
         end
     end
 

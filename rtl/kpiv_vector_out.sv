@@ -8,6 +8,7 @@ module kpiv_vector_out (
     input  logic        clk,
     input  logic        reset_early,
     input  logic        reset,
+    input  logic        scan_en,
 
     input  logic        start,
     input  logic        region,
@@ -103,7 +104,21 @@ module kpiv_vector_out (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // The queue is clocked only while it holds a word or takes one. An empty
+    // queue only shifts entries that are never read, which it may skip.
+    logic queue_load;
+    logic queue_clk;
+
+    assign queue_load = fm_rvalid | (count_q != 2'd0) | reset;
+
+    kpiv_clock_gate u_queue_gate (
+        .clk         (clk),
+        .enable      (queue_load),
+        .test_enable (scan_en),
+        .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
         queue_q <= output_free ? queue_free : queue_held;
         queue_nopeak_q <= output_free ? nopeak_free : nopeak_held;
     end
@@ -148,7 +163,20 @@ module kpiv_vector_out (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Read address, unchanged between grants
+    logic address_load;
+    logic address_clk;
+
+    assign address_load = start | granted | reset;
+
+    kpiv_clock_gate u_address_gate (
+        .clk         (clk),
+        .enable      (address_load),
+        .test_enable (scan_en),
+        .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
         if (start) begin
             region_q <= region;
             read_index_q <= 6'd0;
@@ -170,10 +198,20 @@ module kpiv_vector_out (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (output_free && candidate_valid) begin
-            vec_data <= {candidate_nopeak, out_index_q, candidate};
-        end
+    logic data_load;
+    logic data_clk;
+
+    assign data_load = (output_free & candidate_valid) | reset;
+
+    kpiv_clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (data_load),
+        .test_enable (scan_en),
+        .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+        vec_data <= {candidate_nopeak, out_index_q, candidate};
     end
 
     always_ff @(posedge clk) begin
