@@ -11,6 +11,7 @@ module backend_tb;
 
     logic reset_early;
     logic reset;
+    logic scan_en = 1'b0;
 
     // Reference data
     logic [15:0] config_words [PASSES];
@@ -85,6 +86,7 @@ module backend_tb;
     kpiv_field_arbiter u_field_arbiter (
         .clk       (clk),
         .reset     (reset),
+        .scan_en    (scan_en),
         .req       (fm_req),
         .we        (fm_we),
         .addr      (fm_addr),
@@ -123,6 +125,7 @@ module backend_tb;
     kpiv_peak u_peak (
         .clk           (clk),
         .reset         (reset),
+        .scan_en        (scan_en),
         .pass_start    (pass_start),
         .pred_zero     (pred_zero),
         .pred_region   (pred_region),
@@ -145,6 +148,7 @@ module backend_tb;
     kpiv_validator u_validator (
         .clk        (clk),
         .reset      (reset),
+        .scan_en     (scan_en),
         .start      (val_start),
         .dst_region (dst_region),
         .done       (val_done),
@@ -162,6 +166,7 @@ module backend_tb;
         .clk         (clk),
         .reset_early (reset_early),
         .reset       (reset),
+        .scan_en      (scan_en),
         .start       (out_start),
         .region      (out_region),
         .busy        (out_busy),
@@ -787,6 +792,7 @@ module backend_tb;
             $error("a plane class or NOPEAK value was never exercised");
             errors++;
         end
+        check_loads();
         if (errors == 0) begin
             $display("PASS: %0d checks", checks);
         end else begin
@@ -794,6 +800,298 @@ module backend_tb;
         end
         $finish;
     end
+
+    // Clock gate loads. Every gated clock's rising edges outside reset are
+    // counted and checked against the events seen at the units' ports: per
+    // vector of the peak unit, per validation, per stream, and none while a
+    // unit waits.
+    localparam int VALIDATOR_RUN = 0;
+    localparam int VALIDATOR_PHASE = 1;
+    localparam int VALIDATOR_RESULT = 5;
+    localparam int PEAK_PLANE = 6;
+    localparam int PEAK_SCAN = 7;
+    localparam int PEAK_READ = 8;
+    localparam int PEAK_LOG = 9;
+    localparam int PEAK_ENTRY = 10;
+    localparam int PEAK_FIT = 15;
+    localparam int PEAK_DIVIDE = 16;
+    localparam int PEAK_PREDICTOR = 17;
+    localparam int PEAK_ADDRESS = 18;
+    localparam int PEAK_WORD = 19;
+    localparam int PEAK_WINDOW = 20;
+    localparam int STREAM_QUEUE = 21;
+    localparam int STREAM_ADDRESS = 22;
+    localparam int STREAM_DATA = 23;
+    localparam int ARBITER_DATA = 24;
+    localparam int GROUPS = 25;
+
+    localparam string GROUP_NAMES [GROUPS] = '{
+        "validator run", "validator phase 0", "validator phase 1", "validator phase 2", "validator phase 3",
+        "validator result", "peak plane word", "peak scan", "peak plane read", "peak log input",
+        "peak log entry 0", "peak log entry 1", "peak log entry 2", "peak log entry 3", "peak log entry 4",
+        "peak fit terms", "peak divider", "peak predictor", "peak field address", "peak field word",
+        "peak window", "stream queue", "stream address", "stream data", "arbiter read data"};
+
+    int loads [GROUPS];
+    logic [GROUPS-1:0] gated;
+
+    initial begin
+        foreach (loads[group]) begin
+            loads[group] = 0;
+        end
+    end
+
+    assign gated = {u_field_arbiter.data_clk,
+                    u_vector_out.data_clk, u_vector_out.address_clk, u_vector_out.queue_clk,
+                    u_peak.window_clk, u_peak.word_clk, u_peak.address_clk, u_peak.predictor_clk,
+                    u_peak.divide_clk, u_peak.fit_clk, u_peak.entry_clk, u_peak.log_clk,
+                    u_peak.read_clk, u_peak.scan_clk, u_peak.plane_clk,
+                    u_validator.result_clk, u_validator.phase_3_clk, u_validator.phase_2_clk,
+                    u_validator.phase_1_clk, u_validator.phase_0_clk, u_validator.run_clk};
+
+    for (genvar group = 0; group < GROUPS; group++) begin : g_load_count
+        always @(posedge gated[group]) begin
+            if (!reset) begin
+                loads[group]++;
+            end
+        end
+    end
+
+    int  load_errors = 0;
+    int  vectors_counted = 0;
+    int  validations_counted = 0;
+    int  streams_counted = 0;
+    int  peak_waits = 0;
+    int  validator_idle = 0;
+    int  stream_holds = 0;
+
+    function automatic void compare_loads(input string what, input int first, input int last,
+                                          input int begin_count [GROUPS], input int expected [GROUPS]);
+        for (int group = first; group <= last; group++) begin
+            checks++;
+            if (loads[group] - begin_count[group] != expected[group]) begin
+                if (load_errors < 20) begin
+                    $error("%s: %s gate opened %0d times, expected %0d", what, GROUP_NAMES[group],
+                           loads[group] - begin_count[group], expected[group]);
+                end
+                load_errors++;
+                errors++;
+            end
+        end
+    endfunction
+
+    // Peak unit: a vector runs from the pass start or the previous raw write
+    // to its own raw write, and no peak gate opens while the unit waits for
+    // the vector's plane. Checks of one edge are made at the next falling edge.
+    int  peak_begin [GROUPS];
+    int  peak_before [GROUPS];
+    bit  peak_open = 0;
+    bit  peak_starting = 0;
+    bit  peak_close = 0;
+    bit  peak_wait_pending = 0;
+    int  peak_vector = 0;
+    bit  peak_zero = 0;
+
+    always @(negedge clk) begin
+        #1;
+        if (peak_wait_pending) begin
+            for (int group = PEAK_PLANE; group <= PEAK_WINDOW; group++) begin
+                if (loads[group] != peak_before[group]) begin
+                    $error("pass %0d vector %0d: %s gate opened while waiting for the plane", pass_index,
+                           peak_vector, GROUP_NAMES[group]);
+                    errors++;
+                end
+            end
+            peak_wait_pending = 0;
+        end
+        if (peak_starting) begin
+            peak_open = 1;
+            peak_vector = 0;
+            peak_begin = loads;
+            peak_starting = 0;
+        end
+        if (peak_close) begin
+            int expected [GROUPS];
+            expected = '{default: 0};
+            expected[PEAK_PLANE] = 85;
+            expected[PEAK_SCAN] = 82;
+            expected[PEAK_READ] = 89;
+            expected[PEAK_LOG] = 5;
+            for (int entry = 0; entry < 5; entry++) begin
+                expected[PEAK_ENTRY + entry] = 1;
+            end
+            expected[PEAK_FIT] = 2;
+            expected[PEAK_DIVIDE] = 10;
+            expected[PEAK_PREDICTOR] = peak_zero ? 1 : 2;
+            expected[PEAK_ADDRESS] = peak_zero ? 1 : 2;
+            expected[PEAK_WORD] = 1;
+            expected[PEAK_WINDOW] = (peak_vector == POINTS - 1) ? 0 : 1;
+            compare_loads($sformatf("pass %0d vector %0d", pass_index, peak_vector), PEAK_PLANE, PEAK_WINDOW,
+                          peak_begin, expected);
+            vectors_counted++;
+            peak_close = 0;
+            peak_vector++;
+            peak_open = (peak_vector < POINTS);
+            peak_begin = loads;
+        end
+
+        if (reset) begin
+            peak_open = 0;
+            peak_starting = 0;
+            peak_close = 0;
+        end else if (pass_start) begin
+            peak_open = 0;
+            peak_starting = 1;
+            peak_zero = pred_zero;
+        end else if (peak_open) begin
+            if (planes_done <= 6'(peak_vector)) begin
+                peak_before = loads;
+                peak_wait_pending = 1;
+                peak_waits++;
+            end else if (fm_req[1] && fm_we[1] && fm_gnt[1]) begin
+                peak_close = 1;
+            end
+        end
+    end
+
+    // Validator: a validation from its start to done, and no validator gate
+    // opens between validations
+    int  validator_begin [GROUPS];
+    bit  validator_running = 0;
+    bit  validator_idle_pending = 0;
+
+    always @(negedge clk) begin
+        #1;
+        if (validator_idle_pending) begin
+            for (int group = VALIDATOR_RUN; group <= VALIDATOR_RESULT; group++) begin
+                if (loads[group] != validator_begin[group]) begin
+                    $error("%s gate opened while the validator is idle", GROUP_NAMES[group]);
+                    errors++;
+                end
+            end
+            validator_idle_pending = 0;
+        end
+
+        if (reset) begin
+            validator_running = 0;
+        end else if (val_start) begin
+            validator_running = 1;
+            validator_begin = loads;
+        end else if (validator_running && val_done) begin
+            int expected [GROUPS];
+            expected = '{default: 0};
+            expected[VALIDATOR_RUN] = 245;
+            expected[VALIDATOR_PHASE] = 61;
+            expected[VALIDATOR_PHASE + 1] = 61;
+            expected[VALIDATOR_PHASE + 2] = 61;
+            expected[VALIDATOR_PHASE + 3] = 62;
+            expected[VALIDATOR_RESULT] = 49;
+            compare_loads("validation", VALIDATOR_RUN, VALIDATOR_RESULT, validator_begin, expected);
+            validations_counted++;
+            validator_running = 0;
+        end else if (!validator_running) begin
+            validator_begin = loads;
+            validator_idle_pending = 1;
+            validator_idle++;
+        end
+    end
+
+    // Arbiter: read data is taken once, in the cycle after each read grant
+    int  arbiter_expected = 0;
+    bit  read_granted_q = 0;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            read_granted_q <= 1'b0;
+        end else begin
+            read_granted_q <= |(fm_gnt & ~fm_we);
+            arbiter_expected <= arbiter_expected + int'(read_granted_q);
+        end
+    end
+
+    // Stream: one load of the output word per beat, of the read address at
+    // the start and at each grant, and of the queue while it holds or takes
+    // a word. The queue's occupancy is followed from the ports.
+    int  stream_begin [GROUPS];
+    bit  stream_running = 0;
+    int  stream_queue_expected = 0;
+    int  stream_occupancy = 0;
+    int  stream_grants = 0;
+    bit  stream_hold_pending = 0;
+    int  stream_data_before = 0;
+
+    always @(negedge clk) begin
+        bit returned;
+        bit output_free;
+        bit candidate;
+        #1;
+        if (stream_hold_pending) begin
+            if (loads[STREAM_DATA] != stream_data_before) begin
+                $error("stream data gate opened while the word is held");
+                errors++;
+            end
+            stream_hold_pending = 0;
+        end
+
+        if (reset) begin
+            stream_running = 0;
+            stream_occupancy = 0;
+        end else begin
+            if (out_start) begin
+                stream_running = 1;
+                stream_begin = loads;
+                stream_queue_expected = 0;
+                stream_grants = 0;
+                stream_occupancy = 0;
+            end
+            returned = fm_rvalid[3];
+            output_free = !vec_valid || vec_ready;
+            candidate = (stream_occupancy > 0) || returned;
+            if (stream_running && candidate) begin
+                stream_queue_expected++;
+            end
+            if (stream_running && fm_req[3] && fm_gnt[3]) begin
+                stream_grants++;
+            end
+            stream_occupancy += int'(returned) - int'(output_free && candidate);
+            if (vec_valid && !vec_ready) begin
+                stream_data_before = loads[STREAM_DATA];
+                stream_hold_pending = 1;
+                stream_holds++;
+            end
+            if (stream_running && out_done) begin
+                int expected [GROUPS];
+                expected = '{default: 0};
+                expected[STREAM_QUEUE] = stream_queue_expected;
+                expected[STREAM_ADDRESS] = 1 + stream_grants;
+                expected[STREAM_DATA] = POINTS;
+                compare_loads("stream", STREAM_QUEUE, STREAM_DATA, stream_begin, expected);
+                checks++;
+                if (stream_grants != POINTS) begin
+                    $error("stream: %0d read grants, expected %0d", stream_grants, POINTS);
+                    errors++;
+                end
+                streams_counted++;
+                stream_running = 0;
+            end
+        end
+    end
+
+    task automatic check_loads;
+        $display("clock gate loads: %0d vectors, %0d validations, %0d streams checked; %0d waiting peak cycles, %0d idle validator cycles, %0d held stream words",
+                 vectors_counted, validations_counted, streams_counted, peak_waits, validator_idle, stream_holds);
+        checks++;
+        if (loads[ARBITER_DATA] != arbiter_expected) begin
+            $error("arbiter read data gate opened %0d times for %0d read grants", loads[ARBITER_DATA], arbiter_expected);
+            errors++;
+        end
+        checks++;
+        if (vectors_counted < PASSES * POINTS || validations_counted < PASSES + VALIDATOR_FIELDS || streams_counted < 2
+            || peak_waits == 0 || validator_idle == 0 || stream_holds == 0) begin
+            $error("a load window was never checked");
+            errors++;
+        end
+    endtask
 
     // Watchdog
     initial begin

@@ -23,6 +23,7 @@ module control_tb;
     logic             rst_n;
     logic             axi_rst_n;
     logic             test_mode;
+    logic             scan_en = 1'b0;
     logic             reset_early;
     logic             reset;
     logic             axi_reset_early;
@@ -119,6 +120,7 @@ module control_tb;
         .axi_reset       (axi_reset),
         .clk             (clk),
         .reset           (reset),
+        .scan_en          (scan_en),
         .s_axi_awaddr    (s_axi_awaddr),
         .s_axi_awvalid   (s_axi_awvalid),
         .s_axi_awready   (s_axi_awready),
@@ -157,6 +159,7 @@ module control_tb;
         .clk           (clk),
         .reset_early   (reset_early),
         .reset         (reset),
+        .scan_en        (scan_en),
         .dma_valid     (dma_valid),
         .dma_addr      (dma_addr),
         .dma_data      (dma_data),

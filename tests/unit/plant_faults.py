@@ -24,6 +24,58 @@ FAULTS = [
      "base_q <= {line_0_q, 5'd0};"),
 ]
 
+# Clock gate enables, each tied open and tied closed: bench, file list, RTL
+# file and the enable's line
+GATE_ENABLES = [
+    ("backend", "tests/unit/backend.f", "rtl/kpiv_validator.sv", "assign run_load = running_q | reset;"),
+    ("backend", "tests/unit/backend.f", "rtl/kpiv_validator.sv",
+     "assign phase_0_load = (running_q & (phase_q == 2'd0)) | reset;"),
+    ("backend", "tests/unit/backend.f", "rtl/kpiv_validator.sv",
+     "assign phase_1_load = (running_q & (phase_q == 2'd1)) | reset;"),
+    ("backend", "tests/unit/backend.f", "rtl/kpiv_validator.sv",
+     "assign phase_2_load = (running_q & (phase_q == 2'd2)) | reset;"),
+    ("backend", "tests/unit/backend.f", "rtl/kpiv_validator.sv",
+     "assign phase_3_load = (running_q & (phase_q == 2'd3)) | reset;"),
+    ("backend", "tests/unit/backend.f", "rtl/kpiv_validator.sv",
+     "assign result_load = ((phase_q == 2'd0) & active_q[2]) | reset;"),
+    ("backend", "tests/unit/backend.f", "rtl/kpiv_peak.sv", "assign plane_load = return_first_q | reset;"),
+    ("backend", "tests/unit/backend.f", "rtl/kpiv_peak.sv", "assign scan_load = plane_start | scan_landing | reset;"),
+    ("backend", "tests/unit/backend.f", "rtl/kpiv_peak.sv",
+     "assign read_load = plane_start | (state_q == SCAN_DRAIN) | plane_granted | reset;"),
+    ("backend", "tests/unit/backend.f", "rtl/kpiv_peak.sv", "assign log_load = log_start | reset;"),
+    ("backend", "tests/unit/backend.f", "rtl/kpiv_peak.sv",
+     "assign entry_load = ({5{log_valid_q}} & (5'd1 << log_tag_q)) | {5{reset}};"),
+    ("backend", "tests/unit/backend.f", "rtl/kpiv_peak.sv", "assign fit_load = (state_q == FIT_TERMS) | reset;"),
+    ("backend", "tests/unit/backend.f", "rtl/kpiv_peak.sv",
+     "assign divide_load = (state_q == DIVIDE_SETUP) | (state_q == DIVIDE) | reset;"),
+    ("backend", "tests/unit/backend.f", "rtl/kpiv_peak.sv", "assign predictor_load = plane_start | fm_rvalid | reset;"),
+    ("backend", "tests/unit/backend.f", "rtl/kpiv_peak.sv", "assign address_load = predictor_read | raw_write | reset;"),
+    ("backend", "tests/unit/backend.f", "rtl/kpiv_peak.sv", "assign word_load = raw_write | reset;"),
+    ("backend", "tests/unit/backend.f", "rtl/kpiv_peak.sv",
+     "assign window_load = pass_start | ((state_q == WRITE) & fm_gnt & ~last_window) | reset;"),
+    ("backend", "tests/unit/backend.f", "rtl/kpiv_vector_out.sv",
+     "assign queue_load = fm_rvalid | (count_q != 2'd0) | reset;"),
+    ("backend", "tests/unit/backend.f", "rtl/kpiv_vector_out.sv", "assign address_load = start | granted | reset;"),
+    ("backend", "tests/unit/backend.f", "rtl/kpiv_vector_out.sv",
+     "assign data_load = (output_free & candidate_valid) | reset;"),
+    ("backend", "tests/unit/backend.f", "rtl/kpiv_field_arbiter.sv", "assign data_load = (|read_grant_q) | reset;"),
+    ("gates_control", "tests/unit/gates_control_tb.f", "rtl/kpiv_dma_port.sv", "assign beat_load = beat_take | reset;"),
+    ("gates_control", "tests/unit/gates_control_tb.f", "rtl/kpiv_dma_port.sv",
+     "assign count_load = (beat_take & (dma_last | (beat_count_q != PAIR_BEATS))) | reset;"),
+    ("gates_control", "tests/unit/gates_control_tb.f", "rtl/kpiv_axi_regs.sv", "assign count_load[0] = pair_done | reset;"),
+    ("gates_control", "tests/unit/gates_control_tb.f", "rtl/kpiv_axi_regs.sv", "assign count_load[1] = dma_error | reset;"),
+    ("gates_control", "tests/unit/gates_control_tb.f", "rtl/kpiv_axi_regs.sv", "assign count_load[2] = outlier | reset;"),
+    ("gates_control", "tests/unit/gates_control_tb.f", "rtl/kpiv_axi_regs.sv",
+     "assign count_load[3] = stall_resampler | reset;"),
+    ("gates_control", "tests/unit/gates_control_tb.f", "rtl/kpiv_axi_regs.sv", "assign count_load[4] = stall_plane | reset;"),
+    ("gates_control", "tests/unit/gates_control_tb.f", "rtl/kpiv_axi_regs.sv", "assign count_load[5] = stall_output | reset;"),
+    ("gates_control", "tests/unit/gates_control_tb.f", "rtl/kpiv_axi_regs.sv", "assign read_load = read_ready_q | axi_reset;"),
+]
+
+for bench, file_list, source, line in GATE_ENABLES:
+    for value in ("'1", "'0"):
+        FAULTS.append((bench, file_list, source, line, line.split(" = ")[0] + " = " + value + ";"))
+
 
 def plant(bench, file_list, source, original, planted):
     folder = os.path.join(FAULT_DIR, bench)
@@ -50,17 +102,19 @@ def plant(bench, file_list, source, original, planted):
 def main():
     os.chdir(ROOT)
     missed = 0
-    for bench, file_list, source, original, planted in FAULTS:
+    selected = [fault for fault in FAULTS if all(word in " ".join(fault) for word in sys.argv[1:])]
+    for bench, file_list, source, original, planted in selected:
         folder, copy_list = plant(bench, file_list, source, original, planted)
         run = subprocess.run(["make", "--no-print-directory", "unit", "UNIT_BENCHES=" + bench,
                               "UNIT_DIR=" + folder, "UNIT_LIST_%s=%s" % (bench, copy_list)],
                              capture_output=True, text=True)
         result = run.stdout.strip()
         caught = run.returncode != 0 and result == "unit %s: FAIL (see %s/%s.log)" % (bench, folder, bench)
-        print("fault %s in %s: %s, %s" % (bench, source, result or run.stderr.strip(),
-                                           "caught" if caught else "NOT CAUGHT"))
+        print("fault %s in %s, %s: %s, %s" % (bench, source, planted, result or run.stderr.strip(),
+                                               "caught" if caught else "NOT CAUGHT"))
         missed += not caught
-    sys.exit(1 if missed else 0)
+    print("plant_faults: %d of %d faults caught" % (len(selected) - missed, len(selected)))
+    sys.exit(1 if missed or not selected else 0)
 
 
 if __name__ == "__main__":
