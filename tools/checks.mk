@@ -2,7 +2,7 @@
 # the unit testbenches. Included before flow/flow.mk sets its variables, so
 # every variable of the flow is used only in recipes.
 
-.PHONY: equivalence scan-shift xcheck unit
+.PHONY: equivalence scan-shift xcheck unit sram-accesses
 
 # Simulation models: the kit's cells as a library, so that the behavioral
 # clock gate given as a source takes the place of the kit's, and the kit's
@@ -102,13 +102,14 @@ xcheck: $(if $(CHANGE),eco-synth,synth) $(CHECK_STAGE)
 # Unit testbenches on the RTL alone, with their vectors generated first. A
 # fault run passes its own UNIT_DIR and a file list with the faulty copy.
 UNIT_DIR = build/unit
-UNIT_BENCHES = array backend control resampler product
+UNIT_BENCHES = array backend control resampler product gates_control
 
 UNIT_LIST_array = tests/unit/array_tb.f
 UNIT_LIST_backend = tests/unit/backend.f
 UNIT_LIST_control = tests/unit/control_tb.f
 UNIT_LIST_resampler = tests/unit/resampler.f
 UNIT_LIST_product = tests/unit/product_tb.f
+UNIT_LIST_gates_control = tests/unit/gates_control_tb.f
 
 UNIT_RUN_array = $(SIM) -f $(UNIT_LIST_array) --top array_tb
 UNIT_RUN_backend = $(PYTHON) tests/unit/backend_vectors.py $(UNIT_DIR)/backend_data \
@@ -117,12 +118,14 @@ UNIT_RUN_control = $(SIM) -f $(UNIT_LIST_control) --top control_tb
 UNIT_RUN_resampler = $(PYTHON) tests/unit/resampler_cases.py --out $(UNIT_DIR)/resampler_cases \
     && $(SIM) -f $(UNIT_LIST_resampler) --top resampler_tb +cases=$(UNIT_DIR)/resampler_cases
 UNIT_RUN_product = $(SIM) -f $(UNIT_LIST_product) --top product_tb
+UNIT_RUN_gates_control = $(SIM) -f $(UNIT_LIST_gates_control) --top gates_control_tb
 
 UNIT_PASS_array = array_tb: PASSED
 UNIT_PASS_backend = PASS: [1-9][0-9]* checks
 UNIT_PASS_control = control_tb: [1-9][0-9]* passed, 0 failed
 UNIT_PASS_resampler = resampler_tb: [1-9][0-9]* passed, 0 failed
 UNIT_PASS_product = product_tb: PASSED
+UNIT_PASS_gates_control = gates_control_tb: [1-9][0-9]* passed, 0 failed
 
 # As sim_result, but every bench runs and prints one line
 define unit_bench
@@ -142,3 +145,17 @@ unit: SIM_CACHE = $(UNIT_DIR)/cache
 unit:
 	@mkdir -p $(UNIT_DIR)
 	@failed=0; $(foreach bench,$(UNIT_BENCHES),$(call unit_bench,$(bench))) exit $$failed
+
+# Field memory and plane buffer accesses in the testbench's workload run,
+# with Verilator. ACCESS_TEST picks another run.
+ACCESS_DIR = build/sram_accesses
+ACCESS_TEST = workload
+
+sram-accesses:
+	@mkdir -p $(ACCESS_DIR)
+	verilator --binary --timing --assert -Wno-fatal -j 4 -DFUNCTIONAL --top-module sram_accesses \
+	    --Mdir $(ACCESS_DIR)/obj -o ../Vsram_accesses $(SIM_MODELS) $(DESIGN_FILES) $(BENCH_FILES) \
+	    tests/unit/sram_accesses.sv > $(ACCESS_DIR)/build.log 2>&1 || (tail -20 $(ACCESS_DIR)/build.log; exit 1)
+	$(ACCESS_DIR)/Vsram_accesses +test=$(ACCESS_TEST) +period_ns=7.27 > $(ACCESS_DIR)/$(ACCESS_TEST).log 2>&1
+	@grep -qx 'BENCH PASS' $(ACCESS_DIR)/$(ACCESS_TEST).log || (tail -20 $(ACCESS_DIR)/$(ACCESS_TEST).log; exit 1)
+	@grep -e '^FIGURE' -e '^sram accesses' -e '^field memory' -e '^plane buffer' $(ACCESS_DIR)/$(ACCESS_TEST).log
