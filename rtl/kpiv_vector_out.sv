@@ -104,12 +104,14 @@ module kpiv_vector_out (
         end
     end
 
-    // The queue is clocked only while it holds a word or takes one. An empty
-    // queue only shifts entries that are never read, which it may skip.
+    // The queue and the output word are clocked only while a word is
+    // returned or queued. An empty queue only shifts entries that are never
+    // read, which it may skip. vec_ready is left out of the enable because it
+    // arrives late, so the output word keeps its multiplexer.
     logic queue_load;
     logic queue_clk;
 
-    assign queue_load = fm_rvalid | (count_q != 2'd0) | reset;
+    assign queue_load = candidate_valid | reset;
 
     kpiv_clock_gate u_queue_gate (
         .clk         (clk),
@@ -198,20 +200,10 @@ module kpiv_vector_out (
         end
     end
 
-    logic data_load;
-    logic data_clk;
-
-    assign data_load = (output_free & candidate_valid) | reset;
-
-    kpiv_clock_gate u_data_gate (
-        .clk         (clk),
-        .enable      (data_load),
-        .test_enable (scan_en),
-        .gated_clk   (data_clk)
-    );
-
-    always_ff @(posedge data_clk) begin
-        vec_data <= {candidate_nopeak, out_index_q, candidate};
+    always_ff @(posedge queue_clk) begin
+        if (output_free) begin
+            vec_data <= {candidate_nopeak, out_index_q, candidate};
+        end
     end
 
     always_ff @(posedge clk) begin
