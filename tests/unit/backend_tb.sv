@@ -821,16 +821,15 @@ module backend_tb;
     localparam int PEAK_WINDOW = 20;
     localparam int STREAM_QUEUE = 21;
     localparam int STREAM_ADDRESS = 22;
-    localparam int STREAM_DATA = 23;
-    localparam int ARBITER_DATA = 24;
-    localparam int GROUPS = 25;
+    localparam int ARBITER_DATA = 23;
+    localparam int GROUPS = 24;
 
     localparam string GROUP_NAMES [GROUPS] = '{
         "validator run", "validator phase 0", "validator phase 1", "validator phase 2", "validator phase 3",
         "validator result", "peak plane word", "peak scan", "peak plane read", "peak log input",
         "peak log entry 0", "peak log entry 1", "peak log entry 2", "peak log entry 3", "peak log entry 4",
         "peak fit terms", "peak divider", "peak predictor", "peak field address", "peak field word",
-        "peak window", "stream queue", "stream address", "stream data", "arbiter read data"};
+        "peak window", "stream queue and word", "stream address", "arbiter read data"};
 
     int loads [GROUPS];
     logic [GROUPS-1:0] gated;
@@ -841,8 +840,7 @@ module backend_tb;
         end
     end
 
-    assign gated = {u_field_arbiter.data_clk,
-                    u_vector_out.data_clk, u_vector_out.address_clk, u_vector_out.queue_clk,
+    assign gated = {u_field_arbiter.data_clk, u_vector_out.address_clk, u_vector_out.queue_clk,
                     u_peak.window_clk, u_peak.word_clk, u_peak.address_clk, u_peak.predictor_clk,
                     u_peak.divide_clk, u_peak.fit_clk, u_peak.entry_clk, u_peak.log_clk,
                     u_peak.read_clk, u_peak.scan_clk, u_peak.plane_clk,
@@ -1009,30 +1007,20 @@ module backend_tb;
         end
     end
 
-    // Stream: one load of the output word per beat, of the read address at
-    // the start and at each grant, and of the queue while it holds or takes
-    // a word. The queue's occupancy is followed from the ports.
+    // Stream: a load of the read address at the start and at each grant, and
+    // of the queue and output word while a word is returned or queued. The
+    // queue's occupancy is followed from the ports.
     int  stream_begin [GROUPS];
     bit  stream_running = 0;
     int  stream_queue_expected = 0;
     int  stream_occupancy = 0;
     int  stream_grants = 0;
-    bit  stream_hold_pending = 0;
-    int  stream_data_before = 0;
 
     always @(negedge clk) begin
         bit returned;
         bit output_free;
         bit candidate;
         #1;
-        if (stream_hold_pending) begin
-            if (loads[STREAM_DATA] != stream_data_before) begin
-                $error("stream data gate opened while the word is held");
-                errors++;
-            end
-            stream_hold_pending = 0;
-        end
-
         if (reset) begin
             stream_running = 0;
             stream_occupancy = 0;
@@ -1055,8 +1043,6 @@ module backend_tb;
             end
             stream_occupancy += int'(returned) - int'(output_free && candidate);
             if (vec_valid && !vec_ready) begin
-                stream_data_before = loads[STREAM_DATA];
-                stream_hold_pending = 1;
                 stream_holds++;
             end
             if (stream_running && out_done) begin
@@ -1064,8 +1050,7 @@ module backend_tb;
                 expected = '{default: 0};
                 expected[STREAM_QUEUE] = stream_queue_expected;
                 expected[STREAM_ADDRESS] = 1 + stream_grants;
-                expected[STREAM_DATA] = POINTS;
-                compare_loads("stream", STREAM_QUEUE, STREAM_DATA, stream_begin, expected);
+                compare_loads("stream", STREAM_QUEUE, STREAM_ADDRESS, stream_begin, expected);
                 checks++;
                 if (stream_grants != POINTS) begin
                     $error("stream: %0d read grants, expected %0d", stream_grants, POINTS);
