@@ -113,9 +113,9 @@ module kpiv_validator (
         end
     end
 
-    // Clock gates. The datapath holds nothing between runs: a run rebuilds
-    // the window before its first active key, and active_q, cleared at
-    // start, keeps results of keys from before the run out of result_q.
+    // Clock gates. Nothing in the datapath is read between runs. A run
+    // rebuilds the window before its first active key, and active_q, cleared
+    // at start, keeps the results of older keys out of result_q.
     logic run_load;
     logic phase_0_load;
     logic phase_1_load;
