@@ -277,6 +277,7 @@ module kpiv #(
     kpiv_resampler u_resampler (
         .clk         (clk),
         .reset       (reset),
+        .scan_en     (scan_en),
         .pass_start  (pass_start),
         .pred_zero   (pred_zero),
         .pred_region (pred_region),

@@ -10,6 +10,7 @@ module kpiv_field_cache (
     input  logic             clk,
     input  logic             reset,
     input  logic             restart,
+    input  logic             scan_en,
 
     input  logic             fill_start,
     input  logic [2:0]       fill_i,
@@ -33,7 +34,7 @@ module kpiv_field_cache (
     output logic [23:0]      node_11
 );
 
-    logic [4:0][4:0][23:0] node_q;
+    logic [4:0][4:0][23:0] node;
 
     // Node range of the fill
     logic [2:0] low_x;
@@ -77,26 +78,53 @@ module kpiv_field_cache (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Node range, loaded once per fill
+    logic range_load;
+    logic range_clk;
+
+    assign range_load = reset | fill_start;
+
+    kpiv_clock_gate u_range_gate (
+        .clk         (clk),
+        .enable      (range_load),
+        .test_enable (scan_en),
+        .gated_clk   (range_clk)
+    );
+
+    always_ff @(posedge range_clk) begin
+        low_x_q <= low_x;
+        high_x_q <= high_x;
+        high_y_q <= high_y;
+        row_step_q <= 3'd7 - (high_x - low_x);
+        centre_i_q <= fill_i;
+        low_y_q <= low_y;
+    end
+
+    // Read address and node position
+    logic walk_load;
+    logic walk_clk;
+
+    assign walk_load = reset | fill_start | granted;
+
+    kpiv_clock_gate u_walk_gate (
+        .clk         (clk),
+        .enable      (walk_load),
+        .test_enable (scan_en),
+        .gated_clk   (walk_clk)
+    );
+
+    always_ff @(posedge walk_clk) begin
         if (fill_start) begin
             addr_q <= first_addr;
             node_x_q <= low_x;
             node_y_q <= low_y;
-            low_x_q <= low_x;
-            high_x_q <= high_x;
-            high_y_q <= high_y;
-            row_step_q <= 3'd7 - (high_x - low_x);
-            centre_i_q <= fill_i;
-            low_y_q <= low_y;
-        end else if (granted) begin
-            if (row_end) begin
-                addr_q <= addr_q + {5'd0, row_step_q};
-                node_x_q <= low_x_q;
-                node_y_q <= node_y_q + 3'd1;
-            end else begin
-                addr_q <= addr_q + 8'd1;
-                node_x_q <= node_x_q + 3'd1;
-            end
+        end else if (row_end) begin
+            addr_q <= addr_q + {5'd0, row_step_q};
+            node_x_q <= low_x_q;
+            node_y_q <= node_y_q + 3'd1;
+        end else begin
+            addr_q <= addr_q + 8'd1;
+            node_x_q <= node_x_q + 3'd1;
         end
     end
 
@@ -125,14 +153,37 @@ module kpiv_field_cache (
         pending_y_q[1] <= pending_y_q[0];
     end
 
-    // Storage
-    always_ff @(posedge clk) begin
-        if (shift) begin
-            for (int row = 0; row < 4; row++) begin
-                node_q[row] <= node_q[row + 1];
+    // Storage, one gate per node. A shift takes priority over a returning read.
+    logic store;
+
+    assign store = fm_rvalid & pending_valid_q[1] & ~shift;
+
+    for (genvar row = 0; row < 5; row++) begin : g_row
+        for (genvar column = 0; column < 5; column++) begin : g_column
+            logic        node_load;
+            logic        node_clk;
+            logic [23:0] node_q;
+
+            assign node_load = reset | shift & (row < 4) | store & (pending_y_q[1] == 3'(row)) & (pending_x_q[1] == 3'(column));
+
+            kpiv_clock_gate u_node_gate (
+                .clk         (clk),
+                .enable      (node_load),
+                .test_enable (scan_en),
+                .gated_clk   (node_clk)
+            );
+
+            if (row < 4) begin : g_shift
+                always_ff @(posedge node_clk) begin
+                    node_q <= shift ? node[row + 1][column] : fm_rdata[23:0];
+                end
+            end else begin : g_top
+                always_ff @(posedge node_clk) begin
+                    node_q <= fm_rdata[23:0];
+                end
             end
-        end else if (fm_rvalid && pending_valid_q[1]) begin
-            node_q[pending_y_q[1]][pending_x_q[1]] <= fm_rdata[23:0];
+
+            assign node[row][column] = node_q;
         end
     end
 
@@ -145,10 +196,10 @@ module kpiv_field_cache (
         node_01 = 24'd0;
         node_11 = 24'd0;
         for (int column = 0; column < 5; column++) begin
-            node_00 = node_00 | ({24{pick_i0[column]}} & node_q[0][column]);
-            node_10 = node_10 | ({24{pick_i1[column]}} & node_q[0][column]);
-            node_01 = node_01 | ({24{pick_i0[column]}} & node_q[1][column]);
-            node_11 = node_11 | ({24{pick_i1[column]}} & node_q[1][column]);
+            node_00 = node_00 | ({24{pick_i0[column]}} & node[0][column]);
+            node_10 = node_10 | ({24{pick_i1[column]}} & node[0][column]);
+            node_01 = node_01 | ({24{pick_i0[column]}} & node[1][column]);
+            node_11 = node_11 | ({24{pick_i1[column]}} & node[1][column]);
         end
     end
 

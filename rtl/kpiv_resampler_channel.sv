@@ -3,9 +3,11 @@
 // Each sample is turned into clamped tap rows and columns and queued. The two
 // tap rows are read from the even and odd row banks in the same cycle, and a
 // column pair that straddles a word takes a second read of the next word.
-// The taps are weighted along x and then along y, and every eight pixels
-// make a window buffer word. Issue is limited by credits for the pixels in
-// flight, so nothing after the bank read ever has to hold.
+// A bank is read only when the word it needs differs from the one it last
+// returned, which its output still holds. The taps are weighted along x and
+// then along y, and every eight pixels make a window buffer word. Issue is
+// limited by credits for the pixels in flight, so nothing after the bank read
+// ever has to hold.
 module kpiv_resampler_channel #(
     parameter int SIZE = 16,
     parameter bit SUBTRACT = 1'b1,
@@ -14,6 +16,7 @@ module kpiv_resampler_channel #(
     input  logic               clk,
     input  logic               reset,
     input  logic               restart,
+    input  logic               scan_en,
 
     input  logic               in_valid,
     output logic               in_ready,
@@ -97,17 +100,17 @@ module kpiv_resampler_channel #(
     );
 
     // Sample queue
-    taps_t                 queue_q [DEPTH];
+    taps_t [DEPTH-1:0]       queue;
     logic [POINTER_BITS-1:0] write_pointer_q;
     logic [POINTER_BITS-1:0] read_pointer_q;
     logic [POINTER_BITS:0]   count_q;
-    logic                  push;
-    logic                  pop;
-    taps_t                 head;
+    logic                    push;
+    logic                    pop;
+    taps_t                   head;
 
     assign in_ready = count_q < DEPTH[POINTER_BITS:0];
     assign push = in_valid & in_ready;
-    assign head = queue_q[read_pointer_q];
+    assign head = queue[read_pointer_q];
 
     always_ff @(posedge clk) begin
         if (reset || restart) begin
@@ -129,13 +132,28 @@ module kpiv_resampler_channel #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (push) begin
-            queue_q[write_pointer_q] <= taps;
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+        logic  entry_load;
+        logic  entry_clk;
+        taps_t entry_q;
+
+        assign entry_load = reset | push & (write_pointer_q == POINTER_BITS'(entry));
+
+        kpiv_clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      (entry_load),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            entry_q <= taps;
         end
+
+        assign queue[entry] = entry_q;
     end
 
-    // Issue: one bank read per sample, two for a straddled column pair
+    // Issue: one read slot per sample, two for a straddled column pair
     logic       second_q;
     logic [4:0] credit_q;
     logic       issue;
@@ -144,6 +162,9 @@ module kpiv_resampler_channel #(
     logic [2:0] word;
     logic [5:0] even_row;
     logic [5:0] odd_row;
+    logic       both_rows;
+    logic       row_1_odd;
+    logic [1:0] row_used;
 
     assign issue = count_q != '0 && (second_q || credit_q != 5'd0);
     assign complete = second_q | ~head.straddle;
@@ -151,6 +172,13 @@ module kpiv_resampler_channel #(
     assign word = second_q ? head.column_1[5:3] : head.column_0[5:3];
     assign even_row = head.row_0[0] ? head.row_1 : head.row_0;
     assign odd_row = head.row_0[0] ? head.row_0 : head.row_1;
+
+    // Row 1 is taken from row 0's bank when its weight is zero or it is
+    // clamped onto row 0. The pixel does not change, and the other bank is
+    // left idle.
+    assign both_rows = (head.row_1[0] != head.row_0[0]) && head.fraction_y != 5'd0;
+    assign row_1_odd = head.row_0[0] ^ both_rows;
+    assign row_used = {head.row_0[0] | both_rows, ~head.row_0[0] | both_rows};
 
     always_ff @(posedge clk) begin
         if (reset || restart) begin
@@ -164,21 +192,55 @@ module kpiv_resampler_channel #(
         end
     end
 
+    // Bank reads. The address register keeps the word that the bank's output
+    // holds. A new pass may follow new tile data, so it starts with no word held.
+    logic [1:0][7:0] read_addr;
+    logic [1:0]      bank_read;
     logic [1:0]      bank_ren_q;
     logic [1:0][7:0] bank_addr_q;
+    logic [1:0]      held_q;
+    logic [1:0]      fetched_q;
+
+    assign read_addr[0] = {even_row[5:1], word};
+    assign read_addr[1] = {odd_row[5:1], word};
+
+    for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+        logic       address_load;
+        logic       address_clk;
+        logic [7:0] address_q;
+
+        assign bank_read[bank] = issue & row_used[bank] & ~(held_q[bank] & (read_addr[bank] == bank_addr_q[bank]));
+        assign address_load = reset | bank_read[bank];
+
+        kpiv_clock_gate u_address_gate (
+            .clk         (clk),
+            .enable      (address_load),
+            .test_enable (scan_en),
+            .gated_clk   (address_clk)
+        );
+
+        always_ff @(posedge address_clk) begin
+            address_q <= read_addr[bank];
+        end
+
+        assign bank_addr_q[bank] = address_q;
+    end
 
     always_ff @(posedge clk) begin
-        if (reset) begin
-            bank_ren_q <= 2'b00;
+        if (reset || restart) begin
+            held_q <= 2'b00;
         end else begin
-            bank_ren_q <= {issue, issue};
+            held_q <= held_q | bank_read;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (issue) begin
-            bank_addr_q[0] <= {even_row[5:1], word};
-            bank_addr_q[1] <= {odd_row[5:1], word};
+        if (reset) begin
+            bank_ren_q <= 2'b00;
+            fetched_q <= 2'b00;
+        end else begin
+            bank_ren_q <= bank_read;
+            fetched_q <= bank_ren_q;
         end
     end
 
@@ -186,9 +248,9 @@ module kpiv_resampler_channel #(
     assign bank_addr = bank_addr_q;
 
     // Read tags to the capture stage
-    read_t read;
-    read_t read_q [3];
-    logic  read_valid_q [3];
+    read_t       read;
+    read_t [2:0] read_q;
+    logic        read_valid_q [3];
 
     assign read.take_0 = ~second_q;
     assign read.take_1 = complete;
@@ -196,7 +258,7 @@ module kpiv_resampler_channel #(
     assign read.byte_0 = head.column_0[2:0];
     assign read.byte_1 = head.column_1[2:0];
     assign read.odd_0 = head.row_0[0];
-    assign read.odd_1 = head.row_1[0];
+    assign read.odd_1 = row_1_odd;
     assign read.fraction_x = head.fraction_x;
     assign read.fraction_y = head.fraction_y;
 
@@ -212,19 +274,58 @@ module kpiv_resampler_channel #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        read_q[0] <= read;
-        read_q[1] <= read_q[0];
-        read_q[2] <= read_q[1];
+    // A tag is loaded only with its read, and every later use is qualified by its valid
+    read_t [2:0] tag_in;
+    logic  [2:0] tag_valid;
+
+    assign tag_in = {read_q[1], read_q[0], read};
+    assign tag_valid = {read_valid_q[1], read_valid_q[0], issue};
+
+    for (genvar stage = 0; stage < 3; stage++) begin : g_tag
+        logic  tag_load;
+        logic  tag_clk;
+        read_t tag_q;
+
+        assign tag_load = reset | tag_valid[stage];
+
+        kpiv_clock_gate u_tag_gate (
+            .clk         (clk),
+            .enable      (tag_load),
+            .test_enable (scan_en),
+            .gated_clk   (tag_clk)
+        );
+
+        always_ff @(posedge tag_clk) begin
+            tag_q <= tag_in[stage];
+        end
+
+        assign read_q[stage] = tag_q;
     end
 
-    // Capture of the bank outputs, no logic in front
-    logic [63:0] capture_even_q;
-    logic [63:0] capture_odd_q;
+    // Capture of the bank outputs, no logic in front. A bank output changes
+    // only after a read, so each capture register loads in the cycle after
+    // its bank's read.
+    logic [1:0][63:0] capture_q;
 
-    always_ff @(posedge clk) begin
-        capture_even_q <= bank_dout[0];
-        capture_odd_q <= bank_dout[1];
+    for (genvar bank = 0; bank < 2; bank++) begin : g_capture
+        logic        capture_load;
+        logic        capture_clk;
+        logic [63:0] word_q;
+
+        assign capture_load = reset | fetched_q[bank];
+
+        kpiv_clock_gate u_capture_gate (
+            .clk         (clk),
+            .enable      (capture_load),
+            .test_enable (scan_en),
+            .gated_clk   (capture_clk)
+        );
+
+        always_ff @(posedge capture_clk) begin
+            word_q <= bank_dout[bank];
+        end
+
+        assign capture_q[bank] = word_q;
     end
 
     // Tap pixels, the second column kept from a later read when straddled
@@ -240,20 +341,42 @@ module kpiv_resampler_channel #(
     logic [4:0] tap_fraction_y_q;
     logic       tap_valid_q;
 
-    assign even_0 = capture_even_q[8 * read_q[2].byte_0 +: 8];
-    assign odd_0 = capture_odd_q[8 * read_q[2].byte_0 +: 8];
-    assign even_1 = capture_even_q[8 * read_q[2].byte_1 +: 8];
-    assign odd_1 = capture_odd_q[8 * read_q[2].byte_1 +: 8];
+    assign even_0 = capture_q[0][8 * read_q[2].byte_0 +: 8];
+    assign odd_0 = capture_q[1][8 * read_q[2].byte_0 +: 8];
+    assign even_1 = capture_q[0][8 * read_q[2].byte_1 +: 8];
+    assign odd_1 = capture_q[1][8 * read_q[2].byte_1 +: 8];
 
-    always_ff @(posedge clk) begin
-        if (read_valid_q[2] && read_q[2].take_0) begin
-            tap_00_q <= read_q[2].odd_0 ? odd_0 : even_0;
-            tap_10_q <= read_q[2].odd_1 ? odd_0 : even_0;
-        end
-        if (read_valid_q[2] && read_q[2].take_1) begin
-            tap_01_q <= read_q[2].odd_0 ? odd_1 : even_1;
-            tap_11_q <= read_q[2].odd_1 ? odd_1 : even_1;
-        end
+    // First and second column taps, the weights with the second
+    logic first_load;
+    logic second_load;
+    logic first_clk;
+    logic second_clk;
+
+    assign first_load = reset | read_valid_q[2] & read_q[2].take_0;
+    assign second_load = reset | read_valid_q[2] & read_q[2].take_1;
+
+    kpiv_clock_gate u_first_gate (
+        .clk         (clk),
+        .enable      (first_load),
+        .test_enable (scan_en),
+        .gated_clk   (first_clk)
+    );
+
+    kpiv_clock_gate u_second_gate (
+        .clk         (clk),
+        .enable      (second_load),
+        .test_enable (scan_en),
+        .gated_clk   (second_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
+        tap_00_q <= read_q[2].odd_0 ? odd_0 : even_0;
+        tap_10_q <= read_q[2].odd_1 ? odd_0 : even_0;
+    end
+
+    always_ff @(posedge second_clk) begin
+        tap_01_q <= read_q[2].odd_0 ? odd_1 : even_1;
+        tap_11_q <= read_q[2].odd_1 ? odd_1 : even_1;
         tap_fraction_x_q <= read_q[2].fraction_x;
         tap_fraction_y_q <= read_q[2].fraction_y;
     end
@@ -287,8 +410,19 @@ module kpiv_resampler_channel #(
     logic [12:0] line_1_q;
     logic [4:0]  line_fraction_y_q;
     logic        line_valid_q;
+    logic        line_load;
+    logic        line_clk;
 
-    always_ff @(posedge clk) begin
+    assign line_load = reset | tap_valid_q;
+
+    kpiv_clock_gate u_line_gate (
+        .clk         (clk),
+        .enable      (line_load),
+        .test_enable (scan_en),
+        .gated_clk   (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
         line_0_q <= line_0[12:0];
         line_1_q <= line_1[12:0];
         line_fraction_y_q <= tap_fraction_y_q;
@@ -307,8 +441,19 @@ module kpiv_resampler_channel #(
     logic [17:0]        base_q;
     logic [4:0]         base_fraction_y_q;
     logic               base_valid_q;
+    logic               base_load;
+    logic               base_clk;
 
-    always_ff @(posedge clk) begin
+    assign base_load = reset | line_valid_q;
+
+    kpiv_clock_gate u_base_gate (
+        .clk         (clk),
+        .enable      (base_load),
+        .test_enable (scan_en),
+        .gated_clk   (base_clk)
+    );
+
+    always_ff @(posedge base_clk) begin
         rise_q <= {1'b0, line_1_q} - {1'b0, line_0_q};
         base_q <= {line_0_q, 5'd0} + 18'd512;
         base_fraction_y_q <= line_fraction_y_q;
@@ -337,14 +482,22 @@ module kpiv_resampler_channel #(
     logic [2:0]  assembly_count_q;
     logic        word_in;
     logic [63:0] word_data;
+    logic        assembly_load;
+    logic        assembly_clk;
 
     assign word_in = base_valid_q && assembly_count_q == 3'd7;
     assign word_data = {pixel, assembly_q};
+    assign assembly_load = reset | base_valid_q;
 
-    always_ff @(posedge clk) begin
-        if (base_valid_q) begin
-            assembly_q <= {pixel, assembly_q[55:8]};
-        end
+    kpiv_clock_gate u_assembly_gate (
+        .clk         (clk),
+        .enable      (assembly_load),
+        .test_enable (scan_en),
+        .gated_clk   (assembly_clk)
+    );
+
+    always_ff @(posedge assembly_clk) begin
+        assembly_q <= {pixel, assembly_q[55:8]};
     end
 
     always_ff @(posedge clk) begin
@@ -361,6 +514,10 @@ module kpiv_resampler_channel #(
     logic        tail_valid_q;
     logic [63:0] tail_data_q;
     logic        head_free;
+    logic        head_load;
+    logic        tail_load;
+    logic        head_clk;
+    logic        tail_clk;
 
     assign word_out = head_valid_q & w_gnt;
     assign head_free = ~head_valid_q | w_gnt;
@@ -377,13 +534,31 @@ module kpiv_resampler_channel #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (head_free) begin
-            head_data_q <= tail_valid_q ? tail_data_q : word_data;
-        end
-        if (word_in && (tail_valid_q || !head_free)) begin
-            tail_data_q <= word_data;
-        end
+    // The head word is loaded only when a word moves into it, since the
+    // window buffer port reads it only while the head is valid
+    assign head_load = reset | head_free & (tail_valid_q | word_in);
+    assign tail_load = reset | word_in & (tail_valid_q | ~head_free);
+
+    kpiv_clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (head_load),
+        .test_enable (scan_en),
+        .gated_clk   (head_clk)
+    );
+
+    kpiv_clock_gate u_tail_gate (
+        .clk         (clk),
+        .enable      (tail_load),
+        .test_enable (scan_en),
+        .gated_clk   (tail_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+        head_data_q <= tail_valid_q ? tail_data_q : word_data;
+    end
+
+    always_ff @(posedge tail_clk) begin
+        tail_data_q <= word_data;
     end
 
     assign w_req = head_valid_q;
@@ -395,15 +570,26 @@ module kpiv_resampler_channel #(
     logic [4:0] row_q;
     logic [5:0] window_q;
     logic       odd_window_q;
+    logic       progress_load;
+    logic       progress_clk;
 
-    always_ff @(posedge clk) begin
+    assign progress_load = reset | restart | word_out;
+
+    kpiv_clock_gate u_progress_gate (
+        .clk         (clk),
+        .enable      (progress_load),
+        .test_enable (scan_en),
+        .gated_clk   (progress_clk)
+    );
+
+    always_ff @(posedge progress_clk) begin
         if (reset || restart) begin
             addr_q <= 8'd0;
             column_q <= 2'd0;
             row_q <= 5'd0;
             window_q <= 6'd0;
             odd_window_q <= 1'b0;
-        end else if (word_out) begin
+        end else begin
             if (column_q == 2'(ROW_WORDS - 1)) begin
                 column_q <= 2'd0;
                 if (row_q == 5'(SIZE - 1)) begin

@@ -5,11 +5,13 @@
 // columns and then along x. The A window is the inner 16x16 of the region, so
 // the same displacement serves both channels and A samples are flagged as
 // inner. The whole pipeline holds while its output sample waits for a
-// channel.
+// channel. The data of a stage loads only with a valid sample, and nothing
+// reads it while the stage is empty.
 module kpiv_resampler_field (
     input  logic               clk,
     input  logic               reset,
     input  logic               restart,
+    input  logic               scan_en,
     input  logic               pred_zero,
 
     input  logic               scan_start,
@@ -54,17 +56,27 @@ module kpiv_resampler_field (
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic scan_load;
+    logic scan_clk;
+
+    assign scan_load = reset | scan_start | scan_q & advance;
+
+    kpiv_clock_gate u_scan_gate (
+        .clk         (clk),
+        .enable      (scan_load),
+        .test_enable (scan_en),
+        .gated_clk   (scan_clk)
+    );
+
+    always_ff @(posedge scan_clk) begin
         if (scan_start) begin
             scan_x_q <= 5'd0;
             scan_y_q <= 5'd0;
-        end else if (scan_q && advance) begin
-            if (scan_x_q == 5'd23) begin
-                scan_x_q <= 5'd0;
-                scan_y_q <= scan_y_q + 5'd1;
-            end else begin
-                scan_x_q <= scan_x_q + 5'd1;
-            end
+        end else if (scan_x_q == 5'd23) begin
+            scan_x_q <= 5'd0;
+            scan_y_q <= scan_y_q + 5'd1;
+        end else begin
+            scan_x_q <= scan_x_q + 5'd1;
         end
     end
 
@@ -124,18 +136,28 @@ module kpiv_resampler_field (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (advance) begin
-            s1_last_q <= scan_last;
-            s1_shift_q <= scan_x_q == 5'd23 && next_j0 != cell_j0;
-            s1_inner_q <= scan_x_q >= 5'd4 && scan_x_q < 5'd20 && scan_y_q >= 5'd4 && scan_y_q < 5'd20;
-            s1_tx_q <= pixel_x;
-            s1_ty_q <= pixel_y;
-            s1_pick_i0_q <= 5'd1 << (cell_i0 - grid_i + 3'd2);
-            s1_pick_i1_q <= 5'd1 << (cell_i1 - grid_i + 3'd2);
-            s1_fx_q <= cell_fx;
-            s1_fy_q <= cell_fy;
-        end
+    logic s1_load;
+    logic s1_clk;
+
+    assign s1_load = reset | advance & scan_q;
+
+    kpiv_clock_gate u_s1_gate (
+        .clk         (clk),
+        .enable      (s1_load),
+        .test_enable (scan_en),
+        .gated_clk   (s1_clk)
+    );
+
+    always_ff @(posedge s1_clk) begin
+        s1_last_q <= scan_last;
+        s1_shift_q <= scan_x_q == 5'd23 && next_j0 != cell_j0;
+        s1_inner_q <= scan_x_q >= 5'd4 && scan_x_q < 5'd20 && scan_y_q >= 5'd4 && scan_y_q < 5'd20;
+        s1_tx_q <= pixel_x;
+        s1_ty_q <= pixel_y;
+        s1_pick_i0_q <= 5'd1 << (cell_i0 - grid_i + 3'd2);
+        s1_pick_i1_q <= 5'd1 << (cell_i1 - grid_i + 3'd2);
+        s1_fx_q <= cell_fx;
+        s1_fy_q <= cell_fy;
     end
 
     assign pick_i0 = s1_pick_i0_q;
@@ -192,22 +214,32 @@ module kpiv_resampler_field (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (advance) begin
-            s2_inner_q <= s1_inner_q;
-            s2_tx_q <= s1_tx_q;
-            s2_ty_q <= s1_ty_q;
-            s2_fx_q <= s1_fx_q;
-            s2_fy_q <= s1_fy_q;
-            s2_u_q <= u_00;
-            s2_u_down_q <= row_weight ? 13'(u_01) - 13'(u_00) : 13'sd0;
-            s2_u_across_q <= 13'(u_10) - 13'(u_00);
-            s2_u_twist_q <= row_weight ? 14'(u_11) - 14'(u_10) - 14'(u_01) + 14'(u_00) : 14'sd0;
-            s2_v_q <= v_00;
-            s2_v_down_q <= row_weight ? 13'(v_01) - 13'(v_00) : 13'sd0;
-            s2_v_across_q <= 13'(v_10) - 13'(v_00);
-            s2_v_twist_q <= row_weight ? 14'(v_11) - 14'(v_10) - 14'(v_01) + 14'(v_00) : 14'sd0;
-        end
+    logic s2_load;
+    logic s2_clk;
+
+    assign s2_load = reset | advance & s1_valid_q;
+
+    kpiv_clock_gate u_s2_gate (
+        .clk         (clk),
+        .enable      (s2_load),
+        .test_enable (scan_en),
+        .gated_clk   (s2_clk)
+    );
+
+    always_ff @(posedge s2_clk) begin
+        s2_inner_q <= s1_inner_q;
+        s2_tx_q <= s1_tx_q;
+        s2_ty_q <= s1_ty_q;
+        s2_fx_q <= s1_fx_q;
+        s2_fy_q <= s1_fy_q;
+        s2_u_q <= u_00;
+        s2_u_down_q <= row_weight ? 13'(u_01) - 13'(u_00) : 13'sd0;
+        s2_u_across_q <= 13'(u_10) - 13'(u_00);
+        s2_u_twist_q <= row_weight ? 14'(u_11) - 14'(u_10) - 14'(u_01) + 14'(u_00) : 14'sd0;
+        s2_v_q <= v_00;
+        s2_v_down_q <= row_weight ? 13'(v_01) - 13'(v_00) : 13'sd0;
+        s2_v_across_q <= 13'(v_10) - 13'(v_00);
+        s2_v_twist_q <= row_weight ? 14'(v_11) - 14'(v_10) - 14'(v_01) + 14'(v_00) : 14'sd0;
     end
 
     // Stage 3: along y, column i0 and the step to column i1, times 8
@@ -241,17 +273,27 @@ module kpiv_resampler_field (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (advance) begin
-            s3_inner_q <= s2_inner_q;
-            s3_tx_q <= s2_tx_q;
-            s3_ty_q <= s2_ty_q;
-            s3_fx_q <= s2_fx_q;
-            s3_column_u_q <= column_u;
-            s3_slope_u_q <= slope_u;
-            s3_column_v_q <= column_v;
-            s3_slope_v_q <= slope_v;
-        end
+    logic s3_load;
+    logic s3_clk;
+
+    assign s3_load = reset | advance & s2_valid_q;
+
+    kpiv_clock_gate u_s3_gate (
+        .clk         (clk),
+        .enable      (s3_load),
+        .test_enable (scan_en),
+        .gated_clk   (s3_clk)
+    );
+
+    always_ff @(posedge s3_clk) begin
+        s3_inner_q <= s2_inner_q;
+        s3_tx_q <= s2_tx_q;
+        s3_ty_q <= s2_ty_q;
+        s3_fx_q <= s2_fx_q;
+        s3_column_u_q <= column_u;
+        s3_slope_u_q <= slope_u;
+        s3_column_v_q <= column_v;
+        s3_slope_v_q <= slope_v;
     end
 
     // Stage 4: along x, 64 times the displacement
@@ -278,14 +320,24 @@ module kpiv_resampler_field (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (advance) begin
-            s4_inner_q <= s3_inner_q;
-            s4_tx_q <= s3_tx_q;
-            s4_ty_q <= s3_ty_q;
-            s4_sum_u_q <= sum_u;
-            s4_sum_v_q <= sum_v;
-        end
+    logic s4_load;
+    logic s4_clk;
+
+    assign s4_load = reset | advance & s3_valid_q;
+
+    kpiv_clock_gate u_s4_gate (
+        .clk         (clk),
+        .enable      (s4_load),
+        .test_enable (scan_en),
+        .gated_clk   (s4_clk)
+    );
+
+    always_ff @(posedge s4_clk) begin
+        s4_inner_q <= s3_inner_q;
+        s4_tx_q <= s3_tx_q;
+        s4_ty_q <= s3_ty_q;
+        s4_sum_u_q <= sum_u;
+        s4_sum_v_q <= sum_v;
     end
 
     // Stage 5: divide by 64, rounding ties away from zero
@@ -310,15 +362,25 @@ module kpiv_resampler_field (
         end
     end
 
+    logic s5_load;
+    logic s5_clk;
+
+    assign s5_load = reset | advance & s4_valid_q;
+
+    kpiv_clock_gate u_s5_gate (
+        .clk         (clk),
+        .enable      (s5_load),
+        .test_enable (scan_en),
+        .gated_clk   (s5_clk)
+    );
+
     // A zero predictor skips the cache fill, so the cache contents are masked here
-    always_ff @(posedge clk) begin
-        if (advance) begin
-            s5_inner_q <= s4_inner_q;
-            s5_tx_q <= s4_tx_q;
-            s5_ty_q <= s4_ty_q;
-            s5_u_q <= pred_zero ? 12'sd0 : rounded_u[17:6];
-            s5_v_q <= pred_zero ? 12'sd0 : rounded_v[17:6];
-        end
+    always_ff @(posedge s5_clk) begin
+        s5_inner_q <= s4_inner_q;
+        s5_tx_q <= s4_tx_q;
+        s5_ty_q <= s4_ty_q;
+        s5_u_q <= pred_zero ? 12'sd0 : rounded_u[17:6];
+        s5_v_q <= pred_zero ? 12'sd0 : rounded_v[17:6];
     end
 
     assign advance = ~s5_valid_q | out_take;

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the resampler unit test's tiles, field memories and expected windows."""
+"""Writes the resampler unit test's tiles, field memories, expected windows and access counts."""
 
 import argparse
 import os
@@ -44,6 +44,49 @@ def make_field(kind, rng):
     return [(rng.choice(corners), rng.choice(corners)) for _ in range(model.POINTS)]
 
 
+def taps(position):
+    whole = position >> 5
+    fraction = position & 31
+    if whole < 0:
+        return 0, 0, fraction, False
+    if whole >= model.TILE - 1:
+        return model.TILE - 1, model.TILE - 1, fraction, False
+    return whole, whole + 1, fraction, (whole & 7) == 7 and fraction != 0
+
+
+def channel_reads(field, sign, inner):
+    """Straddled samples and reads of the even and odd bank of one channel in a pass.
+
+    A bank is read only for a row that carries weight and only when the word
+    differs from the one the bank last returned in this pass.
+    """
+    straddles = 0
+    reads = [0, 0]
+    last = [None, None]
+    for k in range(model.POINTS):
+        gx, gy = model.grid_point(k)
+        for y in range(model.REGION):
+            for x in range(model.REGION):
+                if inner and not (4 <= x < 20 and 4 <= y < 20):
+                    continue
+                tx = gx - 12 + x
+                ty = gy - 12 + y
+                u, v = model.field_at(field, tx, ty)
+                column_0, column_1, _, straddle = taps(32 * tx + sign * u)
+                row_0, row_1, fraction_y, _ = taps(32 * ty + sign * v)
+                straddles += straddle
+                both = (row_0 & 1) != (row_1 & 1) and fraction_y != 0
+                used = (not (row_0 & 1) or both, bool(row_0 & 1) or both)
+                rows = (row_1, row_0) if row_0 & 1 else (row_0, row_1)
+                for word in [column_0 >> 3] + ([column_1 >> 3] if straddle else []):
+                    for bank in range(2):
+                        address = ((rows[bank] >> 1) << 3) | word
+                        if used[bank] and last[bank] != address:
+                            reads[bank] += 1
+                            last[bank] = address
+    return straddles, reads
+
+
 def bank_lines(frame_a, frame_b):
     banks = [[0] * 256 for _ in range(4)]
     for bank_pair, frame in ((0, frame_a), (2, frame_b)):
@@ -64,7 +107,7 @@ def main():
     rng = random.Random(arguments.seed)
     os.makedirs(arguments.out, exist_ok=True)
 
-    files = {name: [] for name in ("config", "banks", "field", "expect_a", "expect_b")}
+    files = {name: [] for name in ("config", "banks", "field", "expect_a", "expect_b", "counts")}
     for name, kind, region, refuse_fm, refuse_a, refuse_b, pace in CASES:
         frame_a = [[rng.randrange(256) for _ in range(64)] for _ in range(64)]
         frame_b = [[rng.randrange(256) for _ in range(64)] for _ in range(64)]
@@ -92,8 +135,14 @@ def main():
                             (int(kind == "zero"), region, refuse_fm, refuse_a, refuse_b, pace)]
         files["banks"] += bank_lines(frame_a, frame_b)
         files["field"] += ["%08x" % value for value in memory]
-        print("case %d: %s, clamped samples A %d, B %d" % (
-            len(files["config"]) // 6 - 1, name, stats["clamped_a"], stats["clamped_b"]))
+
+        # Straddles of A and B, then reads of banks 0 to 3
+        straddles_a, reads_a = channel_reads(field, -1, True)
+        straddles_b, reads_b = channel_reads(field, 1, False)
+        files["counts"] += ["%x" % value for value in [straddles_a, straddles_b] + reads_a + reads_b]
+        print("case %d: %s, clamped samples A %d, B %d, straddles A %d, B %d, bank reads %s" % (
+            len(files["config"]) // 6 - 1, name, stats["clamped_a"], stats["clamped_b"], straddles_a, straddles_b,
+            " ".join(str(value) for value in reads_a + reads_b)))
 
     for name, lines in files.items():
         with open(os.path.join(arguments.out, name + ".hex"), "w") as handle:

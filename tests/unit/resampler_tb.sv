@@ -20,6 +20,7 @@ module resampler_tb;
     logic [31:0] field_words [MAX_CASES * 256];
     logic [63:0] expect_a [MAX_CASES * A_WORDS];
     logic [63:0] expect_b [MAX_CASES * B_WORDS];
+    logic [31:0] count_words [MAX_CASES * 6];
 
     // Device
     logic             pass_start = 1'b0;
@@ -50,6 +51,7 @@ module resampler_tb;
     kpiv_resampler dut (
         .clk         (clk),
         .reset       (reset),
+        .scan_en     (1'b0),
         .pass_start  (pass_start),
         .pred_zero   (pred_zero),
         .pred_region (pred_region),
@@ -249,6 +251,278 @@ module resampler_tb;
         end
     end
 
+    // Clock gate loads, counted on the gated clocks over the pass, in the
+    // cycles after pass_done (barrier) and in the cycles where a slow array
+    // holds the resampler (stall). Each channel has 19 places, channel B's
+    // entries 2 and 3 stay empty.
+    localparam int CHANNEL_GROUPS = 19;
+    localparam int FIELD_FIRST = 2 * CHANNEL_GROUPS;
+    localparam int WALK = FIELD_FIRST + 6;
+    localparam int RANGE = WALK + 1;
+    localparam int NODE_FIRST = RANGE + 1;
+    localparam int GROUPS = NODE_FIRST + 25;
+
+    logic [GROUPS-1:0] gate_clk;
+    string             gate_name [GROUPS];
+    int                gate_loads [GROUPS];
+    int                gate_barrier [GROUPS];
+    int                gate_stall [GROUPS];
+    int                gate_expect [GROUPS];
+
+    assign gate_clk[0] = dut.u_channel_a.g_entry[0].entry_clk;
+    assign gate_clk[1] = dut.u_channel_a.g_entry[1].entry_clk;
+    assign gate_clk[2] = dut.u_channel_a.g_entry[2].entry_clk;
+    assign gate_clk[3] = dut.u_channel_a.g_entry[3].entry_clk;
+    assign gate_clk[4] = dut.u_channel_a.g_bank[0].address_clk;
+    assign gate_clk[5] = dut.u_channel_a.g_bank[1].address_clk;
+    assign gate_clk[6] = dut.u_channel_a.g_tag[0].tag_clk;
+    assign gate_clk[7] = dut.u_channel_a.g_tag[1].tag_clk;
+    assign gate_clk[8] = dut.u_channel_a.g_tag[2].tag_clk;
+    assign gate_clk[9] = dut.u_channel_a.g_capture[0].capture_clk;
+    assign gate_clk[10] = dut.u_channel_a.g_capture[1].capture_clk;
+    assign gate_clk[11] = dut.u_channel_a.first_clk;
+    assign gate_clk[12] = dut.u_channel_a.second_clk;
+    assign gate_clk[13] = dut.u_channel_a.line_clk;
+    assign gate_clk[14] = dut.u_channel_a.base_clk;
+    assign gate_clk[15] = dut.u_channel_a.assembly_clk;
+    assign gate_clk[16] = dut.u_channel_a.head_clk;
+    assign gate_clk[17] = dut.u_channel_a.tail_clk;
+    assign gate_clk[18] = dut.u_channel_a.progress_clk;
+    assign gate_clk[19] = dut.u_channel_b.g_entry[0].entry_clk;
+    assign gate_clk[20] = dut.u_channel_b.g_entry[1].entry_clk;
+    assign gate_clk[21] = 1'b0;
+    assign gate_clk[22] = 1'b0;
+    assign gate_clk[23] = dut.u_channel_b.g_bank[0].address_clk;
+    assign gate_clk[24] = dut.u_channel_b.g_bank[1].address_clk;
+    assign gate_clk[25] = dut.u_channel_b.g_tag[0].tag_clk;
+    assign gate_clk[26] = dut.u_channel_b.g_tag[1].tag_clk;
+    assign gate_clk[27] = dut.u_channel_b.g_tag[2].tag_clk;
+    assign gate_clk[28] = dut.u_channel_b.g_capture[0].capture_clk;
+    assign gate_clk[29] = dut.u_channel_b.g_capture[1].capture_clk;
+    assign gate_clk[30] = dut.u_channel_b.first_clk;
+    assign gate_clk[31] = dut.u_channel_b.second_clk;
+    assign gate_clk[32] = dut.u_channel_b.line_clk;
+    assign gate_clk[33] = dut.u_channel_b.base_clk;
+    assign gate_clk[34] = dut.u_channel_b.assembly_clk;
+    assign gate_clk[35] = dut.u_channel_b.head_clk;
+    assign gate_clk[36] = dut.u_channel_b.tail_clk;
+    assign gate_clk[37] = dut.u_channel_b.progress_clk;
+    assign gate_clk[FIELD_FIRST] = dut.u_field.scan_clk;
+    assign gate_clk[FIELD_FIRST + 1] = dut.u_field.s1_clk;
+    assign gate_clk[FIELD_FIRST + 2] = dut.u_field.s2_clk;
+    assign gate_clk[FIELD_FIRST + 3] = dut.u_field.s3_clk;
+    assign gate_clk[FIELD_FIRST + 4] = dut.u_field.s4_clk;
+    assign gate_clk[FIELD_FIRST + 5] = dut.u_field.s5_clk;
+    assign gate_clk[WALK] = dut.u_cache.walk_clk;
+    assign gate_clk[RANGE] = dut.u_cache.range_clk;
+
+    for (genvar row = 0; row < 5; row++) begin : g_node_row
+        for (genvar column = 0; column < 5; column++) begin : g_node_column
+            assign gate_clk[NODE_FIRST + 5 * row + column] = dut.u_cache.g_row[row].g_column[column].node_clk;
+        end
+    end
+
+    string channel_groups [CHANNEL_GROUPS] = '{"entry 0", "entry 1", "entry 2", "entry 3", "address even",
+                                              "address odd", "tag 0", "tag 1", "tag 2", "capture even",
+                                              "capture odd", "first taps", "second taps", "line", "base",
+                                              "assembly", "head", "tail", "progress"};
+
+    initial begin
+        for (int g = 0; g < CHANNEL_GROUPS; g++) begin
+            gate_name[g] = {"channel A ", channel_groups[g]};
+            gate_name[CHANNEL_GROUPS + g] = {"channel B ", channel_groups[g]};
+        end
+        gate_name[FIELD_FIRST] = "field scan counters";
+        for (int stage = 1; stage <= 5; stage++) begin
+            gate_name[FIELD_FIRST + stage] = $sformatf("field stage %0d", stage);
+        end
+        gate_name[WALK] = "cache read address";
+        gate_name[RANGE] = "cache node range";
+        for (int node = 0; node < 25; node++) begin
+            gate_name[NODE_FIRST + node] = $sformatf("cache node row %0d column %0d", node / 5, node % 5);
+        end
+    end
+
+    // A stall is counted from the 16th cycle in which the resampler has
+    // finished every window that the array allows and no field read is out
+    logic stalled = 1'b0;
+    logic held;
+    logic barrier = 1'b0;
+    int   stall_run = 0;
+    int   stall_cycles = 0;
+    int   all_stall_cycles = 0;
+    int   barrier_cycles = 0;
+
+    assign held = checking && pace != 0 && res_window == feed_q + 6'd2 && !fm_req && !fm_pending && !fm_rvalid;
+
+    always @(negedge clk) begin
+        stall_run <= held ? stall_run + 1 : 0;
+        stalled <= held && stall_run >= 15;
+    end
+
+    always @(posedge clk) begin
+        if (stalled) begin
+            stall_cycles <= stall_cycles + 1;
+            all_stall_cycles <= all_stall_cycles + 1;
+        end
+        if (checking && barrier) begin
+            barrier_cycles <= barrier_cycles + 1;
+        end
+    end
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_gate_count
+        always @(posedge gate_clk[g]) begin
+            if (checking) begin
+                gate_loads[g] <= gate_loads[g] + 1;
+                if (barrier) begin
+                    gate_barrier[g] <= gate_barrier[g] + 1;
+                end
+                if (stalled) begin
+                    gate_stall[g] <= gate_stall[g] + 1;
+                end
+            end
+        end
+    end
+
+    // Reference of the two-word output queues: a word goes through the tail
+    // when the head is still taken after this cycle's grant
+    int tail_words_a = 0;
+    int tail_words_b = 0;
+    int queue_a = 0;
+    int queue_b = 0;
+    int bank_reads [4];
+
+    always @(posedge clk) begin
+        if (checking) begin
+            if (dut.u_channel_a.word_in && (queue_a - int'(wa_req && wa_gnt)) >= 1) begin
+                tail_words_a <= tail_words_a + 1;
+            end
+            if (dut.u_channel_b.word_in && (queue_b - int'(wb_req && wb_gnt)) >= 1) begin
+                tail_words_b <= tail_words_b + 1;
+            end
+            for (int bank = 0; bank < 4; bank++) begin
+                if (bank_ren[bank]) begin
+                    bank_reads[bank] <= bank_reads[bank] + 1;
+                end
+            end
+        end
+        queue_a <= queue_a + int'(dut.u_channel_a.word_in) - int'(wa_req && wa_gnt);
+        queue_b <= queue_b + int'(dut.u_channel_b.word_in) - int'(wb_req && wb_gnt);
+    end
+
+    // Cache row shifts of a window: one at every pixel row whose next row lies in the next grid row
+    function automatic int grid_row(input int pixel);
+        int clamped;
+        clamped = (pixel < 8) ? 8 : (pixel > 56) ? 56 : pixel;
+        return (clamped - 8) / 8;
+    endfunction
+
+    function automatic int window_shifts(input int k);
+        int shifts;
+        shifts = 0;
+        for (int y = 0; y < 24; y++) begin
+            if (grid_row(8 * (k / 7) + y - 3) != grid_row(8 * (k / 7) + y - 4)) begin
+                shifts++;
+            end
+        end
+        return shifts;
+    endfunction
+
+    task automatic check_gates(input int index);
+        int shifts;
+        int node_loads;
+        int node_expect;
+        int matched;
+
+        shifts = 0;
+        for (int k = 0; k < 49; k++) begin
+            shifts += window_shifts(k);
+        end
+
+        // Per channel: samples, words, straddled samples and the reads of the
+        // even and odd bank from the case data
+        for (int c = 0; c < 2; c++) begin
+            int first;
+            int samples;
+            int words;
+            int straddles;
+            int reads_even;
+            int reads_odd;
+            int depth;
+            first = c * CHANNEL_GROUPS;
+            samples = (c == 0) ? 49 * 256 : 49 * 576;
+            words = (c == 0) ? 49 * 32 : 49 * 72;
+            depth = (c == 0) ? 4 : 2;
+            straddles = count_words[index * 6 + c];
+            reads_even = count_words[index * 6 + 2 + 2 * c];
+            reads_odd = count_words[index * 6 + 3 + 2 * c];
+            for (int e = 0; e < 4; e++) begin
+                gate_expect[first + e] = (e < depth) ? samples / depth : 0;
+            end
+            gate_expect[first + 4] = reads_even;
+            gate_expect[first + 5] = reads_odd;
+            for (int stage = 0; stage < 3; stage++) begin
+                gate_expect[first + 6 + stage] = samples + straddles;
+            end
+            gate_expect[first + 9] = reads_even;
+            gate_expect[first + 10] = reads_odd;
+            for (int g = 11; g < 16; g++) begin
+                gate_expect[first + g] = samples;
+            end
+            gate_expect[first + 16] = words;
+            gate_expect[first + 17] = (c == 0) ? tail_words_a : tail_words_b;
+            gate_expect[first + 18] = words + 1;
+        end
+        gate_expect[FIELD_FIRST] = 49 * 577;
+        for (int stage = 1; stage <= 5; stage++) begin
+            gate_expect[FIELD_FIRST + stage] = 49 * 576;
+        end
+        gate_expect[WALK] = 49 + field_reads;
+        gate_expect[RANGE] = 49;
+
+        // Bank reads at the ports against the reference
+        for (int bank = 0; bank < 4; bank++) begin
+            if (bank_reads[bank] != count_words[index * 6 + 2 + bank]) begin
+                fail($sformatf("bank %0d read %0d times, expected %0d", bank, bank_reads[bank],
+                               count_words[index * 6 + 2 + bank]));
+            end
+        end
+
+        // Nodes: each field read is stored once, and rows 0 to 3 take every row shift
+        node_loads = 0;
+        for (int node = 0; node < 25; node++) begin
+            node_loads += gate_loads[NODE_FIRST + node];
+        end
+        node_expect = field_reads + 20 * shifts;
+        if (node_loads != node_expect) begin
+            fail($sformatf("cache nodes: %0d loads in the pass, expected %0d", node_loads, node_expect));
+        end
+
+        matched = 0;
+        for (int g = 0; g < GROUPS; g++) begin
+            if (gate_barrier[g] != 0) begin
+                fail($sformatf("%s: %0d loads after pass_done", gate_name[g], gate_barrier[g]));
+            end
+            if (gate_stall[g] != 0) begin
+                fail($sformatf("%s: %0d loads while the array holds the resampler", gate_name[g], gate_stall[g]));
+            end
+            if (g < NODE_FIRST) begin
+                if (gate_loads[g] != gate_expect[g]) begin
+                    fail($sformatf("%s: %0d loads in the pass, expected %0d", gate_name[g], gate_loads[g],
+                                   gate_expect[g]));
+                end else begin
+                    matched++;
+                end
+            end
+        end
+        if (barrier_cycles < 100) begin
+            fail($sformatf("only %0d cycles after pass_done", barrier_cycles));
+        end
+        $display("case %0d: %0d gate groups and the nodes as expected, no load in %0d stall cycles and %0d cycles after pass_done, bank reads %0d %0d %0d %0d, tail words %0d %0d",
+                 index, matched, stall_cycles, barrier_cycles, bank_reads[0], bank_reads[1], bank_reads[2],
+                 bank_reads[3], tail_words_a, tail_words_b);
+    endtask
+
     // Requests hold their address and data until granted
     logic        held_fm = 1'b0;
     logic [7:0]  held_fm_addr;
@@ -341,6 +615,18 @@ module resampler_tb;
         field_reads = 0;
         second_reads_a = 0;
         second_reads_b = 0;
+        for (int g = 0; g < GROUPS; g++) begin
+            gate_loads[g] = 0;
+            gate_barrier[g] = 0;
+            gate_stall[g] = 0;
+        end
+        for (int bank = 0; bank < 4; bank++) begin
+            bank_reads[bank] = 0;
+        end
+        tail_words_a = 0;
+        tail_words_b = 0;
+        stall_cycles = 0;
+        barrier_cycles = 0;
         case_index = index;
         @(negedge clk);
         pass_start = 1'b1;
@@ -356,8 +642,10 @@ module resampler_tb;
         if (!pass_done) begin
             fail("no pass_done");
         end
+        barrier = 1'b1;
         repeat (200) @(negedge clk);
         checking = 1'b0;
+        barrier = 1'b0;
         if (granted_a != A_WORDS || granted_b != B_WORDS) begin
             fail($sformatf("%0d A words and %0d B words written", granted_a, granted_b));
         end
@@ -367,6 +655,7 @@ module resampler_tb;
         if (res_window != 6'd49) begin
             fail($sformatf("res_window %0d after the pass", res_window));
         end
+        check_gates(index);
 
         a_sum = 0;
         b_sum = 0;
@@ -401,9 +690,10 @@ module resampler_tb;
         $readmemh({case_dir, "/field.hex"}, field_words, 0, cases * 256 - 1);
         $readmemh({case_dir, "/expect_a.hex"}, expect_a, 0, cases * A_WORDS - 1);
         $readmemh({case_dir, "/expect_b.hex"}, expect_b, 0, cases * B_WORDS - 1);
+        $readmemh({case_dir, "/counts.hex"}, count_words, 0, cases * 6 - 1);
         if ($isunknown(config_words[cases * 6 - 1]) || $isunknown(bank_words[cases * 1024 - 1])
             || $isunknown(field_words[cases * 256 - 1]) || $isunknown(expect_a[cases * A_WORDS - 1])
-            || $isunknown(expect_b[cases * B_WORDS - 1])) begin
+            || $isunknown(expect_b[cases * B_WORDS - 1]) || $isunknown(count_words[cases * 6 - 1])) begin
             $fatal(1, "case data missing in %s", case_dir);
         end
 
@@ -419,6 +709,11 @@ module resampler_tb;
             if (errors != errors_at_start) begin
                 failed++;
             end
+        end
+        if (all_stall_cycles == 0) begin
+            errors++;
+            failed++;
+            $display("ERROR: no case has a cycle in which the slow array holds the resampler");
         end
         $display("resampler_tb: %0d passed, %0d failed", cases - failed, failed);
         if (failed != 0) begin
