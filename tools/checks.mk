@@ -2,7 +2,7 @@
 # the unit testbenches. Included before flow/flow.mk sets its variables, so
 # every variable of the flow is used only in recipes.
 
-.PHONY: equivalence scan-shift xcheck unit
+.PHONY: equivalence scan-shift xcheck unit sram-counts
 
 # Simulation models: the kit's cells as a library, so that the behavioral
 # clock gate given as a source takes the place of the kit's, and the kit's
@@ -142,3 +142,17 @@ unit: SIM_CACHE = $(UNIT_DIR)/cache
 unit:
 	@mkdir -p $(UNIT_DIR)
 	@failed=0; $(foreach bench,$(UNIT_BENCHES),$(call unit_bench,$(bench))) exit $$failed
+
+# Reads and writes of every SRAM macro in the testbench's workload run, with
+# the bench wrapped by a counting top level
+SRAM_COUNTS_DIR = build/sram_counts
+
+sram-counts: SIM_CACHE = $(SRAM_COUNTS_DIR)/cache
+sram-counts:
+	@mkdir -p $(SRAM_COUNTS_DIR)
+	$(SIM) $(CHECK_MODELS) $(RTL_FILES) tb/kpiv_tb.sv tests/unit/sram_counts.sv --top sram_counts \
+	    +test=workload +period_ns=7.27 > $(SRAM_COUNTS_DIR)/workload.log 2>&1 \
+	    || (tail -30 $(SRAM_COUNTS_DIR)/workload.log; echo "sram-counts failed, see $(SRAM_COUNTS_DIR)/workload.log"; exit 1)
+	@grep -qx 'BENCH PASS' $(SRAM_COUNTS_DIR)/workload.log && grep -q '^sram counts:' $(SRAM_COUNTS_DIR)/workload.log \
+	    || (echo "sram-counts: no passing workload run with counts, see $(SRAM_COUNTS_DIR)/workload.log"; exit 1)
+	@grep -e FIGURE -e '^sram ' $(SRAM_COUNTS_DIR)/workload.log
