@@ -59,6 +59,10 @@ FAULTS = [
     ("resampler", "tests/unit/resampler.f", CHANNEL,
      "assign row_used = {head.row_0[0] | both_rows, ~head.row_0[0] | both_rows};",
      "assign row_used = 2'b11;"),
+    # Channel A's queue takes a fifth sample, a mutant that the top-level bench misses
+    ("resampler", "tests/unit/resampler.f", CHANNEL,
+     "assign in_ready = count_q < DEPTH[POINTER_BITS:0];",
+     "assign in_ready = count_q < ((DEPTH == 4) ? 5 : DEPTH);"),
 ] + [("resampler", "tests/unit/resampler.f", source, line, "%s = 1'b%d;" % (line.split(" = ")[0], value))
      for source, line in GATE_ENABLES for value in (1, 0)]
 
