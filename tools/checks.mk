@@ -2,7 +2,7 @@
 # the unit testbenches. Included before flow/flow.mk sets its variables, so
 # every variable of the flow is used only in recipes.
 
-.PHONY: equivalence scan-shift xcheck unit sram-accesses
+.PHONY: equivalence scan-shift xcheck unit
 
 # Simulation models: the kit's cells as a library, so that the behavioral
 # clock gate given as a source takes the place of the kit's, and the kit's
@@ -139,16 +139,3 @@ unit:
 	@mkdir -p $(UNIT_DIR)
 	@failed=0; $(foreach bench,$(UNIT_BENCHES),$(call unit_bench,$(bench))) exit $$failed
 
-# Field memory and plane buffer accesses in the testbench's workload run,
-# with Verilator. ACCESS_TEST picks another run.
-ACCESS_DIR = build/sram_accesses
-ACCESS_TEST = workload
-
-sram-accesses:
-	@mkdir -p $(ACCESS_DIR)
-	verilator --binary --timing --assert -Wno-fatal -j 4 -DFUNCTIONAL --top-module sram_accesses \
-	    --Mdir $(ACCESS_DIR)/obj -o ../Vsram_accesses $(SIM_MODELS) $(DESIGN_FILES) $(BENCH_FILES) \
-	    tests/unit/sram_accesses.sv > $(ACCESS_DIR)/build.log 2>&1 || (tail -20 $(ACCESS_DIR)/build.log; exit 1)
-	$(ACCESS_DIR)/Vsram_accesses +test=$(ACCESS_TEST) +period_ns=7.27 > $(ACCESS_DIR)/$(ACCESS_TEST).log 2>&1
-	@grep -qx 'BENCH PASS' $(ACCESS_DIR)/$(ACCESS_TEST).log || (tail -20 $(ACCESS_DIR)/$(ACCESS_TEST).log; exit 1)
-	@grep -e '^FIGURE' -e '^sram accesses' -e '^field memory' -e '^plane buffer' $(ACCESS_DIR)/$(ACCESS_TEST).log
