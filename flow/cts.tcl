@@ -22,7 +22,7 @@ set_false_path -setup -from [get_ports $scan_enable_port]
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-    -max_skew $clock_max_skew
+    -max_skew $clock_max_skew -sink_clustering_buffer $clock_leaf_buffer
 puts "clock: [buffer_bare_clock_nets {clk axi_clk} $clock_gate_cell $clock_net_buffer $clock_cluster_size] buffers on bare clock nets"
 
 # SRAM clock pins early by the advance, within the margin

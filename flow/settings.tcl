@@ -195,6 +195,11 @@ set spare_grid 50.0
 # Clock tree: leaf clusters within the Liberty fanout limit of 8, which
 # binds clock nets too
 set clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
+# Leaf clusters are driven by a smaller buffer: eight clock pins and their
+# short wire need no more, and the leaves with their inputs took most of the
+# clock tree's 27.8 mW at the workload on the baseline of release 3.0.
+# sg13g2_buf_2 spread the arrivals over 0.75 ns.
+set clock_leaf_buffer sg13g2_buf_4
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_max_skew 0.20
