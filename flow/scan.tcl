@@ -88,10 +88,17 @@ proc stitch_scan_chains {record} {
         foreach entry $entries {
             set inst [lindex $entry 2]
             if {![is_sync_first $inst]} continue
-            set q [[$inst findITerm Q] getNet]
-            foreach load [$q getITerms] {
-                if {[[$load getMTerm] getName] eq "D" && [[[$load getInst] getMaster] getName] in $scan_masters} {
-                    dict set second_of [$inst getName] [$load getInst]
+            # Through any buffers that placement put on the way
+            set nets [list [[$inst findITerm Q] getNet]]
+            while {[llength $nets]} {
+                set nets [lassign $nets q]
+                foreach load [$q getITerms] {
+                    set master [[$load getInst] getMaster]
+                    if {[[$load getMTerm] getName] eq "D" && [$master getName] in $scan_masters} {
+                        dict set second_of [$inst getName] [$load getInst]
+                    } elseif {[string match sg13g2_buf_* [$master getName]] && [$load isInputSignal]} {
+                        lappend nets [[[$load getInst] findITerm X] getNet]
+                    }
                 }
             }
             if {![dict exists $second_of [$inst getName]]} { error "scan: no second stage after [$inst getName]" }
