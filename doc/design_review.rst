@@ -7,7 +7,7 @@ requirements added two cases (rows 17 and 18). The changes that the
 implementation made to the plan (floorplan, clock band, resets, unit sizes and
 the grid) went through the same kind of review, made apart from the work on
 them and from the requirements and the design's documents only (rows 19 to
-24). The plan's speed grade at 160 MHz added four findings (rows 25 to 28). Its spare cells and hand-off models for release 2.1 added four more (rows 29 to 32), and the metal-only outlier interrupt of release 2.2 four more (rows 33 to 36). Each row gives the failing
+24). The plan's speed grade at 160 MHz added four findings (rows 25 to 28). Its spare cells and hand-off models for release 2.1 added four more (rows 29 to 32), the metal-only outlier interrupt of release 2.2 four more (rows 33 to 36), and the power recovery of release 3.0 six more (rows 37 to 42). Each row gives the failing
 case, its severity, the fix now in the design and the test or run that covers
 it. Bench runs are named by their plusargs (``test=stalls``), assertions by
 the module that holds them.
@@ -319,3 +319,58 @@ the module that holds them.
        with the reason corrected.
      - sign-off's structure check on both of the change's configurations
        (release-2.2)
+   * - 37. The registers reset through their data input, so a gate opened
+       only by its load would keep a written configuration byte through an
+       AXI reset (pass count 1 instead of the default 3) and a partial DMA
+       beat count through a core reset (the next pair reaches
+       ``dma_last`` at 1,324 beats and is dropped).
+     - serious
+     - Every new gate opens on its domain's synchronized reset as well as
+       on its load, and the specification lists each gated group with its
+       enable and reset behaviour.
+     - ``test=resets`` and ``test=outlier_irq`` of the locked bench, the
+       unit bench gates_control_tb (counters and beat count read in the
+       first cycle after a core reset, read data after an AXI reset), the
+       array bench's check that every lane gate is open in reset, and the
+       planted faults that clear each lane enable's reset value (all
+       caught)
+   * - 38. A pixel takes three consecutive edges, so a compute gate open for
+       the 256 cycles of a sweep drops pixel 0 or 255 at every barrier, and
+       a drain tied to the next sweep never writes the last plane of a
+       pass, on which the validator waits.
+     - serious
+     - The compute gate is open 258 edges for a sweep on its own, and the
+       drain gate runs from its own count, 28 edges from each drain load.
+     - the bit-exact workload (three passes, a barrier after each), and the
+       array unit bench, which checks every gated edge against the windows,
+       258 compute edges at each barrier and 28 drain edges per drain
+   * - 39. Lane gates, their ANDs and about 100 enable flip-flops would
+       exceed the 0.2 points left under the 56% placement bound, and the
+       lane gates replace no multiplexer.
+     - serious
+     - The enables are registered once per broadcast leg (27 flip-flops)
+       and ANDed with ``stall_q`` once per leg, and the gates outside the
+       lanes replace hold multiplexers. The balance is taken from synthesis
+       and placement, with no credit for downsizing.
+     - synthesis 41,597 cells and 683,679 um2 before, 34,933 and 633,273
+       um2 after; the floorplan check after placement 53.9% of the L core
+       (bound 56%); at the floorplan 51.2%, outside 53% within half a
+       point, which stands open (run power-01)
+   * - 40. The SRAM inputs' hold binds at the slow corner, so downsizing
+       within a floor at the fast corner alone could strip their delay
+       cells.
+     - minor
+     - The floor of +0.10 ns of hold holds at both corners, and no
+       downsizing after routing was done.
+     - sign-off hold at both corners, both modes, both grades (signoff-13)
+   * - 41. After its 27 valid shifts the drain chain shifts a constant, so
+       gating it saves clock power alone, not data toggling.
+     - minor
+     - Each measure's saving is taken from measured power, not from the
+       plan's claim.
+     - the power tables by class and unit before and after (signoff-12 and
+       signoff-13) and the estimates of each measure
+   * - 42. Whether +0.10 ns of setup exists at 160 MHz on broadcast edge 4.
+     - minor
+     - No change. Release 2.2 met +0.274 ns worst, edge 4 +0.831 ns.
+     - ``make path-report`` and sign-off slack at 160 MHz (signoff-13)

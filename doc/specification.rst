@@ -966,6 +966,763 @@ nets, crossings and arrangements are recorded in runs/outlier-irq.rst. From
 release 3.0 the function is part of rtl/kpiv_axi_regs.sv and the bench, and
 the block is synthesized, placed and routed with it like any other logic.
 
+Power recovery
+--------------
+
+Release 3.0 lowers the power at the workload with the function, the cycle
+counts, the outline, the pins and both grades unchanged. The figure is
+sign-off's power at the typical corner in ``func`` mode, with the activity
+of the locked testbench's workload run, and the goals are at most 81.2 mW at
+137.5 MHz and 94.5 mW at 160 MHz, 10% below release 2.2's 90.27 and
+105.0 mW.
+
+Where the power went
+~~~~~~~~~~~~~~~~~~~~
+
+The baseline is the RTL with the outlier interrupt rolled in, on a new
+layout with release 2.2's flow (run signoff-12). It took 92.7 mW at
+137.5 MHz and 107.8 mW at 160 MHz, about 2.5% more than release 2.2's
+layout, because the layout was built again. ``make power-table`` splits
+sign-off's instance report by cell class and by unit.
+
+.. list-table:: Baseline power by class (signoff-12, mW)
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - 137.5 MHz
+     - 160 MHz
+   * - clock tree (buffers on clock nets)
+     - 1,745
+     - 27.79
+     - 32.33
+   * - clock gates
+     - 38
+     - 0.25
+     - 0.29
+   * - flip-flops
+     - 7,565
+     - 43.34
+     - 50.41
+   * - hold delay cells
+     - 1,256
+     - 0.19
+     - 0.22
+   * - SRAMs
+     - 8
+     - 13.93
+     - 16.20
+   * - other logic
+     - 43,167
+     - 7.15
+     - 8.32
+   * - leakage, all cells
+     -
+     - 0.01
+     - 0.01
+
+Most of the flip-flops' share is the internal power of their clock pins,
+about 5.7 uW each at 137.5 MHz, whether or not they load a new value. By
+unit the array took 19.4 mW, the resampler 15.0, the validator 6.7, frame
+B's tile banks 4.3 each, the window feed 4.3, window buffer B 3.1 and the
+peak unit 2.1 at 137.5 MHz.
+
+``make activity-table`` counts, in the workload run, how often each
+register loads a new value and how often each SRAM is read and written. The
+mean share of cycles in which a flip-flop loads is 0.002 in the validator,
+0.018 in the peak unit, 0.22 in the resampler and 0.62 in the array, where
+the drain chain (648 flip-flops) loads in 5.7% of the cycles and the 600
+flip-flops of the field cache in 0.2%. Frame B's tile banks were read 630
+times a vector and frame A's 281, against about 88 and 45 words that are
+new. This order gave the measures: the clock tree and the lanes first, then
+the resampler and the validator, then the rest.
+
+Measures
+~~~~~~~~
+
+.. list-table:: Measures and their estimates (``make power-estimate`` on the final block, 137.5 MHz, typical)
+   :header-rows: 1
+
+   * - Measure
+     - Estimate after it
+     - Cost
+   * - none (baseline layout)
+     - 78.5 mW
+     -
+   * - leaf clusters driven by ``sg13g2_buf_4`` (run clock-01)
+     - 70.5 mW, clock group 29.0 to 21.2 mW
+     - setup at 160 MHz +0.312 to +0.278 ns in the flow
+   * - and the lanes' gates by group (run lanes-03)
+     - 65.1 mW
+     - 27 flip-flops and 56 gates, 0.1 point at the floorplan
+   * - and the gates of the resampler, the validator, the peak unit and the
+       control units, with tile bank reads only for new words (run power-01)
+     - 38.0 mW, SRAMs 10.3 to 1.8 mW
+     - 6,700 fewer synthesized cells, as the gates replace hold multiplexers
+
+The estimate plays the workload's port activity through the netlist with
+the router's simulator, on placement parasitics, and reads about 15% lower
+than sign-off. It orders the measures and is no sign-off figure. Sizing
+recovery after routing was not tried, because the gating met the goal with
+margin. The early SRAM clocks still take up to eight delay buffers after
+their feed point, fewer than ten cells in all, so the tap was left as it
+is.
+
+Every new gate takes ``scan_en`` on its test enable, and every enable is the
+group's load or its domain's synchronized reset, so that no synchronous
+reset is lost behind a closed gate. No gate sits on a path between ``clk``
+and ``axi_clk``. ``stall_q`` still reaches every array-side gate through one
+AND gate and no register.
+
+Gating of the lanes
+~~~~~~~~~~~~~~~~~~~
+
+Every lane has three clock gates, one for its compute registers, one for its
+shadow stage and one for its drain stage. The enable of each group is a
+register in the window feed, with one copy per broadcast leg, so that it
+reaches the three lanes of its leg in one cycle. The gate's enable is that
+register and the inverted ``stall_q`` in one AND per leg, so a stall still
+closes every gate in the cycle after it is decided. Two more gates take the
+place of hold multiplexers: the feed's row registers and the array's write
+count. Edges are counted in cycles that no stall holds back. Pixel x of a
+row reaches ``product_q`` (broadcast edge 4) at the end of phase 5 + x of the
+row's 16-cycle period.
+
+.. list-table:: Gated groups
+   :header-rows: 1
+   :widths: 12 18 6 18 22 12 22
+
+   * - Module
+     - Registers
+     - Bits
+     - Enable
+     - Open
+     - Reset
+     - Held while closed
+   * - ``kpiv_corr_lane``
+     - ``chain_q``, ``product_q``, ``sum_q`` (compute)
+     - 48
+     - ``compute_enable_q`` of the leg
+     - from the chain copy of a sweep's first row (one edge before edge 4 of
+       pixel 0) to the sum of pixel 255 (one edge after its edge 4), 258
+       edges for a sweep on its own and 256 n + 2 for n sweeps back to back
+     - enable register resets to 1
+     - The chain is reloaded by the copy at the first edge, and the sum is
+       restarted by ``sum_first`` at the third. The held sum is read only
+       by the drain load, which comes one edge after the window.
+   * - ``kpiv_corr_lane``
+     - ``shadow_q``
+     - 8
+     - ``shadow_enable_q`` of the leg
+     - the nine edges before the chain copy of every real row (phases 11 to
+       3), that is edges -10 to -2 against edge 4 of the row's pixel 0
+     - enable register resets to 1
+     - The shadow stage is read only by the chain copy, and every copy of a
+       real row follows a full fill. A copy after the last row of a pass
+       meets a pixel that is forced to zero and a sum that is no longer
+       clocked.
+   * - ``kpiv_corr_lane``
+     - ``drain_q``
+     - 24
+     - ``drain_enable_q`` of the leg
+     - the drain load, one edge after the compute window of a sweep, and the
+       27 shifts behind it, 28 edges, whether or not a sweep follows
+     - enable register resets to 1
+     - After 27 shifts the chain holds the zeros shifted in at its end.
+       The plane buffer takes ``drain_q`` of lane 0 only while the array
+       writes.
+   * - ``kpiv_corr_array``
+     - ``write_left_q``, ``write_addr_q``, ``write_last_q``
+     - 14
+     - ``drain_enable_q`` of leg 0
+     - as the drain stages, 28 edges per drain
+     - enable register resets to 1
+     - The count and address are read only while ``write_q`` is asserted,
+       and every write falls in the window.
+   * - ``kpiv_window_feed``
+     - row and next-row coordinates, ``need_window``, ``need_rows_a``,
+       ``need_rows_b``, ``done_sweep_q``
+     - 49
+     - ``reset | row_end``
+     - one edge per row period, at its end (phase 15), also while the array
+       is idle
+     - open while ``reset`` is asserted
+     - These registers were loaded only at the row boundary before, so
+       closing the gate in between keeps the values that the hold
+       multiplexers kept.
+
+The compute window is 258 edges because a pixel passes three registers in
+three consecutive edges, the chain stage, ``product_q`` and ``sum_q``. The
+window opens with the chain copy of the first row and closes with the sum
+of pixel 255, two edges more than the 256 pixels. A window of 256 edges
+would lose pixel 0 or pixel 255 of a sweep that has no sweep on the other
+side, which is the case at the barrier of every pass.
+
+The drain enable is the OR of the drain load of the coming cycle, the drain
+load of the current cycle and the array's write count, which is still
+running while more than one of the 27 writes is left. The drain stages are clocked on
+the load and on every write, so each drain takes 28 edges and ends on its
+own at a pass barrier, where the validator waits for the last plane.
+
+Gating of the resampler
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The resampler has 69 clock gates (``kpiv_clock_gate``, test enable on
+``scan_en``) in front of 2,238 of its 2,349 flip-flops after synthesis. A
+gate takes the place of the hold multiplexer of a group that already had a
+load enable. A pipeline stage that used to load every cycle now loads only
+with a valid sample, and for each such stage the table gives the reason why
+its held value is never read. Every enable is ``reset`` or the load, so a
+gate is open during the core's synchronized reset. The one group with a
+reset, the window buffer address of a channel, is cleared through its data
+input by ``reset`` and by ``pass_start``, and its gate opens on both. In
+channel A the queue has four entries and in channel B two, and each channel
+has the other groups once.
+
+.. list-table:: Gated groups
+   :header-rows: 1
+   :widths: 12 20 7 18 15 10 18
+
+   * - Module
+     - Registers
+     - Bits
+     - Enable
+     - Open
+     - Reset
+     - Held while closed
+   * - ``kpiv_field_cache``
+     - ``g_row[r].g_column[c].node_q``, 25 nodes
+     - 24 each
+     - ``node_load``: a row shift for rows 0 to 3, or the returning field
+       read of this node when no shift is due
+     - the node's read (at most once per fill) and, for rows 0 to 3, every
+       row shift (one to three per window)
+     - none, as before
+     - had a load enable
+   * - ``kpiv_field_cache``
+     - ``addr_q``, ``node_x_q``, ``node_y_q``
+     - 14
+     - ``walk_load``: ``fill_start`` or a granted read
+     - 1 edge per fill plus one per node read (up to 25)
+     - none
+     - had a load enable
+   * - ``kpiv_field_cache``
+     - ``low_x_q``, ``high_x_q``, ``high_y_q``, ``row_step_q``,
+       ``centre_i_q``, ``low_y_q``
+     - 18
+     - ``range_load``: ``fill_start``
+     - 1 edge per window
+     - none
+     - had a load enable
+   * - ``kpiv_resampler_field``
+     - ``scan_x_q``, ``scan_y_q``
+     - 10
+     - ``scan_load``: ``scan_start``, or ``advance`` while scanning
+     - 577 edges per window
+     - none
+     - had a load enable
+   * - ``kpiv_resampler_field``
+     - stage 1 (``s1_last_q`` to ``s1_fy_q``)
+     - 35
+     - ``s1_load``: ``advance`` and ``scan_q``
+     - 576 edges per window
+     - valid bit resets, data none
+     - The picks reach only stage 2's data and the shift and free strobes,
+       all of which need ``s1_valid_q``.
+   * - ``kpiv_resampler_field``
+     - stage 2 (``s2_inner_q`` to ``s2_v_twist_q``)
+     - 127
+     - ``s2_load``: ``advance`` and ``s1_valid_q``
+     - 576 edges per window
+     - valid bit resets
+     - read only by stage 3's load, which needs ``s2_valid_q``
+   * - ``kpiv_resampler_field``
+     - stage 3 (``s3_inner_q`` to ``s3_slope_v_q``)
+     - 86
+     - ``s3_load``: ``advance`` and ``s2_valid_q``
+     - 576 edges per window
+     - valid bit resets
+     - read only by stage 4's load, which needs ``s3_valid_q``
+   * - ``kpiv_resampler_field``
+     - stage 4 (``s4_inner_q``, ``s4_tx_q``, ``s4_ty_q``, ``s4_sum_u_q``,
+       ``s4_sum_v_q``)
+     - 53
+     - ``s4_load``: ``advance`` and ``s3_valid_q``
+     - 576 edges per window
+     - valid bit resets
+     - read only by stage 5's load, which needs ``s4_valid_q``
+   * - ``kpiv_resampler_field``
+     - stage 5 (``s5_inner_q``, ``s5_tx_q``, ``s5_ty_q``, ``s5_u_q``,
+       ``s5_v_q``)
+     - 41
+     - ``s5_load``: ``advance`` and ``s4_valid_q``
+     - 576 edges per window
+     - valid bit resets
+     - The channels take a sample only with ``out_valid`` (``sample_take``),
+       and a queue entry loads only on a push.
+   * - ``kpiv_resampler_channel``
+     - ``g_entry[e].entry_q`` (queue entry)
+     - 35 each
+     - ``entry_load``: a push at this entry
+     - one edge per sample pushed into it (64 per window in A, 288 in B)
+     - none
+     - had a load enable
+   * - ``kpiv_resampler_channel``
+     - ``g_bank[b].address_q`` (bank address)
+     - 8 each
+     - ``address_load``: a read of this bank (section Tile bank reads)
+     - about 45 edges per window in A and 88 in B in the workload
+     - none
+     - The register is the bank's address and the word that the bank's
+       output holds. It used to load on every issue.
+   * - ``kpiv_resampler_channel``
+     - ``g_tag[s].tag_q`` (read tag, stages 0 to 2)
+     - 21 each
+     - ``tag_load``: ``issue``, ``read_valid_q[0]``, ``read_valid_q[1]``
+     - one edge per read slot (samples and straddles)
+     - valid bits reset
+     - Stage s is read by stage s+1's load and, for stage 2, by the tap
+       loads, all of which need ``read_valid_q[s]``. The weights that stage
+       2 hands on load with the second taps.
+   * - ``kpiv_resampler_channel``
+     - ``g_capture[b].word_q`` (capture of the bank output)
+     - 64 each
+     - ``capture_load``: ``fetched_q[b]``, the cycle after a read of the bank
+     - one edge per read of the bank
+     - none
+     - Held values equal the ungated ones, since a bank output changes only
+       in the cycle after a read.
+   * - ``kpiv_resampler_channel``
+     - ``tap_00_q``, ``tap_10_q``
+     - 16
+     - ``first_load``: ``read_valid_q[2]`` and ``take_0``
+     - one edge per sample
+     - none
+     - had a load enable
+   * - ``kpiv_resampler_channel``
+     - ``tap_01_q``, ``tap_11_q``, ``tap_fraction_x_q``, ``tap_fraction_y_q``
+     - 26
+     - ``second_load``: ``read_valid_q[2]`` and ``take_1``
+     - one edge per sample
+     - none
+     - The weights used to load every cycle. They are read only by the line
+       stage's load, which needs ``tap_valid_q``, and ``tap_valid_q`` is set
+       on the same edge and condition as this load.
+   * - ``kpiv_resampler_channel``
+     - ``line_0_q``, ``line_1_q``, ``line_fraction_y_q``
+     - 31
+     - ``line_load``: ``tap_valid_q``
+     - one edge per sample
+     - valid bit resets
+     - read only by the next stage's load, which needs ``line_valid_q``
+   * - ``kpiv_resampler_channel``
+     - ``rise_q``, ``base_q``, ``base_fraction_y_q``
+     - 37
+     - ``base_load``: ``line_valid_q``
+     - one edge per sample
+     - valid bit resets
+     - The pixel is read only by the assembly load and by ``word_in``, both
+       of which need ``base_valid_q``.
+   * - ``kpiv_resampler_channel``
+     - ``assembly_q``
+     - 56
+     - ``assembly_load``: ``base_valid_q``
+     - one edge per sample
+     - none
+     - had a load enable
+   * - ``kpiv_resampler_channel``
+     - ``head_data_q``
+     - 64
+     - ``head_load``: head free and a word in the tail or arriving
+     - one edge per word (32 per window in A, 72 in B)
+     - valid bit resets
+     - It used to load whenever the head was free. When nothing enters,
+       ``head_valid_q`` (``w_req``) goes low, and the window feed takes
+       ``w_data`` only with ``w_req`` and its grant.
+   * - ``kpiv_resampler_channel``
+     - ``tail_data_q``
+     - 64
+     - ``tail_load``: a word arriving while the head stays taken
+     - only with write refusals, 0 to 32 edges per pass in the unit test
+     - valid bit resets
+     - had a load enable
+   * - ``kpiv_resampler_channel``
+     - ``addr_q``, ``column_q``, ``row_q``, ``window_q``, ``odd_window_q``
+     - 22
+     - ``progress_load``: ``reset``, ``pass_start`` or a granted word
+     - one edge per word and one at the pass start
+     - ``reset`` and ``pass_start`` through the data input, gate open on both
+     - had a load enable
+   * - 69 gates
+     - 2,240 bits of RTL, 2,238 flip-flops after synthesis (two unused bits of stage 3 are removed)
+     -
+     -
+     -
+     -
+     -
+
+Groups of fewer than eight bits keep their multiplexer or load every cycle:
+the window sequence, the progress outputs (``res_window`` and the row counts,
+which the stall unit and the window feed read every cycle), queue pointers,
+credits, valid bits, the field read slots (``pending_x_q``, ``pending_y_q``,
+six bits a stage) and the new flags below.
+
+Tile bank reads
+^^^^^^^^^^^^^^^
+
+A channel reads both tile banks of its frame for every read slot in release
+2.2, that is once per sample and once more for a straddled column pair. Most
+of those reads fetch the word that the bank has just returned, because the
+scan steps one pixel at a time and a word holds eight. A bank's output holds
+its last read word until the next read (the datasheet's no-operation cycle),
+so each channel now keeps, per bank, the address of the last read
+(``g_bank[b].address_q``) and a flag that this word is held (``held_q``,
+cleared on ``reset`` and ``pass_start``, since new tile data may follow a
+pass). A bank is read only if the slot needs it and its word differs from
+the held one. A slot needs only row 0's bank when row 1 has zero weight
+(``fraction_y`` 0) or is clamped onto row 0, and row 1's taps are then taken
+from row 0's bank. This gives the same pixel, because row 1's difference is
+multiplied by a zero weight or is zero. The capture register of a bank loads
+in the cycle after the bank's read (``fetched_q``). Issue, credits and the
+read slots keep their timing, so every cycle count stays as it was.
+
+``A_MEN`` of a tile bank is its read or its write enable (``kpiv_dma_port``)
+and that of a window buffer is its read or its write enable
+(``kpiv_window_feed``), in release 2.2 already, so a macro is enabled only in
+cycles that read or write. The resampler writes a window buffer once per
+word, so its writes do not change.
+
+.. list-table:: SRAM accesses per vector and pass, workload run (3 pairs of 3 passes, 350,003 cycles)
+   :header-rows: 1
+
+   * - Macro
+     - Reads, release 2.2
+     - Reads, now
+     - Writes, both
+   * - ``g_bank[0]`` (A even rows)
+     - 280.8
+     - 44.5
+     - 1.7
+   * - ``g_bank[1]`` (A odd rows)
+     - 280.8
+     - 45.0
+     - 1.7
+   * - ``g_bank[2]`` (B even rows)
+     - 630.2
+     - 88.3
+     - 1.7
+   * - ``g_bank[3]`` (B odd rows)
+     - 630.2
+     - 87.6
+     - 1.7
+   * - ``u_window_a``
+     - 96.0
+     - 96.0
+     - 32.0
+   * - ``u_window_b``
+     - 432.0
+     - 432.0
+     - 72.0
+
+The writes are the DMA beats, 256 per bank and pair, over the pair's three
+passes. Frame B's banks are read 2.24 times as often as frame A's, because a
+B region has 576 samples against the A window's 256, with 54 straddles per
+region against 25. Sign-off's figures of 4.3 and 0.9 mW per bank differ by
+five, the square of that ratio. They match the macro's read energy (49.6 pJ
+at the typical corner) times the clock rate times the product of the
+probabilities of ``A_MEN`` and ``A_REN``, taken each on its own (0.794 and
+0.354 of the run's cycles): 6.82 mW x 0.794 x 0.794 = 4.3 mW and
+6.82 mW x 0.354 x 0.354 = 0.86 mW. With the new read rates (0.111 and 0.056
+of the cycles) the same arithmetic gives about 0.09 and 0.02 mW per bank,
+which sign-off's power check has not yet measured.
+
+Tests of the resampler gates
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The resampler unit bench counts the edges of every gated clock over each of
+its nine passes and compares them with the samples, words, straddles and
+bank reads of the case. The case generator models the read rule above and
+writes the straddles and each bank's reads, and the bench also compares the
+reads at the bank ports with them. For the output queue's tail the bench
+keeps its own count of the words in the queue, and for the nodes it expects
+one load per field read plus 20 per row shift. No gate may pass an edge in
+the 200 cycles after ``pass_done`` (barrier) or while the slow array holds the
+resampler, that is from the 16th cycle in which every window that the array
+allows is written and no field read is out (stall, 1,866 and 2,066 cycles in
+the two slow-array cases that reach it).
+
+Each enable is one ``assign`` line. tests/unit/plant_faults.py ties each of
+the 21 lines to 1'b1 and to 1'b0 in a copy of the RTL and runs the bench.
+It also plants a read in every slot, a read of both banks in every slot and
+a channel A queue that takes a fifth sample. All 45 of these runs fail.
+
+Gating of the back end and control
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The validator, the peak unit, the vector stream, the field arbiter, the DMA
+port and the register block load most of their registers in a small share
+of the cycles. Each group of at least eight bits that shares one load
+enable is clocked through its own clock gate (kpiv_clock_gate, with its test
+enable on scan_en), and the gate takes the place of the group's feedback
+multiplexer. Smaller groups keep their multiplexer.
+
+Every gate also opens while its domain's synchronized reset (reset, or
+axi_reset on the AXI side) is asserted. Registers with a reset value
+therefore take it as before, and registers without one load a value that
+is not read before the unit's next start.
+
+The bits are the flip-flops that synthesis keeps behind each gate, 1,873
+in all. In the table, "Exact" means that the gate opens in every cycle in
+which the register took a new value before, so the register holds the same
+value in every cycle. Where the gate opens less often, the last column says why the
+value held instead is never read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 6 22 36
+
+   * - Module
+     - Registers
+     - Bits
+     - Enable (each ORed with reset)
+     - Held value never read because
+   * - Validator
+     - fm_addr, order_q, ranked_key_q, ranked_class_q, low_q, high_q,
+       half_q, net_select_q, residual_select_v_q
+     - 178
+     - running_q
+     - These registers load every cycle. Between runs nothing reads them.
+       fm_addr is only read with fm_req, which is set only while running.
+       In a run, the first result written uses keys taken at period 3 or
+       later, and every stage on its way is loaded in the run. Results of
+       earlier keys are kept out of result_q by active_q, which is cleared
+       at start.
+   * - Validator
+     - incoming_below_q, key_u_q, own_u_q, own_nopeak_q, class_u_q,
+       residual_u_q, class_residual_u_q, distance_u_q, median_u_q,
+       kept_u_q, kept_nopeak_q, scaled_distance_u_q, scaled_distance_v_q,
+       replace_u_q, replace_v_q, keep_u_q, keep_v_q, keep_nopeak_q
+     - 365
+     - running_q and phase 0
+     - Before, every register of this group except the incoming row loaded
+       in phase 0 whether running or not, and the phase stays at 0 between
+       runs. Those loads fed only keys outside a run, which active_q keeps
+       out of result_q, as above.
+   * - Validator
+     - window_q, nopeak_q, key_v_q, own_v_q, class_v_q, residual_v_q,
+       class_residual_v_q, distance_v_q, median_v_q, kept_v_q
+     - 478
+     - running_q and phase 1
+     - As for phase 0. The window registers were already loaded only while
+       running.
+   * - Validator
+     - incoming_above_q, fails_u_q
+     - 25
+     - running_q and phase 2
+     - As for phase 0.
+   * - Validator
+     - incoming_centre_q, incoming_nopeak_q, fails_v_q
+     - 26
+     - running_q and phase 3
+     - As for phase 0.
+   * - Validator
+     - result_q
+     - 26
+     - phase 0 and active_q[2]
+     - Exact.
+   * - Peak unit
+     - plane_q
+     - 24
+     - return_first_q
+     - plane_q is read only with return_second_q, that is in the cycle
+       after a plane word arrives at the macro output.
+   * - Peak unit
+     - best_q, best_n_q, best_column_q, best_row_q, landed_q,
+       landed_column_q, landed_row_q
+     - 54
+     - last cycle of WAIT_PLANE, or a scan landing
+     - These were cleared in every WAIT_PLANE cycle and are now cleared in
+       the last one only. Nothing reads them in WAIT_PLANE.
+   * - Peak unit
+     - plane_rd_addr, issued_q
+     - 15
+     - last cycle of WAIT_PLANE, SCAN_DRAIN or a plane read grant
+     - As for the scan registers. The first read is requested at the edge
+       that ends WAIT_PLANE, which also loads the address.
+   * - Peak unit
+     - log_tag_q, log_value_q, log_exponent_q, log_zero_q
+     - 32
+     - log_start
+     - Read only with log_valid_q, which is log_start a cycle later.
+   * - Peak unit
+     - log_q and zero_q, one gate per entry (5 entries)
+     - 5 x 14
+     - log_valid_q and the entry's tag
+     - Exact.
+   * - Peak unit
+     - numerator_q, denominator_q, usable_q
+     - 31
+     - FIT_TERMS
+     - Exact.
+   * - Peak unit
+     - remainder_q, divisor_q, negative_q, divide_q, step_q, quotient_q
+     - 44
+     - DIVIDE_SETUP or DIVIDE
+     - Exact.
+   * - Peak unit
+     - predictor_q, predictor_ready_q
+     - 25
+     - last cycle of WAIT_PLANE, or fm_rvalid
+     - As for the scan registers. The predictor read is issued at the end of
+       WAIT_PLANE and returns in SCAN.
+   * - Peak unit
+     - fm_addr
+     - 8
+     - predictor read or raw write request
+     - Exact outside reset.
+   * - Peak unit
+     - fm_wdata
+     - 32
+     - raw write request
+     - Exact outside reset.
+   * - Peak unit
+     - window_q, base_q
+     - 14
+     - pass_start, or the raw write granted for any window but the last
+     - Exact outside reset. In reset they load a count that is not read
+       before the pass start clears them.
+   * - Vector stream
+     - queue_q, queue_nopeak_q, vec_data
+     - 110
+     - fm_rvalid, or a word in the queue
+     - An empty queue only shifted entries that are not valid. vec_data
+       keeps its multiplexer on the free output register, so it is exact.
+       The enable leaves out vec_ready, which arrives late in the cycle.
+   * - Vector stream
+     - read_index_q, fm_addr, region_q
+     - 15
+     - start or a read grant
+     - Exact. Between grants the registers reloaded their own values.
+   * - Field arbiter
+     - rdata
+     - 26
+     - a read granted in the previous cycle
+     - Every client takes rdata only with its own rvalid.
+   * - DMA port
+     - write_addr_q, write_data_q
+     - 72
+     - beat taken
+     - The registers are read only in the cycle after a beat, through
+       bank_wen. The bank address and data pins now hold still between
+       beats, while the bank is not enabled.
+   * - DMA port
+     - beat_count_q
+     - 11
+     - beat taken, unless the count is full and the beat is not the last
+     - Exact.
+   * - Register block (clk)
+     - streamed_count_q, dropped_count_q, outlier_count_q,
+       stall_resampler_count_q, stall_plane_count_q, stall_output_count_q,
+       one gate each
+     - 16, 16, 32, 32, 32, 32
+     - the counter's event
+     - Exact.
+   * - Register block (axi_clk)
+     - read_data_q
+     - 32
+     - read_ready_q (reset: axi_reset)
+     - Exact.
+
+The counters are read by the AXI side through its read multiplexer into
+read_data_q. Those paths start at a clk register and end at an axi_clk
+register as before, now from a gated branch of clk and into a gated branch
+of axi_clk. No gate sits between the two domains, and each gate's enable
+comes from its own domain.
+
+The sequencer has no group of eight bits with one enable and is not gated.
+The validator's and the peak unit's control registers, the configuration
+and command registers and the AXI payload registers stay on the ungated
+clocks.
+
+Field memory and plane buffer accesses
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The field memory's enable is the OR of the four requests, and the plane
+buffer's is the OR of the array's write and the peak unit's read request,
+so both macros are enabled only in cycles with a read or a write. The
+counts below come from the testbench's workload run (make activity-table).
+
+The workload run computes 441 vectors (three pairs of three passes) and
+streams 147. The counts are the same before and after the clock gating,
+because no gate changes an access. Per computed vector:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Macro and client
+     - Reads
+     - Writes
+     - Workload total (reads, writes)
+   * - Field memory, validator
+     - 2.71
+     - 1.00
+     - 1,197, 441
+   * - Field memory, peak unit
+     - 0.89
+     - 1.00
+     - 392, 441
+   * - Field memory, resampler
+     - 15.26
+     - 0
+     - 6,728, 0
+   * - Field memory, vector stream
+     - 0.33
+     - 0
+     - 147, 0
+   * - Field memory, all clients
+     - 19.19
+     - 2.00
+     - 8,464, 882
+   * - Plane buffer
+     - 85.0
+     - 81.0
+     - 37,485, 35,721
+
+The field memory was enabled in 9,346 cycles and the plane buffer in 73,206,
+which are exactly their read and write cycles. The peak unit skips the
+predictor read in a pass that starts from a zero field, the validator reads
+no row or column outside the field, and the stream reads each word once.
+
+One kind of read is not used. When the peak lies on the plane's edge, the
+two neighbour reads of that axis (four at a corner) go into logarithms that
+the fit ignores, since that axis gets no offset. In the workload 49 of the
+441 peaks lie on an edge, so these are at most 196 reads, 0.5% of the plane
+buffer's reads. They are still issued, because dropping them
+would shorten the peak unit's read sequence and move the cycle at which it
+frees each plane.
+
+Tests of the back-end gates
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The back-end unit testbench counts the edges of every gated clock in the
+peak unit, the validator, the vector stream and the field arbiter outside
+reset. It checks them for each vector against the counts of its events
+(85 plane reads, 82 scan loads, 89 read-address loads, five log inputs, one
+load of each log entry, two fit terms, ten divider steps, and one or two
+predictor and address loads), for each validation (245 running cycles,
+61, 61, 61 and 62 loads in phases 0 to 3 and 49 results), for each stream
+(50 address loads, and the queue loads of a model of its occupancy) and
+for every read grant at the arbiter. No gate of the peak unit may open
+while it waits for a plane, and none of the validator between
+validations.
+
+A second testbench (gates_control_tb) does the same for the DMA port and
+the register block over a full pair with gaps, a stalled port, a pair that
+is too long, counter events and AXI reads, and an idle period. It reads the
+counters and the beat count in the first cycle after a core reset made in
+mid-traffic, and the read data in the first cycle after an AXI reset.
+
 RTL freeze
 ----------
 
