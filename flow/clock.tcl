@@ -49,8 +49,28 @@ proc delay_early_macros {limit buffer most} {
     return $added
 }
 
+# A clock net behind a clock gate, found up the tree from its driver
+proc behind_gate {net} {
+    while {$net ne "NULL"} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq {}} { return 0 }
+        if {[[$driver getMaster] getName] eq $::clock_gate_cell} { return 1 }
+        set upstream "NULL"
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} { set upstream [$iterm getNet] }
+        }
+        set net $upstream
+    }
+    return 0
+}
+
 # Tree buffers of one clock with room for one more load, other than the
-# SRAM clock pins' own: net, arrival at the output and location
+# SRAM clock pins' own, and not behind a clock gate: net, arrival at the
+# output and location. A gated branch would stop the SRAM's clock whenever
+# its gate closes.
 proc clock_feed_points {clock buffers} {
     set points {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -58,6 +78,7 @@ proc clock_feed_points {clock buffers} {
         set output [$inst findITerm X]
         set net [$output getNet]
         if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getITerms]] >= 8} continue
+        if {[behind_gate $net]} continue
         set pin [get_pins -quiet [$inst getName]/X]
         if {![llength $pin] || $clock ni [get_full_name [get_property $pin clocks]]} continue
         lassign [$inst getLocation] x y
