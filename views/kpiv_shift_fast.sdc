@@ -6,10 +6,10 @@
 #
 # Each clock port's input driver puts the clock behind its ideal edge by
 # these arrivals, from the checks between the two clocks.
-# clk: arrival at its port after the input driver 0.01961 ns late and 0.01774 ns early
-# clk: arrival at the first cell behind its port 0.02247 ns late and 0.02033 ns early
-# axi_clk: arrival at its port after the input driver 0.00149 ns late and 0.00135 ns early
-# axi_clk: arrival at the first cell behind its port 0.00151 ns late and 0.00137 ns early
+# clk: arrival at its port after the input driver 0.01947 ns late and 0.01762 ns early
+# clk: arrival at the first cell behind its port 0.02231 ns late and 0.02019 ns early
+# axi_clk: arrival at its port after the input driver 0.00147 ns late and 0.00133 ns early
+# axi_clk: arrival at the first cell behind its port 0.00149 ns late and 0.00135 ns early
 
 set_units -time ns -capacitance pF
 
@@ -53,23 +53,23 @@ set_load 0.020 [all_outputs]
 # Port budgets from the mean clock arrival at the registers. An input's
 # delay is its budget plus the arrival, late for -max and early for -min,
 # and an output's is its budget less the arrival.
-# clk: mean arrival 0.8745 ns late and 0.7912 ns early at this corner, as at
-# u_validator.residual_u_q[58]$_DFF_P_/CLK
-# axi_clk: mean arrival 0.9204 ns late and 0.8327 ns early at this corner, as at
+# clk: mean arrival 0.8697 ns late and 0.7869 ns early at this corner, as at
+# u_array.g_row[0].g_lane[1].u_lane.shadow_q[2]$_DFF_P_/CLK
+# axi_clk: mean arrival 0.9192 ns late and 0.8317 ns early at this corner, as at
 # u_regs.write_passes_q[1]$_DFF_P_/CLK
 
 # AXI domain ports and chain 7
 set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready axi_rst_n scan_in[7]}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid scan_out[7]}]
-set_input_delay -clock axi_clk -max 16.9204 $axi_inputs
-set_input_delay -clock axi_clk -min 0.8327 $axi_inputs
-set_output_delay -clock axi_clk -max 15.0796 $axi_outputs
-set_output_delay -clock axi_clk -min -0.8327 $axi_outputs
+set_input_delay -clock axi_clk -max 16.9192 $axi_inputs
+set_input_delay -clock axi_clk -min 0.8317 $axi_inputs
+set_output_delay -clock axi_clk -max 15.0808 $axi_outputs
+set_output_delay -clock axi_clk -min -0.8317 $axi_outputs
 
 # Core domain ports and chains 0 to 6
 set core_inputs [get_ports {rst_n dma_valid dma_addr[*] dma_data[*] dma_last vec_ready test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_outputs [get_ports {dma_ready vec_valid vec_data[*] vec_last irq scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock clk -max 16.8745 $core_inputs
-set_input_delay -clock clk -min 0.7912 $core_inputs
-set_output_delay -clock clk -max 15.1255 $core_outputs
-set_output_delay -clock clk -min -0.7912 $core_outputs
+set_input_delay -clock clk -max 16.8697 $core_inputs
+set_input_delay -clock clk -min 0.7869 $core_inputs
+set_output_delay -clock clk -max 15.1303 $core_outputs
+set_output_delay -clock clk -min -0.7869 $core_outputs

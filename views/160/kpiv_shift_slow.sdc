@@ -6,10 +6,10 @@
 #
 # Each clock port's input driver puts the clock behind its ideal edge by
 # these arrivals, from the checks between the two clocks.
-# clk: arrival at its port after the input driver 0.05178 ns late and 0.04685 ns early
-# clk: arrival at the first cell behind its port 0.05469 ns late and 0.04949 ns early
-# axi_clk: arrival at its port after the input driver 0.00362 ns late and 0.00327 ns early
-# axi_clk: arrival at the first cell behind its port 0.00364 ns late and 0.00329 ns early
+# clk: arrival at its port after the input driver 0.05132 ns late and 0.04643 ns early
+# clk: arrival at the first cell behind its port 0.05420 ns late and 0.04903 ns early
+# axi_clk: arrival at its port after the input driver 0.00356 ns late and 0.00322 ns early
+# axi_clk: arrival at the first cell behind its port 0.00358 ns late and 0.00324 ns early
 
 set_units -time ns -capacitance pF
 # not edited by hand (make grade writes it, make check-grade compares)
@@ -55,23 +55,23 @@ set_load 0.020 [all_outputs]
 # Port budgets from the mean clock arrival at the registers. An input's
 # delay is its budget plus the arrival, late for -max and early for -min,
 # and an output's is its budget less the arrival.
-# clk: mean arrival 2.1550 ns late and 1.9498 ns early at this corner, as at
-# u_array.g_row[0].g_lane[6].u_lane.sum_q[12]$_DFF_P_/CLK
-# axi_clk: mean arrival 2.2003 ns late and 1.9907 ns early at this corner, as at
-# u_axi_reset.sync_first_q$_DFF_P_/CLK
+# clk: mean arrival 2.1416 ns late and 1.9377 ns early at this corner, as at
+# u_array.g_row[0].g_lane[6].u_lane.product_q[6]$_DFF_P_/CLK
+# axi_clk: mean arrival 2.1952 ns late and 1.9862 ns early at this corner, as at
+# u_regs.read_address_q[0]$_DFF_P_/CLK
 
 # AXI domain ports and chain 7
 set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready axi_rst_n scan_in[7]}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid scan_out[7]}]
-set_input_delay -clock axi_clk -max 18.2003 $axi_inputs
-set_input_delay -clock axi_clk -min 1.9907 $axi_inputs
-set_output_delay -clock axi_clk -max 13.7997 $axi_outputs
-set_output_delay -clock axi_clk -min -1.9907 $axi_outputs
+set_input_delay -clock axi_clk -max 18.1952 $axi_inputs
+set_input_delay -clock axi_clk -min 1.9862 $axi_inputs
+set_output_delay -clock axi_clk -max 13.8048 $axi_outputs
+set_output_delay -clock axi_clk -min -1.9862 $axi_outputs
 
 # Core domain ports and chains 0 to 6
 set core_inputs [get_ports {rst_n dma_valid dma_addr[*] dma_data[*] dma_last vec_ready test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_outputs [get_ports {dma_ready vec_valid vec_data[*] vec_last irq scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock clk -max 18.1550 $core_inputs
-set_input_delay -clock clk -min 1.9498 $core_inputs
-set_output_delay -clock clk -max 13.8450 $core_outputs
-set_output_delay -clock clk -min -1.9498 $core_outputs
+set_input_delay -clock clk -max 18.1416 $core_inputs
+set_input_delay -clock clk -min 1.9377 $core_inputs
+set_output_delay -clock clk -max 13.8584 $core_outputs
+set_output_delay -clock clk -min -1.9377 $core_outputs
