@@ -75,3 +75,14 @@ eco-mutants-02,"make eco-mutants with the bench patch of c72f20b (the third outl
 signoff-11,"kpiv_eco --only lock,design,bench on 42edfd2 (the bench patch of c72f20b), four threads beside the release run: lock 2 of 2, design 14 of 14, bench 14 of 14 (runs 165 s in all)",sign-off (partial: 3 of 3 selected pass),,,,,,,,,
 ci-19,".ci/run on a clean clone of 42edfd2 (release 2.2's CI: patch step, the change's lock, design and bench, the check of its design descriptions) with an empty HOME, beside the release run's sign-off: 15 of 15 steps in 24.0 minutes",CI (pass),,,,,,,,,
 release-2.2,"make release in a clean clone of 750b286 (built from an empty build folder at 67ec1fb, fast-forwarded to 750b286, which changes only the run tables; make rebuilt nothing): SIGNOFF PASS kpiv_eco and kpiv_eco_160, 32 passed each (record 15 of 15); floorplan check with the spares in use and feed points PASS; the own checks after sign-off were cut by the session's end",sign-off (pass; own checks not finished),sign-off,+0.274 (160 MHz) / +1.264 (137.5 MHz),,+0.385,+0.110,,,0,
+base-01,"release 3.0's baseline: the outlier interrupt rolled into the RTL, release 2.2's flow; placement first stopped (no free place for the stall unit's spare cluster in the tile bank channel), then the cluster search goes twice as far",final,router extraction,+0.312,0.000,+0.382,+0.108,0.464 (flow),,0,
+signoff-12,"kpiv and kpiv_160 with --record on base-01 (commit 6ac035a and the spares fix), side by side on four threads each: electrical fails (test_mode's inverter net 0.76 ns, 6 pins over 0.5 ns at slow) and goals (power 92.675 mW at 137.5 MHz against 81.2, 107.8 mW at 160 MHz against 94.5); 29 passed each",sign-off (fail),sign-off,+0.296 (160 MHz) / +1.286 (137.5 MHz),,,+0.106,,,0,
+clock-00,"baseline placement, sg13g2_buf_4 added to the clock tree's cell list: 1,694 buffers in 10 levels, clk arrivals spread over 0.762 ns",cts (stopped: spread over 0.6 ns),flow (cts),,,,,0.762 (flow),,,
+clock-01,"baseline placement, leaf clusters driven by sg13g2_buf_4 with buf_8 and buf_16 above: 1,725 buffers; power estimate 78.5 to 70.5 mW (clock group 29.0 to 21.2 mW)",final,router extraction,+0.278,0.000,+0.385,+0.115,0.484 (flow),,0,
+clock-02,"baseline placement, leaf clusters driven by sg13g2_buf_2: 1,840 buffers, clk arrivals spread over 0.753 ns",cts (stopped: spread over 0.6 ns),flow (cts),,,,,0.753 (flow),,,
+lanes-01,"lanes' clock gates by group with release 2.2's tree: spare cover stopped at 19 clusters (then the cover goes on to 20), then clk arrivals spread over 0.643 ns",cts (stopped: spread over 0.6 ns),flow (cts),,,,,0.643 (flow),,,
+lanes-02,"lanes' gates with buf_4 leaves: power estimate 65.1 mW",final,router extraction,+0.400,0.000,+0.400,+0.130,0.461 (flow),,0,
+lanes-03,"lanes-02 with the slew repair that frees test_mode: no slew over 0.5 ns in OpenSTA on the flow's parasitics",final,router extraction,+0.398,0.000,+0.389,+0.118,0.463 (flow),,0,
+power-01,"every measure (lanes, resampler, validator, peak unit, control units, tile bank reads, buf_4 leaves, slew repair); scan stitching first stopped on a buffer between the core reset synchronizer's stages, then follows buffers; 196 clock gates, 2,620 clock buffers; power estimate 38.0 mW; floorplan 51.2%, placement 53.9%",final,router extraction,+0.122,0.000,+0.354,+0.113,0.494 (flow),,0,
+signoff-13,"kpiv and kpiv_160 on power-01, stopped after equivalence failed: four SRAM clock pins fed from branches behind clock gates (4 of 2000 macro inputs differ from the synthesized netlist)",sign-off (stopped),,,,,,,,,
+power-02,"power-01 with SRAM clock feeds kept off gated branches: 14 delay buffers before early SRAM clock pins",final,router extraction,+0.370,0.000,+0.352,+0.116,0.509 (flow),,0,
