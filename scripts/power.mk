@@ -28,6 +28,7 @@ $(ACTIVITY_DIR)/kpiv_activity.sv: $(ACTIVITY_DIR)/registers.json scripts/activit
 
 $(ACTIVITY_DIR)/Vkpiv_activity: $(ACTIVITY_DIR)/kpiv_activity.sv $(DESIGN_FILES) $(BENCH_FILES) $(SIM_MODELS)
 	verilator --binary --timing --assert -Wno-fatal -j 4 -DFUNCTIONAL --top-module kpiv_activity \
+	    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
 	    --Mdir $(ACTIVITY_DIR)/obj -o ../Vkpiv_activity $(SIM_MODELS) $(DESIGN_FILES) $(BENCH_FILES) $< \
 	    > $(ACTIVITY_DIR)/build.log 2>&1 || (tail -20 $(ACTIVITY_DIR)/build.log; exit 1)
 
