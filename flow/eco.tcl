@@ -46,6 +46,26 @@ remove_fillers
 set before [placement_record $block]
 set pins_before [pin_record $block]
 global_route -start_incremental
+
+# Buffers and inverters on a tie cell's net drive constants, which the timer
+# gives no slew, so repair never sizes them. Sign-off times them, and found a
+# buf_1 on the tied BIST pins of a tile bank at 0.53 ns. Each gets drive 4,
+# but for the spare cells, which are held as placed.
+set constant_drivers 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || ![regexp {^sg13g2_(buf|inv)_[12]$} $master]} continue
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            $inst swapMaster [[ord::get_db] findMaster [regsub {_[12]$} $master _4]]
+            incr constant_drivers
+        }
+    }
+}
+puts "$to: $constant_drivers drivers of constant nets sized to drive 4"
 repair_design_all_nets
 repair_timing -setup -setup_margin 0
 repair_design_all_nets
