@@ -86,3 +86,6 @@ lanes-03,"lanes-02 with the slew repair that frees test_mode: no slew over 0.5 n
 power-01,"every measure (lanes, resampler, validator, peak unit, control units, tile bank reads, buf_4 leaves, slew repair); scan stitching first stopped on a buffer between the core reset synchronizer's stages, then follows buffers; 196 clock gates, 2,620 clock buffers; power estimate 38.0 mW; floorplan 51.2%, placement 53.9%",final,router extraction,+0.122,0.000,+0.354,+0.113,0.494 (flow),,0,
 signoff-13,"kpiv and kpiv_160 on power-01, stopped after equivalence failed: four SRAM clock pins fed from branches behind clock gates (4 of 2000 macro inputs differ from the synthesized netlist)",sign-off (stopped),,,,,,,,,
 power-02,"power-01 with SRAM clock feeds kept off gated branches: 14 delay buffers before early SRAM clock pins",final,router extraction,+0.370,0.000,+0.352,+0.116,0.509 (flow),,0,
+power-03,"power-02 from its routed database with the repair stage sizing the 31 drivers of tie nets to drive 4 (sign-off's electrical check failed on a buf_1 at 0.53 ns on power-02's BIST pins); the pin at 0.157 ns on power-02's sign-off parasitics in OpenSTA; no full sign-off yet",final,router extraction,+0.370,0.000,+0.352,+0.116,0.509 (flow),,0,
+ci-20,".ci/run on a clean clone of 2a98e41 with an empty HOME, beside signoff-13: 10 of 12 steps passed in 725 s; the function step (its bench had passed 14 of 14) and early_160 were killed when signoff-13's processes were stopped, so this is no rehearsal of the whole run",CI (stopped),,,,,,,,,
+signoff-14,"kpiv and kpiv_160 with --record on power-02 (commit 72fb938), side by side on seven threads each, about 65 minutes: 30 passed each, electrical fails (a buf_1 on tile bank 2's tied BIST pins, 4 pins at 0.528 ns against 0.5 at slow); power 43.692 mW at 137.5 MHz and 50.82 mW at 160 MHz, goals met",sign-off (fail),sign-off,+0.357 (160 MHz) / +1.347 (137.5 MHz),,+0.352,+0.115,0.348 (sign-off),,0,
