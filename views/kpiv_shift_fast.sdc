@@ -53,8 +53,8 @@ set_load 0.020 [all_outputs]
 # Port budgets from the mean clock arrival at the registers. An input's
 # delay is its budget plus the arrival, late for -max and early for -min,
 # and an output's is its budget less the arrival.
-# clk: mean arrival 0.8697 ns late and 0.7869 ns early at this corner, as at
-# u_array.g_row[0].g_lane[1].u_lane.shadow_q[2]$_DFF_P_/CLK
+# clk: mean arrival 0.8700 ns late and 0.7871 ns early at this corner, as at
+# u_array.g_row[2].g_lane[0].u_lane.drain_q[9]$_DFF_P_/CLK
 # axi_clk: mean arrival 0.9192 ns late and 0.8317 ns early at this corner, as at
 # u_regs.write_passes_q[1]$_DFF_P_/CLK
 
@@ -69,7 +69,7 @@ set_output_delay -clock axi_clk -min -0.8317 $axi_outputs
 # Core domain ports and chains 0 to 6
 set core_inputs [get_ports {rst_n dma_valid dma_addr[*] dma_data[*] dma_last vec_ready test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_outputs [get_ports {dma_ready vec_valid vec_data[*] vec_last irq scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock clk -max 16.8697 $core_inputs
-set_input_delay -clock clk -min 0.7869 $core_inputs
-set_output_delay -clock clk -max 15.1303 $core_outputs
-set_output_delay -clock clk -min -0.7869 $core_outputs
+set_input_delay -clock clk -max 16.8700 $core_inputs
+set_input_delay -clock clk -min 0.7871 $core_inputs
+set_output_delay -clock clk -max 15.1300 $core_outputs
+set_output_delay -clock clk -min -0.7871 $core_outputs

@@ -73,24 +73,24 @@ set_load 0.020 $south_outputs
 # Port budgets from the mean clock arrival at the registers. An input's
 # delay is its budget plus the arrival, late for -max and early for -min,
 # and an output's is its budget less the arrival.
-# clk: mean arrival 0.8697 ns late and 0.7869 ns early at this corner, as at
-# u_array.g_row[0].g_lane[1].u_lane.shadow_q[2]$_DFF_P_/CLK
+# clk: mean arrival 0.8700 ns late and 0.7871 ns early at this corner, as at
+# u_array.g_row[2].g_lane[0].u_lane.drain_q[9]$_DFF_P_/CLK
 # axi_clk: mean arrival 0.9192 ns late and 0.8317 ns early at this corner, as at
 # u_regs.write_passes_q[1]$_DFF_P_/CLK
 
 # DMA write port
 set dma_inputs [get_ports {dma_valid dma_addr[*] dma_data[*] dma_last}]
-set_input_delay -clock clk -max 4.1697 $dma_inputs
-set_input_delay -clock clk -min 0.7869 $dma_inputs
-set_output_delay -clock clk -max 2.4303 [get_ports dma_ready]
-set_output_delay -clock clk -min -0.7869 [get_ports dma_ready]
+set_input_delay -clock clk -max 4.1700 $dma_inputs
+set_input_delay -clock clk -min 0.7871 $dma_inputs
+set_output_delay -clock clk -max 2.4300 [get_ports dma_ready]
+set_output_delay -clock clk -min -0.7871 [get_ports dma_ready]
 
 # Vector stream and interrupt
-set_input_delay -clock clk -max 4.4697 [get_ports vec_ready]
-set_input_delay -clock clk -min 0.7869 [get_ports vec_ready]
+set_input_delay -clock clk -max 4.4700 [get_ports vec_ready]
+set_input_delay -clock clk -min 0.7871 [get_ports vec_ready]
 set stream_outputs [get_ports {vec_valid vec_data[*] vec_last irq}]
-set_output_delay -clock clk -max 2.7303 $stream_outputs
-set_output_delay -clock clk -min -0.7869 $stream_outputs
+set_output_delay -clock clk -max 2.7300 $stream_outputs
+set_output_delay -clock clk -min -0.7871 $stream_outputs
 
 # AXI4-Lite
 set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
@@ -101,19 +101,19 @@ set_output_delay -clock axi_clk -max 6.3808 $axi_outputs
 set_output_delay -clock axi_clk -min -0.8317 $axi_outputs
 
 # Resets, sampled on edges of their own clock by the reset synchronizers
-set_input_delay -clock clk -max 4.4697 [get_ports rst_n]
-set_input_delay -clock clk -min 0.7869 [get_ports rst_n]
+set_input_delay -clock clk -max 4.4700 [get_ports rst_n]
+set_input_delay -clock clk -min 0.7871 [get_ports rst_n]
 set_input_delay -clock axi_clk -max 4.5192 [get_ports axi_rst_n]
 set_input_delay -clock axi_clk -min 0.8317 [get_ports axi_rst_n]
 
 # Test ports, with chain 7 in the AXI domain
 set core_test_inputs [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock clk -max 4.4697 $core_test_inputs
-set_input_delay -clock clk -min 0.7869 $core_test_inputs
+set_input_delay -clock clk -max 4.4700 $core_test_inputs
+set_input_delay -clock clk -min 0.7871 $core_test_inputs
 set_input_delay -clock axi_clk -max 4.5192 [get_ports {scan_in[7]}]
 set_input_delay -clock axi_clk -min 0.8317 [get_ports {scan_in[7]}]
-set_output_delay -clock clk -max 2.7303 $core_scan_outputs
-set_output_delay -clock clk -min -0.7869 $core_scan_outputs
+set_output_delay -clock clk -max 2.7300 $core_scan_outputs
+set_output_delay -clock clk -min -0.7871 $core_scan_outputs
 set_output_delay -clock axi_clk -max 2.6808 [get_ports {scan_out[7]}]
 set_output_delay -clock axi_clk -min -0.8317 [get_ports {scan_out[7]}]

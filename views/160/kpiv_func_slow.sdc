@@ -73,47 +73,47 @@ set_load 0.020 $south_outputs
 # Port budgets from the mean clock arrival at the registers. An input's
 # delay is its budget plus the arrival, late for -max and early for -min,
 # and an output's is its budget less the arrival.
-# clk: mean arrival 2.1416 ns late and 1.9377 ns early at this corner, as at
-# u_array.g_row[0].g_lane[6].u_lane.product_q[6]$_DFF_P_/CLK
-# axi_clk: mean arrival 2.1952 ns late and 1.9862 ns early at this corner, as at
+# clk: mean arrival 2.1424 ns late and 1.9384 ns early at this corner, as at
+# u_feed.g_row[0].shadow_word_q[40]$_DFF_P_/CLK
+# axi_clk: mean arrival 2.1953 ns late and 1.9862 ns early at this corner, as at
 # u_regs.read_address_q[0]$_DFF_P_/CLK
 
 # DMA write port
 set dma_inputs [get_ports {dma_valid dma_addr[*] dma_data[*] dma_last}]
-set_input_delay -clock clk -max 5.4416 $dma_inputs
-set_input_delay -clock clk -min 1.9377 $dma_inputs
-set_output_delay -clock clk -max 1.1584 [get_ports dma_ready]
-set_output_delay -clock clk -min -1.9377 [get_ports dma_ready]
+set_input_delay -clock clk -max 5.4424 $dma_inputs
+set_input_delay -clock clk -min 1.9384 $dma_inputs
+set_output_delay -clock clk -max 1.1576 [get_ports dma_ready]
+set_output_delay -clock clk -min -1.9384 [get_ports dma_ready]
 
 # Vector stream and interrupt
-set_input_delay -clock clk -max 5.7416 [get_ports vec_ready]
-set_input_delay -clock clk -min 1.9377 [get_ports vec_ready]
+set_input_delay -clock clk -max 5.7424 [get_ports vec_ready]
+set_input_delay -clock clk -min 1.9384 [get_ports vec_ready]
 set stream_outputs [get_ports {vec_valid vec_data[*] vec_last irq}]
-set_output_delay -clock clk -max 1.4584 $stream_outputs
-set_output_delay -clock clk -min -1.9377 $stream_outputs
+set_output_delay -clock clk -max 1.4576 $stream_outputs
+set_output_delay -clock clk -min -1.9384 $stream_outputs
 
 # AXI4-Lite
 set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
-set_input_delay -clock axi_clk -max 9.4952 $axi_inputs
+set_input_delay -clock axi_clk -max 9.4953 $axi_inputs
 set_input_delay -clock axi_clk -min 1.9862 $axi_inputs
-set_output_delay -clock axi_clk -max 5.1048 $axi_outputs
+set_output_delay -clock axi_clk -max 5.1047 $axi_outputs
 set_output_delay -clock axi_clk -min -1.9862 $axi_outputs
 
 # Resets, sampled on edges of their own clock by the reset synchronizers
-set_input_delay -clock clk -max 5.7416 [get_ports rst_n]
-set_input_delay -clock clk -min 1.9377 [get_ports rst_n]
-set_input_delay -clock axi_clk -max 5.7952 [get_ports axi_rst_n]
+set_input_delay -clock clk -max 5.7424 [get_ports rst_n]
+set_input_delay -clock clk -min 1.9384 [get_ports rst_n]
+set_input_delay -clock axi_clk -max 5.7953 [get_ports axi_rst_n]
 set_input_delay -clock axi_clk -min 1.9862 [get_ports axi_rst_n]
 
 # Test ports, with chain 7 in the AXI domain
 set core_test_inputs [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock clk -max 5.7416 $core_test_inputs
-set_input_delay -clock clk -min 1.9377 $core_test_inputs
-set_input_delay -clock axi_clk -max 5.7952 [get_ports {scan_in[7]}]
+set_input_delay -clock clk -max 5.7424 $core_test_inputs
+set_input_delay -clock clk -min 1.9384 $core_test_inputs
+set_input_delay -clock axi_clk -max 5.7953 [get_ports {scan_in[7]}]
 set_input_delay -clock axi_clk -min 1.9862 [get_ports {scan_in[7]}]
-set_output_delay -clock clk -max 1.4584 $core_scan_outputs
-set_output_delay -clock clk -min -1.9377 $core_scan_outputs
-set_output_delay -clock axi_clk -max 1.4048 [get_ports {scan_out[7]}]
+set_output_delay -clock clk -max 1.4576 $core_scan_outputs
+set_output_delay -clock clk -min -1.9384 $core_scan_outputs
+set_output_delay -clock axi_clk -max 1.4047 [get_ports {scan_out[7]}]
 set_output_delay -clock axi_clk -min -1.9862 [get_ports {scan_out[7]}]

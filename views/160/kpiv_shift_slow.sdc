@@ -55,23 +55,23 @@ set_load 0.020 [all_outputs]
 # Port budgets from the mean clock arrival at the registers. An input's
 # delay is its budget plus the arrival, late for -max and early for -min,
 # and an output's is its budget less the arrival.
-# clk: mean arrival 2.1416 ns late and 1.9377 ns early at this corner, as at
-# u_array.g_row[0].g_lane[6].u_lane.product_q[6]$_DFF_P_/CLK
-# axi_clk: mean arrival 2.1952 ns late and 1.9862 ns early at this corner, as at
+# clk: mean arrival 2.1424 ns late and 1.9384 ns early at this corner, as at
+# u_feed.g_row[0].shadow_word_q[40]$_DFF_P_/CLK
+# axi_clk: mean arrival 2.1953 ns late and 1.9862 ns early at this corner, as at
 # u_regs.read_address_q[0]$_DFF_P_/CLK
 
 # AXI domain ports and chain 7
 set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready axi_rst_n scan_in[7]}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid scan_out[7]}]
-set_input_delay -clock axi_clk -max 18.1952 $axi_inputs
+set_input_delay -clock axi_clk -max 18.1953 $axi_inputs
 set_input_delay -clock axi_clk -min 1.9862 $axi_inputs
-set_output_delay -clock axi_clk -max 13.8048 $axi_outputs
+set_output_delay -clock axi_clk -max 13.8047 $axi_outputs
 set_output_delay -clock axi_clk -min -1.9862 $axi_outputs
 
 # Core domain ports and chains 0 to 6
 set core_inputs [get_ports {rst_n dma_valid dma_addr[*] dma_data[*] dma_last vec_ready test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_outputs [get_ports {dma_ready vec_valid vec_data[*] vec_last irq scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock clk -max 18.1416 $core_inputs
-set_input_delay -clock clk -min 1.9377 $core_inputs
-set_output_delay -clock clk -max 13.8584 $core_outputs
-set_output_delay -clock clk -min -1.9377 $core_outputs
+set_input_delay -clock clk -max 18.1424 $core_inputs
+set_input_delay -clock clk -min 1.9384 $core_inputs
+set_output_delay -clock clk -max 13.8576 $core_outputs
+set_output_delay -clock clk -min -1.9384 $core_outputs
