@@ -362,15 +362,15 @@ the module that holds them.
      - minor
      - The floor of +0.10 ns of hold holds at both corners, and no
        downsizing after routing was done.
-     - sign-off hold at both corners, both modes, both grades (signoff-13)
+     - sign-off hold at both corners, both modes, both grades (signoff-14)
    * - 41. After its 27 valid shifts the drain chain shifts a constant, so
        gating it saves clock power alone, not data toggling.
      - minor
      - Each measure's saving is taken from measured power, not from the
        plan's claim.
      - the power tables by class and unit before and after (signoff-12 and
-       signoff-13) and the estimates of each measure
+       signoff-14) and the estimates of each measure
    * - 42. Whether +0.10 ns of setup exists at 160 MHz on broadcast edge 4.
      - minor
      - No change. Release 2.2 met +0.274 ns worst, edge 4 +0.831 ns.
-     - ``make path-report`` and sign-off slack at 160 MHz (signoff-13)
+     - ``make path-report`` and sign-off slack at 160 MHz (signoff-14)
