@@ -244,8 +244,8 @@ This is the usual three-point Gaussian estimator,
 towards the larger neighbour. For example cm = 1024, c0 = 4096 and cp = 2048
 give L values of 2560, 3072 and 2816, so num = 256, den = 1536 and qx = rnd(4096, 1536) = 3.
 Because c0 is the maximum and L does not decrease, den cannot be negative and
-abs(num) is at most den / 2, so abs(qx) is at most 8. The operands need 13 bits
-for num (signed) and 15 bits for den.
+abs(num) is at most den / 2, so abs(qx) is at most 8. num needs 14 bits in
+two's complement, and den 15 bits.
 
 New vector
 ----------

@@ -6,7 +6,11 @@ floorplan, power grid, clocks, timing and test need to take the block as it
 is delivered, and what the block assumes of the chip. Coordinates are in um,
 in the block's own frame with its origin at the southwest corner of the
 bounding box. Every measured figure names the run that made it, and the
-record of that run holds the reports behind it.
+record of that run holds the reports behind it. The layout's figures are
+those of power-03, the layout whose views are committed (views/ and
+views/160). power-03 was made from the routed database of power-02 by the
+repair stage alone, and where power-03 has no measured figure yet, the
+figure given is power-02's and says so.
 
 From release 2.0 one layout is delivered in two speed grades, 137.5 MHz and
 160 MHz. The grades share the outline, pins, abstract and supply, and
@@ -94,13 +98,13 @@ Antenna data
 ~~~~~~~~~~~~
 
 The abstract gives the antenna data that the layout tool computes from the
-routed block: the gate area and the block's own worst ratios for 114 inputs,
-and the diffusion area for all 85 outputs. The other 34 signal pins are
-inputs that drive nothing inside the block (``s_axi_araddr[1:0]``,
-``s_axi_awaddr[1:0]``, ``s_axi_wdata[3]``, ``s_axi_wdata[31:6]`` and
-``s_axi_wstrb[3:1]``), so they have no gate area and no metal inside, and the
-abstract gives none. The chip's router must count the gate area behind each
-input when it checks its own wire to that pin.
+routed block: the gate area and the block's own worst ratios for 115 inputs,
+and the diffusion area for all 85 outputs. The other 33 signal pins are inputs
+that drive nothing inside the block (``s_axi_araddr[1:0]``,
+``s_axi_awaddr[1:0]``, ``s_axi_wdata[31:6]`` and ``s_axi_wstrb[3:1]``), so
+they have no gate area and no metal inside, and the abstract gives none. The
+chip's router must count the gate area behind each input when it checks its
+own wire to that pin.
 
 Power
 -----
@@ -135,12 +139,12 @@ The chip must join every strap from TopMetal2. The block's IR-drop figure
 assumes TopMetal2 straps running east to west at a 150 um pitch per net (VDD
 at y = 37.5 + 150k, VSS at y = 112.5 + 150k), each crossing feeding the
 TopMetal1 strap of its own net through a via stack. That gives 253 VDD and
-228 VSS feed points (listed in the sign-off configuration's power file). At
-the workload the block draws 89.9 mW at the typical corner at 137.5 MHz,
-about 75 mA per rail, and the static drop from those points to the cells is
-0.12% of the supply per rail (1.43 mV) against the specification's 3%. At
-160 MHz it draws 104.6 mW, and the drop is 0.14% (1.66 mV) against the
-grade's 3% (signoff-07). The
+228 VSS feed points (listed in the sign-off configuration's power file).
+power-03 has not been signed off yet, so the power and drop are power-02's
+(signoff-14). At the workload the block draws 43.7 mW at the typical corner
+at 137.5 MHz, about 36 mA per rail, and the static drop from those points to
+the cells is 0.12% of the supply per rail against the specification's 3%. At
+160 MHz it draws 50.8 mW, and the drop is 0.14% against the grade's 3%. The
 chip's grid adds its own drop to that, so the chip's share must be budgeted
 separately. The SRAMs take their supplies from the block's own Metal5 grid.
 
@@ -163,11 +167,11 @@ Clocks
      - -0.3 to +0.6 ns
      - -0.3 to +0.6 ns
    * - ``axi_clk`` against ``clk`` at the block's pins, slow corner
-     - -0.3191 to +0.5837 ns
-     - -0.3191 to +0.5837 ns
+     - -0.3481 to +0.5545 ns
+     - -0.3481 to +0.5545 ns
    * - ``axi_clk`` against ``clk`` at the block's pins, fast corner
-     - -0.3093 to +0.5918 ns
-     - -0.3093 to +0.5918 ns
+     - -0.3181 to +0.5813 ns
+     - -0.3181 to +0.5813 ns
    * - scan test clock on both ports
      - 25 MHz (40 ns)
      - 25 MHz (40 ns)
@@ -183,11 +187,24 @@ and rising with every other rising edge of ``clk``. The block's constraints
 allow ``axi_clk`` from 0.3 ns before to 0.6 ns after ``clk`` at the clock
 sources, at either corner. They take each clock port as driven by
 ``sg13g2_buf_4``, whose delay into the larger load of the ``clk`` pin puts
-``clk`` 16.3 to 19.1 ps behind ``axi_clk`` at the pins at the slow corner
-and 8.2 to 9.4 ps at the fast. At the pins, sign-off therefore covers a band
-narrower at the late end and wider at the early end, as in the table
-(measured on release 2.1's layout and again on release 2.2's, which gives the
-same figures, ``make model-trial``). The chip must keep
+``clk`` 42.9 to 48.1 ps behind ``axi_clk`` at the pins at the slow corner
+and about 16 to 18 ps at the fast:
+
+.. list-table:: Clock arrivals after the ports' drivers, early / late (hand-off SDCs)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``
+     - ``axi_clk``
+   * - slow
+     - 46.43 / 51.32 ps
+     - 3.22 / 3.56 ps
+   * - fast
+     - 17.62 / 19.47 ps
+     - 1.33 / 1.47 ps
+
+At the pins, sign-off therefore covers a band narrower at the late end and
+wider at the early end, as in the table above. The chip must keep
 ``axi_clk`` at its pin inside the band at the pins of each corner. The
 timing models carry that band as checks between the two clock pins (section
 Timing views and constraints). No other relation between the clocks is
@@ -198,28 +215,29 @@ the ports, and the AXI latency in ``axi_clk`` cycles is the same as before
 (interface specification, section AXI4-Lite registers). The interconnect
 must keep each payload stable while its valid is asserted, as AXI requires.
 
-.. list-table:: Clock insertion delay from the port to the registers, mean of the sinks (signoff-07, ``make clock-skew``)
+.. list-table:: Mean clock arrival at the registers, from the hand-off SDCs, with the constraints' 5% derates
    :header-rows: 1
 
    * - Clock
-     - Sinks
-     - Slow corner
-     - Fast corner
+     - Slow corner, late / early
+     - Fast corner, late / early
    * - ``clk``
-     - 7,455 (8 SRAM clock pins)
-     - 1.604 ns (1.221 to 1.713)
-     - 0.714 ns (0.533 to 0.775)
+     - 2.142 / 1.938 ns
+     - 0.870 / 0.787 ns
    * - ``axi_clk``
-     - 69
-     - 1.576 ns (1.572 to 1.582)
-     - 0.663 ns (0.659 to 0.668)
+     - 2.195 / 1.986 ns
+     - 0.919 / 0.832 ns
 
-The earliest ``clk`` sinks are the SRAM clock pins, which the layout takes
-about 0.25 to 0.35 ns before the mean to give the SRAM reads time at
-6.25 ns. The insertion delays do not depend on the grade.
+The arrivals count from the clock's ideal edge ahead of the port's driver, and
+do not depend on the grade. The earliest ``clk`` sinks are the SRAM clock
+pins, which the layout takes early to give the SRAM reads time at 6.25 ns. The
+clock skew report (``make clock-skew``) of power-02 passed but its figures
+were not recorded, and power-03 has had none, so no spread by sink is given
+here; sign-off's skew across the core domain was 0.348 ns on power-02
+(signoff-14), against 0.6 ns.
 
-The timing views carry these delays in their arcs, so a top level timed with
-them needs no separate latency for the block's clock ports.
+The timing views carry the insertion delays in their arcs, so a top level
+timed with them needs no separate latency for the block's clock ports.
 
 Resets
 ------
@@ -240,7 +258,7 @@ Scan
 Every flip-flop is a scan flip-flop. There are eight chains, each from
 ``scan_in[n]`` to ``scan_out[n]``, and no chain crosses a clock.
 
-.. list-table:: Scan chains (stitching record of r21-03, the layout of signoff-08), spare flip-flops included
+.. list-table:: Scan chains, spare flip-flops included
    :header-rows: 1
 
    * - Chains
@@ -248,10 +266,14 @@ Every flip-flop is a scan flip-flop. There are eight chains, each from
      - Length
    * - 0 to 6
      - ``clk``
-     - 1,069 flip-flops each
+     - 1,074 flip-flops each, 1,075 in chains 3 and 6
    * - 7
      - ``axi_clk``
-     - 73 flip-flops
+     - 76 flip-flops
+
+The lengths are those of the stitching record that the placement stage
+writes. power-03 keeps the placement of power-02, and CI run ci-21 built
+that stage again from the same inputs at the same thread count to read them.
 
 The test clock is 25 MHz (40 ns) on both clock ports, at both grades. The tester must drive
 the two ports from one source, in phase, and the shift mode's constraints
@@ -302,29 +324,14 @@ constraints/ count each budget from the mean clock arrival at the block's
 registers, which they find at run time. The hand-off SDCs write that arrival
 into each port delay instead: an input's delay is its budget plus the
 arrival (late for ``-max``, early for ``-min``), and an output's is its
-budget less the arrival. Each file gives the arrivals it used in a comment.
+budget less the arrival. Each file gives the arrivals it used in a comment
+(the table in section Clocks).
 So each SDC belongs to its corner's parasitics, and read with the netlist it
 gives the same slacks as the block's own constraints. ``make
 handoff-check`` shows this for every mode and corner of each grade, and ``make
 model-trial`` shows that each model, placed in a stand-in top level under
 the same SDC, gives the netlist's slack on every port group (tolerances and
 results in the release record).
-
-.. list-table:: Mean clock arrival at the registers, from the hand-off SDCs
-   :header-rows: 1
-
-   * - Clock
-     - Slow corner, late / early
-     - Fast corner, late / early
-   * - ``clk``
-     - 1.546 / 1.399 ns
-     - 0.640 / 0.579 ns
-   * - ``axi_clk``
-     - 1.600 / 1.447 ns
-     - 0.668 / 0.604 ns
-
-These arrivals carry the constraints' 5% derates and come from the hand-off
-parasitics, so they differ a little from the insertion delays under Clocks.
 
 The port budgets below are those of the block's constraints, in ns and the
 same at both grades, so at 160 MHz the block keeps less of each period.
@@ -390,7 +397,7 @@ taken at the port or at that cell, whichever gives the narrower band, and is
 then rounded inward to 0.1 ps. Each model states its band and these figures
 in a comment beside the checks.
 
-.. list-table:: Band at the pins and clock band checks on pin ``axi_clk`` (measured on the layouts of releases 2.1 and 2.2 alike, ``make model-trial``)
+.. list-table:: Band at the pins and clock band checks on pin ``axi_clk`` (``make views``)
    :header-rows: 1
 
    * - Corner
@@ -399,25 +406,25 @@ in a comment beside the checks.
      - 137.5 MHz grade, setup / hold (ns)
      - 160 MHz grade, setup / hold (ns)
    * - slow
-     - -0.3191 to +0.5837 ns (-0.3 + 0.00605 - 0.02519, and 0.6 + 0.00674 - 0.02301)
+     - -0.3481 to +0.5545 ns (-0.3 + 0.00322 - 0.05132, and 0.6 + 0.00358 - 0.04903)
      - functional
-     - 5.8663 / -0.6691 (7.27 - 0.82 - 0.5837, and -0.3191 - 0.35)
-     - 4.8763 / -0.6691 (6.25 - 0.79 - 0.5837, and -0.3191 - 0.35)
+     - 5.8955 / -0.6981 (7.27 - 0.82 - 0.5545, and -0.3481 - 0.35)
+     - 4.9055 / -0.6981 (6.25 - 0.79 - 0.5545, and -0.3481 - 0.35)
    * - slow
      - the same
      - scan test
-     - 37.6163 / -0.6691 (40 - 1.8 - 0.5837, and -0.3191 - 0.35)
-     - 37.6163 / -0.6691
+     - 37.6455 / -0.6981 (40 - 1.8 - 0.5545, and -0.3481 - 0.35)
+     - 37.6455 / -0.6981
    * - fast
-     - -0.3093 to +0.5918 ns (-0.3 + 0.00226 - 0.01161, and 0.6 + 0.00255 - 0.01074)
+     - -0.3181 to +0.5813 ns (-0.3 + 0.00133 - 0.01947, and 0.6 + 0.00149 - 0.02019)
      - functional
-     - 5.8582 / -0.6593 (7.27 - 0.82 - 0.5918, and -0.3093 - 0.35)
-     - 4.8682 / -0.6593 (6.25 - 0.79 - 0.5918, and -0.3093 - 0.35)
+     - 5.8687 / -0.6681 (7.27 - 0.82 - 0.5813, and -0.3181 - 0.35)
+     - 4.8787 / -0.6681 (6.25 - 0.79 - 0.5813, and -0.3181 - 0.35)
    * - fast
      - the same
      - scan test
-     - 37.6082 / -0.6593 (40 - 1.8 - 0.5918, and -0.3093 - 0.35)
-     - 37.6082 / -0.6593
+     - 37.6187 / -0.6681 (40 - 1.8 - 0.5813, and -0.3181 - 0.35)
+     - 37.6187 / -0.6681
 
 In the scan test mode both clocks run at the tester's 40 ns, ``axi_clk`` as
 a copy of ``clk``, and the timer pairs the edges as in functional use, so
@@ -445,13 +452,11 @@ the hold and the setup check must fail 10 ps before the early end and 10 ps
 after the late end. A slack is read at 0.1 ps, so a check exactly at an end
 of the band is met.
 
-The models that release 2.1 shipped (commit 7e7bdb1) were written before
-the band at the pins was derived, and check -0.3 to +0.6 ns at the pins. At
-the slow corner they are 16 ps optimistic at the late end and 19 ps
-pessimistic at the early end, and ``make model-trial`` fails on them.
-Release 2.2's models under views/ and views/160 carry the band at the pins,
-and views/2.1 holds release 2.1's layout's views as the same scripts write
-them now.
+The last trial, on power-03's views beside power-02's sign-off parasitics,
+found the early end of the scan test mode's models at the fast corner
+2.87 ps narrower than the band at the pins, against the 0.5 ps allowed, and
+passed the rest. Those models are pessimistic there by that much; the item
+is open (tb/pending).
 
 Spare cells
 -----------
@@ -459,16 +464,16 @@ Spare cells
 From release 2.1 the block holds 20 clusters of spare cells for a later
 metal-only change: in each, two scan flip-flops with reset, 12 gates and five
 tie cells of their own (specification, section Spare cells). They change
-nothing that the chip sees. The outline, pins, pin order and abstract are
-release 2.0's, the spare gates' inputs are tied and their outputs free, and
-the spare flip-flops sit in the scan chains of their own clock, so the chain
-lengths in the section Scan include them. A metal-only change of the block
-changes its netlist, parasitics and timing views, and comes with new views.
-Release 2.2 is such a change: it uses 34 spare cells of three clusters for
-the ``OUTLIER`` interrupt bit (interface specification, section AXI4-Lite
-registers) and keeps the outline, pins, pin order and base layers of
-release 2.1, so the chip's floorplan takes it as before. The chain lengths
-are unchanged.
+nothing that the chip sees: the spare gates' inputs are tied and their
+outputs free, and the spare flip-flops sit in the scan chains of their own
+clock, so the chain lengths in section Scan include them. Release 3.0 uses
+none of them; it carries the ``OUTLIER`` interrupt bit, which release 2.2
+added with spare cells, in its RTL (interface specification, section
+AXI4-Lite registers). A metal-only change of the block changes its netlist,
+parasitics and timing views, comes with new views, and keeps the outline,
+pins, pin order and base layers, so the chip's floorplan takes it as before.
+The outline, pins and pin order of release 3.0 are those of releases 2.0 to
+2.2.
 
 Hand-off
 --------

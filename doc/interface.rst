@@ -208,10 +208,12 @@ Pixel (x, y) of a frame, with x = 8w + i, is byte i of the word, in bits
 The port counts the beats of a pair. If the count is not exactly 1,024 at the
 beat with ``dma_last``, the pair is dropped: ``IRQ_STATUS.DMA_ERROR`` is set,
 the dropped count in ``PAIR_COUNT`` goes up by one, and ``dma_ready`` stays
-high, so the banks are free for the next pair at once. The count saturates
-at 1,024, so an over-long pair cannot wrap round to a valid count. The port does not check that each address came exactly
-once: a pair with 1,024 beats in which one address is repeated and another
-missing is processed with whatever the missing word held before.
+high, so the banks are free for the next pair at once. A pair is taken only
+when its beat with ``dma_last`` is its 1,024th, so a longer pair of any length
+is dropped. The port does not check that each address came exactly once: a
+pair with 1,024 beats in which one address is repeated and another missing is
+processed with whatever the missing word held before (a dropped pair's beat
+included).
 
 ``dma_ready`` is high while the tile banks are free. It falls in the cycle
 after the beat with ``dma_last`` and stays low while the pair waits and while
@@ -379,17 +381,20 @@ payload adds no latency.
      - 0
      - cycles stalled because the vector stream was not ready
 
+Bits that the table does not list read 0 and ignore writes.
+
 The three stall counters count cycles of the single stall register by the
 cause that raised it; a cycle with two causes counts in both. A cycle counts
 whenever its condition held, also while the array had no window to work on,
 so ``STALL_OUTPUT`` counts every cycle after one in which a vector waited on
-the stream. They wrap at
-2^32.
+the stream. ``STALL_RESAMPLER`` does not count the wait for the first window
+of a pass. The counters wrap at 2^32.
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` is set whose bit in
 ``IRQ_ENABLE`` is set. It is a core register and follows the status and enable
-bits one ``clk`` cycle later. ``PAIR_DONE`` is set when a pair's vector 48 is taken
-on the stream. ``DMA_ERROR`` is set when a pair is dropped. ``COMMAND_LOST``
+bits one ``clk`` cycle later. ``PAIR_DONE`` is set at the ``clk`` edge after
+the one that takes vector 48, and ``DMA_ERROR`` at the edge after the one that
+takes a dropped pair's beat with ``dma_last``. ``COMMAND_LOST``
 is set when ``COMMAND`` is written while ``STATUS.CORE_RESET`` is 1.
 ``OUTLIER`` is set by every vector that the validator replaces, in any pass:
 by each event that ``OUTLIER_COUNT`` counts.
@@ -437,11 +442,11 @@ fixed schedule, so the events of one validation keep fixed distances in
 ``clk`` cycles from one another, and a test can aim a clear at a later event
 once it has seen the first one on ``irq``.
 
-``BUSY`` is 1 from the start of a pair's first pass until its stream has
-been started, so ``BUSY`` at 0 means that a new pair can start. The stream of
-that pair may still be running when ``BUSY`` falls. ``FIELD_VALID`` is 1 once
-a pair has finished its last pass, and 0 after a core reset. ``PASS`` reads 0
-while ``BUSY`` is 0.
+``BUSY`` is 1 from the start of a pair's first pass, and it falls four ``clk``
+edges before ``vec_valid`` rises with the pair's vector 0, so ``BUSY`` at 0
+means that a new pair can start. The stream of that pair may still be running
+when ``BUSY`` falls. ``FIELD_VALID`` is 1 once a pair has finished its last
+pass, and 0 after a core reset. ``PASS`` reads 0 while ``BUSY`` is 0.
 
 ``COMMAND_LOST`` is set only by a write that carries ``CLEAR`` at 1. The
 core's reset state reaches the AXI side through a two-flop synchronizer, so
@@ -457,12 +462,16 @@ Processing
 
 A pair starts when its tile is complete, ``CTRL.ENABLE`` is 1, the AXI side is
 not in reset, and the previous pair has written its last validated field. The
-pair latches ``CTRL.PASSES`` at its start. Pass 1 takes its predictor from the
-previous pair's final field, or a zero field when ``FIELD_VALID`` is 0 or a
-clear is pending. Each later pass takes the field that the pass before it
-validated, and starts only when that field is written in full. The arithmetic
-of a pass is defined in the reference model and in the arithmetic section of
-the specification; the vectors on the stream are bit-exact to it.
+pair latches ``CTRL.PASSES`` at its start. When the other conditions already
+hold, a pair starts at the ``clk`` edge after the one that takes its beat with
+``dma_last``. It takes ``PASSES`` from a ``CTRL`` write whose transfer is at
+that beat's edge or earlier, and a ``CLEAR`` whose transfer is at least one
+``clk`` edge earlier. Pass 1 takes its predictor from the previous pair's
+final field, or a zero field when ``FIELD_VALID`` is 0 or a clear is pending.
+Each later pass takes the field that the pass before it validated, and starts
+only when that field is written in full. The arithmetic of a pass is defined
+in the reference model and in the arithmetic section of the specification; the
+vectors on the stream are bit-exact to it.
 
 Requests that meet
 ------------------
@@ -482,8 +491,12 @@ Requests that meet
        first pass uses a zero field for both resampling and vector addition
    * - ``CLEAR`` while idle
      - pending until the next pair starts, with the same effect
-   * - ``CLEAR`` reaching the core at the edge where a pair starts
-     - taken by that pair, whose first pass uses a zero field
+   * - ``CLEAR`` near the start of a pair whose other conditions already
+       hold, against the ``clk`` edge that takes its beat with ``dma_last``
+     - a transfer at least one ``clk`` edge before that edge gives the pair a
+       zero field in its first pass; a transfer at that edge or later stays
+       pending for the next pair, since the core takes a ``CLEAR`` at the
+       second ``clk`` edge after its transfer
    * - a second ``CLEAR`` while one is pending
      - no further effect
    * - ``CTRL`` written while a pair is running

@@ -901,8 +901,8 @@ The spare flip-flops of the AXI register block's clusters are clocked by
 the tree is built, so each sits on a leaf of its own domain's tree and never
 behind a clock gate. Their scan enable is ``scan_en``, and the stitching
 takes them into the chains of their own clock, so full scan and the chain
-balance hold (seven ``clk`` chains of 1,069 flip-flops and one ``axi_clk``
-chain of 73). The floorplan and scan target check holds the mix, the count,
+balance hold (in release 3.0 seven ``clk`` chains of 1,074 or 1,075
+flip-flops and one ``axi_clk`` chain of 76, run ci-21). The floorplan and scan target check holds the mix, the count,
 the units, the tie cells and the chains of the spares, and the scan shift
 and the four-state reset check run on the placed netlist with them.
 

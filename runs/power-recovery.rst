@@ -127,7 +127,7 @@ The utilization at the floorplan is now 1.8 points under the 53% start that
 the specification asks for within half a point. The outline is frozen and
 the gates took out more hold multiplexers than they added, so the only ways
 back would be a new outline or logic added to reach a size, and neither is
-allowed. It stands open in signoff/pending.
+allowed. It stands open in tb/pending.
 
 Sign-off of this layout (signoff-13) was stopped after its equivalence
 check failed:

@@ -89,3 +89,4 @@ power-02,"power-01 with SRAM clock feeds kept off gated branches: 14 delay buffe
 power-03,"power-02 from its routed database with the repair stage sizing the 31 drivers of tie nets to drive 4 (sign-off's electrical check failed on a buf_1 at 0.53 ns on power-02's BIST pins); the pin at 0.157 ns on power-02's sign-off parasitics in OpenSTA; no full sign-off yet",final,router extraction,+0.370,0.000,+0.352,+0.116,0.509 (flow),,0,
 ci-20,".ci/run on a clean clone of 2a98e41 with an empty HOME, beside signoff-13: 10 of 12 steps passed in 725 s; the function step (its bench had passed 14 of 14) and early_160 were killed when signoff-13's processes were stopped, so this is no rehearsal of the whole run",CI (stopped),,,,,,,,,
 signoff-14,"kpiv and kpiv_160 with --record on power-02 (commit 72fb938), side by side on seven threads each, about 65 minutes: 30 passed each, electrical fails (a buf_1 on tile bank 2's tied BIST pins, 4 pins at 0.528 ns against 0.5 at slow); power 43.692 mW at 137.5 MHz and 50.82 mW at 160 MHz, goals met",sign-off (fail),sign-off,+0.357 (160 MHz) / +1.347 (137.5 MHz),,+0.352,+0.115,0.348 (sign-off),,0,
+ci-21,".ci/run on a clean clone of cdfd936 with an empty HOME and nothing else running: 12 of 12 steps passed in 640 s; its placement stage, built from the inputs of power-02's placement at four threads, stitched clk chains of 1,074 and 1,075 flip-flops and an axi_clk chain of 76, and the floorplan check read 53.9% of the L core placed, as recorded for power-02",CI,,,,,,,,,

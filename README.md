@@ -58,34 +58,35 @@ Closed, on the candidate layout power-02 unless named:
   check, the abstract trial, equivalence of the placed netlist and the unit
   benches pass; at both grades the path, capture, hand-off and skew reports
   pass (record [runs/release-3.0.rst](runs/release-3.0.rst)).
+- The interface specification states the pair's beat count, the unlisted
+  bits, the edges of `PAIR_DONE`, `DMA_ERROR`, `BUSY` and a pair's start,
+  and the first window's wait in `STALL_RESAMPLER`; the integration notes
+  give power-03's figures, power-02's where power-03 has none.
 - Power at the workload: 43.7 mW at 137.5 MHz and 50.8 mW at 160 MHz,
   52% under release 2.2 and within both goals (signoff-14). Setup at
   160 MHz +0.357 ns at the slow corner, hold +0.115 ns at the fast and
   +0.352 ns at the slow corner, all over the +0.10 ns floors.
 
-Open:
+Open (the first three items stand in [tb/pending](tb/pending), the electrical one as a row for each grade):
 
-- signoff-14 failed sign-off's electrical check at both grades (30
-  passed): a `buf_1` drives tile bank 2's tied BIST pins at 0.528 ns
-  against 0.5 ns, since the router's timer gives a tie net no slew. The
-  repair stage now sizes such drivers (power-03, the layout that make
-  builds, 0.157 ns on power-02's parasitics), but power-03 has had no full
-  sign-off.
+- Electrical at both grades: signoff-14 found a `buf_1` driving tile bank
+  2's tied BIST pins at 0.528 ns against 0.5 ns, since the router's timer
+  gives a tie net no slew. The repair stage now sizes such drivers
+  (power-03, the layout that make builds and whose views are committed,
+  0.157 ns on power-02's parasitics), but power-03 has had no sign-off.
 - The model trial fails at its early end in the shift mode at the fast
   corner: the model is 2.87 ps narrower than the band that sign-off covers
   at the pins, against the trial's 0.5 ps (pessimistic). The reports at
   both grades ran on power-03's DEF with power-02's parasitics and are to
   be run again on one layout.
-- Release 3.0 is not released: `make release` in a clean clone, `make
-  drc-full` and a CI rehearsal on the final commit were not run in this
-  session, so the release bars and the release's own checks are still to
-  come.
 - The utilization at the floorplan is 51.2% of the L core against the
   specification's 53% within half a point. The outline is frozen and the
   gates took out more hold multiplexers than they added; only a new outline
-  or logic added to reach a size would restore it. Sign-off allows one list
-  of open items, and the locked tb/pending holds one row (`*`), so this
-  item stands here and in the run record, not in a pending file.
+  or logic added to reach a size would restore it.
+- Release 3.0 is not released: `make release` in a clean clone and `make
+  drc-full` have not been run, so the release bars and the release's own
+  checks are still to come. CI passed on a clean clone of cdfd936 with an
+  empty HOME in 640 s (run ci-21).
 - The early SRAM clocks still take 14 delay buffers after their feed points
   (the plan asks for a tap), and no sizing recovery after routing was tried.
 - The compute gates of the lanes close only at pass barriers, so they save
@@ -139,13 +140,13 @@ SG13G2 kit under `$PDK_ROOT` with the flow's platform under `$FLOW_HOME`.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog of the block, one module per file |
-| tb/ | top-level testbench and a model of the kit's clock gate |
+| tb/ | top-level testbench, a model of the kit's clock gate, the pending list |
 | model/ | bit-exact reference model and case generator |
 | tests/ | cases, unit testbenches with planted faults, scan, four-state and power dump wrappers |
 | constraints/ | SDCs of both modes at 137.5 MHz and the 160 MHz grade's |
 | flow/ | the layout flow, one script per stage |
 | tools/ | the binding of the flow to the team's tools |
-| signoff/ | sign-off configurations, locked limits, feed points, pending items |
+| signoff/ | sign-off configurations, locked limits, feed points |
 | scripts/ | own checks and reports, power and activity tables |
 | views/ | the abstract and the timing models and SDCs of both grades |
 | doc/ | specification, interface, arithmetic, integration notes, review |
